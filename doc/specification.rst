@@ -1,0 +1,808 @@
+Tamarisk-HOP specification
+==========================
+
+Tamarisk-HOP is the home ordering point of one cache slice in a processor of
+32 slices on two bidirectional rings of 16 stops. The block sits on one
+clockwise (CW) and one counter-clockwise (CCW) ring stop. Every request for a
+line homed in this slice is ejected here, stamped, looked up in a tracker and
+either accepted for the slice or sent back to its requester as a retry. A
+write's data follows its request on the same ring and waits in a retry buffer
+of twelve SRAM macros until the slice has taken it. Read data goes back to the
+requester on the other ring, which is the short way.
+
+The block is closed in ASAP7 at 800 MHz as one flat level of about 50,000
+instances, and later takes two functional ECOs. Ports, flits, tracker rules,
+resets and registers are specified in the *Tamarisk-HOP interface*, which
+binds, and are not repeated here.
+
+Units
+-----
+
+Every unit is one module in its own file. ``TRACKER_DEPTH`` is the only sizing
+parameter. It takes even values from 24 to 32 and changes no throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Unit
+     - Module
+     - Instances
+     - Job
+   * - Ring stop
+     - ``hop_ring_stop``
+     - ``u_stop_cw``, ``u_stop_ccw``
+     - Request, response and data lanes of one ring. Ejects requests for this
+       stop, turns a bounced request into a retry in its own slot, injects
+       responses and read data into empty slots.
+   * - Stamp unit
+     - ``hop_stamp``
+     - ``u_stamp``
+     - 10-bit ring-order stamp for unstamped requests, CW before CCW.
+   * - Tracker
+     - ``hop_tracker``
+     - ``u_tracker``
+     - ``TRACKER_DEPTH`` entries in flops, two lookups a cycle, bounce count
+       and escalated bit per entry, displacement and the per-half reservation.
+   * - Slice arbiter
+     - ``hop_slice_arb``
+     - ``u_arb``
+     - One Ready entry a cycle onto ``sl_req``, completions, replays, the
+       slice flush handshake and the epoch bit.
+   * - Retry buffer
+     - ``hop_retry_bank``, six ``hop_rb_sram`` each (``u_sram0`` to
+       ``u_sram5``)
+     - ``u_bank_cw``, ``u_bank_ccw``
+     - 276 bits by 32 words per direction, two words a line, one line slot
+       per entry of the half.
+   * - Slice data lane
+     - ``hop_slice_data`` with ``hop_secded_enc`` and ``hop_secded_dec``
+     - ``u_slice_data_cw``, ``u_slice_data_ccw``
+     - Data shadow (requester, txn and beats awaited of each entry of the
+       half), ejection match and bank write, a write-beat queue of four beats
+       behind two decoders, and a read queue of four flits behind two
+       encoders.
+   * - Register file
+     - ``hop_csr``
+     - ``u_csr``
+     - Registers and counters on ``clk``, and the register file's side of the
+       handshake.
+   * - Register-ring node
+     - ``hop_rr_node``
+     - ``u_rr_node``
+     - Register-ring packets on ``rr_clk``, and the node's side of the
+       handshake.
+   * - Wrappers
+     - ``hop_sync``, ``hop_reset_sync``, ``hop_clock_gate``
+     - ``u_reset_sync``, ``u_rr_reset_sync``, others inside the units
+     - Two-flop synchronizer, reset synchronizer with the ``test_mode``
+       bypass, ICG cell with ``scan_en`` as test enable.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a flit is on an input port. The table follows a
+CW flit, and CCW is the mirror image with west and east swapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 34 24
+
+   * - Cycle
+     - Request lane
+     - Data lane
+     - Response lane
+   * - 1
+     - Input register at the west edge. Eject decode, stamp, escalation
+       compare.
+     - Input register at the west edge. Compared with the data shadow as it
+       stands at the start of the cycle.
+     - Input register at the west edge.
+   * - 2
+     - Lookup register at the tracker's west side. Lookup and entry update.
+     - Middle register above bank CW. Ejection, and the beat is written to
+       the bank.
+     - Output register at the east edge. A response is injected if the slot
+       is empty.
+   * - 3
+     - Output register at the east edge. Leaves as an empty slot (accepted),
+       a retry (bounced) or unchanged (not for this stop).
+     - Output register at the east edge. Read data is injected if the slot is
+       empty.
+     -
+
+Pass-through is therefore three cycles on the request and data lanes and two
+on the response lane, with no stall, and request to bounce is three cycles on
+every path. A bounced request never waits for a slot, because it leaves in the
+slot it came in.
+
+Because the data lane has as many registers as the request lane at every stop,
+a write's data keeps its distance behind the request all the way round. The
+data match uses the table as it stood at the start of the flit's cycle 1, so
+the data must follow its request by at least two cycles, and the ring's rules
+in the interface require the sources to inject it at least that late.
+
+Tracker loop
+------------
+
+Both lookups broadcast address, stamp and escalated bit to every entry. Each
+entry compares its address and stamp with both lookups in parallel, OR trees
+reduce the results to per-lookup signals, and the winner rule is applied after
+the reduction at three decision points. These are CW against CCW when both
+name one line, CW against the table, and CCW against the table. The first is
+decided first, and only its winner goes on to the table, so only the winner
+may displace an entry. The table after the
+cycle is what the next cycle's lookups see, so match, stamp compare,
+escalation override and entry update form a single-cycle loop. The
+arbiter's pick of the same cycle and the lowest free entry of each half join
+it.
+
+.. list-table:: Loop budget at SS (0.63 V, 100 C), LVT
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1,250
+   * - Setup uncertainty
+     - −40
+   * - Setup of ``SDFHx1`` D (23 to 30 ps over 20 to 40 ps slews)
+     - −25
+   * - 5% OCV on the launch and capture clock paths below their common
+       point, about 150 ps each
+     - −15
+   * - Left for clock to Q and logic, divided by 1.05 for 5% OCV on the
+       data path
+     - 1,114
+   * - Clock to QN of ``SDFHx1`` (73 to 94 ps over 20 to 40 ps clock slew
+       and 3 to 6 fF)
+     - −85
+   * - Left for logic and wire
+     - about 1,000
+
+We keep the tracker as one compact region at the centre, with the two lookup
+registers on its west and east sides, so that the broadcast wires stay short.
+The ABC restructuring flow may be used on the stamp compare.
+
+Two other paths share the cycle with the loop. The bounce decision travels
+from the decision logic to the request output register at the far edge, about
+60 µm away, which makes it the second-longest path of the cycle. The slice's
+``sl_req_ready`` arrives 450 ps into the cycle (the specification's input
+budget) and decides whether the arbiter's pick becomes Issued in this cycle,
+which step 2 of the lookup must know. About 700 ps remain for it, so the
+arbiter computes its pick from registered state alone, and ready only
+qualifies that pick at the last gate before the entry update.
+
+Throughput
+----------
+
+Every request addressed to this stop is ejected and looked up, so the block
+makes two lookups a cycle whenever both rings bring it a request, whatever the
+tracker holds.
+
+One line every two cycles in each direction is one data flit a cycle per
+direction. The bank takes one word a cycle from its data lane and gives one
+word a cycle to the slice, which a 1R1W macro can do. The slice request port
+takes one request a cycle at most and is shared by the two directions. The
+target of 0.5 lines a cycle in each direction therefore needs a request on
+``sl_req`` in every cycle, with the arbiter alternating between the halves.
+A cycle in which neither half has a Ready entry is lost for good, and the
+tracker depth must cover the wait that this implies.
+
+The figures below assume the slice model of the testbench. It answers a write
+8 cycles after the write's last beat, and gives a read's first beat 8 cycles
+after the request. This is the assumption behind the sizing, not a property of
+any real slice. The timeline assumes that the data follows at the minimum
+distance and that the slice port and the response slots are free when needed.
+
+.. list-table:: Entry lifetime, estimate
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Write
+     - Read
+   * - 0
+     - Request on ``cw_req_in``, data flits in cycles 2 and 3
+     - Request on ``cw_req_in``
+   * - 2
+     - Lookup, entry taken in Data
+     - Lookup, entry taken in Ready
+   * - 3
+     -
+     - Selected, Issued
+   * - 4
+     - Beat 0 stored
+     - On ``sl_req``
+   * - 5
+     - Beat 1 stored
+     -
+   * - 6
+     - Ready, selected
+     -
+   * - 7
+     - On ``sl_req``, bank read of beat 0
+     -
+   * - 9, 10
+     - Beats on ``sl_cw_wd``
+     -
+   * - 12, 13
+     -
+     - Read beats taken, entry freed after the second
+   * - 18
+     - Completion, entry to Respond
+     -
+   * - 19
+     - Write-done response injected, entry freed
+     -
+   * - Held
+     - 17 cycles (3 to 19)
+     - 11 cycles (3 to 13)
+
+By Little's law the entries a half needs are the line rate times the lifetime.
+At 0.5 lines a cycle, a stream of writes alone keeps about 8.5 entries busy.
+
+.. list-table:: Depth against lifetime at 0.5 lines a cycle per direction
+   :header-rows: 1
+
+   * - ``TRACKER_DEPTH``
+     - Entries a half
+     - Lifetime allowed
+     - Waiting left for a write
+     - Waiting left for a read
+   * - 24
+     - 12
+     - 24 cycles
+     - 7 cycles
+     - 13 cycles
+   * - 32
+     - 16
+     - 32 cycles
+     - 15 cycles
+     - 21 cycles
+
+Both depths meet the target on this assumption. A slice that answers more
+slowly, or a response lane that stays full, uses up the waiting time, and
+depth 24 has the least of it. The sustained workload of the testbench measures
+lookups and lines per cycle with the ring's real lap latency (16 stops of
+three cycles on the request and data lanes) and this slice model.
+
+Memories
+--------
+
+The retry buffer uses twelve ``fakeregfile_32x46`` macros of the kit, six a
+bank, each behind ``hop_rb_sram``. Read and write clocks are both ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Property
+     - Value
+   * - Size
+     - 6.08 × 16.8 µm, 102.1 µm² (1,225.7 µm² for twelve)
+   * - Signal pins
+     - 152, all on M4 along one 16.8 µm edge, 96 nm apart
+   * - Obstruction
+     - M1 to M4 over the whole macro
+   * - Supplies
+     - VDD and VSS straps on M4 across the macro
+   * - Read
+     - Registered, data valid the cycle after ``ren_in``
+   * - Timing view
+     - Typical only (0.7 V, 25 C). Clock to output 218 ps, setup and hold
+       50 ps on every input
+   * - Derated for sign-off
+     - 10% on the macro, so 240 ps clock to output and 55 ps setup
+
+Every figure that rests on this view, such as the bank read path and the hold
+repair at the macro inputs, is an estimate. The kit's Verilog model of the
+macro has the wrong ports, so simulation uses our own behavioural model with
+the macro's pin names and a write mask. A read of a word written in the same
+cycle returns the old contents in that model, and the design never does it. A
+bank word is written straight from the data lane's middle register while its
+entry waits for write data (Data state), and read only while the entry is
+Issued. A flit that matches an entry displaced in its cycle 1 is written in
+its cycle 2, while that entry sits in Respond, which cannot be freed and taken
+again before cycle 3. The bank writes whole words, so the write mask is tied
+to ones and the two spare bits of each word are written 0.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Uncertainty, hold and setup
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - 8 ps, 40 ps
+   * - ``rr_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns, same tester phase as ``clk``
+     - 300 ps, 300 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+
+The block has full scan in eight balanced chains of about 1,300 flops. In
+shift both clocks are timed together at 10 ns. The ``rr_clk`` flops sit at the
+end of one chain, behind a lockup latch (``DLLx1``) between the last ``clk``
+flop and the first ``rr_clk`` flop, and no chain ends on the first stage of a
+synchronizer. Clock gates are ``hop_clock_gate`` cells (``ICGx1``) whose test
+enable is ``scan_en``, so every gate is open during shift. Capture with
+``test_mode`` high is not one of the signed-off modes. The macros' clock pins
+hang on the same tree as the flops that feed and read them, so that their
+clock arrives with those flops'.
+
+ASAP7 scan flops have no asynchronous reset. ``rst_n`` and ``rr_rst_n`` are
+therefore synchronized into their own domains by ``u_reset_sync`` and
+``u_rr_reset_sync`` and act synchronously. In test mode each synchronizer
+passes its raw input, so that the tester controls reset directly. A reset of
+one domain alone behaves as the interface describes. After every ``rst_n``
+reset the arbiter runs the flush handshake with the slice, which is on
+``clk`` only and crosses no domain.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be seen by its own synchronizer and, through the running flag
+of its domain, by the other domain. A synchronizer is sure to take a level
+that stays put across two of its rising edges. A running flag is low for the
+length of the reset less up to one period of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Need
+     - Least length
+   * - ``u_reset_sync`` takes ``rst_n``, two ``clk`` edges
+     - 2.5 ns
+   * - ``u_rr_reset_sync`` takes ``rr_rst_n``, two ``rr_clk`` edges
+     - 20 ns
+   * - Node sees ``clk_running`` low, two ``rr_clk`` edges plus one ``clk``
+       period
+     - 21.25 ns
+   * - Register file sees ``rr_running`` low, two ``clk`` edges plus one
+       ``rr_clk`` period
+     - 12.5 ns
+   * - Specified minimum, four ``rr_clk`` periods
+     - 40 ns
+
+The 40 ns minimum leaves about two ``rr_clk`` periods over the longest need.
+The register file needs nothing more, because it starts an access only on a
+request that it has seen low since its own reset ended. Both clocks must run
+during the reset.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Signal
+     - From
+     - To
+     - Treatment
+   * - ``rr_request``
+     - ``rr_clk``
+     - ``clk``
+     - ``hop_sync`` in ``u_csr``
+   * - ``rr_write``, ``rr_address``, ``rr_write_data``
+     - ``rr_clk``
+     - ``clk``
+     - Held by the node while the request is high, used after the
+       synchronized request
+   * - ``csr_ack``
+     - ``clk``
+     - ``rr_clk``
+     - ``hop_sync`` in ``u_rr_node``, reset value 0
+   * - ``csr_read_data``, ``csr_status``
+     - ``clk``
+     - ``rr_clk``
+     - Held while the acknowledge is high, used after the synchronized
+       acknowledge
+   * - ``clk_running``
+     - ``clk``
+     - ``rr_clk``
+     - ``hop_sync``, reset value 0 (in reset)
+   * - ``rr_running``
+     - ``rr_clk``
+     - ``clk``
+     - ``hop_sync``, reset value 0 (in reset)
+   * - ``rst_n``, ``rr_rst_n``
+     - asynchronous
+     - own domain
+     - ``hop_reset_sync``, checked in ``func`` only because of the bypass
+
+Every crossing path has a maximum delay of one ``clk`` period (1.25 ns) and no
+hold check. A held bus has therefore settled at least one ``clk`` period
+before the receiver samples it behind its synchronized qualifier.
+
+Hold padding on rr_clk
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 300 ps uncertainty of ``rr_clk`` applies to hold as well, so every path
+that ends at an ``rr_clk`` flop or port needs real minimum delay at FF
+(0.77 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Hold uncertainty
+     - 300
+   * - Hold time of ``SDFHx1`` D or SI
+     - about 10
+   * - Skew and the 5% early derate
+     - about 15
+   * - Less clock to QN of ``SDFHx1`` at FF
+     - −40
+   * - Minimum delay to add per path
+     - about 280
+
+We keep the ``rr_clk`` domain to the node's packet registers, its held request
+and response, its synchronizers and the reset synchronizer, about 150 flops.
+The paths that need padding are their D inputs, their SI inputs in shift and
+the 48 ``rr_out`` bits, about 350 in all. An ``HB4xp67`` gives about 40 ps at
+FF, so each path takes about seven. That is about 2,300 cells and 235 µm² (an
+estimate). The platform's list of cells not to use bars the HB cells, so the
+flow frees ``HB1xp67`` to ``HB4xp67`` for hold repair, and 400 µm² beside
+``u_rr_node`` are kept free for them.
+
+Size
+----
+
+The table counts flops from the registers that the pipeline and the interface
+call for, and cells from a per-bit allowance for the logic around them. Both
+are estimates at ``TRACKER_DEPTH`` = 32 until the first synthesis.
+
+.. list-table:: Synthesized netlist, estimate
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Flops
+     - Cells
+   * - ``u_stop_cw``, ``u_stop_ccw`` (lane registers 2 × 1,204)
+     - 2,410
+     - 3,600
+   * - ``u_tracker`` with ``u_stamp`` (32 entries of 80 bits)
+     - 2,620
+     - 15,000
+   * - ``u_arb`` (with the ``sl_req`` register)
+     - 120
+     - 1,100
+   * - ``u_slice_data_cw``, ``u_slice_data_ccw`` (2 × 2,428)
+     - 4,860
+     - 15,400
+   * - ``u_bank_cw``, ``u_bank_ccw``
+     - 0
+     - 12 macros
+   * - ``u_csr``
+     - 310
+     - 1,900
+   * - ``u_rr_node``, reset synchronizers, clock gates
+     - 155
+     - 500
+   * - Total
+     - about 10,500
+     - about 37,500
+
+.. list-table:: Cells added by the flow, estimate
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Cause
+     - Cells
+   * - Repeaters on 828 lane wires that cross the die
+     - 3,000
+   * - Hold padding on ``rr_clk``
+     - 2,300
+   * - Other hold repair, mostly at macro inputs
+     - 2,500
+   * - Clock tree
+     - 600
+   * - Total, so about 46,000 placed cells besides taps
+     - 8,400
+
+A tracker entry costs about 430 cells, so each pair of entries (one a half)
+moves the count by about 860. ``TRACKER_DEPTH`` is fixed at the first
+synthesis. We take the even value from 24 to 32 whose synthesized netlist
+comes nearest 50,000 standard cells (macros excluded). On this estimate that
+is 32, but ASAP7 counts move by a third or more with the synthesis script, so
+the rule is applied to the real count.
+
+Pins
+----
+
+Widths are those of the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 12 14
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - West
+     - ``cw_req_in`` 81, ``cw_rsp_in`` 41, ``cw_dat_in`` 293,
+       ``ccw_req_out`` 81, ``ccw_rsp_out`` 41, ``ccw_dat_out`` 293
+     - 830
+     - M4 (CW), M6 (CCW)
+   * - East
+     - The mirror image, ``cw_*_out`` and ``ccw_*_in``
+     - 830
+     - M4 (CW), M6 (CCW)
+   * - South
+     - South-west ``sl_cw_wd`` 266 and ``sl_cw_rd`` 265 (531), centre
+       ``sl_req`` 98, ``sl_cpl`` 9 and ``sl_flush`` 2 (109), south-east
+       ``sl_ccw_wd`` and ``sl_ccw_rd`` (531)
+     - 1,171
+     - M5
+   * - North
+     - ``clk``, ``rst_n``, ``rr_clk``, ``rr_rst_n`` 4, ``scan_en``,
+       ``test_mode`` 2, ``scan_in``, ``scan_out`` 16, ``rr_in`` 48,
+       ``rr_out`` 48
+     - 118
+     - M5
+   * - Total
+     -
+     - 2,949
+     -
+
+Each ring pin is at the same height and on the same layer on both sides
+(``cw_dat_in[7]`` on the west at the height of ``cw_dat_out[7]`` on the east),
+so that pass-through wires run straight. The ring pins take a band from about
+20 µm to 88 µm above the south edge, clear of the macro rows where M4 is
+blocked. In 68 µm that band has about 1,420 M4 tracks and 1,060 M6 tracks for
+415 pins on each layer. The data lanes take the lower part of the band, near
+their banks. The south pins are on M5, which passes over the macros, so the
+slice data pins can sit under their banks.
+
+Outline
+-------
+
+The outline is 2:1 with its long side east-west, and is sized for 46%
+utilization (cells and macros over the core). It is fixed at RTL freeze from
+the synthesized netlist.
+
+::
+
+   A_core = (A_cells + 1,225.7 µm²) / 0.46
+   H      = sqrt(A_core / 2)
+   W      = 2 H
+
+Here ``A_cells`` is the cell area of the synthesized netlist with every flop
+counted as its scan flop (``SDFHx1``, 0.3645 µm²). H is rounded up to whole
+rows of 0.27 µm and W to whole sites of 0.054 µm.
+
+.. list-table:: Outline, estimate
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Flops, 10,500 at 0.3645 µm²
+     - 3,810 µm²
+   * - Other cells, 27,000 at about 0.10 µm² (the platform bars the ``xp``
+       sizes)
+     - 2,700 µm²
+   * - Macros
+     - 1,226 µm²
+   * - Core area
+     - 16,830 µm²
+   * - Core, 340 rows
+     - 183.65 × 91.80 µm
+
+The cells added by the flow, and the taps, raise utilization after placement.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Everything for a CW request lives in the
+west half (CW input, CCW output, bank CW and its slice lanes) and everything
+for a CCW request in the east half. The sketch is to scale only roughly.
+
+::
+
+   north  clk, resets, rr_in, rr_out, scan
+   +-------------------------------------------------------------------+
+   | CW in     |            u_csr, u_rr_node, hold cells   | CW out    |
+   | CCW out   |   +-------------------------------------+ | CCW in    |
+   | (stop     |   | CW     u_tracker, u_stamp      CCW  | | (stop     |
+   |  regs)    |   | lookup                      lookup  | |  regs)    |
+   |           |   +-------------------------------------+ |           |
+   | u_slice_data_cw            u_arb           u_slice_data_ccw       |
+   |  :[][]:[][]:[][]:                           :[][]:[][]:[][]:      |
+   +-------------------------------------------------------------------+
+   south  sl_cw_wd, sl_cw_rd    sl_req, sl_cpl      sl_ccw_wd, sl_ccw_rd
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - South-west
+     - ``u_bank_cw``, flush with the south core edge, as three back-to-back
+       pairs (R0 and MY) with their pins facing 10 µm channels. The outer
+       channel lies against the west edge, and a bank is
+       4 × 10 + 6 × 6.08 = 76.5 µm wide. ``u_slice_data_cw`` and
+       the CW data lane's middle register sit just above it, and its slice
+       pins below it.
+   * - South-east
+     - The mirror image for CCW, with ``u_bank_ccw``.
+   * - South centre
+     - ``u_arb`` in the 31 µm between the banks, above the pins of
+       ``sl_req``, ``sl_cpl`` and ``sl_flush``.
+   * - Centre
+     - ``u_tracker`` with ``u_stamp`` as one compact region, the lookup
+       register of ``u_stop_cw`` on its west side and of ``u_stop_ccw`` on its
+       east side.
+   * - West and east edges
+     - The input registers of the stop that enters there and the output
+       registers of the stop that leaves, beside their pins.
+   * - North centre
+     - ``u_csr``, ``u_rr_node``, both reset synchronizers, and 400 µm² kept
+       free for the ``rr_clk`` hold cells.
+
+The channels also take the hold buffers of the macro inputs, which the
+typical-only view asks for at every corner. The write mask needs none,
+because it is constant. Placement density is held lower beside the tracker's
+decision logic and beside ``u_csr``, so that the late changes find room.
+
+.. list-table:: Metal use
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Use
+   * - M1 to M6
+     - Signals, with M1 and M2 rails and M5 and M6 straps of the power grid
+   * - M7
+     - Signals. A third of the tracks (about 960 of 2,870, 61 µm of width)
+       is kept for the top's bridge buses, as M7 routing blockages in bands.
+       The floorplan script places the bands over the columns of least M7
+       demand in the first global route, and the abstract shows them to the
+       top. M7 carries no power straps.
+   * - M8, M9
+     - Power only
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Rails on every row
+   * - M5, M6
+     - Straps at a 5.4 µm pitch, as in the platform's grid, and the macros'
+       M4 supplies joined to M5
+   * - M7
+     - Via stacks from M6 to M8 only
+   * - M8, M9
+     - Straps 1.6 µm wide, one of each rail every 5.4 µm, about 30% of each
+       layer per rail
+
+We assume that the top's bumps lie on a 40 µm square grid with VDD and VSS
+alternating, so that each rail's bumps are 57 µm apart on the diagonal. The
+block's supply pins are on M9 at the bump sites that fall on the block, each
+made of the M9 straps under a 16 µm bump. On the estimated outline that is
+eight VDD and seven VSS sites, with one row over the macros. The top must
+place the block so that these pins lie under its bumps. Sign-off feeds each
+rail at these pins and nowhere else.
+
+In a hierarchy the IR-drop limit is shared between the levels, because the
+drop of the top from its bumps to our pins adds to ours. The specification's
+3% per rail is therefore split as below. Static drop is judged at the typical
+corner (0.7 V), with 2.5 mW per macro.
+
+.. list-table:: Power and drop per rail, estimate
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Macros, 12 × 2.5 mW
+     - 30 mW
+   * - Logic and clock at 800 MHz under the sustained workload
+     - about 20 mW
+   * - Current per rail at 0.7 V
+     - about 71 mA
+   * - Specification's limit
+     - 3% (21 mV)
+   * - Share kept for the top
+     - 1% (7 mV)
+   * - Block's budget from its M9 pins
+     - 2% (14 mV)
+   * - Block's drop in the M8 and M9 straps
+     - about 1.0%
+   * - Block's drop in vias, M5 and M6 straps and rails
+     - about 0.2%
+
+The strap figure comes from a sheet model of the M8 and M9 straps (0.34 and
+0.36 Ω per square at 30% cover) fed at the pins, with the logic current spread
+evenly and the macro current on the macro footprints. The worst point lies on
+the edges between bump sites. If the top moved the bump grid by half a pitch
+against the block, only four VDD sites would remain and the drop in the straps
+would rise to about 2.2%, which is why the block's position on the bump grid
+is part of its integration.
+
+Threshold voltages
+------------------
+
+Flops and the clock tree are LVT, and LVT is the first flavour given to
+synthesis. LVT and RVT are free, and SLVT may make up at most 32% of the
+cells. The loop budget above assumes LVT flops.
+
+Late changes
+------------
+
+Both changes come after netlist freeze and are scripts on the routed A0
+database, each proved equivalent to patched RTL. Each adds or moves at most
+300 cells. Macros, clock tree and power grid stay where they are, and new
+flops join existing clock leaves and scan chains.
+
+Late change 1 edits only the three decision points and the two threshold
+compares of cycle 1. A request is escalated at 4 bounces instead of 8. At
+every decision point an escalated request beats one that is not escalated,
+whatever the stamps. Between two escalated or two plain requests the older
+stamp wins, and the tie rules of A0 stand. The reservation, the arbiter's
+priority and ``CNT_ESCALATED`` follow the new threshold through the escalated
+bit.
+
+Late change 2 counts escalated wins. An escalated win is a lookup whose
+request is escalated and which beats a request that is not escalated at one
+of the decision points. Two flops beside the decision logic register the
+events of the two lookups, so the loop's last gates only gain a flop load.
+``u_csr`` adds 0, 1 or 2 a cycle from them into an 8-bit count that saturates
+at 255, and sets a sticky flag at the first event. That is eleven flops in all
+(two event flops, eight count bits and the flag), placed on clock leaves whose
+measured slew leaves room. The register file answers at one more address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0C
+     - ``ESC_WINS``
+     - RW
+     - [7:0] escalated wins, saturating at 255, [8] set by the first
+       escalated win. A write clears both. In A0 the address answers with
+       status 2.
+
+Hierarchy
+---------
+
+The block is one flat level with no hardened partition inside it, so flat
+timing across a hierarchy does not apply here. The top receives its abstract
+and timing models and does that check at its own level.
