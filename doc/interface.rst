@@ -278,19 +278,22 @@ and responses for CCW entries leave on ``cw_rsp_out`` (east). A response is
 injected in a cycle in which the slot at the lane's output register is empty,
 that is, ``*_rsp_in_valid`` was low two cycles before. The order among
 waiting responses is free. Read data flits leave in the order in which their
-beats were taken from the slice. Likewise read data for
+beats were taken from the slice. A response or read data flit waits for an
+empty slot as long as it takes. The ring's sources leave empty slots, because
+each removes its own flits when they come round. Likewise read data for
 CW entries is injected into the CCW data lane (``ccw_dat_out``) and read data
 for CCW entries into the CW data lane, in a cycle whose slot at the output
 register is empty.
 
-A data flit on the CW data lane is ejected when the stop is enabled, its
-``dest`` equals the stop id, and a CW entry is waiting for the write data of
+A data flit on the CW data lane is ejected when its ``dest`` equals the stop
+id and a CW entry is waiting for the write data of
 that ``requester`` and ``txn`` and has not yet received that ``beat``. The
 match is made in the flit's cycle 2 against the entries as they stood at the
 start of its cycle 1, so write data must follow its request by at least two
 cycles at this block's ports. The beat is then stored and the slot leaves
 empty. A flit that matches an entry displaced in its cycle 1 is stored too and
-is lost with the entry. Any other data flit passes through,
+is lost with the entry. Data ejection does not depend on the stop enables, so
+writes accepted before a stop is disabled still complete. Any other data flit passes through,
 in particular data whose request was bounced or displaced, or whose request has
 not yet been looked up. The source of a data flit that is not ejected removes
 it when it comes round. The CCW data lane is the mirror image.
@@ -305,7 +308,10 @@ still at least two cycles behind it at the home stop. A requester sends a
 write's two data flits on the same ring as the request and at least two cycles
 after it. A requester that receives a retry sends the request again, with
 ``retry`` = 0, ``dest`` = the home, and ``stamped``, ``stamp`` and ``bounces``
-copied from the retry, followed by its data for a write. A requester keeps room
+copied from the retry, followed by its data for a write. A requester removes
+a request or data flit of its own that comes round without being taken (for
+example because the home was disabled or in reset) and sends the request again
+in the same way, with ``stamped`` and ``bounces`` unchanged. A requester keeps room
 for the response or the two read data flits of each request that it has
 open, so it always takes them off the ring. These rules are the ring's, and the
 block relies on them.
@@ -315,8 +321,8 @@ Stamp and escalation
 
 A stamp is 10 bits. An ejected request with ``stamped`` = 0 is given the next
 value of a 10-bit counter in cycle 1. When both stops eject an unstamped request
-in one cycle, the CW request gets the lower value and the counter advances by
-two. A resent request keeps its stamp. The counter is 0 after ``rst_n``.
+in one cycle, the CW request gets the counter's value, the CCW request the next
+value (modulo 1024), and the counter advances by two. A resent request keeps its stamp. The counter is 0 after ``rst_n``.
 
 A request is escalated when its ``bounces`` is 8 or more. Stamps are compared
 modulo 1024: stamp a is older than stamp b when (b - a) mod 1024 lies between 1
@@ -333,8 +339,8 @@ Tracker
 The tracker holds ``TRACKER_DEPTH`` entries. Entries 0 to N/2-1 belong to CW
 requests and the rest to CCW requests, where N is ``TRACKER_DEPTH``. Each entry
 holds the line address, stamp, bounce count, escalated bit, requester, txn,
-write bit and state. There is at most one live entry per line address, counted
-over both halves.
+write bit and state. An entry in Data, Ready or Issued is live. There is at
+most one live entry per line address, counted over both halves.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +463,9 @@ room for a beat. ``sl_cpl_ready`` is high whenever the block is out of reset.
 A completion or read beat is dropped, and counted in ``CNT_STALE``, when its
 tag's epoch is not the current one, or its entry is not Issued, or it does not
 fit the entry (status 0 for a read, a read beat for a write, a beat 1 with no
-beat 0 before it). The epoch bit flips at the end of every ``rst_n`` reset,
-and its value after power-up is undefined.
+beat 0 before it). The epoch bit is 0 after an ``rst_n`` reset during which
+``rr_rst_n`` was also seen low, and flips at the end of every other ``rst_n``
+reset, so a power-on reset of both domains leaves it defined.
 
 Resets
 ------
@@ -600,3 +607,20 @@ Registers are 32 bits. A write to a counter clears it. Counters wrap.
      - Completions and read beats dropped
 
 Any other address answers with status 2 and changes nothing.
+
+B0 stepping
+-----------
+
+The B0 database carries two late changes, made as ECOs on the routed A0
+database. Everything above holds for B0 except as follows.
+
+1. A request is escalated when its ``bounces`` is 4 or more. An escalated
+   request beats a non-escalated one whatever their stamps, at all three
+   decision points. Between two escalated or two non-escalated requests the
+   A0 rule, with its tie rules, still decides.
+2. Register 0x0C ``ESC_WINS`` (RW) holds in [7:0] the number of lookups in
+   which an escalated request beat a non-escalated one only because it was
+   escalated (its stamp was not older), saturating at 255, and in [8] a sticky
+   flag set by the first such win. Both lookups of a cycle can count. A write
+   clears both fields. In A0 address 0x0C answers with status 2.
+
