@@ -82,6 +82,7 @@ class HopModel:
         self.rsp_lane = [[None] * 2 for _ in range(2)]
         self.dat_lane = [[None] * 3 for _ in range(2)]
         self.in_reset = False
+        self.rr_reset_seen = False
         self._clear()
 
     # Reset state
@@ -96,6 +97,9 @@ class HopModel:
         self.stop_id = 0
         self.flush = "wait_low"
         self.counters = {name: 0 for name in COUNTERS.values()}
+        self.esc_wins = 0
+        self.esc_wins_sticky = False
+        self.esc_win_lookups = set()
         self.last_half = None
         self.pointer = [self.half - 1, self.depth - 1]
         self.slice_request = None
@@ -129,6 +133,8 @@ class HopModel:
                        | int(self.reservation[CCW] is not None) << 2 | self.epoch << 3)
         if address in COUNTERS:
             return 0, self.counters[COUNTERS[address]] & 0xFFFFFFFF
+        if address == 0x0C and self.b0:
+            return 0, self.esc_wins | int(self.esc_wins_sticky) << 8
         return 2, None
 
     def write_register(self, address, value):
@@ -140,15 +146,22 @@ class HopModel:
         if address in COUNTERS:
             self.counters[COUNTERS[address]] = 0
             return 0
+        if address == 0x0C and self.b0:
+            self.esc_wins = 0
+            self.esc_wins_sticky = False
+            return 0
         if address in (0x00, 0x02):
             return 0
         return 2
 
     # Ordering rules
 
-    def beats(self, a_stamp, a_escalated, b_stamp, b_escalated):
-        """A beats B, or None when the tie rules decide."""
+    def beats(self, a_stamp, a_escalated, b_stamp, b_escalated, lookup=None):
+        """A beats B, or None when the tie rules decide. B0 escalation wins are noted per lookup."""
         if self.b0 and a_escalated != b_escalated:
+            winner_stamp, loser_stamp = (a_stamp, b_stamp) if a_escalated else (b_stamp, a_stamp)
+            if lookup is not None and not older(winner_stamp, loser_stamp):
+                self.esc_win_lookups.add(id(lookup))
             return a_escalated
         if older(a_stamp, b_stamp):
             return True
@@ -159,11 +172,11 @@ class HopModel:
         return None
 
     def lookup_beats_entry(self, lookup, entry):
-        result = self.beats(lookup.stamp, lookup.escalated, entry.stamp, entry.escalated)
+        result = self.beats(lookup.stamp, lookup.escalated, entry.stamp, entry.escalated, lookup)
         return bool(result)
 
     def cw_beats_ccw(self, cw, ccw):
-        result = self.beats(cw.stamp, cw.escalated, ccw.stamp, ccw.escalated)
+        result = self.beats(cw.stamp, cw.escalated, ccw.stamp, ccw.escalated, cw)
         return True if result is None else result
 
     # Outputs
@@ -189,14 +202,18 @@ class HopModel:
 
     # One cycle
 
-    def step(self, inputs, reset=False):
+    def step(self, inputs, reset=False, rr_reset=False):
+        """rr_reset: the register-ring domain was seen in reset during this cycle."""
         out = self.outputs()
         if reset:
+            if not self.in_reset:
+                self.rr_reset_seen = False
+            self.rr_reset_seen |= rr_reset
             self._step_reset(inputs)
         else:
             if self.in_reset:
                 self.in_reset = False
-                self.epoch ^= 1
+                self.epoch = 0 if self.rr_reset_seen else self.epoch ^ 1
             self._step(inputs, out)
         self.cycle += 1
         return out
@@ -405,6 +422,14 @@ class HopModel:
         return None, False
 
     def lookup(self, lookups, flush_done):
+        outcomes = self._lookup(lookups, flush_done)
+        if self.esc_win_lookups:
+            self.esc_wins = min(255, self.esc_wins + len(self.esc_win_lookups))
+            self.esc_wins_sticky = True
+            self.esc_win_lookups.clear()
+        return outcomes
+
+    def _lookup(self, lookups, flush_done):
         outcomes = [None, None]
         for lookup in lookups:
             if lookup is not None:
@@ -495,8 +520,6 @@ class HopModel:
     # Data flits from the ring
 
     def _data_match(self, ring, flit, shadow):
-        if not self.enabled(ring):
-            return False
         data = Data.unpack(flit)
         if data.dest != self.stop_id:
             return False

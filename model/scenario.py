@@ -118,7 +118,7 @@ class Scenario:
         self.ready_changes.append((cycle, value))
 
     def run(self, cycles):
-        for cycle in range(cycles):
+        for cycle in range(self.end, self.end + cycles):
             inputs = Inputs()
             inputs.req_in = list(self.requests.get(cycle, [None, None]))
             inputs.dat_in = list(self.data.get(cycle, [None, None]))
@@ -126,7 +126,7 @@ class Scenario:
             out = self.model.step(inputs)
             self.slice.observe(cycle, inputs, out)
             self.trace.append((inputs, out))
-        self.end = cycles
+        self.end += cycles
         return self
 
     # Results

@@ -381,3 +381,34 @@ def test_b0_escalated_beats_older_stamp():
     s.request(0, CCW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=0)
     s.run(6)
     assert s.req_out(3, CW) is None and s.req_out(3, CCW) is not None
+
+
+def test_epoch_is_zero_after_a_reset_of_both_domains():
+    model = HopModel()
+    model.epoch = 1
+    model.step(Inputs(), reset=True, rr_reset=True)
+    model.step(Inputs(), reset=True)
+    model.step(Inputs())
+    assert model.epoch == 0
+    model.step(Inputs(), reset=True)
+    model.step(Inputs())
+    assert model.epoch == 1
+
+
+def test_data_ejection_ignores_stop_enables():
+    s = Scenario("disable")
+    writer = requester(5)
+    s.request(0, CW, requester=writer, txn=1, write=1, address=A)
+    s.run(4)
+    s.model.write_register(0x01, HOME << 8)
+    s.write_data(4, CW, writer, 1, 0, 1)
+    s.write_data(5, CW, writer, 1, 1, 2)
+    s.run(40)
+    assert s.model.counters["accepted"] == 1 and s.model.counters["bounced"] == 0
+    assert [beat[1] for beat in s.slice.write_beats[CW]] == [1, 2]
+
+
+def test_b0_escalation_wins_are_counted():
+    model = HopModel(b0=True)
+    assert model.read_register(0x0C) == (0, 0)
+    assert HopModel().read_register(0x0C)[0] == 2
