@@ -4,10 +4,11 @@
 // this stop is stamped at the entry edge, looked up in the tracker from the lookup register, and leaves the
 // exit register as an empty slot or as a retry in its own slot. Write data for a waiting entry is handed to
 // the bank in the data lane's second stage and leaves an empty slot, and responses and read data of the
-// other ring's entries are injected into empty slots. No register here is reset, so traffic passes through
-// while the block is in reset.
+// other ring's entries are injected into empty slots. No register here is reset. While the block is in
+// reset the stop neither ejects nor injects, so every flit passes through unchanged.
 module hop_ring_stop (
     input  logic         clk,
+    input  logic         reset,
     input  logic         scan_enable,
     input  logic         stop_enable,
     input  logic [4:0]   stop_id,
@@ -38,6 +39,7 @@ module hop_ring_stop (
     output logic [5:0]   lookup_requester,
     output logic [5:0]   lookup_txn,
     output logic         lookup_write,
+    output logic         lookup_escalated,
     input  logic         bounce,
 
     // response injection
@@ -97,28 +99,29 @@ module hop_ring_stop (
     always_ff @(posedge req_entry_clk)
         req_entry_q <= req_in_flit;
 
-    // eject decode and stamp
-    logic          req_eject;
-    request_flit_t req_stamped;
+    // eject decode, stamp and threshold compare
+    logic       req_eject;
+    logic       req_escalated;
+    logic [9:0] req_stamp;
 
-    assign req_eject   = req_entry_valid_q && stop_enable && !req_entry_q.retry && (req_entry_q.dest == stop_id);
-    assign new_request = req_eject && !req_entry_q.stamped;
-
-    always_comb begin
-        req_stamped = req_entry_q;
-        if (new_request)
-            req_stamped.stamp = new_stamp;
-    end
+    assign req_eject     = req_entry_valid_q && stop_enable && !req_entry_q.retry && (req_entry_q.dest == stop_id);
+    assign req_escalated = req_eject && (req_entry_q.bounces >= 4'd8);
+    assign new_request   = req_eject && !req_entry_q.stamped;
+    assign req_stamp     = new_request ? new_stamp : req_entry_q.stamp;
 
     // request lane: lookup register
     logic          req_lookup_valid_q;
     logic          req_lookup_eject_q;
+    logic          req_lookup_escalated_q;
     request_flit_t req_lookup_q;
+    logic [9:0]    req_lookup_stamp_q;
     logic          req_lookup_clk;
+    logic          req_looked_up;
 
     always_ff @(posedge clk) begin
-        req_lookup_valid_q <= req_entry_valid_q;
-        req_lookup_eject_q <= req_eject;
+        req_lookup_valid_q     <= req_entry_valid_q;
+        req_lookup_eject_q     <= req_eject;
+        req_lookup_escalated_q <= req_escalated;
     end
 
     hop_clock_gate u_req_lookup_gate (
@@ -128,16 +131,22 @@ module hop_ring_stop (
         .gated_clk   (req_lookup_clk)
     );
 
-    always_ff @(posedge req_lookup_clk)
-        req_lookup_q <= req_stamped;
+    always_ff @(posedge req_lookup_clk) begin
+        req_lookup_q       <= req_entry_q;
+        req_lookup_stamp_q <= req_stamp;
+    end
 
-    assign lookup_valid     = req_lookup_valid_q && req_lookup_eject_q;
+    // A request ejected just before a reset reaches the lookup register in reset and passes unchanged.
+    assign req_looked_up = req_lookup_valid_q && req_lookup_eject_q && !reset;
+
+    assign lookup_valid     = req_looked_up;
     assign lookup_address   = req_lookup_q.address;
-    assign lookup_stamp     = req_lookup_q.stamp;
+    assign lookup_stamp     = req_lookup_stamp_q;
     assign lookup_bounces   = req_lookup_q.bounces;
     assign lookup_requester = req_lookup_q.requester;
     assign lookup_txn       = req_lookup_q.txn;
     assign lookup_write     = req_lookup_q.write;
+    assign lookup_escalated = req_lookup_escalated_q;
 
     // retry in the request's own slot
     request_flit_t req_retry;
@@ -147,6 +156,7 @@ module hop_ring_stop (
         req_retry.dest    = req_lookup_q.requester[5:1];
         req_retry.retry   = 1'b1;
         req_retry.stamped = 1'b1;
+        req_retry.stamp   = req_lookup_stamp_q;
         if (req_lookup_q.bounces != 4'd15)
             req_retry.bounces = req_lookup_q.bounces + 4'd1;
     end
@@ -157,7 +167,7 @@ module hop_ring_stop (
     request_flit_t req_exit_q;
     logic          req_exit_clk;
 
-    assign req_leaves = req_lookup_valid_q && (!req_lookup_eject_q || bounce);
+    assign req_leaves = req_lookup_valid_q && (!req_looked_up || bounce);
 
     always_ff @(posedge clk)
         req_exit_valid_q <= req_leaves;
@@ -170,7 +180,7 @@ module hop_ring_stop (
     );
 
     always_ff @(posedge req_exit_clk)
-        req_exit_q <= req_lookup_eject_q ? req_retry : req_lookup_q;
+        req_exit_q <= req_looked_up ? req_retry : req_lookup_q;
 
     assign req_out_valid = req_exit_valid_q;
     assign req_out_flit  = req_exit_q;
@@ -199,7 +209,7 @@ module hop_ring_stop (
     logic [39:0] rsp_exit_q;
     logic        rsp_exit_clk;
 
-    assign response_taken = response_valid && !rsp_entry_valid_q;
+    assign response_taken = response_valid && !rsp_entry_valid_q && !reset;
     assign rsp_leaves     = rsp_entry_valid_q || response_taken;
 
     always_ff @(posedge clk)
@@ -260,7 +270,7 @@ module hop_ring_stop (
     always_ff @(posedge dat_match_clk)
         dat_match_q <= dat_entry_q;
 
-    assign store_valid     = dat_match_valid_q && dat_match_for_stop_q;
+    assign store_valid     = dat_match_valid_q && dat_match_for_stop_q && !reset;
     assign store_requester = dat_match_q.requester;
     assign store_txn       = dat_match_q.txn;
     assign store_beat      = dat_match_q.beat;
@@ -274,8 +284,8 @@ module hop_ring_stop (
     logic         dat_exit_clk;
 
     assign dat_passes   = dat_match_valid_q && !stored;
-    assign inject_taken = inject_valid && !dat_passes;
-    assign dat_leaves   = dat_passes || inject_valid;
+    assign inject_taken = inject_valid && !dat_passes && !reset;
+    assign dat_leaves   = dat_passes || inject_taken;
 
     always_ff @(posedge clk)
         dat_exit_valid_q <= dat_leaves;

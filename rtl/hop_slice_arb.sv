@@ -1,18 +1,19 @@
 `default_nettype none
 
-// Slice request arbiter and completion handling. Each cycle in which the request register is empty or is
-// being taken it moves one Ready entry to Issued: escalated entries first, the halves alternating when both
-// have a candidate, and round robin within a half. The pick is computed from registered state only and
-// sl_req_ready joins at the end, so the tracker can bounce a lookup that hits the picked entry in the same
-// update. Completions are registered, checked against their entry, and finish or replay it.
+// Slice request arbiter, completion handling, and the slice flush handshake with the reset epoch. Each
+// cycle in which the request register is empty or is being taken it moves one Ready entry to Issued:
+// escalated entries first, the halves alternating when both have a candidate, and round robin within a
+// half. The pick is computed from registered state only and sl_req_ready joins at the end, so the tracker
+// can bounce a lookup that hits the picked entry in the same update. Completions are registered, checked
+// against their entry, and finish or replay it.
 module hop_slice_arb #(
     parameter int TRACKER_DEPTH = 32
 ) (
     input  logic                             clk,
     input  logic                             reset,
     input  logic                             scan_enable,
-    input  logic                             flush_done,
-    input  logic                             epoch,
+    output logic                             flush_done,
+    output logic                             epoch,
 
     // tracker entries
     input  logic [TRACKER_DEPTH-1:0]         entry_ready,
@@ -41,6 +42,10 @@ module hop_slice_arb #(
     output logic [4:0]                       cpl_done_entry,
     output logic                             cpl_retry_valid,
     output logic [4:0]                       cpl_retry_entry,
+
+    // slice flush handshake
+    output logic                             sl_flush_req,
+    input  logic                             sl_flush_ack,
 
     // write-beat queues
     output logic                             cw_write_issue_valid,
@@ -84,6 +89,69 @@ module hop_slice_arb #(
         return (|upper) ? lowest_one(upper) : lowest_one(requests);
     endfunction
 
+    // Reset epoch. It has no reset of its own: it flips as each rst_n reset ends, so that slice tags from
+    // before the reset no longer match.
+    logic reset_delayed_q;
+    logic epoch_q;
+
+    always_ff @(posedge clk) begin
+        reset_delayed_q <= reset;
+        if (reset_delayed_q && !reset)
+            epoch_q <= !epoch_q;
+    end
+
+    assign epoch = epoch_q;
+
+    // slice flush handshake
+    typedef enum logic [1:0] {
+        FLUSH_WAIT_IDLE    = 2'd0,
+        FLUSH_REQUEST      = 2'd1,
+        FLUSH_WAIT_RELEASE = 2'd2,
+        FLUSH_DONE         = 2'd3
+    } flush_state_t;
+
+    flush_state_t flush_state_q;
+    logic         flush_ack_q;
+    logic         flush_request_q;
+    logic         flush_done_q;
+
+    always_ff @(posedge clk)
+        flush_ack_q <= sl_flush_ack;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            flush_state_q   <= FLUSH_WAIT_IDLE;
+            flush_request_q <= 1'b0;
+            flush_done_q    <= 1'b0;
+        end else begin
+            case (flush_state_q)
+                FLUSH_WAIT_IDLE: begin
+                    if (!flush_ack_q) begin
+                        flush_state_q   <= FLUSH_REQUEST;
+                        flush_request_q <= 1'b1;
+                    end
+                end
+                FLUSH_REQUEST: begin
+                    if (flush_ack_q) begin
+                        flush_state_q   <= FLUSH_WAIT_RELEASE;
+                        flush_request_q <= 1'b0;
+                    end
+                end
+                FLUSH_WAIT_RELEASE: begin
+                    if (!flush_ack_q) begin
+                        flush_state_q <= FLUSH_DONE;
+                        flush_done_q  <= 1'b1;
+                    end
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // Masked in the first cycle of a reset, before the register itself is cleared.
+    assign sl_flush_req = flush_request_q && !reset;
+    assign flush_done   = flush_done_q;
+
     // write-beat queue room per direction, counted in beats from selection to transfer
     logic [3:0] cw_committed_q;
     logic [3:0] ccw_committed_q;
@@ -109,7 +177,7 @@ module hop_slice_arb #(
     logic                     last_was_ccw_q;
 
     assign write_blocked   = entry_write & {{(TRACKER_DEPTH - HALF){!ccw_write_room}}, {HALF{!cw_write_room}}};
-    assign eligible        = entry_ready & ~write_blocked & {TRACKER_DEPTH{flush_done}};
+    assign eligible        = entry_ready & ~write_blocked & {TRACKER_DEPTH{flush_done_q}};
     assign escalated_first = |(eligible & entry_escalated);
     assign contenders      = escalated_first ? (eligible & entry_escalated) : eligible;
     assign cw_contenders   = contenders[HALF-1:0];
@@ -146,7 +214,7 @@ module hop_slice_arb #(
             end
         end
         pick_request.direction = choose_ccw;
-        pick_request.tag       = {epoch, pick_entry};
+        pick_request.tag       = {epoch_q, pick_entry};
     end
 
     assign pick_local = choose_ccw ? 4'(pick_entry - 5'(HALF)) : pick_entry[3:0];
@@ -188,32 +256,25 @@ module hop_slice_arb #(
     assign sl_req_valid = sl_req_valid_q && !reset;
     assign sl_req_data  = {15'd0, sl_req_q};
 
-    // writes handed to the write-beat queues
+    // writes handed to the write-beat queues, whose bank reads start while the request is on the port
     logic cw_write_selected;
     logic ccw_write_selected;
 
-    assign cw_write_selected  = selected && pick_request.write && !choose_ccw;
-    assign ccw_write_selected = selected && pick_request.write && choose_ccw;
+    assign cw_write_selected     = selected && pick_request.write && !choose_ccw;
+    assign ccw_write_selected    = selected && pick_request.write && choose_ccw;
+    assign cw_write_issue_valid  = cw_write_selected;
+    assign cw_write_issue_tag    = pick_request.tag;
+    assign ccw_write_issue_valid = ccw_write_selected;
+    assign ccw_write_issue_tag   = pick_request.tag;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            cw_write_issue_valid  <= 1'b0;
-            ccw_write_issue_valid <= 1'b0;
-            cw_committed_q        <= '0;
-            ccw_committed_q       <= '0;
+            cw_committed_q  <= '0;
+            ccw_committed_q <= '0;
         end else begin
-            cw_write_issue_valid  <= cw_write_selected;
-            ccw_write_issue_valid <= ccw_write_selected;
-            cw_committed_q        <= cw_committed_q + (cw_write_selected ? 4'd2 : 4'd0) - 4'(cw_write_beat_sent);
-            ccw_committed_q       <= ccw_committed_q + (ccw_write_selected ? 4'd2 : 4'd0) - 4'(ccw_write_beat_sent);
+            cw_committed_q  <= cw_committed_q + (cw_write_selected ? 4'd2 : 4'd0) - 4'(cw_write_beat_sent);
+            ccw_committed_q <= ccw_committed_q + (ccw_write_selected ? 4'd2 : 4'd0) - 4'(ccw_write_beat_sent);
         end
-    end
-
-    always_ff @(posedge clk) begin
-        if (cw_write_selected)
-            cw_write_issue_tag <= pick_request.tag;
-        if (ccw_write_selected)
-            ccw_write_issue_tag <= pick_request.tag;
     end
 
     // completion input register
@@ -242,8 +303,8 @@ module hop_slice_arb #(
     logic       cpl_fits;
 
     assign cpl_entry = cpl_tag_q[4:0];
-    assign cpl_fits  = flush_done
-                    && (cpl_tag_q[5] == epoch)
+    assign cpl_fits  = flush_done_q
+                    && (cpl_tag_q[5] == epoch_q)
                     && ({1'b0, cpl_entry} < 6'(TRACKER_DEPTH))
                     && entry_issued[cpl_entry]
                     && (cpl_status_q || entry_write[cpl_entry]);

@@ -134,7 +134,7 @@ module hop_slice_data #(
                 if (shadow_load[e])
                     shadow_received_q[e] <= 2'b00;
                 else if (stored && store_pick[e])
-                    shadow_received_q[e][store_beat] <= 1'b1;
+                    shadow_received_q[e] <= shadow_received_q[e] | (store_beat ? 2'b10 : 2'b01);
             end
         end
     end
@@ -265,12 +265,10 @@ module hop_slice_data #(
         .uncorrectable_error (high_uncorrectable)
     );
 
-    assign decoded = '{
-        data:   {corrected_high, corrected_low},
-        tag:    word_tag_q,
-        last:   word_last_q,
-        poison: low_uncorrectable || high_uncorrectable
-    };
+    assign decoded.data   = {corrected_high, corrected_low};
+    assign decoded.tag    = word_tag_q;
+    assign decoded.last   = word_last_q;
+    assign decoded.poison = low_uncorrectable || high_uncorrectable;
 
     // write beat output and skid registers
     logic        wd_valid_q;
@@ -368,14 +366,15 @@ module hop_slice_data #(
     logic       rd_follows;
     logic       rd_fits;
     logic       rd_push;
-    logic       first_beat_valid_q;
-    logic [3:0] first_beat_entry_q;
+
+    // beat 0 taken, per entry, for as long as the entry stays Issued
+    logic [HALF-1:0] first_beat_q;
 
     assign rd_entry   = rd_tag_q[4:0];
     assign rd_offset  = {1'b0, rd_entry} - 6'(ENTRY_BASE);
     assign rd_local   = rd_offset[3:0];
     assign rd_in_half = rd_offset < 6'(HALF);
-    assign rd_follows = !rd_last_q || (first_beat_valid_q && (first_beat_entry_q == rd_local));
+    assign rd_follows = !rd_last_q || first_beat_q[rd_local];
     assign rd_fits    = flush_done
                      && (rd_tag_q[5] == epoch)
                      && rd_in_half
@@ -388,15 +387,13 @@ module hop_slice_data #(
     assign read_done_entry = rd_entry;
 
     always_ff @(posedge clk) begin
-        if (reset)
-            first_beat_valid_q <= 1'b0;
-        else if (rd_push)
-            first_beat_valid_q <= !rd_last_q;
+        if (reset) begin
+            first_beat_q <= '0;
+        end else begin
+            for (int e = 0; e < HALF; e++)
+                first_beat_q[e] <= entry_issued[e] && (first_beat_q[e] || (rd_push && !rd_last_q && rd_local == 4'(e)));
+        end
     end
-
-    always_ff @(posedge clk)
-        if (rd_push)
-            first_beat_entry_q <= rd_local;
 
     // encode
     logic [8:0] check_low;
@@ -413,14 +410,12 @@ module hop_slice_data #(
         .check (check_high)
     );
 
-    assign rd_flit = '{
-        requester:  entry_requester[rd_local],
-        txn:        entry_txn[rd_local],
-        beat:       rd_last_q,
-        check_high: check_high,
-        check_low:  check_low,
-        data:       rd_data_q
-    };
+    assign rd_flit.requester  = entry_requester[rd_local];
+    assign rd_flit.txn        = entry_txn[rd_local];
+    assign rd_flit.beat       = rd_last_q;
+    assign rd_flit.check_high = check_high;
+    assign rd_flit.check_low  = check_low;
+    assign rd_flit.data       = rd_data_q;
 
     // read queue
     read_flit_t [READ_QUEUE_FLITS-1:0] queue_slot;

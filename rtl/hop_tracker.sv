@@ -22,6 +22,7 @@ module hop_tracker #(
     input  logic [5:0]                       cw_lookup_requester,
     input  logic [5:0]                       cw_lookup_txn,
     input  logic                             cw_lookup_write,
+    input  logic                             cw_lookup_escalated,
     output logic                             cw_bounce,
 
     // CCW lookup
@@ -32,6 +33,7 @@ module hop_tracker #(
     input  logic [5:0]                       ccw_lookup_requester,
     input  logic [5:0]                       ccw_lookup_txn,
     input  logic                             ccw_lookup_write,
+    input  logic                             ccw_lookup_escalated,
     output logic                             ccw_bounce,
 
     // slice arbiter and slice answers
@@ -135,13 +137,6 @@ module hop_tracker #(
     logic [TRACKER_DEPTH-1:0] entry_respond;
     logic [TRACKER_DEPTH-1:0] entry_retry_response;
 
-    // threshold compares
-    logic cw_escalated;
-    logic ccw_escalated;
-
-    assign cw_escalated  = cw_lookup_bounces >= 4'd8;
-    assign ccw_escalated = ccw_lookup_bounces >= 4'd8;
-
     // address match
     logic [TRACKER_DEPTH-1:0] cw_hit;
     logic [TRACKER_DEPTH-1:0] ccw_hit;
@@ -201,9 +196,9 @@ module hop_tracker #(
     logic ccw_wins_table;
     logic cw_wins_ccw;
 
-    assign cw_wins_table  = cw_older_than_table || (cw_equal_age_table && cw_escalated && !cw_table_escalated);
-    assign ccw_wins_table = ccw_older_than_table || (ccw_equal_age_table && ccw_escalated && !ccw_table_escalated);
-    assign cw_wins_ccw    = !(ccw_older_than_cw || (cw_ccw_equal_age && ccw_escalated && !cw_escalated));
+    assign cw_wins_table  = cw_older_than_table || (cw_equal_age_table && cw_lookup_escalated && !cw_table_escalated);
+    assign ccw_wins_table = ccw_older_than_table || (ccw_equal_age_table && ccw_lookup_escalated && !ccw_table_escalated);
+    assign cw_wins_ccw    = !(ccw_older_than_cw || (cw_ccw_equal_age && ccw_lookup_escalated && !cw_lookup_escalated));
 
     // free entries and reservations of each half
     logic [HALF-1:0] cw_free_pick;
@@ -245,14 +240,14 @@ module hop_tracker #(
     assign cw_may_enter    = cw_contends && !cw_hit_blocked && (!cw_hit_any || cw_wins_table);
     assign cw_takes_entry  = cw_may_enter && cw_free_any && cw_reservation_allows;
     assign cw_displaces    = cw_takes_entry && cw_hit_any;
-    assign cw_reserves     = cw_may_enter && !cw_free_any && cw_escalated && !cw_reserved_q;
+    assign cw_reserves     = cw_may_enter && !cw_free_any && cw_lookup_escalated && !cw_reserved_q;
     assign cw_bounce       = cw_lookup_valid && !cw_takes_entry;
 
     assign ccw_contends    = ccw_lookup_valid && accept_enable && !(cw_ccw_same_line && cw_wins_ccw);
     assign ccw_may_enter   = ccw_contends && !ccw_hit_blocked && (!ccw_hit_any || ccw_wins_table);
     assign ccw_takes_entry = ccw_may_enter && ccw_free_any && ccw_reservation_allows;
     assign ccw_displaces   = ccw_takes_entry && ccw_hit_any;
-    assign ccw_reserves    = ccw_may_enter && !ccw_free_any && ccw_escalated && !ccw_reserved_q;
+    assign ccw_reserves    = ccw_may_enter && !ccw_free_any && ccw_lookup_escalated && !ccw_reserved_q;
     assign ccw_bounce      = ccw_lookup_valid && !ccw_takes_entry;
 
     // reservations
@@ -290,25 +285,21 @@ module hop_tracker #(
     entry_payload_t cw_payload;
     entry_payload_t ccw_payload;
 
-    assign cw_payload = '{
-        address:   cw_lookup_address,
-        stamp:     cw_lookup_stamp,
-        bounces:   cw_lookup_bounces,
-        escalated: cw_escalated,
-        requester: cw_lookup_requester,
-        txn:       cw_lookup_txn,
-        write:     cw_lookup_write
-    };
+    assign cw_payload.address    = cw_lookup_address;
+    assign cw_payload.stamp      = cw_lookup_stamp;
+    assign cw_payload.bounces    = cw_lookup_bounces;
+    assign cw_payload.escalated  = cw_lookup_escalated;
+    assign cw_payload.requester  = cw_lookup_requester;
+    assign cw_payload.txn        = cw_lookup_txn;
+    assign cw_payload.write      = cw_lookup_write;
 
-    assign ccw_payload = '{
-        address:   ccw_lookup_address,
-        stamp:     ccw_lookup_stamp,
-        bounces:   ccw_lookup_bounces,
-        escalated: ccw_escalated,
-        requester: ccw_lookup_requester,
-        txn:       ccw_lookup_txn,
-        write:     ccw_lookup_write
-    };
+    assign ccw_payload.address   = ccw_lookup_address;
+    assign ccw_payload.stamp     = ccw_lookup_stamp;
+    assign ccw_payload.bounces   = ccw_lookup_bounces;
+    assign ccw_payload.escalated = ccw_lookup_escalated;
+    assign ccw_payload.requester = ccw_lookup_requester;
+    assign ccw_payload.txn       = ccw_lookup_txn;
+    assign ccw_payload.write     = ccw_lookup_write;
 
     // responses: lowest-numbered entry in Respond of each half
     logic [HALF-1:0] cw_response_pick;
@@ -395,8 +386,10 @@ module hop_tracker #(
             state_next = state_q;
             case (state_q)
                 FREE: begin
-                    if (allocate)
-                        state_next = lookup_write ? DATA : READY;
+                    if (allocate && lookup_write)
+                        state_next = DATA;
+                    else if (allocate)
+                        state_next = READY;
                 end
                 DATA: begin
                     if (displaced)
@@ -478,7 +471,7 @@ module hop_tracker #(
             count_accepted  <= 2'(cw_takes_entry) + 2'(ccw_takes_entry);
             count_bounced   <= 2'(cw_bounce) + 2'(ccw_bounce);
             count_displaced <= 2'(cw_displaces) + 2'(ccw_displaces);
-            count_escalated <= 2'(cw_lookup_valid && cw_escalated) + 2'(ccw_lookup_valid && ccw_escalated);
+            count_escalated <= 2'(cw_lookup_valid && cw_lookup_escalated) + 2'(ccw_lookup_valid && ccw_lookup_escalated);
         end
     end
 

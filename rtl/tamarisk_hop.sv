@@ -1,8 +1,8 @@
 `default_nettype none
 
 // Tamarisk-HOP, the home ordering point of one cache slice on the CW and CCW rings. Besides wiring the
-// units together, the top keeps the reset epoch, runs the slice flush handshake that follows every rst_n
-// reset, and registers the counter events on their way to the register file.
+// units together, the top synchronizes both resets and registers the counter events on their way to the
+// register file.
 module tamarisk_hop #(
     parameter int TRACKER_DEPTH = 32
 ) (
@@ -115,69 +115,12 @@ module tamarisk_hop #(
         .reset         (rr_reset)
     );
 
-    // Reset epoch. It has no reset of its own: it flips as each rst_n reset ends, so that slice tags from
-    // before the reset no longer match.
-    logic reset_delayed_q;
-    logic epoch_q;
-
-    always_ff @(posedge clk) begin
-        reset_delayed_q <= reset;
-        if (reset_delayed_q && !reset)
-            epoch_q <= !epoch_q;
-    end
-
-    // slice flush handshake
-    typedef enum logic [1:0] {
-        FLUSH_WAIT_IDLE    = 2'd0,
-        FLUSH_REQUEST      = 2'd1,
-        FLUSH_WAIT_RELEASE = 2'd2,
-        FLUSH_DONE         = 2'd3
-    } flush_state_t;
-
-    flush_state_t flush_state_q;
-    logic         flush_ack_q;
-    logic         flush_request_q;
-    logic         flush_done_q;
-
-    always_ff @(posedge clk)
-        flush_ack_q <= sl_flush_ack;
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            flush_state_q   <= FLUSH_WAIT_IDLE;
-            flush_request_q <= 1'b0;
-            flush_done_q    <= 1'b0;
-        end else begin
-            case (flush_state_q)
-                FLUSH_WAIT_IDLE: begin
-                    if (!flush_ack_q) begin
-                        flush_state_q   <= FLUSH_REQUEST;
-                        flush_request_q <= 1'b1;
-                    end
-                end
-                FLUSH_REQUEST: begin
-                    if (flush_ack_q) begin
-                        flush_state_q   <= FLUSH_WAIT_RELEASE;
-                        flush_request_q <= 1'b0;
-                    end
-                end
-                FLUSH_WAIT_RELEASE: begin
-                    if (!flush_ack_q) begin
-                        flush_state_q <= FLUSH_DONE;
-                        flush_done_q  <= 1'b1;
-                    end
-                end
-                default: ;
-            endcase
-        end
-    end
-
-    // Masked in the first cycle of a reset, before the register itself is cleared.
-    assign sl_flush_req = flush_request_q && !reset;
-
+    // lookups are taken only once the slice flush is complete
+    logic flush_done;
+    logic epoch;
     logic accept_enable;
 
-    assign accept_enable = flush_done_q && !reset;
+    assign accept_enable = flush_done && !reset;
 
     // register file and register-ring node
     logic        cw_enable;
@@ -255,10 +198,10 @@ module tamarisk_hop #(
         .cw_enable           (cw_enable),
         .ccw_enable          (ccw_enable),
         .stop_id             (stop_id),
-        .flush_done          (flush_done_q),
+        .flush_done          (flush_done),
         .cw_reserved         (cw_reserved),
         .ccw_reserved        (ccw_reserved),
-        .epoch               (epoch_q),
+        .epoch               (epoch),
         .count_accepted      (count_accepted_q),
         .count_bounced       (count_bounced_q),
         .count_displaced     (count_displaced_q),
@@ -310,6 +253,7 @@ module tamarisk_hop #(
     logic [5:0]                     cw_lookup_requester;
     logic [5:0]                     cw_lookup_txn;
     logic                           cw_lookup_write;
+    logic                           cw_lookup_escalated;
     logic                           cw_bounce;
     logic                           ccw_lookup_valid;
     logic [45:0]                    ccw_lookup_address;
@@ -318,6 +262,7 @@ module tamarisk_hop #(
     logic [5:0]                     ccw_lookup_requester;
     logic [5:0]                     ccw_lookup_txn;
     logic                           ccw_lookup_write;
+    logic                           ccw_lookup_escalated;
     logic                           ccw_bounce;
 
     logic [TRACKER_DEPTH-1:0]       candidate;
@@ -365,6 +310,7 @@ module tamarisk_hop #(
         .cw_lookup_requester  (cw_lookup_requester),
         .cw_lookup_txn        (cw_lookup_txn),
         .cw_lookup_write      (cw_lookup_write),
+        .cw_lookup_escalated  (cw_lookup_escalated),
         .cw_bounce            (cw_bounce),
         .ccw_lookup_valid     (ccw_lookup_valid),
         .ccw_lookup_address   (ccw_lookup_address),
@@ -373,6 +319,7 @@ module tamarisk_hop #(
         .ccw_lookup_requester (ccw_lookup_requester),
         .ccw_lookup_txn       (ccw_lookup_txn),
         .ccw_lookup_write     (ccw_lookup_write),
+        .ccw_lookup_escalated (ccw_lookup_escalated),
         .ccw_bounce           (ccw_bounce),
         .candidate            (candidate),
         .select_go            (select_go),
@@ -423,8 +370,8 @@ module tamarisk_hop #(
         .clk                   (clk),
         .reset                 (reset),
         .scan_enable           (scan_en),
-        .flush_done            (flush_done_q),
-        .epoch                 (epoch_q),
+        .flush_done            (flush_done),
+        .epoch                 (epoch),
         .entry_ready           (entry_ready),
         .entry_issued          (entry_issued),
         .entry_write           (entry_write),
@@ -447,6 +394,8 @@ module tamarisk_hop #(
         .cpl_done_entry        (cpl_done_entry),
         .cpl_retry_valid       (cpl_retry_valid),
         .cpl_retry_entry       (cpl_retry_entry),
+        .sl_flush_req          (sl_flush_req),
+        .sl_flush_ack          (sl_flush_ack),
         .cw_write_issue_valid  (cw_write_issue_valid),
         .cw_write_issue_tag    (cw_write_issue_tag),
         .ccw_write_issue_valid (ccw_write_issue_valid),
@@ -481,6 +430,7 @@ module tamarisk_hop #(
     // The CW stop carries the responses and read data of CCW entries, and the CCW stop those of CW entries.
     hop_ring_stop u_stop_cw (
         .clk              (clk),
+        .reset            (reset),
         .scan_enable      (scan_en),
         .stop_enable      (cw_enable),
         .stop_id          (stop_id),
@@ -505,6 +455,7 @@ module tamarisk_hop #(
         .lookup_requester (cw_lookup_requester),
         .lookup_txn       (cw_lookup_txn),
         .lookup_write     (cw_lookup_write),
+        .lookup_escalated (cw_lookup_escalated),
         .bounce           (cw_bounce),
         .response_valid   (ccw_response_valid),
         .response_flit    (ccw_response_flit),
@@ -522,6 +473,7 @@ module tamarisk_hop #(
 
     hop_ring_stop u_stop_ccw (
         .clk              (clk),
+        .reset            (reset),
         .scan_enable      (scan_en),
         .stop_enable      (ccw_enable),
         .stop_id          (stop_id),
@@ -546,6 +498,7 @@ module tamarisk_hop #(
         .lookup_requester (ccw_lookup_requester),
         .lookup_txn       (ccw_lookup_txn),
         .lookup_write     (ccw_lookup_write),
+        .lookup_escalated (ccw_lookup_escalated),
         .bounce           (ccw_bounce),
         .response_valid   (cw_response_valid),
         .response_flit    (cw_response_flit),
@@ -600,8 +553,8 @@ module tamarisk_hop #(
         .clk                 (clk),
         .reset               (reset),
         .scan_enable         (scan_en),
-        .epoch               (epoch_q),
-        .flush_done          (flush_done_q),
+        .epoch               (epoch),
+        .flush_done          (flush_done),
         .entry_waiting_data  (entry_waiting_data[HALF-1:0]),
         .entry_issued        (entry_issued[HALF-1:0]),
         .entry_write         (entry_write[HALF-1:0]),
@@ -649,8 +602,8 @@ module tamarisk_hop #(
         .clk                 (clk),
         .reset               (reset),
         .scan_enable         (scan_en),
-        .epoch               (epoch_q),
-        .flush_done          (flush_done_q),
+        .epoch               (epoch),
+        .flush_done          (flush_done),
         .entry_waiting_data  (entry_waiting_data[TRACKER_DEPTH-1:HALF]),
         .entry_issued        (entry_issued[TRACKER_DEPTH-1:HALF]),
         .entry_write         (entry_write[TRACKER_DEPTH-1:HALF]),
