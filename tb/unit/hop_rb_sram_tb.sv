@@ -41,7 +41,7 @@ module hop_rb_sram_tb;
     // Inputs change at the falling edge, so the model steps there too
     task automatic step();
         if (read_enable) begin
-            expected = model[read_address];
+            expected = break_expected ? model[read_address] ^ 46'd1 : model[read_address];
             expected_valid = 1'b1;
         end
         if (write_enable)
@@ -49,7 +49,7 @@ module hop_rb_sram_tb;
         @(negedge clk);
         if (expected_valid) begin
             checks++;
-            if (read_data !== (break_expected ? expected ^ 46'd1 : expected)) begin
+            if (read_data !== expected) begin
                 errors++;
                 if (errors <= 10)
                     $display("FAIL read_data %h, expected %h", read_data, expected);

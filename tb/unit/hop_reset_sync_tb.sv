@@ -24,7 +24,9 @@ module hop_reset_sync_tb;
 
     task automatic check(string what, logic got, logic want);
         checks++;
-        if (got !== (break_expected ? ~want : want)) begin
+        if (break_expected)
+            want = ~want;
+        if (got !== want) begin
             errors++;
             if (errors <= 10)
                 $display("FAIL %s at %0t: got %b, expected %b", what, $time, got, want);
@@ -33,7 +35,10 @@ module hop_reset_sync_tb;
 
     // Change the input at a random point between edges, then count edges until the output follows
     task automatic change_and_count(logic level);
-        #($urandom_range(1000) * 0.001);
+        int delay_ps = $urandom_range(1200, 1);
+        if (delay_ps == 625)
+            delay_ps++;
+        #(delay_ps * 0.001);
         reset_n_async = level;
         #0.001;
         check("output held before the first edge", reset, level);
