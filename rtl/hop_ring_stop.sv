@@ -247,7 +247,8 @@ module hop_ring_stop (
     always_ff @(posedge dat_entry_clk)
         dat_entry_q <= dat_in_flit;
 
-    assign dat_for_stop = dat_entry_valid_q && stop_enable && (dat_entry_q.dest == stop_id);
+    // Data ejection ignores the stop enable, so writes accepted before a stop is disabled still complete.
+    assign dat_for_stop = dat_entry_valid_q && (dat_entry_q.dest == stop_id);
 
     // data lane: match register, where the shadow decides whether the beat is stored
     logic       dat_match_valid_q;

@@ -12,6 +12,7 @@ module hop_slice_arb #(
     input  logic                             clk,
     input  logic                             reset,
     input  logic                             scan_enable,
+    input  logic                             rr_in_reset,
     output logic                             flush_done,
     output logic                             epoch,
 
@@ -90,14 +91,20 @@ module hop_slice_arb #(
     endfunction
 
     // Reset epoch. It has no reset of its own: it flips as each rst_n reset ends, so that slice tags from
-    // before the reset no longer match.
+    // before the reset no longer match. A reset in which the register-ring domain was also seen in reset,
+    // such as the power-on reset, leaves it 0 instead, so that it is defined from then on.
     logic reset_delayed_q;
+    logic rr_reset_seen_q;
     logic epoch_q;
 
     always_ff @(posedge clk) begin
         reset_delayed_q <= reset;
+        if (reset && !reset_delayed_q)
+            rr_reset_seen_q <= rr_in_reset;
+        else if (reset)
+            rr_reset_seen_q <= rr_reset_seen_q || rr_in_reset;
         if (reset_delayed_q && !reset)
-            epoch_q <= !epoch_q;
+            epoch_q <= rr_reset_seen_q ? 1'b0 : !epoch_q;
     end
 
     assign epoch = epoch_q;

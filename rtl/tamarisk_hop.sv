@@ -115,6 +115,17 @@ module tamarisk_hop #(
         .reset         (rr_reset)
     );
 
+    // rr_rst_n as seen from the clk domain, for the epoch rule. It has no reset, because it must be
+    // watched while the clk domain is itself in reset.
+    logic rr_reset_n_seen;
+
+    hop_sync u_rr_reset_seen_sync (
+        .clk      (clk),
+        .reset    (1'b0),
+        .async_in (rr_rst_n),
+        .sync_out (rr_reset_n_seen)
+    );
+
     // lookups are taken only once the slice flush is complete
     logic flush_done;
     logic epoch;
@@ -370,6 +381,7 @@ module tamarisk_hop #(
         .clk                   (clk),
         .reset                 (reset),
         .scan_enable           (scan_en),
+        .rr_in_reset           (!rr_reset_n_seen),
         .flush_done            (flush_done),
         .epoch                 (epoch),
         .entry_ready           (entry_ready),
