@@ -18,19 +18,22 @@ module hop_secded_dec (
         return position;
     endfunction
 
+    function automatic logic [127:0] check_mask(int unsigned check_index);
+        logic [127:0] mask = '0;
+        for (int unsigned index = 0; index < 128; index++)
+            mask[index] = ((data_position(index) >> check_index) & 1) != 0;
+        return mask;
+    endfunction
+
     // Syndrome and overall parity
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [8:0] recomputed;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0] syndrome;
     logic       parity_error;
 
-    hop_secded_enc u_recompute (
-        .data  (data),
-        .check (recomputed)
-    );
+    for (genvar i = 0; i < 8; i++) begin : g_syndrome
+        localparam logic [127:0] MASK = check_mask(i);
+        assign syndrome[i] = ^{data & MASK, check[i]};
+    end
 
-    assign syndrome = recomputed[7:0] ^ check[7:0];
     assign parity_error = ^{check, data};
 
     // Correction
