@@ -536,9 +536,12 @@ A request with ``hops`` above 0 passes with ``hops`` one less. A request with
 register file over a four-phase handshake into the ``clk`` domain. The
 response (``response`` = 1, ``hops`` = 0, ``write`` and ``address`` copied,
 ``data`` the read data or the written data) is injected later into an empty
-slot. A request that arrives while an access is in progress is turned into a
-busy response in its own slot. While the ``clk`` domain is in reset, a taken
-request is answered with status 1 without an access. Responses pass unchanged.
+slot. From the time a request is taken until its response has left, any other
+request with ``hops`` = 0 is turned into a busy response in its own slot (the
+request unchanged but for ``response`` = 1 and status 3). While the ``clk``
+domain is seen in reset, a taken request is answered with status 1, without an
+access, in a later empty slot, with the request's own data. Responses pass
+unchanged.
 
 The handshake is four-phase: the node holds the packet and raises its request,
 the register file makes the access and raises its acknowledge with the read
@@ -551,7 +554,10 @@ view of the other's reset resets to "in reset".
 Registers
 ---------
 
-Registers are 32 bits. A write to a counter clears it. Counters wrap.
+Registers are 32 bits. A write to a counter clears it, and an event in the
+same cycle as the write is not counted. Counters wrap. Writes to read-only
+registers and to reserved bits are ignored and answer status 0. A read of an
+unknown address returns data 0.
 
 .. list-table::
    :header-rows: 1
