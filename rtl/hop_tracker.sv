@@ -137,59 +137,56 @@ module hop_tracker #(
     logic [TRACKER_DEPTH-1:0] entry_respond;
     logic [TRACKER_DEPTH-1:0] entry_retry_response;
 
-    // address match
+    // address and stamp compares, every entry against both lookups in parallel
     logic [TRACKER_DEPTH-1:0] cw_hit;
+    logic [TRACKER_DEPTH-1:0] cw_older_than_entry;
+    logic [TRACKER_DEPTH-1:0] cw_equal_age_entry;
     logic [TRACKER_DEPTH-1:0] ccw_hit;
+    logic [TRACKER_DEPTH-1:0] ccw_older_than_entry;
+    logic [TRACKER_DEPTH-1:0] ccw_equal_age_entry;
 
-    for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_match
-        assign cw_hit[i]  = entry_live[i] && (entry_address[i] == cw_lookup_address);
-        assign ccw_hit[i] = entry_live[i] && (entry_address[i] == ccw_lookup_address);
+    for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_compare
+        assign cw_hit[i]               = entry_live[i] && (entry_address[i] == cw_lookup_address);
+        assign cw_older_than_entry[i]  = stamp_older(cw_lookup_stamp, entry_stamp[i]);
+        assign cw_equal_age_entry[i]   = stamp_equal_age(cw_lookup_stamp[8:0], entry_stamp[i][8:0]);
+        assign ccw_hit[i]              = entry_live[i] && (entry_address[i] == ccw_lookup_address);
+        assign ccw_older_than_entry[i] = stamp_older(ccw_lookup_stamp, entry_stamp[i]);
+        assign ccw_equal_age_entry[i]  = stamp_equal_age(ccw_lookup_stamp[8:0], entry_stamp[i][8:0]);
     end
 
-    // Reduce the hits to one set of signals per lookup. At most one live entry holds a line, so the
-    // hit entry's stamp and escalated bit come out of a plain AND-OR and are compared only once.
-    logic       cw_hit_any;
-    logic       cw_hit_blocked;
-    logic [9:0] cw_table_stamp;
-    logic       cw_table_escalated;
-    logic       ccw_hit_any;
-    logic       ccw_hit_blocked;
-    logic [9:0] ccw_table_stamp;
-    logic       ccw_table_escalated;
-
-    // The arbiter's go depends on sl_req_ready, so it joins the hit reduction at its last gate.
-    assign cw_hit_any         = |cw_hit;
-    assign cw_hit_blocked     = (|(cw_hit & entry_issued)) || (select_go && (|(cw_hit & candidate)));
-    assign cw_table_escalated = |(cw_hit & entry_escalated);
-    assign ccw_hit_any         = |ccw_hit;
-    assign ccw_hit_blocked     = (|(ccw_hit & entry_issued)) || (select_go && (|(ccw_hit & candidate)));
-    assign ccw_table_escalated = |(ccw_hit & entry_escalated);
-
-    always_comb begin
-        cw_table_stamp  = '0;
-        ccw_table_stamp = '0;
-        for (int i = 0; i < TRACKER_DEPTH; i++) begin
-            cw_table_stamp  = cw_table_stamp | ({10{cw_hit[i]}} & entry_stamp[i]);
-            ccw_table_stamp = ccw_table_stamp | ({10{ccw_hit[i]}} & entry_stamp[i]);
-        end
-    end
-
-    // stamp order
+    // OR trees down to one set of signals per lookup. At most one live entry holds a line, so each
+    // signal describes that one entry, and the rule is applied once after the reduction.
+    logic cw_hit_any;
+    logic cw_hit_blocked;
     logic cw_older_than_table;
     logic cw_equal_age_table;
+    logic cw_table_escalated;
+    logic ccw_hit_any;
+    logic ccw_hit_blocked;
     logic ccw_older_than_table;
     logic ccw_equal_age_table;
+    logic ccw_table_escalated;
+
+    // The arbiter's go depends on sl_req_ready, so it joins the reduction at its last gate.
+    assign cw_hit_any           = |cw_hit;
+    assign cw_hit_blocked       = (|(cw_hit & entry_issued)) || (select_go && (|(cw_hit & candidate)));
+    assign cw_older_than_table  = |(cw_hit & cw_older_than_entry);
+    assign cw_equal_age_table   = |(cw_hit & cw_equal_age_entry);
+    assign cw_table_escalated   = |(cw_hit & entry_escalated);
+    assign ccw_hit_any          = |ccw_hit;
+    assign ccw_hit_blocked      = (|(ccw_hit & entry_issued)) || (select_go && (|(ccw_hit & candidate)));
+    assign ccw_older_than_table = |(ccw_hit & ccw_older_than_entry);
+    assign ccw_equal_age_table  = |(ccw_hit & ccw_equal_age_entry);
+    assign ccw_table_escalated  = |(ccw_hit & entry_escalated);
+
+    // CW against CCW
     logic cw_ccw_same_line;
     logic ccw_older_than_cw;
     logic cw_ccw_equal_age;
 
-    assign cw_older_than_table  = stamp_older(cw_lookup_stamp, cw_table_stamp);
-    assign cw_equal_age_table   = stamp_equal_age(cw_lookup_stamp[8:0], cw_table_stamp[8:0]);
-    assign ccw_older_than_table = stamp_older(ccw_lookup_stamp, ccw_table_stamp);
-    assign ccw_equal_age_table  = stamp_equal_age(ccw_lookup_stamp[8:0], ccw_table_stamp[8:0]);
-    assign cw_ccw_same_line     = cw_lookup_valid && ccw_lookup_valid && (cw_lookup_address == ccw_lookup_address);
-    assign ccw_older_than_cw    = stamp_older(ccw_lookup_stamp, cw_lookup_stamp);
-    assign cw_ccw_equal_age     = stamp_equal_age(ccw_lookup_stamp[8:0], cw_lookup_stamp[8:0]);
+    assign cw_ccw_same_line  = cw_lookup_valid && ccw_lookup_valid && (cw_lookup_address == ccw_lookup_address);
+    assign ccw_older_than_cw = stamp_older(ccw_lookup_stamp, cw_lookup_stamp);
+    assign cw_ccw_equal_age  = stamp_equal_age(ccw_lookup_stamp[8:0], cw_lookup_stamp[8:0]);
 
     // decision points
     logic cw_wins_table;
