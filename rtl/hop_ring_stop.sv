@@ -4,7 +4,7 @@
 // this stop is stamped at the entry edge, looked up in the tracker from the lookup register, and leaves the
 // exit register as an empty slot or as a retry in its own slot. Write data for a waiting entry is handed to
 // the bank in the data lane's second stage and leaves an empty slot, and responses and read data of the
-// other ring's entries are injected into empty slots. No register here is reset. While the block is in
+// other ring's entries are injected into empty slots. No register here is reset, and while the block is in
 // reset the stop neither ejects nor injects, so every flit passes through unchanged.
 module hop_ring_stop (
     input  logic         clk,

@@ -71,8 +71,8 @@ module hop_slice_data #(
 );
 
     localparam int HALF               = TRACKER_DEPTH / 2;
-    localparam int WRITE_QUEUE_WRITES = 4;
-    localparam int READ_QUEUE_FLITS   = 4;
+    localparam int PENDING_WRITES   = 4;
+    localparam int READ_QUEUE_FLITS = 4;
 
     typedef struct packed {
         logic [255:0] data;
@@ -151,8 +151,9 @@ module hop_slice_data #(
     assign bank_write_enable  = stored;
     assign bank_write_address = {store_entry, store_beat};
 
-    // writes waiting for their bank reads, in issue order
-    logic [5:0] pending_tag_q [WRITE_QUEUE_WRITES];
+    // Writes waiting for their bank reads, in issue order. The arbiter admits at most eight beats a
+    // direction until they are sent, so four places always suffice.
+    logic [5:0] pending_tag_q [PENDING_WRITES];
     logic [1:0] pending_head_q;
     logic [1:0] pending_tail_q;
     logic [2:0] pending_count_q;
@@ -180,27 +181,28 @@ module hop_slice_data #(
             pending_tag_q[pending_tail_q] <= write_issue_tag;
 
     // bank read, one word a cycle while the pipeline has room
-    logic       read_beat_q;
-    logic       read_now;
-    logic       macro_valid_q;
-    logic [5:0] macro_tag_q;
-    logic       macro_last_q;
-    logic       macro_free;
-    logic       word_valid_q;
-    logic [5:0] word_tag_q;
-    logic       word_last_q;
+    logic         read_beat_q;
+    logic         read_now;
+    logic         macro_valid_q;
+    logic [5:0]   macro_tag_q;
+    logic         macro_last_q;
+    logic         macro_free;
+    logic         word_valid_q;
+    logic [5:0]   word_tag_q;
+    logic         word_last_q;
     logic [273:0] word_q;
-    logic       word_clk;
-    logic       word_free;
-    logic       word_load;
-    logic       beat_push;
-    logic       skid_valid_q;
+    logic         word_clk;
+    logic         word_free;
+    logic         word_load;
+    logic         beat_push;
+    logic         skid_valid_q;
 
-    assign beat_push  = word_valid_q && !skid_valid_q;
-    assign word_free  = !word_valid_q || beat_push;
-    assign word_load  = macro_valid_q && word_free;
-    assign macro_free = !macro_valid_q || word_load;
-    assign read_now   = (pending_count_q != 3'd0) && macro_free;
+    // The macro holds its output while it is not read, so it is the first stage of the pipeline.
+    assign beat_push   = word_valid_q && !skid_valid_q;
+    assign word_free   = !word_valid_q || beat_push;
+    assign word_load   = macro_valid_q && word_free;
+    assign macro_free  = !macro_valid_q || word_load;
+    assign read_now    = (pending_count_q != 3'd0) && macro_free;
     assign pending_pop = read_now && read_beat_q;
 
     assign bank_read_enable  = read_now;
