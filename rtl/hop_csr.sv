@@ -7,6 +7,7 @@
 module hop_csr (
     input  logic        clk,
     input  logic        reset,
+    input  logic        scan_enable,
 
     input  logic        rr_request,
     input  logic        rr_write,
@@ -49,10 +50,8 @@ module hop_csr (
     localparam logic [1:0] STATUS_DONE = 2'd0;
     localparam logic [1:0] STATUS_NO_REGISTER = 2'd2;
 
-    // This module has no scan-enable input, so the clock gates' test pins are tied low. Until one is
-    // added, the gated registers shift only in cycles where their functional enable is high.
     logic test_enable;
-    assign test_enable = 1'b0;
+    assign test_enable = scan_enable;
 
     // Handshake synchronizers
     logic request_seen;

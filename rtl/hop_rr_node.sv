@@ -6,6 +6,7 @@
 module hop_rr_node (
     input  logic        rr_clk,
     input  logic        reset,
+    input  logic        scan_enable,
 
     input  logic        rr_in_valid,
     input  logic [46:0] rr_in_packet,
@@ -26,10 +27,8 @@ module hop_rr_node (
     localparam logic [1:0] STATUS_MAIN_RESET = 2'd1;
     localparam logic [1:0] STATUS_BUSY = 2'd3;
 
-    // This module has no scan-enable input, so the clock gates' test pins are tied low. Until one is
-    // added, the gated registers shift only in cycles where their functional enable is high.
     logic test_enable;
-    assign test_enable = 1'b0;
+    assign test_enable = scan_enable;
 
     // Synchronizers from the clk domain
     logic ack_seen;

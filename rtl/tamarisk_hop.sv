@@ -197,6 +197,7 @@ module tamarisk_hop #(
     hop_csr u_csr (
         .clk                 (clk),
         .reset               (reset),
+        .scan_enable         (scan_en),
         .rr_request          (rr_request),
         .rr_write            (rr_write),
         .rr_address          (rr_address),
@@ -226,6 +227,7 @@ module tamarisk_hop #(
     hop_rr_node u_rr_node (
         .rr_clk        (rr_clk),
         .reset         (rr_reset),
+        .scan_enable   (scan_en),
         .rr_in_valid   (rr_in_valid),
         .rr_in_packet  (rr_in_packet),
         .rr_out_valid  (rr_out_valid),

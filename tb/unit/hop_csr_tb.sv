@@ -36,6 +36,7 @@ module hop_csr_tb;
     hop_csr dut (
         .clk                 (clk),
         .reset               (reset),
+        .scan_enable         (1'b0),
         .rr_request          (rr_request),
         .rr_write            (rr_write),
         .rr_address          (rr_address),

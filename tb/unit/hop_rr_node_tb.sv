@@ -47,6 +47,7 @@ module hop_rr_node_tb;
     hop_csr u_csr (
         .clk                 (clk),
         .reset               (reset),
+        .scan_enable         (1'b0),
         .rr_request          (rr_request),
         .rr_write            (rr_write),
         .rr_address          (rr_address),
@@ -76,6 +77,7 @@ module hop_rr_node_tb;
     hop_rr_node dut (
         .rr_clk        (rr_clk),
         .reset         (rr_reset),
+        .scan_enable   (1'b0),
         .rr_in_valid   (rr_in_valid),
         .rr_in_packet  (rr_in_packet),
         .rr_out_valid  (rr_out_valid),
