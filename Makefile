@@ -1,0 +1,97 @@
+# Tamarisk-HOP build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 6
+RTL_DIR ?= rtl
+
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS := $(FLOW_WORK)/results/asap7/tamarisk_hop/base
+LOGS := $(FLOW_WORK)/logs/asap7/tamarisk_hop/base
+STAMPS := build/flow/stamps
+OUT := build/tamarisk_hop
+
+# The platform overwrites DONT_USE_CELLS from the design configuration, so it
+# is given on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+SETTINGS := NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE)
+
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC := constraints/tamarisk_hop.sdc
+SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk flow/layer_rc.tcl flow/synth.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.mk flow/pins.tcl flow/scan_replace.tcl \
+	flow/macros.tcl flow/pdn.tcl flow/reserve.tcl
+PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/place.mk flow/regions.tcl flow/connect_supplies.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan global-place place ci-flow check-constraints check-floorplan check-cases picture \
+	clean-flow FORCE
+
+all: place
+
+# Content stamps
+$(STAMPS)/synth: FORCE
+	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(SYNTH_INPUTS)
+$(STAMPS)/floorplan: $(OUT)/synth.v FORCE
+	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(FLOORPLAN_INPUTS) $(OUT)/synth.v $(RESULTS)/1_synth.sdc
+$(STAMPS)/global-place: $(OUT)/floorplan.odb FORCE
+	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(PLACE_INPUTS) $(OUT)/floorplan.odb $(RESULTS)/2_floorplan.sdc
+$(STAMPS)/place: $(OUT)/global_place.odb FORCE
+	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(PLACE_INPUTS) $(OUT)/global_place.odb $(RESULTS)/2_floorplan.sdc
+
+# Synthesis
+synth: $(OUT)/synth.v
+$(OUT)/synth.v: $(STAMPS)/synth
+	@test -n "$(RTL)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(@D)
+	cp $(RESULTS)/1_2_yosys.v $@
+
+# Floorplan, macros, taps and power grid
+floorplan: $(OUT)/floorplan.odb
+$(OUT)/floorplan.odb: $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+# Global placement, the last stage of ci-flow
+global-place: $(OUT)/global_place.odb
+$(OUT)/global_place.odb: $(STAMPS)/global-place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+
+# Resizing and detailed placement
+place: $(OUT)/placed.odb
+$(OUT)/placed.odb: $(STAMPS)/place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) 3_place.odb.def
+	cp $(RESULTS)/3_place.odb.def $(OUT)/placed.def
+	cp $(RESULTS)/3_place.odb $@
+
+# Checks on the placed design
+CHECK_ODB ?= $(OUT)/global_place.odb
+CHECK_CASE ?=
+check-constraints: $(CHECK_ODB)
+	for mode in flow func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_$$mode \
+			CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_MODE=$$mode || exit 1; \
+	done
+check-floorplan: $(CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_CASE=$(CHECK_CASE)
+
+ci-flow: global-place
+	$(MAKE) --no-print-directory check-constraints check-floorplan
+
+# Each floorplan check fails once on its own bad input
+check-cases: $(OUT)/global_place.odb
+	tests/run_cases.sh
+
+picture: $(OUT)/placed.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/layout_picture.tcl \
+		-- $(OUT)/placed.odb doc/layout_placed.png
+
+clean-flow:
+	rm -rf build/flow $(OUT)

@@ -1,0 +1,394 @@
+# Floorplan and scan targets on the database CHECK_ODB, against the flow's settings
+
+read_db $::env(CHECK_ODB)
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures {}
+
+proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+
+proc report {check ok message} {
+    upvar failures failures
+    if {$ok} {
+        puts "check_floorplan: $check: pass ($message)"
+    } else {
+        puts "check_floorplan: $check: FAIL ($message)"
+        lappend failures $check
+    }
+}
+
+proc overlaps {a b} {
+    return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] eq "CORE"} {
+        lappend cells $inst
+    }
+}
+
+# Utilization: the core holds the synthesized cells and the macros at 46%
+set synthesis [odb::dbDatabase_create]
+odb::read_db $synthesis $::env(RESULTS_DIR)/1_synth.odb
+set synthesized 0.0
+foreach inst [[[$synthesis getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $synthesized / $core_area}]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+report utilization [expr {$::env(CORE_UTILIZATION) == 46 && abs($utilization - 46.0) < 1.0 \
+    && abs($aspect - 2.0) < 0.05}] \
+    [format "%.1f%% of %.0f um2 for %.0f um2 synthesized, %.3f:1, setting %s%%" \
+        $utilization $core_area $synthesized $aspect $::env(CORE_UTILIZATION)]
+
+# Macro legality: inside the core, on the manufacturing grid, fixed, no overlap
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set problems {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] \
+        || [$box yMax] > [$core yMax]} {
+        lappend problems "[$macro getName] outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend problems "[$macro getName] is off the manufacturing grid"
+    }
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend problems "[$macro getName] is [$macro getPlacementStatus]"
+    }
+    foreach other $macros {
+        if {$other ne $macro && [overlaps $box [$other getBBox]]} {
+            lappend problems "[$macro getName] overlaps [$other getName]"
+        }
+    }
+}
+report macro_legality [expr {[llength $macros] == 12 && ![llength $problems]}] \
+    "[llength $macros] macros[expr {[llength $problems] ? ": [lindex $problems 0]" : ""}]"
+
+# Macro position and orientation
+# Bank CW fills the south-west and bank CCW the south-east, flush with the
+# south core edge. Pairs stand back to back, and the pin edge of every macro
+# (west in R0, east in MY) faces a channel of at least HOP_CHANNEL_UM.
+set channel [expr {$::env(HOP_CHANNEL_UM) * $dbu}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set problems {}
+foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    set orient [$macro getOrient]
+    if {![regexp {^u_bank_(cw|ccw)\.u_sram[0-5]\.u_macro$} $name -> bank]} {
+        lappend problems "$name is not a retry-buffer macro"
+        continue
+    }
+    if {($bank eq "cw") != ([$box xMax] <= $centre_x)} {
+        lappend problems "$name is in the wrong half"
+    }
+    if {[$box yMin] != [$core yMin]} {
+        lappend problems "$name is not flush with the south core edge"
+    }
+    if {$orient ni {R0 MY}} {
+        lappend problems "$name is in $orient"
+        continue
+    }
+    set pin_side [expr {$orient eq "R0" ? "west" : "east"}]
+    set back_x [expr {$pin_side eq "west" ? [$box xMax] : [$box xMin]}]
+    set face_x [expr {$pin_side eq "west" ? [$box xMin] : [$box xMax]}]
+    set partner 0
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set other_box [$other getBBox]
+        set other_face [expr {[$other getOrient] eq "R0" ? [$other_box xMin] : [$other_box xMax]}]
+        if {[$other_box xMin] == $back_x || [$other_box xMax] == $back_x} {
+            if {$other_face != $back_x} {
+                set partner 1
+            }
+        }
+        if {$pin_side eq "west" && [$other_box xMax] <= $face_x && [$other_box xMax] > $face_x - $channel} {
+            lappend problems "$name faces [$other getName] across less than a channel"
+        }
+        if {$pin_side eq "east" && [$other_box xMin] >= $face_x && [$other_box xMin] < $face_x + $channel} {
+            lappend problems "$name faces [$other getName] across less than a channel"
+        }
+    }
+    if {!$partner} {
+        lappend problems "$name has no back-to-back partner"
+    }
+    if {($pin_side eq "west" && $face_x - [$core xMin] < $channel) \
+        || ($pin_side eq "east" && [$core xMax] - $face_x < $channel)} {
+        lappend problems "$name faces the core edge across less than a channel"
+    }
+}
+report macro_placement [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [lindex $problems 0] : "two banks of three back-to-back pairs"}]
+
+# Keep-outs: no row within the halo of a macro, and no cell once legalized
+set legal [expr {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)}]
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set problems {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set keepout [odb::Rect]
+    $keepout init [expr {[$box xMin] - $halo_x + 1}] [expr {[$box yMin] - $halo_y + 1}] \
+        [expr {[$box xMax] + $halo_x - 1}] [expr {[$box yMax] + $halo_y - 1}]
+    foreach row [$block getRows] {
+        if {[overlaps $keepout [$row getBBox]]} {
+            lappend problems "row [$row getName] enters the keep-out of [$macro getName]"
+            break
+        }
+    }
+    if {$legal} {
+        foreach cell $cells {
+            if {[overlaps $keepout [$cell getBBox]]} {
+                lappend problems "[$cell getName] is in the keep-out of [$macro getName]"
+                break
+            }
+        }
+    }
+}
+report keepouts [expr {$halo_x > 0 && $halo_y > 0 && ![llength $problems]}] \
+    [expr {[llength $problems] ? [lindex $problems 0] : "[um $halo_x] x [um $halo_y] um around each macro"}]
+
+# Pin sides
+# Ring pins stand above the macro rows, each bit of a lane at one height on
+# both edges. Slice pins sit on the south edge in their half, the rest north.
+set macro_top [$core yMin]
+foreach macro $macros {
+    set macro_top [expr {max($macro_top, [[$macro getBBox] yMax])}]
+}
+proc pin_box {bterm} {
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+        return ""
+    }
+    return [[lindex [[lindex $pins 0] getBoxes] 0]]
+}
+set problems {}
+set heights [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+        lappend problems "$name has [llength $pins] pins"
+        continue
+    }
+    set shape [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$shape getTechLayer] getName]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    if {[$shape xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$shape xMax] == [$die xMax]} {
+        set side east
+    } elseif {[$shape yMin] == [$die yMin]} {
+        set side south
+    } elseif {[$shape yMax] == [$die yMax]} {
+        set side north
+    } else {
+        set side inside
+    }
+    set layers {M5}
+    if {[regexp {^(cw|ccw)_(req|rsp|dat)_(in|out)_(.*)$} $name -> ring lane direction bit]} {
+        set want [expr {($ring eq "cw") == ($direction eq "in") ? "west" : "east"}]
+        set layers {M4 M6}
+        if {$y <= $macro_top} {
+            lappend problems "$name is level with the macro rows"
+        }
+        dict lappend heights ${ring}_${lane}_$bit [list $layer $y]
+    } elseif {[regexp {^sl_(cw|ccw)_} $name -> ring]} {
+        set want south
+        if {($ring eq "cw") != ($x < $centre_x)} {
+            lappend problems "$name is under the wrong half"
+        }
+    } elseif {[string match sl_* $name]} {
+        set want south
+        if {abs($x - $centre_x) > 0.1 * [$core dx]} {
+            lappend problems "$name is away from the centre"
+        }
+    } else {
+        set want north
+        if {abs($x - $centre_x) > [$core dx] / 6} {
+            lappend problems "$name is away from the centre"
+        }
+    }
+    if {$side ne $want} {
+        lappend problems "$name is on the $side edge, not $want"
+    }
+    if {$layer ni $layers} {
+        lappend problems "$name is on $layer"
+    }
+}
+dict for {bit places} $heights {
+    if {[llength $places] != 2 || [lindex $places 0] ne [lindex $places 1]} {
+        lappend problems "$bit enters and leaves at different heights"
+    }
+}
+report pin_sides [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [lindex $problems 0] : "[llength [$block getBTerms]] ports"}]
+
+# Routing layers: signals on M1 to M7
+set top_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+set problems {}
+if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
+    lappend problems "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER)"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer M7] getRoutingLevel]} {
+                lappend problems "[$bterm getName] is on [[$shape getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireShapeItr]
+    $decoder begin [$net getWire]
+    while {[$decoder next shape]} {
+        set layer [$shape getTechLayer]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 7} {
+            lappend problems "net [$net getName] is routed on [$layer getName]"
+            break
+        }
+    }
+}
+report routing_layers [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [lindex $problems 0] : "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"}]
+
+# M7 reservation: a third of the M7 tracks, in bands over the full die height
+set m7 [$tech findLayer M7]
+set tracks {}
+foreach x [[$block findTrackGrid $m7] getGridX] {
+    if {$x > [$die xMin] && $x < [$die xMax]} {
+        lappend tracks $x
+    }
+}
+set covered 0
+set bands 0
+set half_width [expr {[$m7 getWidth] / 2}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m7 || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
+    incr bands
+    foreach x $tracks {
+        if {$x - $half_width >= [$box xMin] && $x + $half_width <= [$box xMax]} {
+            incr covered
+        }
+    }
+}
+set share [expr {double($covered) / [llength $tracks]}]
+report m7_reservation [expr {$share >= 1.0 / 3 - 0.001}] \
+    [format "%d of %d tracks (%.1f%%) in %d bands" $covered [llength $tracks] [expr {100 * $share}] $bands]
+
+# SLVT share of the standard cells, taps and fill left out
+set logic 0
+set slvt 0
+foreach cell $cells {
+    set master [[$cell getMaster] getName]
+    if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+    }
+}
+set share [expr {100.0 * $slvt / max($logic, 1)}]
+report slvt_share [expr {$share <= 32.0}] [format "%d of %d cells (%.1f%%)" $slvt $logic $share]
+
+# Supplies: every cell and macro has VDD and VSS on the grid
+set problems {}
+foreach inst [concat $macros $cells] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+            lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not on $want"
+        }
+    }
+}
+# Before legalization cells stand off their rails, so only the grid and the
+# fixed macros are traced then.
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}[expr {$legal ? "" : "-floorplanning"}]} message]} {
+        lappend problems "check_power_grid $net: $message"
+    }
+}
+report supplies [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [lindex $problems 0] : "VDD and VSS reach every cell and macro"}]
+
+# Scan chains: eight from scan_in to scan_out once stitched
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]]} {
+        set stitched 1
+    }
+}
+if {!$stitched} {
+    report scan_chains 1 "not stitched yet"
+} else {
+    set chains 0
+    set lengths {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set visited [dict create]
+        while {$net ne "NULL"} {
+            set next "NULL"
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[dict exists $visited [$inst getName]]} continue
+                set pin [[$load getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SI"} {
+                    incr length
+                } elseif {![string match BUF* $master] && ![string match DLL* $master] \
+                    && ![string match HB* $master]} {
+                    continue
+                }
+                dict set visited [$inst getName] 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        set next [$output getNet]
+                    }
+                }
+                break
+            }
+            if {$next ne "NULL" && [llength [$next getBTerms]]} {
+                if {[[lindex [$next getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
+                    incr chains
+                }
+                break
+            }
+            set net $next
+        }
+        lappend lengths $length
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    report scan_chains [expr {$chains == 8 && $spread <= 1}] "$chains complete chains, lengths $lengths"
+}
+
+if {[llength $failures]} {
+    puts "check_floorplan: FAIL: [join $failures {, }]"
+    exit 1
+}
+puts "check_floorplan: all checks pass"

@@ -1,0 +1,17 @@
+#!/bin/sh
+# Usage: stamp.sh STAMP FILE... (settings text on standard input)
+# The stamp is rewritten only when the content of its inputs changes, so make
+# redoes a stage on a change of content and never on a change of date alone.
+set -eu
+stamp=$1
+shift
+mkdir -p "$(dirname "$stamp")"
+{
+    cat
+    sha256sum "$@"
+} >"$stamp.new"
+if cmp -s "$stamp.new" "$stamp"; then
+    rm -f "$stamp.new"
+else
+    mv "$stamp.new" "$stamp"
+fi
