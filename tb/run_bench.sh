@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Builds the testbench with Verilator under build/bench and runs every run, four at a time.
+# Usage: tb/run_bench.sh [plusargs of one run]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+out=build/bench
+mkdir -p "$out/logs"
+
+if [ -f design.json ]; then
+  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+else
+  rtl=(rtl/*.sv)
+fi
+bench=(tb/hop_tb_pkg.sv tb/models/icg_cell.sv sim/fakeregfile_32x46.sv tb/hop_scoreboard.sv tb/hop_slice_model.sv
+       tb/hop_rr_master.sv tb/hop_ring_model.sv tb/tamarisk_hop_tb.sv)
+
+taskset -c 0-3 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module tamarisk_hop_tb -Mdir "$out/obj" -o tamarisk_hop_tb "${bench[@]:0:3}" "${rtl[@]}" "${bench[@]:3}" \
+  > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+
+runs=("+test=workload" "+test=conflict" "+test=starvation" "+test=replay" "+test=ecc" "+test=latency"
+      "+test=regring" "+test=reset_main" "+test=reset_rr" "+test=reset_both" "+test=random +seed=1" "+test=full")
+if [ $# -gt 0 ]; then
+  runs=("$*")
+fi
+
+run_one() {
+  local args=$1
+  local name
+  name=$(echo "$args" | tr -d '+' | tr ' ' ',')
+  local start=$SECONDS
+  # shellcheck disable=SC2086
+  ./build/bench/obj/tamarisk_hop_tb $args +period_ns=1.25 > "build/bench/logs/$name.log" 2>&1 || true
+  local last
+  last=$(tail -n 1 "build/bench/logs/$name.log")
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "build/bench/logs/$name.log"; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s): $(grep -m1 'BENCH FAIL' "build/bench/logs/$name.log" || echo "$last")"
+  fi
+  grep '^FIGURE' "build/bench/logs/$name.log" || true
+}
+export -f run_one
+
+start=$SECONDS
+printf '%s\n' "${runs[@]}" | taskset -c 0-3 xargs -P 4 -I{} bash -c 'run_one "$@"' _ {}
+echo "all runs: $((SECONDS - start)) s"

@@ -1,0 +1,1054 @@
+`timescale 1ns / 1ps
+
+module tamarisk_hop_tb;
+  import hop_tb_pkg::*;
+
+  localparam logic [4:0] HOME = 5'd9;
+  localparam logic [31:0] CTRL_ON = {19'd0, HOME, 8'h03};
+  localparam real RR_PERIOD_NS = 10.0;
+  localparam real MIN_RESET_NS = 40.0;
+
+  // Run options
+  string test = "workload";
+  int    seed = 1;
+  real   period_ns = 1.25;
+  real   rr_phase_ns = 3.37;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic rr_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic rr_rst_n = 1'b0;
+  logic clocks_ready = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    rr_phase_ns = 1.0 + real'($urandom_range(800)) / 100.0;
+    clocks_ready = 1'b1;
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(rr_phase_ns);
+    forever #(RR_PERIOD_NS / 2.0) rr_clk = !rr_clk;
+  end
+
+  longint tb_cycle = 0;
+  always @(posedge clk) tb_cycle <= tb_cycle + 1;
+
+  // Ring inputs: ring model, or the directed driver
+  logic [1:0]         ring_req_v;
+  logic [1:0][79:0]   ring_req_f;
+  logic [1:0]         ring_rsp_v;
+  logic [1:0][39:0]   ring_rsp_f;
+  logic [1:0]         ring_dat_v;
+  logic [1:0][291:0]  ring_dat_f;
+  logic [1:0]         direct_req_v = '0;
+  logic [1:0][79:0]   direct_req_f = '0;
+  logic [1:0]         direct_rsp_v = '0;
+  logic [1:0][39:0]   direct_rsp_f = '0;
+  logic [1:0]         direct_dat_v = '0;
+  logic [1:0][291:0]  direct_dat_f = '0;
+  logic               use_direct = 1'b0;
+
+  logic [1:0]         req_in_v;
+  logic [1:0][79:0]   req_in_f;
+  logic [1:0]         rsp_in_v;
+  logic [1:0][39:0]   rsp_in_f;
+  logic [1:0]         dat_in_v;
+  logic [1:0][291:0]  dat_in_f;
+  logic [1:0]         req_out_v;
+  logic [1:0][79:0]   req_out_f;
+  logic [1:0]         rsp_out_v;
+  logic [1:0][39:0]   rsp_out_f;
+  logic [1:0]         dat_out_v;
+  logic [1:0][291:0]  dat_out_f;
+
+  assign req_in_v = use_direct ? direct_req_v : ring_req_v;
+  assign req_in_f = use_direct ? direct_req_f : ring_req_f;
+  assign rsp_in_v = use_direct ? direct_rsp_v : ring_rsp_v;
+  assign rsp_in_f = use_direct ? direct_rsp_f : ring_rsp_f;
+  assign dat_in_v = use_direct ? direct_dat_v : ring_dat_v;
+  assign dat_in_f = use_direct ? direct_dat_f : ring_dat_f;
+
+  // Slice and register ring
+  logic               sl_req_valid;
+  logic               sl_req_ready;
+  logic [95:0]        sl_req_data;
+  logic               sl_cpl_valid;
+  logic               sl_cpl_ready;
+  logic [5:0]         sl_cpl_tag;
+  logic               sl_cpl_status;
+  logic               sl_flush_req;
+  logic               sl_flush_ack;
+  logic [1:0]         wd_valid;
+  logic [1:0]         wd_ready;
+  logic [1:0][255:0]  wd_data;
+  logic [1:0][5:0]    wd_tag;
+  logic [1:0]         wd_last;
+  logic [1:0]         wd_poison;
+  logic [1:0]         rd_valid;
+  logic [1:0]         rd_ready;
+  logic [1:0][255:0]  rd_data;
+  logic [1:0][5:0]    rd_tag;
+  logic [1:0]         rd_last;
+  logic               rr_in_valid;
+  logic [46:0]        rr_in_packet;
+  logic               rr_out_valid;
+  logic [46:0]        rr_out_packet;
+  logic [7:0]         scan_out;
+
+  tamarisk_hop dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .rr_clk           (rr_clk),
+    .rr_rst_n         (rr_rst_n),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (8'd0),
+    .scan_out         (scan_out),
+    .cw_req_in_valid  (req_in_v[CW]),
+    .cw_req_in_flit   (req_in_f[CW]),
+    .cw_rsp_in_valid  (rsp_in_v[CW]),
+    .cw_rsp_in_flit   (rsp_in_f[CW]),
+    .cw_dat_in_valid  (dat_in_v[CW]),
+    .cw_dat_in_flit   (dat_in_f[CW]),
+    .cw_req_out_valid (req_out_v[CW]),
+    .cw_req_out_flit  (req_out_f[CW]),
+    .cw_rsp_out_valid (rsp_out_v[CW]),
+    .cw_rsp_out_flit  (rsp_out_f[CW]),
+    .cw_dat_out_valid (dat_out_v[CW]),
+    .cw_dat_out_flit  (dat_out_f[CW]),
+    .ccw_req_in_valid (req_in_v[CCW]),
+    .ccw_req_in_flit  (req_in_f[CCW]),
+    .ccw_rsp_in_valid (rsp_in_v[CCW]),
+    .ccw_rsp_in_flit  (rsp_in_f[CCW]),
+    .ccw_dat_in_valid (dat_in_v[CCW]),
+    .ccw_dat_in_flit  (dat_in_f[CCW]),
+    .ccw_req_out_valid(req_out_v[CCW]),
+    .ccw_req_out_flit (req_out_f[CCW]),
+    .ccw_rsp_out_valid(rsp_out_v[CCW]),
+    .ccw_rsp_out_flit (rsp_out_f[CCW]),
+    .ccw_dat_out_valid(dat_out_v[CCW]),
+    .ccw_dat_out_flit (dat_out_f[CCW]),
+    .sl_req_valid     (sl_req_valid),
+    .sl_req_ready     (sl_req_ready),
+    .sl_req_data      (sl_req_data),
+    .sl_cpl_valid     (sl_cpl_valid),
+    .sl_cpl_ready     (sl_cpl_ready),
+    .sl_cpl_tag       (sl_cpl_tag),
+    .sl_cpl_status    (sl_cpl_status),
+    .sl_flush_req     (sl_flush_req),
+    .sl_flush_ack     (sl_flush_ack),
+    .sl_cw_wd_valid   (wd_valid[CW]),
+    .sl_cw_wd_ready   (wd_ready[CW]),
+    .sl_cw_wd_data    (wd_data[CW]),
+    .sl_cw_wd_tag     (wd_tag[CW]),
+    .sl_cw_wd_last    (wd_last[CW]),
+    .sl_cw_wd_poison  (wd_poison[CW]),
+    .sl_ccw_wd_valid  (wd_valid[CCW]),
+    .sl_ccw_wd_ready  (wd_ready[CCW]),
+    .sl_ccw_wd_data   (wd_data[CCW]),
+    .sl_ccw_wd_tag    (wd_tag[CCW]),
+    .sl_ccw_wd_last   (wd_last[CCW]),
+    .sl_ccw_wd_poison (wd_poison[CCW]),
+    .sl_cw_rd_valid   (rd_valid[CW]),
+    .sl_cw_rd_ready   (rd_ready[CW]),
+    .sl_cw_rd_data    (rd_data[CW]),
+    .sl_cw_rd_tag     (rd_tag[CW]),
+    .sl_cw_rd_last    (rd_last[CW]),
+    .sl_ccw_rd_valid  (rd_valid[CCW]),
+    .sl_ccw_rd_ready  (rd_ready[CCW]),
+    .sl_ccw_rd_data   (rd_data[CCW]),
+    .sl_ccw_rd_tag    (rd_tag[CCW]),
+    .sl_ccw_rd_last   (rd_last[CCW]),
+    .rr_in_valid      (rr_in_valid),
+    .rr_in_packet     (rr_in_packet),
+    .rr_out_valid     (rr_out_valid),
+    .rr_out_packet    (rr_out_packet)
+  );
+
+  hop_ring_model ring (
+    .clk          (clk),
+    .req_out_valid(req_out_v),
+    .req_out_flit (req_out_f),
+    .rsp_out_valid(rsp_out_v),
+    .rsp_out_flit (rsp_out_f),
+    .dat_out_valid(dat_out_v),
+    .dat_out_flit (dat_out_f),
+    .req_in_valid (ring_req_v),
+    .req_in_flit  (ring_req_f),
+    .rsp_in_valid (ring_rsp_v),
+    .rsp_in_flit  (ring_rsp_f),
+    .dat_in_valid (ring_dat_v),
+    .dat_in_flit  (ring_dat_f)
+  );
+
+  hop_slice_model slice (
+    .clk          (clk),
+    .sl_req_valid (sl_req_valid),
+    .sl_req_ready (sl_req_ready),
+    .sl_req_data  (sl_req_data),
+    .sl_cpl_valid (sl_cpl_valid),
+    .sl_cpl_ready (sl_cpl_ready),
+    .sl_cpl_tag   (sl_cpl_tag),
+    .sl_cpl_status(sl_cpl_status),
+    .sl_flush_req (sl_flush_req),
+    .sl_flush_ack (sl_flush_ack),
+    .wd_valid     (wd_valid),
+    .wd_ready     (wd_ready),
+    .wd_data      (wd_data),
+    .wd_tag       (wd_tag),
+    .wd_last      (wd_last),
+    .rd_valid     (rd_valid),
+    .rd_ready     (rd_ready),
+    .rd_data      (rd_data),
+    .rd_tag       (rd_tag),
+    .rd_last      (rd_last)
+  );
+
+  hop_rr_master rr (
+    .rr_clk       (rr_clk),
+    .rr_rst_n     (rr_rst_n),
+    .rr_in_valid  (rr_in_valid),
+    .rr_in_packet (rr_in_packet),
+    .rr_out_valid (rr_out_valid),
+    .rr_out_packet(rr_out_packet)
+  );
+
+  hop_scoreboard sb (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req_in_valid (req_in_v),
+    .req_in_flit  (req_in_f),
+    .rsp_in_valid (rsp_in_v),
+    .rsp_in_flit  (rsp_in_f),
+    .dat_in_valid (dat_in_v),
+    .dat_in_flit  (dat_in_f),
+    .req_out_valid(req_out_v),
+    .req_out_flit (req_out_f),
+    .rsp_out_valid(rsp_out_v),
+    .rsp_out_flit (rsp_out_f),
+    .dat_out_valid(dat_out_v),
+    .dat_out_flit (dat_out_f),
+    .sl_req_valid (sl_req_valid),
+    .sl_req_ready (sl_req_ready),
+    .sl_req_data  (sl_req_data),
+    .sl_cpl_valid (sl_cpl_valid),
+    .sl_cpl_ready (sl_cpl_ready),
+    .sl_cpl_tag   (sl_cpl_tag),
+    .sl_cpl_status(sl_cpl_status),
+    .sl_flush_req (sl_flush_req),
+    .sl_flush_ack (sl_flush_ack),
+    .wd_valid     (wd_valid),
+    .wd_ready     (wd_ready),
+    .wd_data      (wd_data),
+    .wd_tag       (wd_tag),
+    .wd_last      (wd_last),
+    .wd_poison    (wd_poison),
+    .rd_valid     (rd_valid),
+    .rd_ready     (rd_ready),
+    .rd_data      (rd_data),
+    .rd_tag       (rd_tag),
+    .rd_last      (rd_last)
+  );
+
+  // Transactions that the block lost in a reset
+  always @(posedge clk) begin
+    while (sb.lost.size() != 0) begin
+      lost_t item;
+      item = sb.lost.pop_front();
+      ring.abandon(item.requester, item.txn);
+    end
+  end
+
+  // Bench's own failures
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s at cycle %0d: %s", test, tb_cycle, message);
+  endfunction
+
+  function automatic int all_errors();
+    return errors + sb.errors + ring.errors + rr.errors;
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Directed driving, applied at the falling edge of the cycle named
+  typedef struct {
+    longint       at;
+    int           kind;
+    int           ring;
+    logic [291:0] flit;
+  } plan_t;
+
+  plan_t plan[$];
+
+  localparam int PLAN_REQ = 1;
+  localparam int PLAN_DAT = 2;
+  localparam int PLAN_RSP = 3;
+  localparam int PLAN_READY = 4;
+  localparam int PLAN_EXPECT = 5;
+
+  always @(negedge clk) begin
+    logic [1:0] req_v;
+    logic [1:0] rsp_v;
+    logic [1:0] dat_v;
+    req_v = '0;
+    rsp_v = '0;
+    dat_v = '0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < plan.size(); i++) begin
+      if (plan[i].kind == PLAN_READY && plan[i].at == tb_cycle + 1) begin
+        slice.req_hold_low = !plan[i].flit[0];
+        plan.delete(i);
+        i--;
+      end else if (plan[i].at == tb_cycle) begin
+        case (plan[i].kind)
+          PLAN_REQ: begin
+            req_v[plan[i].ring] = 1'b1;
+            direct_req_f[plan[i].ring] <= plan[i].flit[79:0];
+          end
+          PLAN_DAT: begin
+            dat_v[plan[i].ring] = 1'b1;
+            direct_dat_f[plan[i].ring] <= plan[i].flit;
+          end
+          PLAN_RSP: begin
+            rsp_v[plan[i].ring] = 1'b1;
+            direct_rsp_f[plan[i].ring] <= plan[i].flit[39:0];
+          end
+          PLAN_EXPECT: begin
+            if (plan[i].flit[80] && (!req_out_v[plan[i].ring] || req_out_f[plan[i].ring] != plan[i].flit[79:0]))
+              fail($sformatf("%s lookup bounce %h expected, got %0d/%h", plan[i].ring == CW ? "CW" : "CCW",
+                             plan[i].flit[79:0], req_out_v[plan[i].ring], req_out_f[plan[i].ring]));
+            if (!plan[i].flit[80] && req_out_v[plan[i].ring])
+              fail($sformatf("%s lookup acceptance expected, got %h", plan[i].ring == CW ? "CW" : "CCW",
+                             req_out_f[plan[i].ring]));
+          end
+          default: ;
+        endcase
+        plan.delete(i);
+        i--;
+      end
+    end
+    direct_req_v <= req_v;
+    direct_rsp_v <= rsp_v;
+    direct_dat_v <= dat_v;
+  end
+
+  function automatic void plan_request(longint at, int ring_index, logic [79:0] flit);
+    plan.push_back('{at: at, kind: PLAN_REQ, ring: ring_index, flit: {212'd0, flit}});
+  endfunction
+
+  function automatic void plan_data(longint at, int ring_index, logic [291:0] flit);
+    plan.push_back('{at: at, kind: PLAN_DAT, ring: ring_index, flit: flit});
+  endfunction
+
+  function automatic void plan_response(longint at, int ring_index, logic [39:0] flit);
+    plan.push_back('{at: at, kind: PLAN_RSP, ring: ring_index, flit: {252'd0, flit}});
+  endfunction
+
+  // Resets
+  task automatic reset_main(real length_ns);
+    #(0.3 + real'($urandom_range(90)) / 100.0);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reset_rr(real length_ns);
+    #(0.2 + real'($urandom_range(90)) / 100.0);
+    rr_rst_n = 1'b0;
+    #(length_ns);
+    rr_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_both(real length_ns);
+    #(0.4 + real'($urandom_range(90)) / 100.0);
+    rst_n = 1'b0;
+    rr_rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    rr_rst_n = 1'b1;
+  endtask
+
+  // Register accesses
+  task automatic access(input logic write, input logic [5:0] address, input logic [31:0] data,
+                        output logic [1:0] status, output logic [31:0] read_data, output logic answered);
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      rr.access(write, address, data, status, read_data, answered);
+      if (!answered || status != 2'd3) return;
+      rr.wait_cycles(4);
+    end
+  endtask
+
+  task automatic reg_write(logic [5:0] address, logic [31:0] data);
+    logic [1:0] status;
+    logic [31:0] read_data;
+    logic answered;
+    if (address == 6'h01) sb.config_write_started(data);
+    access(1'b1, address, data, status, read_data, answered);
+    if (address == 6'h01) sb.config_write_done(answered && status == 2'd0);
+    if (!answered || status != 2'd0) fail($sformatf("write of %h to register %h: status %0d answered %0d", data, address,
+                                                    status, answered));
+    if (address >= 6'h04 && address <= 6'h0B && answered && status == 2'd0) sb.count[address - 4] = 0;
+  endtask
+
+  task automatic reg_read(input logic [5:0] address, output logic [31:0] value);
+    logic [1:0] status;
+    logic answered;
+    access(1'b0, address, '0, status, value, answered);
+    if (!answered || status != 2'd0) fail($sformatf("read of register %h: status %0d answered %0d", address, status,
+                                                    answered));
+  endtask
+
+  task automatic reg_expect(logic [5:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value != expected) fail($sformatf("%s reads %h, expected %h", name, value, expected));
+  endtask
+
+  // Configuration after a reset of the clk domain
+  task automatic configure();
+    logic [31:0] status;
+    reg_write(6'h01, CTRL_ON);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200; i++) begin
+      reg_read(6'h02, status);
+      if (status[0]) break;
+    end
+    if (!status[0]) fail("slice flush does not complete");
+    sb.learn_epoch(status[3]);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    rr_rst_n = 1'b0;
+    #(60.0 + real'($urandom_range(100)) / 10.0);
+    rst_n = 1'b1;
+    #(0.7);
+    rr_rst_n = 1'b1;
+    wait_cycles(8);
+    rr.wait_cycles(4);
+  endtask
+
+  // Settling and the counters
+  task automatic drain(int limit);
+    ring.generate_traffic = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < limit; i++) begin
+      wait_cycles(16);
+      if (ring.outstanding() == 0 && sb.quiet() && slice.idle()) break;
+    end
+    wait_cycles(32);
+    if (ring.outstanding() != 0) begin
+      fail($sformatf("%0d transactions never completed", ring.outstanding()));
+      ring.report_stuck();
+    end
+  endtask
+
+  task automatic check_counters();
+    string names[8] = '{"CNT_ACCEPTED", "CNT_BOUNCED", "CNT_DISPLACED", "CNT_ESCALATED", "CNT_REPLAYED",
+                        "CNT_CORRECTED", "CNT_UNCORRECTABLE", "CNT_STALE"};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) reg_expect(6'(4 + i), 32'(sb.count[i]), names[i]);
+  endtask
+
+  // Directed cases generated by the model
+  localparam int CASE_RECORDS = 8192;
+  logic [335:0] case_record[CASE_RECORDS];
+
+  task automatic play_cases(string file);
+    int first;
+    int index;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CASE_RECORDS; i++) case_record[i] = '0;
+    $readmemh(file, case_record);
+    index = 0;
+    while (index < CASE_RECORDS && case_record[index][319:316] == 4'h9) begin
+      first = index;
+      index++;
+      while (index < CASE_RECORDS && case_record[index][319:316] != 4'h9 && case_record[index][319:316] != 4'hF) index++;
+      play_segment(first, index);
+    end
+    if (index == 0) fail($sformatf("no cases in %s", file));
+  endtask
+
+  task automatic play_segment(int first, int stop);
+    longint base;
+    longint last;
+    logic [39:0]  responses[2][$];
+    logic [95:0]  requests[$];
+    int           counter_address[$];
+    logic [31:0]  counter_value[$];
+    int           found;
+    logic         compare_index;
+    logic [335:0] record;
+
+    $display("case %0d: %0d records", case_record[first][311:292], stop - first - 1);
+    rst_n = 1'b0;
+    #(MIN_RESET_NS + 3.1);
+    rst_n = 1'b1;
+    wait_cycles(8);
+    configure();
+    use_direct = 1'b1;
+    sb.outcome_log.delete();
+    sb.response_log[0].delete();
+    sb.response_log[1].delete();
+    sb.slice_request_log.delete();
+    sb.record_events = 1'b1;
+    @(posedge clk);
+    base = tb_cycle + 2;
+    last = base;
+    compare_index = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = first + 1; i < stop; i++) begin
+      record = case_record[i];
+      case (record[319:316])
+        4'h1: plan_request(base + longint'(record[335:320]), int'(record[315:312]), record[79:0]);
+        4'h2: plan_data(base + longint'(record[335:320]), int'(record[315:312]), record[291:0]);
+        4'h3: plan_response(base + longint'(record[335:320]), int'(record[315:312]), record[39:0]);
+        4'h4: plan.push_back('{at: base + longint'(record[335:320]), kind: PLAN_READY, ring: 0, flit: {291'd0, record[292]}});
+        4'h5: plan.push_back('{at: base + longint'(record[335:320]), kind: PLAN_EXPECT, ring: int'(record[315:312]),
+                               flit: {211'd0, record[292], record[79:0]}});
+        4'h6: responses[record[315:312]].push_back(record[39:0]);
+        4'h7: begin
+          requests.push_back(record[95:0]);
+          compare_index = compare_index | record[292];
+        end
+        4'h8: begin
+          counter_address.push_back(int'(record[299:292]));
+          counter_value.push_back(record[31:0]);
+        end
+        4'hA: last = base + longint'(record[335:320]);
+        default: ;
+      endcase
+    end
+    while (tb_cycle <= last) @(posedge clk);
+    slice.req_hold_low = 1'b0;
+    wait_cycles(300);
+    sb.record_events = 1'b0;
+    use_direct = 1'b0;
+
+    // Responses and slice requests as sets
+    /*verilator unroll_disable*/
+    for (int ring_index = 0; ring_index < 2; ring_index++) begin
+      foreach (responses[ring_index][k]) begin
+        found = -1;
+        foreach (sb.response_log[ring_index][j]) if (found < 0 && sb.response_log[ring_index][j] == responses[ring_index][k]) found = j;
+        if (found < 0) fail($sformatf("expected response %h on the %s lane did not appear", responses[ring_index][k],
+                                      ring_index == CW ? "CW" : "CCW"));
+        else sb.response_log[ring_index].delete(found);
+      end
+      foreach (sb.response_log[ring_index][j]) fail($sformatf("response %h not expected by the model",
+                                                              sb.response_log[ring_index][j]));
+    end
+    foreach (requests[k]) begin
+      found = -1;
+      foreach (sb.slice_request_log[j]) begin
+        logic [95:0] seen;
+        seen = sb.slice_request_log[j];
+        seen[52] = 1'b0;
+        if (found < 0 && seen == requests[k]) found = j;
+      end
+      if (found < 0) fail($sformatf("expected slice request %h did not appear", requests[k]));
+      else sb.slice_request_log.delete(found);
+    end
+    foreach (sb.slice_request_log[j]) fail($sformatf("slice request %h not expected by the model", sb.slice_request_log[j]));
+    foreach (counter_address[k]) reg_expect(6'(counter_address[k]), counter_value[k], $sformatf("counter %h", counter_address[k]));
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    longint lookups_start;
+    longint lines_start[2];
+    longint window;
+    ring.generate_traffic = 1'b1;
+    ring.keep_full = 1'b1;
+    ring.write_percent = 50;
+    wait_cycles(1500);
+    window = 4000;
+    lookups_start = sb.lookups;
+    lines_start[0] = sb.lines[0];
+    lines_start[1] = sb.lines[1];
+    wait_cycles(int'(window));
+    $display("FIGURE lookups_per_cycle %0.3f", real'(sb.lookups - lookups_start) / real'(window));
+    $display("FIGURE cw_lines_per_cycle %0.3f", real'(sb.lines[CW] - lines_start[0]) / real'(window));
+    $display("FIGURE ccw_lines_per_cycle %0.3f", real'(sb.lines[CCW] - lines_start[1]) / real'(window));
+    $display("workload: %0d reads and %0d writes completed, %0d bounces, %0d retries taken", ring.completed_reads,
+             ring.completed_writes, sb.bounces_seen, ring.retries_taken);
+    drain(400);
+    check_counters();
+  endtask
+
+  task automatic test_conflict();
+    play_cases("tests/cases/conflict.hex");
+    configure();
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 20;
+    ring.shared_percent = 80;
+    ring.shared_lines = 6;
+    slice.req_stall_percent = 30;
+    wait_cycles(3000);
+    drain(400);
+    if (sb.displaced_seen == 0) fail("no displacement in conflict traffic");
+    check_counters();
+  endtask
+
+  // An escalated request from one requester keeps coming on odd cycles while fresh reads fill the half
+  task automatic reservation_race(int direction, int fillers);
+    logic [79:0] hot;
+    longint start;
+    longint accepted_at;
+    int      txn_index;
+    logic [31:0] status;
+    use_direct = 1'b1;
+    slice.req_hold_low = 1'b1;
+    start = tb_cycle + 4;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < fillers; i++)
+      plan_request(start + 2 * i, direction, make_request(HOME, {5'(HOME + 5'd3), 1'b0}, 6'(i), 1'b0, 1'b0, 4'd0, 1'b0,
+                                                          '0, {38'h3C0, 8'(i)}));
+    wait_cycles(2 * fillers + 8);
+    hot = make_request(HOME, {5'(HOME + 5'd7), 1'b1}, 6'd9, 1'b0, 1'b0, 4'd8, 1'b1, 10'd5, {38'h3C1, 8'd0});
+    plan_request(tb_cycle + 3 + (tb_cycle % 2), direction, hot);
+    wait_cycles(12);
+    reg_read(6'h02, status);
+    if (!status[1 + direction]) fail("HOP_STATUS does not show the reservation of a full half");
+    slice.req_hold_low = 1'b0;
+    accepted_at = -1;
+    txn_index = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 400 && accepted_at < 0; i++) begin
+      // fresh reads on even cycles, the escalated resend on odd cycles after its retry came back
+      @(negedge clk);
+      if (tb_cycle % 2 == 0) begin
+        txn_index++;
+        plan_request(tb_cycle + 1, direction, make_request(HOME, {5'(HOME + 5'd4), 1'b0}, 6'(txn_index % 64), 1'b0,
+                                                           1'b0, 4'd0, 1'b0, '0, {38'h3C2, 8'(txn_index)}));
+      end
+      if (req_out_v[direction] && rq_retry(req_out_f[direction]) && rq_txn(req_out_f[direction]) == 6'd9
+          && rq_requester(req_out_f[direction]) == rq_requester(hot)) begin
+        hot = make_request(HOME, rq_requester(hot), 6'd9, 1'b0, 1'b0, rq_bounces(req_out_f[direction]), 1'b1,
+                           rq_stamp(req_out_f[direction]), rq_address(hot));
+        plan_request(tb_cycle + 2 + ((tb_cycle + 1) % 2), direction, hot);
+      end
+      if (sb.reservations_taken != 0) accepted_at = tb_cycle;
+    end
+    if (accepted_at < 0) fail("the escalated request never took the reserved entry");
+    wait_cycles(200);
+    use_direct = 1'b0;
+  endtask
+
+  task automatic test_starvation();
+    int hot_txn;
+    longint bounces_before;
+    play_cases("tests/cases/starvation.hex");
+    configure();
+    reservation_race(CW, 16);
+    reservation_race(CCW, 16);
+    drain(100);
+    check_counters();
+
+    // A hot line: one requester keeps it busy with writes while another's read waits
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 10;
+    ring.shared_percent = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40; i++) begin
+      void'(ring.issue(2, 0, CW, 1'b1, 46'h3FF00));
+      void'(ring.issue(12, 1, CCW, 1'b1, 46'h3FF00));
+      wait_cycles(30);
+    end
+    hot_txn = ring.issue(5, 0, CW, 1'b0, 46'h3FF00);
+    bounces_before = sb.count[C_ESCALATED_INDEX];
+    wait_cycles(1500);
+    drain(400);
+    check_counters();
+  endtask
+
+  localparam int C_ESCALATED_INDEX = 3;
+
+  task automatic test_replay();
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 15;
+    ring.write_percent = 60;
+    slice.retry_percent = 30;
+    wait_cycles(3000);
+    slice.retry_next = 4;
+    wait_cycles(1000);
+    drain(400);
+    slice.retry_percent = 0;
+    if (sb.count[4] == 0) fail("no slice retry was taken");
+    check_counters();
+  endtask
+
+  // One write per error pattern: [half][kind] with kinds clean, data bit, check bit, parity bit, two data bits, data and check
+  task automatic test_ecc();
+    logic [291:0] flit;
+    logic [255:0] data;
+    logic [5:0] writer;
+    int pattern;
+    use_direct = 1'b1;
+    writer = {5'(HOME + 5'd6), 1'b0};
+    pattern = 0;
+    /*verilator unroll_disable*/
+    for (int direction = 0; direction < 2; direction++) begin
+      /*verilator unroll_disable*/
+      for (int low = 0; low < 6; low++) begin
+        /*verilator unroll_disable*/
+        for (int high = 0; high < 6; high += (low == 0 ? 1 : 5)) begin
+          longint at;
+          at = tb_cycle + 4;
+          plan_request(at, direction, make_request(HOME, writer, 6'(pattern), 1'b1, 1'b0, 4'd0, 1'b0, '0,
+                                                   {38'h1EC, 8'(pattern)}));
+          /*verilator unroll_disable*/
+          for (int beat = 0; beat < 2; beat++) begin
+            data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+            flit = encode_data(HOME, writer, 6'(pattern), 1'(beat), data);
+            if (beat == 0) begin
+              flit = inject_error(flit, 0, low);
+              flit = inject_error(flit, 1, high);
+            end else begin
+              flit = inject_error(flit, 0, high);
+              flit = inject_error(flit, 1, low);
+            end
+            plan_data(at + 3 + beat, direction, flit);
+          end
+          pattern++;
+          wait_cycles(40);
+        end
+      end
+    end
+    wait_cycles(200);
+    use_direct = 1'b0;
+    if (sb.count[5] == 0 || sb.count[6] == 0) fail("error patterns did not reach both error counters");
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 10;
+    ring.write_percent = 80;
+    ring.error_percent = 40;
+    wait_cycles(2500);
+    drain(400);
+    check_counters();
+  endtask
+
+  function automatic logic [291:0] inject_error(logic [291:0] flit, int half, int kind);
+    int base;
+    int check_base;
+    int data_bit;
+    int check_bit;
+    base = half * 128;
+    check_base = half == 0 ? 256 : 265;
+    data_bit = base + int'($urandom_range(120));
+    check_bit = check_base + int'($urandom_range(7));
+    case (kind)
+      1: flit[data_bit] ^= 1'b1;
+      2: flit[check_bit] ^= 1'b1;
+      3: flit[check_base + 8] ^= 1'b1;
+      4: begin
+        flit[data_bit] ^= 1'b1;
+        flit[data_bit + 5] ^= 1'b1;
+      end
+      5: begin
+        flit[data_bit] ^= 1'b1;
+        flit[check_bit] ^= 1'b1;
+      end
+      default: ;
+    endcase
+    return flit;
+  endfunction
+
+  task automatic test_latency();
+    ring.saturate_responses = 1'b1;
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 25;
+    ring.shared_percent = 50;
+    ring.shared_lines = 8;
+    ring.write_percent = 60;
+    wait_cycles(2500);
+    ring.saturate_responses = 1'b0;
+    wait_cycles(500);
+    drain(400);
+    if (sb.bounces_seen == 0) fail("no bounce under the saturated response lane");
+    check_counters();
+  endtask
+
+  task automatic test_regring();
+    logic [1:0] status;
+    logic [31:0] value;
+    logic answered;
+
+    reg_expect(6'h00, HOP_ID_VALUE, "HOP_ID");
+    reg_expect(6'h01, CTRL_ON, "HOP_CTRL");
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 10;
+    wait_cycles(1500);
+    drain(300);
+    check_counters();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) reg_write(6'(4 + i), 32'hFFFF_FFFF);
+    check_counters();
+    reg_write(6'h00, 32'h1234_5678);
+    reg_expect(6'h00, HOP_ID_VALUE, "HOP_ID after a write");
+
+    // HOP_CTRL keeps only its fields
+    reg_write(6'h01, 32'hFFFF_E0FC | CTRL_ON);
+    reg_expect(6'h01, CTRL_ON, "HOP_CTRL after writing ones to other bits");
+    reg_expect(6'h02, {28'd0, sb.epoch, 2'b00, 1'b1}, "HOP_STATUS");
+
+    // No such register
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 5; i++) begin
+      logic [5:0] address;
+      address = i == 0 ? 6'h03 : i == 1 ? 6'h0C : i == 2 ? 6'h0D : i == 3 ? 6'h1F : 6'h3F;
+      access(1'b0, address, '0, status, value, answered);
+      if (!answered || status != 2'd2) fail($sformatf("read of %h: status %0d, expected 2", address, status));
+      access(1'b1, address, 32'hFFFF_FFFF, status, value, answered);
+      if (!answered || status != 2'd2) fail($sformatf("write of %h: status %0d, expected 2", address, status));
+    end
+    reg_expect(6'h01, CTRL_ON, "HOP_CTRL after bad writes");
+
+    // Hop counts and passing responses
+    /*verilator unroll_disable*/
+    for (int hops = 1; hops < 32; hops++) rr.send(make_packet(5'(hops), 1'b0, 1'(hops % 2), 2'd0, 6'(hops), $urandom));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) rr.send(make_packet(5'($urandom), 1'b1, 1'($urandom), 2'($urandom), 6'($urandom), $urandom));
+    rr.wait_cycles(60);
+    if (rr.passed_log.size() != 47) fail($sformatf("%0d of 47 passing packets came out", rr.passed_log.size()));
+
+    // Busy: a second request right behind the first
+    rr.send(make_packet(5'd0, 1'b0, 1'b0, 2'd0, 6'h00, '0));
+    rr.send(make_packet(5'd0, 1'b0, 1'b0, 2'd0, 6'h01, '0));
+    rr.wait_cycles(100);
+
+    // Main domain in reset answers status 1
+    fork
+      begin
+        rst_n = 1'b0;
+        #(400.0);
+        rst_n = 1'b1;
+      end
+      begin
+        rr.wait_cycles(12);
+        access(1'b0, 6'h00, '0, status, value, answered);
+        if (!answered || status != 2'd1) fail($sformatf("access while the main domain is in reset: status %0d", status));
+      end
+    join
+    sb.epoch_rule = sb.EPOCH_FLIPS;
+    wait_cycles(20);
+    reg_expect(6'h01, 32'd0, "HOP_CTRL after rst_n");
+    configure();
+    reg_expect(6'h02, {28'd0, sb.epoch, 3'b001}, "HOP_STATUS after rst_n");
+  endtask
+
+  task automatic test_reset_main();
+    logic [1:0] status;
+    logic [31:0] value;
+    logic answered;
+    sb.epoch_rule = sb.EPOCH_FLIPS;
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 30;
+    ring.shared_percent = 30;
+    slice.retry_percent = 10;
+
+    // In mid-traffic, with completions and read beats held by the slice
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(600 + 37 * round);
+      slice.hold_across_reset = round != 1;
+      slice.ack_delay = round == 2 ? 300 : 3;
+      fork
+        reset_main(MIN_RESET_NS);
+        begin
+          rr.relaxed = 1'b1;
+          access(1'b0, 6'h02, '0, status, value, answered);
+        end
+      join
+      rr.relaxed = 1'b0;
+      configure();
+      slice.hold_across_reset = 1'b0;
+    end
+
+    // Flush waits for sl_flush_ack low
+    slice.ack_held_high = 1'b1;
+    reset_main(MIN_RESET_NS);
+    wait_cycles(60);
+    if (sl_flush_req) fail("sl_flush_req raised while sl_flush_ack is high");
+    slice.ack_held_high = 1'b0;
+    configure();
+
+    // A ring request and a slice transfer in the first cycle out of reset
+    wait_cycles(200);
+    slice.hold_across_reset = 1'b1;
+    reset_main(MIN_RESET_NS);
+    while (sb.history[sb.slot(sb.cycle - 1)].in_reset || !sb.history[sb.slot(sb.cycle - 2)].in_reset) @(posedge clk);
+    if (!sl_cpl_ready) fail("sl_cpl_ready low in the first cycle out of reset");
+    configure();
+    slice.hold_across_reset = 1'b0;
+    wait_cycles(800);
+    drain(400);
+    if (sb.count[7] == 0 && slice.stale_sent == 0) $display("note: no stale completion in the last reset");
+    check_counters();
+  endtask
+
+  task automatic test_reset_rr();
+    logic [1:0] status;
+    logic [31:0] value;
+    logic answered;
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 10;
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 12; phase++) begin
+      rr.relaxed = 1'b1;
+      fork
+        access(phase % 2 ? 1'b1 : 1'b0, phase % 2 ? 6'h01 : 6'h00, CTRL_ON, status, value, answered);
+        begin
+          rr.wait_cycles(phase);
+          reset_rr(MIN_RESET_NS);
+        end
+      join
+      // an access in the first cycle after the reset ends
+      @(posedge rr_clk);
+      while (rr.in_reset) @(posedge rr_clk);
+      access(1'b0, 6'h00, '0, status, value, answered);
+      rr.relaxed = 1'b0;
+      if (!answered || (status != 2'd0 && status != 2'd1)) fail($sformatf("first access after rr_rst_n: status %0d", status));
+      if (answered && status == 2'd0 && value != HOP_ID_VALUE) fail("first access after rr_rst_n read a wrong HOP_ID");
+      reg_expect(6'h01, CTRL_ON, "HOP_CTRL after rr_rst_n");
+    end
+    drain(400);
+    check_counters();
+  endtask
+
+  task automatic test_reset_both();
+    logic [1:0] status;
+    logic [31:0] value;
+    logic answered;
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 25;
+    ring.shared_percent = 40;
+    wait_cycles(700 + $urandom_range(300));
+    sb.epoch_rule = sb.EPOCH_ZERO;
+    reset_both(MIN_RESET_NS);
+    wait_cycles(8);
+    rr.wait_cycles(3);
+    configure();
+    reg_expect(6'h02, 32'h1, "HOP_STATUS after both resets");
+
+    // Each reset started in each cycle of a register transfer
+    /*verilator unroll_disable*/
+    for (int which = 0; which < 2; which++) begin
+      /*verilator unroll_disable*/
+      for (int offset = 0; offset < 64; offset += (which == 0 ? 3 : 8)) begin
+        rr.relaxed = 1'b1;
+        sb.epoch_rule = sb.EPOCH_FLIPS;
+        fork
+          access(1'b0, 6'h02, '0, status, value, answered);
+          begin
+            wait_cycles(offset);
+            if (which == 0) reset_main(MIN_RESET_NS);
+            else reset_rr(MIN_RESET_NS);
+          end
+        join
+        rr.wait_cycles(4);
+        rr.relaxed = 1'b0;
+        if (which == 0) configure();
+        else reg_expect(6'h01, CTRL_ON, "HOP_CTRL after rr_rst_n");
+      end
+    end
+    drain(400);
+    check_counters();
+  endtask
+
+  task automatic test_random();
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 20;
+    ring.shared_percent = 40;
+    ring.shared_lines = 24;
+    ring.write_percent = 50;
+    ring.error_percent = 10;
+    slice.retry_percent = 8;
+    slice.req_stall_percent = 20;
+    slice.wd_stall_percent = 20;
+    slice.rd_stall_percent = 20;
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 6; phase++) begin
+      ring.request_percent = 5 + int'($urandom_range(45));
+      ring.shared_lines = 4 + int'($urandom_range(40));
+      wait_cycles(1500);
+    end
+    drain(400);
+    check_counters();
+  endtask
+
+  task automatic test_full();
+    // Halves fill while the slice port is blocked
+    ring.generate_traffic = 1'b1;
+    ring.request_percent = 40;
+    ring.shared_percent = 60;
+    ring.shared_lines = 40;
+    slice.req_hold_low = 1'b1;
+    ring.saturate_responses = 1'b1;
+    wait_cycles(800);
+    if (sb.live_entries(CW) != HALF || sb.live_entries(CCW) != HALF) fail("halves did not fill");
+    slice.req_hold_low = 1'b0;
+    wait_cycles(800);
+    ring.saturate_responses = 1'b0;
+    wait_cycles(800);
+    drain(400);
+    check_counters();
+    if (sb.displaced_seen == 0) fail("no displacement while the response lane was busy");
+
+    // A resend that finds its half reserved
+    reservation_race(CCW, 16);
+    if (sb.reservation_bounces == 0) fail("no lookup found its half reserved");
+    drain(200);
+    check_counters();
+  endtask
+
+  // Run
+  initial begin
+    wait (clocks_ready);
+    $display("test %s seed %0d clk %0.3f ns", test, seed, period_ns);
+    power_up();
+    configure();
+    case (test)
+      "workload": test_workload();
+      "conflict": test_conflict();
+      "starvation": test_starvation();
+      "replay": test_replay();
+      "ecc": test_ecc();
+      "latency": test_latency();
+      "regring": test_regring();
+      "reset_main": test_reset_main();
+      "reset_rr": test_reset_rr();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      "full": test_full();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    wait_cycles(20);
+    $display("%s: %0d lookups, %0d bounces, %0d displaced, %0d reads and %0d writes completed", test, sb.lookups,
+             sb.bounces_seen, sb.displaced_seen, ring.completed_reads, ring.completed_writes);
+    if (all_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", all_errors());
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(2_000_000.0);
+    $display("BENCH FAIL watchdog: test %s did not finish", test);
+    $finish;
+  end
+
+endmodule
