@@ -41,6 +41,8 @@ module hop_ring_model
   logic [1:0] rings = 2'b11;
   logic       saturate_responses = 1'b0;
   int         max_open = TXNS;
+  int         inject_percent = 60;
+  int         patience = 24;
 
   int     errors = 0;
   longint now = 0;
@@ -51,6 +53,13 @@ module hop_ring_model
   endfunction
 
   // Lanes, position 0 right after this block
+  // A starving stop reserves a passing slot, and only it may fill that slot when it comes by empty
+  int                req_tag[2][LONG_LANE];
+  int                dat_tag[2][LONG_LANE];
+  int                req_tag_block[2][3];
+  int                dat_tag_block[2][3];
+  logic              req_reserving[STOPS][2];
+  logic              dat_reserving[STOPS][2];
   logic              req_v[2][LONG_LANE];
   logic [79:0]       req_f[2][LONG_LANE];
   logic              dat_v[2][LONG_LANE];
@@ -71,6 +80,7 @@ module hop_ring_model
     longint      opened;
     longint      changed;
     int          tries;
+    int          attempt;
   } txn_t;
 
   txn_t   txn[REQUESTERS][TXNS];
@@ -81,6 +91,8 @@ module hop_ring_model
   typedef struct {
     logic [291:0] flit;
     longint       earliest;
+    int           handle;
+    int           attempt;
   } data_item_t;
 
   int         request_queue[STOPS][2][$];
@@ -113,6 +125,14 @@ module hop_ring_model
     return (stop - 1) * 2 + int'(id[0]);
   endfunction
 
+  function automatic logic on_ring(logic [4:0] id);
+    return stop_of(id) >= 1 && stop_of(id) < STOPS;
+  endfunction
+
+  function automatic logic keeps(logic [4:0] dest, logic [4:0] source);
+    return on_ring(dest) || (dest == home && on_ring(source));
+  endfunction
+
   function automatic int long_position(int ring, int stop);
     return ring == CW ? 3 * (stop - 1) + 1 : 3 * (STOPS - 1 - stop) + 1;
   endfunction
@@ -132,6 +152,8 @@ module hop_ring_model
       for (int i = 0; i < LONG_LANE; i++) begin
         req_v[ring][i] = 1'b0;
         req_f[ring][i] = '0;
+        req_tag[ring][i] = 0;
+        dat_tag[ring][i] = 0;
         dat_v[ring][i] = 1'b0;
         dat_f[ring][i] = '0;
       end
@@ -142,13 +164,24 @@ module hop_ring_model
       end
     end
     /*verilator unroll_disable*/
+    for (int ring = 0; ring < 2; ring++) begin
+      for (int i = 0; i < 3; i++) begin
+        req_tag_block[ring][i] = 0;
+        dat_tag_block[ring][i] = 0;
+      end
+      for (int stop = 0; stop < STOPS; stop++) begin
+        req_reserving[stop][ring] = 1'b0;
+        dat_reserving[stop][ring] = 1'b0;
+      end
+    end
+    /*verilator unroll_disable*/
     for (int r = 0; r < REQUESTERS; r++) begin
       next_txn[r] = 0;
       open_count[r] = 0;
       line_counter[r] = 0;
       /*verilator unroll_disable*/
       for (int t = 0; t < TXNS; t++) txn[r][t] = '{state: T_IDLE, ring: 0, write: 1'b0, address: '0, stamped: 1'b0,
-                                                 stamp: '0, bounces: '0, got: '0, opened: 0, changed: 0, tries: 0};
+                                                 stamp: '0, bounces: '0, got: '0, opened: 0, changed: 0, tries: 0, attempt: 0};
     end
     req_in_valid = '0;
     req_in_flit = '0;
@@ -174,7 +207,7 @@ module hop_ring_model
       if (txn[r][t].state == T_IDLE) begin
         next_txn[r] = (t + 1) % TXNS;
         txn[r][t] = '{state: T_QUEUED, ring: ring, write: write, address: address, stamped: 1'b0, stamp: '0,
-                      bounces: '0, got: '0, opened: now, changed: now, tries: 0};
+                      bounces: '0, got: '0, opened: now, changed: now, tries: 0, attempt: 0};
         open_count[r]++;
         request_queue[r / 2 + 1][ring].push_back(r * TXNS + t);
         return t;
@@ -195,6 +228,7 @@ module hop_ring_model
     txn[r][t].state = T_QUEUED;
     txn[r][t].changed = now;
     txn[r][t].tries++;
+    txn[r][t].attempt++;
     if (txn[r][t].tries > most_tries) most_tries = txn[r][t].tries;
     request_queue[r / 2 + 1][txn[r][t].ring].push_back(r * TXNS + t);
   endfunction
@@ -345,11 +379,14 @@ module hop_ring_model
         end
       end
     end
-    while (!req_v[ring][p] && request_queue[stop][ring].size() != 0) begin
+    while (!req_v[ring][p] && request_queue[stop][ring].size() != 0
+           && (req_tag[ring][p] == stop || (req_tag[ring][p] == 0 && roll(inject_percent)))) begin
       handle = request_queue[stop][ring].pop_front();
       r = handle / TXNS;
       t = handle % TXNS;
       if (txn[r][t].state != T_QUEUED) continue;
+      if (req_tag[ring][p] == stop) req_reserving[stop][ring] = 1'b0;
+      req_tag[ring][p] = 0;
       req_v[ring][p] = 1'b1;
       req_f[ring][p] = make_request(home, requester_id(r), 6'(t), txn[r][t].write, 1'b0, txn[r][t].bounces,
                                     txn[r][t].stamped, txn[r][t].stamp, txn[r][t].address);
@@ -359,7 +396,8 @@ module hop_ring_model
       if (txn[r][t].write) begin
         /*verilator unroll_disable*/
         for (int beat = 0; beat < 2; beat++)
-          data_queue[stop][ring].push_back('{flit: write_flit(r, t, beat), earliest: now + 2});
+          data_queue[stop][ring].push_back('{flit: write_flit(r, t, beat), earliest: now + 2, handle: r * TXNS + t,
+                                             attempt: txn[r][t].attempt});
       end
     end
 
@@ -372,9 +410,27 @@ module hop_ring_model
         dat_v[ring][p] = 1'b0;
       end
     end
-    if (!dat_v[ring][p] && data_queue[stop][ring].size() != 0 && data_queue[stop][ring][0].earliest <= now) begin
+    // Data of an attempt that was already bounced would only pass the home, so it is not sent
+    while (data_queue[stop][ring].size() != 0
+           && txn[data_queue[stop][ring][0].handle / TXNS][data_queue[stop][ring][0].handle % TXNS].attempt
+              != data_queue[stop][ring][0].attempt) void'(data_queue[stop][ring].pop_front());
+    if (!dat_v[ring][p] && data_queue[stop][ring].size() != 0 && data_queue[stop][ring][0].earliest <= now
+        && (dat_tag[ring][p] == stop || (dat_tag[ring][p] == 0 && roll(inject_percent)))) begin
+      if (dat_tag[ring][p] == stop) dat_reserving[stop][ring] = 1'b0;
+      dat_tag[ring][p] = 0;
       dat_v[ring][p] = 1'b1;
       dat_f[ring][p] = data_queue[stop][ring].pop_front().flit;
+    end
+
+    if (!req_reserving[stop][ring] && request_queue[stop][ring].size() != 0 && req_tag[ring][p] == 0
+        && now >= txn[request_queue[stop][ring][0] / TXNS][request_queue[stop][ring][0] % TXNS].changed + patience) begin
+      req_tag[ring][p] = stop;
+      req_reserving[stop][ring] = 1'b1;
+    end
+    if (!dat_reserving[stop][ring] && data_queue[stop][ring].size() != 0 && dat_tag[ring][p] == 0
+        && now >= data_queue[stop][ring][0].earliest + patience) begin
+      dat_tag[ring][p] = stop;
+      dat_reserving[stop][ring] = 1'b1;
     end
 
     // Response lane
@@ -397,6 +453,17 @@ module hop_ring_model
   logic [1:0][291:0]  next_dat_f;
 
   always @(posedge clk) begin
+    // Tags ride through this block with their slots
+    /*verilator unroll_disable*/
+    for (int ring = 0; ring < 2; ring++) begin
+      req_tag_block[ring][2] = req_tag_block[ring][1];
+      req_tag_block[ring][1] = req_tag_block[ring][0];
+      req_tag_block[ring][0] = req_tag[ring][LONG_LANE - 1];
+      dat_tag_block[ring][2] = dat_tag_block[ring][1];
+      dat_tag_block[ring][1] = dat_tag_block[ring][0];
+      dat_tag_block[ring][0] = dat_tag[ring][LONG_LANE - 1];
+    end
+
     // Lap
     /*verilator unroll_disable*/
     for (int ring = 0; ring < 2; ring++) begin
@@ -404,6 +471,8 @@ module hop_ring_model
       for (int i = LONG_LANE - 1; i > 0; i--) begin
         req_v[ring][i] = req_v[ring][i - 1];
         req_f[ring][i] = req_f[ring][i - 1];
+        req_tag[ring][i] = req_tag[ring][i - 1];
+        dat_tag[ring][i] = dat_tag[ring][i - 1];
         dat_v[ring][i] = dat_v[ring][i - 1];
         dat_f[ring][i] = dat_f[ring][i - 1];
       end
@@ -412,21 +481,35 @@ module hop_ring_model
         rsp_v[ring][i] = rsp_v[ring][i - 1];
         rsp_f[ring][i] = rsp_f[ring][i - 1];
       end
+      req_tag[ring][0] = req_tag_block[ring][2];
+      dat_tag[ring][0] = dat_tag_block[ring][2];
       req_v[ring][0] = req_out_valid[ring] === 1'b1;
       req_f[ring][0] = req_out_flit[ring];
       dat_v[ring][0] = dat_out_valid[ring] === 1'b1;
       dat_f[ring][0] = dat_out_flit[ring];
       rsp_v[ring][0] = rsp_out_valid[ring] === 1'b1;
       rsp_f[ring][0] = rsp_out_flit[ring];
+
+      // Flits of stops beyond this ring leave through a bridge
+      if (!keeps(req_f[ring][0][79:75], req_f[ring][0][74:70])) req_v[ring][0] = 1'b0;
+      if (!keeps(dat_f[ring][0][291:287], dat_f[ring][0][286:282])) dat_v[ring][0] = 1'b0;
+      if (!on_ring(rsp_f[ring][0][39:35])) rsp_v[ring][0] = 1'b0;
     end
 
-    // Requesters
+    // Requesters: offered load per ring, or a request waiting at every stop
+    /*verilator unroll_disable*/
+    for (int ring = 0; ring < 2; ring++) begin
+      if (generate_traffic && rings[ring] && !keep_full && roll(request_percent)) begin
+        int r;
+        r = int'($urandom_range(REQUESTERS - 1));
+        if (request_queue[r / 2 + 1][ring].size() < 4) void'(open_transaction(r, ring, roll(write_percent), pick_address(r)));
+      end
+    end
     /*verilator unroll_disable*/
     for (int stop = 1; stop < STOPS; stop++) begin
       /*verilator unroll_disable*/
       for (int ring = 0; ring < 2; ring++) begin
-        if (generate_traffic && rings[ring] && request_queue[stop][ring].size() < 2
-            && (keep_full ? request_queue[stop][ring].size() == 0 : roll(request_percent))) begin
+        if (generate_traffic && rings[ring] && keep_full && request_queue[stop][ring].size() == 0) begin
           int r;
           r = (stop - 1) * 2 + int'($urandom_range(1));
           void'(open_transaction(r, ring, roll(write_percent), pick_address(r)));

@@ -24,6 +24,7 @@ module hop_rr_master
   // Reset of the node as it sees it
   logic reset_stage1 = 1'b0;
   logic reset_stage2 = 1'b0;
+  logic reset_stage2_before = 1'b0;
   logic in_reset;
   int   reset_cycles = 0;
   assign in_reset = reset_stage2;
@@ -76,7 +77,8 @@ module hop_rr_master
     in_valid = sent_valid[back] && !sent_in_reset[back] && !sent_in_reset[(cycle + 3) % 4];
     in_packet = sent_packet[back];
     if (reset_cycles >= 2 && in_reset) begin
-      if (rr_out_valid) fail("rr_out_valid high while the node is in reset");
+      // A packet already in the output register may leave in the first cycle of the reset
+      if (rr_out_valid && reset_stage2_before) fail("rr_out_valid high while the node is in reset");
       busy = 1'b0;
     end else if (reset_cycles >= 1 && cycle >= 4) begin
       check_slot(in_valid, in_packet);
@@ -88,6 +90,7 @@ module hop_rr_master
 
     next_valid = send_queue.size() != 0;
     next_packet = next_valid ? send_queue.pop_front() : rr_in_packet;
+    reset_stage2_before <= reset_stage2;
     reset_stage2 <= reset_stage1;
     reset_stage1 <= !rr_rst_n;
     cycle++;

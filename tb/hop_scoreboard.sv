@@ -306,6 +306,17 @@ module hop_scoreboard
     return flush_state == FLUSH_DONE || (flush_state == FLUSH_FALLING && flush_certain);
   endfunction
 
+  function automatic void report_entries();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry[i].state != ST_FREE)
+        $display("entry %0d %s line %h requester %h txn %0d stamp %0d have %b pend %0d since %0d", i, entry[i].state.name(),
+                 entry[i].address, entry[i].requester, entry[i].txn, entry[i].stamp, entry[i].have, entry[i].pend,
+                 entry[i].since);
+    end
+    $display("reserved %b", reserved);
+  endfunction
+
   function automatic logic quiet();
     /*verilator unroll_disable*/
     for (int i = 0; i < DEPTH; i++) if (entry[i].state != ST_FREE) return 1'b0;
@@ -993,8 +1004,12 @@ module hop_scoreboard
       if (before1.rsp_in_v[ring] && (!next.rsp_out_v[ring] || next.rsp_out_f[ring] != before1.rsp_in_f[ring]))
         fail($sformatf("%s response lane: flit %h not passed through at reset", ring == CW ? "CW" : "CCW",
                        before1.rsp_in_f[ring]));
-      if (before2.dat_in_v[ring] && next.dat_out_v[ring] && next.dat_out_f[ring] != before2.dat_in_f[ring])
-        fail($sformatf("%s data lane: flit changed at reset", ring == CW ? "CW" : "CCW"));
+      if (next.dat_out_v[ring] && !(before2.dat_in_v[ring] && next.dat_out_f[ring] == before2.dat_in_f[ring])) begin
+        if (read_expect[1 - ring].size() != 0 && next.dat_out_f[ring] == read_expect[1 - ring][0].flit)
+          void'(read_expect[1 - ring].pop_front());
+        else fail($sformatf("%s data lane: flit %h at reset is neither passed nor a waiting read flit",
+                            ring == CW ? "CW" : "CCW", next.dat_out_f[ring][291:256]));
+      end
     end
   endfunction
 
@@ -1060,7 +1075,10 @@ module hop_scoreboard
       longint t;
       t = cycle - 1;
       tracker_cycle = t;
-      if (history[slot(t)].in_reset) begin
+      if (!history[slot(t)].in_reset && now.in_reset) begin
+        // Outputs of the next cycle are already forced by the reset
+        relaxed_lanes(t, history[slot(t - 1)], history[slot(t - 2)], now);
+      end else if (history[slot(t)].in_reset) begin
         if (!history[slot(t - 1)].in_reset) start_reset();
         if (!history[slot(t - 1)].in_reset || !history[slot(t - 2)].in_reset)
           relaxed_lanes(t, history[slot(t - 1)], history[slot(t - 2)], now);
@@ -1068,6 +1086,9 @@ module hop_scoreboard
         clear_model();
         hold_valid_sreq = 1'b0;
         hold_valid_wd = '0;
+        hold_valid_req = '0;
+        hold_valid_rsp = '0;
+        hold_valid_dat = '0;
       end else begin
         if (history[slot(t - 1)].in_reset) begin
           if (epoch_rule == EPOCH_ZERO) begin

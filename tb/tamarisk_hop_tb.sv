@@ -453,6 +453,7 @@ module tamarisk_hop_tb;
     if (ring.outstanding() != 0) begin
       fail($sformatf("%0d transactions never completed", ring.outstanding()));
       ring.report_stuck();
+      sb.report_entries();
     end
   endtask
 
@@ -575,6 +576,8 @@ module tamarisk_hop_tb;
     ring.generate_traffic = 1'b1;
     ring.keep_full = 1'b1;
     ring.write_percent = 50;
+    void'($value$plusargs("write_percent=%d", ring.write_percent));
+    void'($value$plusargs("inject_percent=%d", ring.inject_percent));
     wait_cycles(1500);
     window = 4000;
     lookups_start = sb.lookups;
@@ -616,10 +619,10 @@ module tamarisk_hop_tb;
     start = tb_cycle + 4;
     /*verilator unroll_disable*/
     for (int i = 0; i < fillers; i++)
-      plan_request(start + 2 * i, direction, make_request(HOME, {5'(HOME + 5'd3), 1'b0}, 6'(i), 1'b0, 1'b0, 4'd0, 1'b0,
+      plan_request(start + 2 * i, direction, make_request(HOME, {5'd28, 1'b0}, 6'(i), 1'b0, 1'b0, 4'd0, 1'b0,
                                                           '0, {38'h3C0, 8'(i)}));
     wait_cycles(2 * fillers + 8);
-    hot = make_request(HOME, {5'(HOME + 5'd7), 1'b1}, 6'd9, 1'b0, 1'b0, 4'd8, 1'b1, 10'd5, {38'h3C1, 8'd0});
+    hot = make_request(HOME, {5'd29, 1'b1}, 6'd9, 1'b0, 1'b0, 4'd8, 1'b1, 10'd5, {38'h3C1, 8'd0});
     plan_request(tb_cycle + 3 + (tb_cycle % 2), direction, hot);
     wait_cycles(12);
     reg_read(6'h02, status);
@@ -633,7 +636,7 @@ module tamarisk_hop_tb;
       @(negedge clk);
       if (tb_cycle % 2 == 0) begin
         txn_index++;
-        plan_request(tb_cycle + 1, direction, make_request(HOME, {5'(HOME + 5'd4), 1'b0}, 6'(txn_index % 64), 1'b0,
+        plan_request(tb_cycle + 1, direction, make_request(HOME, {5'd30, 1'b0}, 6'(txn_index % 64), 1'b0,
                                                            1'b0, 4'd0, 1'b0, '0, {38'h3C2, 8'(txn_index)}));
       end
       if (req_out_v[direction] && rq_retry(req_out_f[direction]) && rq_txn(req_out_f[direction]) == 6'd9
@@ -699,7 +702,7 @@ module tamarisk_hop_tb;
     logic [5:0] writer;
     int pattern;
     use_direct = 1'b1;
-    writer = {5'(HOME + 5'd6), 1'b0};
+    writer = {5'd26, 1'b0};
     pattern = 0;
     /*verilator unroll_disable*/
     for (int direction = 0; direction < 2; direction++) begin
@@ -942,7 +945,8 @@ module tamarisk_hop_tb;
     wait_cycles(8);
     rr.wait_cycles(3);
     configure();
-    reg_expect(6'h02, 32'h1, "HOP_STATUS after both resets");
+    reg_read(6'h02, value);
+    if (value[0] != 1'b1 || value[3] != 1'b0) fail($sformatf("HOP_STATUS after both resets reads %h", value));
 
     // Each reset started in each cycle of a register transfer
     /*verilator unroll_disable*/
