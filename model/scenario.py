@@ -93,6 +93,7 @@ class Scenario:
         self.slice = Slice()
         self.requests = defaultdict(lambda: [None, None])
         self.data = defaultdict(lambda: [None, None])
+        self.responses_in = defaultdict(lambda: [None, None])
         self.ready_changes = []
         self.trace = []
         self.outputs = []
@@ -113,6 +114,9 @@ class Scenario:
         self.data[cycle][ring] = flit.pack()
         return flit
 
+    def response_in(self, cycle, ring, flit):
+        self.responses_in[cycle][ring] = flit
+
     def slice_ready(self, cycle, value):
         self.slice.set_ready(cycle, value)
         self.ready_changes.append((cycle, value))
@@ -122,6 +126,7 @@ class Scenario:
             inputs = Inputs()
             inputs.req_in = list(self.requests.get(cycle, [None, None]))
             inputs.dat_in = list(self.data.get(cycle, [None, None]))
+            inputs.rsp_in = list(self.responses_in.get(cycle, [None, None]))
             self.slice.drive(cycle, inputs)
             out = self.model.step(inputs)
             self.slice.observe(cycle, inputs, out)

@@ -42,6 +42,7 @@ module hop_ring_model
   logic       saturate_responses = 1'b0;
   int         max_open = TXNS;
   int         inject_percent = 60;
+  logic       detached;
   int         patience = 24;
 
   int     errors = 0;
@@ -483,11 +484,12 @@ module hop_ring_model
       end
       req_tag[ring][0] = req_tag_block[ring][2];
       dat_tag[ring][0] = dat_tag_block[ring][2];
-      req_v[ring][0] = req_out_valid[ring] === 1'b1;
+      // While the block is driven directly, what it sends belongs to no requester here
+      req_v[ring][0] = req_out_valid[ring] === 1'b1 && !detached;
       req_f[ring][0] = req_out_flit[ring];
-      dat_v[ring][0] = dat_out_valid[ring] === 1'b1;
+      dat_v[ring][0] = dat_out_valid[ring] === 1'b1 && !detached;
       dat_f[ring][0] = dat_out_flit[ring];
-      rsp_v[ring][0] = rsp_out_valid[ring] === 1'b1;
+      rsp_v[ring][0] = rsp_out_valid[ring] === 1'b1 && !detached;
       rsp_f[ring][0] = rsp_out_flit[ring];
 
       // Flits of stops beyond this ring leave through a bridge

@@ -99,7 +99,7 @@ module hop_slice_model
     int best;
     best = -1;
     foreach (completions[i]) begin
-      if (completions[i].due <= now && (best < 0 || completions[i].due < completions[best].due)) best = i;
+      if (completions[i].due <= now + 1 && (best < 0 || completions[i].due < completions[best].due)) best = i;
     end
     return best;
   endfunction
@@ -230,7 +230,7 @@ module hop_slice_model
         next_rd_tag[d] = rd_tag[d];
         next_rd_last[d] = rd_last[d];
       end else begin
-        next_rd_valid[d] = read_beats[d].size() != 0 && read_beats[d][0].due <= now && !roll(rd_stall_percent);
+        next_rd_valid[d] = read_beats[d].size() != 0 && read_beats[d][0].due <= now + 1 && !roll(rd_stall_percent);
         next_rd_data[d] = read_beats[d].size() != 0 ? read_beats[d][0].data : rd_data[d];
         next_rd_tag[d] = read_beats[d].size() != 0 ? read_beats[d][0].tag : rd_tag[d];
         next_rd_last[d] = read_beats[d].size() != 0 ? read_beats[d][0].last : rd_last[d];

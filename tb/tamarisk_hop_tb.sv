@@ -68,6 +68,7 @@ module tamarisk_hop_tb;
   logic [1:0]         dat_out_v;
   logic [1:0][291:0]  dat_out_f;
 
+  assign ring.detached = use_direct;
   assign req_in_v = use_direct ? direct_req_v : ring_req_v;
   assign req_in_f = use_direct ? direct_req_f : ring_req_f;
   assign rsp_in_v = use_direct ? direct_rsp_v : ring_rsp_v;
@@ -358,6 +359,7 @@ module tamarisk_hop_tb;
 
   // Resets
   task automatic reset_main(real length_ns);
+    sb.epoch_rule = sb.EPOCH_FLIPS;
     #(0.3 + real'($urandom_range(90)) / 100.0);
     rst_n = 1'b0;
     #(length_ns);
@@ -372,6 +374,7 @@ module tamarisk_hop_tb;
   endtask
 
   task automatic reset_both(real length_ns);
+    sb.epoch_rule = sb.EPOCH_ZERO;
     #(0.4 + real'($urandom_range(90)) / 100.0);
     rst_n = 1'b0;
     rr_rst_n = 1'b0;
@@ -482,6 +485,8 @@ module tamarisk_hop_tb;
       play_segment(first, index);
     end
     if (index == 0) fail($sformatf("no cases in %s", file));
+    reset_main(MIN_RESET_NS);
+    wait_cycles(8);
   endtask
 
   task automatic play_segment(int first, int stop);
@@ -496,9 +501,7 @@ module tamarisk_hop_tb;
     logic [335:0] record;
 
     $display("case %0d: %0d records", case_record[first][311:292], stop - first - 1);
-    rst_n = 1'b0;
-    #(MIN_RESET_NS + 3.1);
-    rst_n = 1'b1;
+    reset_main(MIN_RESET_NS);
     wait_cycles(8);
     configure();
     use_direct = 1'b1;
@@ -610,9 +613,11 @@ module tamarisk_hop_tb;
   // An escalated request from one requester keeps coming on odd cycles while fresh reads fill the half
   task automatic reservation_race(int direction, int fillers);
     logic [79:0] hot;
-    longint start;
-    longint accepted_at;
-    int      txn_index;
+    longint      start;
+    longint      accepted_at;
+    longint      taken_before;
+    int          txn_index;
+    logic        resend;
     logic [31:0] status;
     use_direct = 1'b1;
     slice.req_hold_low = 1'b1;
@@ -624,33 +629,46 @@ module tamarisk_hop_tb;
     wait_cycles(2 * fillers + 8);
     hot = make_request(HOME, {5'd29, 1'b1}, 6'd9, 1'b0, 1'b0, 4'd8, 1'b1, 10'd5, {38'h3C1, 8'd0});
     plan_request(tb_cycle + 3 + (tb_cycle % 2), direction, hot);
-    wait_cycles(12);
+    resend = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 20 && !resend; i++) begin
+      @(negedge clk);
+      resend = is_retry_of(direction, hot);
+    end
+    if (!resend) fail("the escalated request was not bounced by the full half");
+    hot[60:57] = bump(hot[60:57]);
     reg_read(6'h02, status);
     if (!status[1 + direction]) fail("HOP_STATUS does not show the reservation of a full half");
+    taken_before = sb.reservations_taken;
     slice.req_hold_low = 1'b0;
     accepted_at = -1;
     txn_index = 0;
     /*verilator unroll_disable*/
     for (int i = 0; i < 400 && accepted_at < 0; i++) begin
-      // fresh reads on even cycles, the escalated resend on odd cycles after its retry came back
       @(negedge clk);
+      if (is_retry_of(direction, hot)) begin
+        hot[60:57] = bump(hot[60:57]);
+        resend = 1'b1;
+      end
       if (tb_cycle % 2 == 0) begin
         txn_index++;
-        plan_request(tb_cycle + 1, direction, make_request(HOME, {5'd30, 1'b0}, 6'(txn_index % 64), 1'b0,
-                                                           1'b0, 4'd0, 1'b0, '0, {38'h3C2, 8'(txn_index)}));
+        plan_request(tb_cycle + 2, direction, make_request(HOME, {5'd30, 1'b0}, 6'(txn_index % 64), 1'b0, 1'b0, 4'd0,
+                                                           1'b0, '0, {38'h3C2, 8'(txn_index)}));
+      end else if (resend) begin
+        plan_request(tb_cycle + 2, direction, hot);
+        resend = 1'b0;
       end
-      if (req_out_v[direction] && rq_retry(req_out_f[direction]) && rq_txn(req_out_f[direction]) == 6'd9
-          && rq_requester(req_out_f[direction]) == rq_requester(hot)) begin
-        hot = make_request(HOME, rq_requester(hot), 6'd9, 1'b0, 1'b0, rq_bounces(req_out_f[direction]), 1'b1,
-                           rq_stamp(req_out_f[direction]), rq_address(hot));
-        plan_request(tb_cycle + 2 + ((tb_cycle + 1) % 2), direction, hot);
-      end
-      if (sb.reservations_taken != 0) accepted_at = tb_cycle;
+      if (sb.reservations_taken != taken_before) accepted_at = tb_cycle;
     end
     if (accepted_at < 0) fail("the escalated request never took the reserved entry");
     wait_cycles(200);
     use_direct = 1'b0;
   endtask
+
+  function automatic logic is_retry_of(int direction, logic [79:0] request);
+    return req_out_v[direction] && rq_retry(req_out_f[direction]) && rq_txn(req_out_f[direction]) == rq_txn(request)
+        && rq_requester(req_out_f[direction]) == rq_requester(request);
+  endfunction
 
   task automatic test_starvation();
     int hot_txn;
@@ -835,18 +853,13 @@ module tamarisk_hop_tb;
 
     // Main domain in reset answers status 1
     fork
-      begin
-        rst_n = 1'b0;
-        #(400.0);
-        rst_n = 1'b1;
-      end
+      reset_main(400.0);
       begin
         rr.wait_cycles(12);
         access(1'b0, 6'h00, '0, status, value, answered);
         if (!answered || status != 2'd1) fail($sformatf("access while the main domain is in reset: status %0d", status));
       end
     join
-    sb.epoch_rule = sb.EPOCH_FLIPS;
     wait_cycles(20);
     reg_expect(6'h01, 32'd0, "HOP_CTRL after rst_n");
     configure();

@@ -1,0 +1,301 @@
+#!/usr/bin/env python3
+"""Writes the directed testbench cases (conflict.hex, starvation.hex) from the reference model."""
+
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+from flits import Request, Response  # noqa: E402
+from hop_model import CCW, CW  # noqa: E402
+from scenario import Scenario  # noqa: E402
+
+HOME = 9
+DRAIN = 300
+
+# Record kinds, as tamarisk_hop_tb.sv reads them
+DRIVE_REQ, DRIVE_DAT, DRIVE_RSP, SLICE_READY = 1, 2, 3, 4
+EXPECT_LOOKUP, EXPECT_RESPONSE, EXPECT_SLICE_REQUEST, EXPECT_COUNTER = 5, 6, 7, 8
+SEGMENT, SEGMENT_END, FILE_END = 9, 10, 15
+
+COUNTER_ADDRESSES = {"accepted": 0x04, "bounced": 0x05, "displaced": 0x06, "escalated": 0x07,
+                     "replayed": 0x08, "corrected": 0x09, "uncorrectable": 0x0A, "stale": 0x0B}
+
+
+def record(kind, cycle=0, ring=0, aux=0, payload=0):
+    return f"{cycle:04x}{kind:x}{ring:x}{aux:05x}{payload:073x}"
+
+
+def requester(stop, side=0):
+    return stop << 1 | side
+
+
+class Case:
+    """One segment: stimulus on the block's ports and what the model says must come out."""
+
+    def __init__(self, number, title):
+        self.number = number
+        self.title = title
+        self.s = Scenario(title, stop_id=HOME)
+        self.lookups = []
+        self.last = 0
+
+    def request(self, cycle, ring, **fields):
+        request = self.s.request(cycle, ring, **fields)
+        self.lookups.append((cycle, ring, request))
+        self.last = max(self.last, cycle + 4)
+        return request
+
+    def write_data(self, cycle, ring, who, txn, beat, data):
+        self.s.write_data(cycle, ring, who, txn, beat, data)
+        self.last = max(self.last, cycle + 4)
+
+    def filler(self, first, last, ring):
+        filler = Response(requester=requester(28), txn=63, kind=0, home=31).pack()
+        for cycle in range(first, last):
+            self.s.response_in(cycle, ring, filler)
+        self.last = max(self.last, last)
+
+    def run(self):
+        self.s.slice_ready(self.last, True)
+        self.s.run(self.last + DRAIN)
+        return self
+
+    def bounced(self, index):
+        cycle, ring, _ = self.lookups[index]
+        return self.s.req_out(cycle + 3, ring) is not None
+
+    def records(self):
+        lines = [record(SEGMENT, aux=self.number)]
+        s = self.s
+        for cycle in sorted(s.requests):
+            for ring in (CW, CCW):
+                if s.requests[cycle][ring] is not None:
+                    lines.append(record(DRIVE_REQ, cycle, ring, payload=s.requests[cycle][ring]))
+        for cycle in sorted(s.data):
+            for ring in (CW, CCW):
+                if s.data[cycle][ring] is not None:
+                    lines.append(record(DRIVE_DAT, cycle, ring, payload=s.data[cycle][ring]))
+        for cycle in sorted(s.responses_in):
+            for ring in (CW, CCW):
+                if s.responses_in[cycle][ring] is not None:
+                    lines.append(record(DRIVE_RSP, cycle, ring, payload=s.responses_in[cycle][ring]))
+        for cycle, value in s.ready_changes:
+            if cycle < self.last:
+                lines.append(record(SLICE_READY, cycle, aux=int(value)))
+        for cycle, ring, _ in self.lookups:
+            out = s.req_out(cycle + 3, ring)
+            lines.append(record(EXPECT_LOOKUP, cycle + 3, ring, aux=int(out is not None), payload=out or 0))
+        for ring, response in s.responses():
+            if response.home != 31:
+                lines.append(record(EXPECT_RESPONSE, ring=ring, payload=response.pack()))
+        for request in s.slice_requests():
+            lines.append(record(EXPECT_SLICE_REQUEST, aux=1, payload=request.pack() & ~(1 << 52)))
+        for name, address in COUNTER_ADDRESSES.items():
+            lines.append(record(EXPECT_COUNTER, aux=address, payload=s.model.counters[name]))
+        lines.append(record(SEGMENT_END, self.last))
+        return lines
+
+
+# Conflicts
+
+def tie(number, title, cw_fields, ccw_fields, cw_wins):
+    case = Case(number, title)
+    case.request(0, CW, requester=requester(20), txn=1, write=0, address=0xA0, **cw_fields)
+    case.request(0, CCW, requester=requester(21), txn=1, write=0, address=0xA0, **ccw_fields)
+    case.run()
+    assert case.bounced(0) != cw_wins and case.bounced(1) == cw_wins, title
+    return case
+
+
+def hold_port(case):
+    """The slice takes nothing, and a first read sits on the request port."""
+    case.s.slice_ready(0, False)
+    case.request(0, CW, requester=requester(22), txn=0, write=0, address=0xB0)
+
+
+def next_cycle_displacement(number):
+    case = Case(number, "same line in the next cycle displaces, the one after bounces")
+    hold_port(case)
+    case.request(1, CW, requester=requester(20), txn=1, write=0, address=0xA1, stamped=1, stamp=100)
+    case.request(2, CCW, requester=requester(21), txn=1, write=0, address=0xA1, stamped=1, stamp=90)
+    case.request(3, CW, requester=requester(23), txn=1, write=0, address=0xA1, stamped=1, stamp=95)
+    case.run()
+    assert [case.bounced(i) for i in (1, 2, 3)] == [False, False, True]
+    assert case.s.model.counters["displaced"] == 1
+    return case
+
+
+def against_state(number, title, write):
+    case = Case(number, title)
+    hold_port(case)
+    case.request(1, CW, requester=requester(20), txn=2, write=int(write), address=0xA2, stamped=1, stamp=50)
+    case.request(4, CCW, requester=requester(21), txn=2, write=0, address=0xA2, stamped=1, stamp=60)
+    case.request(6, CCW, requester=requester(23), txn=2, write=0, address=0xA2, stamped=1, stamp=40)
+    case.request(8, CW, requester=requester(24), txn=2, write=1, address=0xA2, stamped=1, stamp=45)
+    case.run()
+    assert [case.bounced(i) for i in (1, 2, 3, 4)] == [False, True, False, True], title
+    return case
+
+
+def against_issued(number):
+    case = Case(number, "an entry on the slice port with sl_req_ready low is never displaced")
+    case.s.slice_ready(0, False)
+    case.request(0, CW, requester=requester(20), txn=3, write=0, address=0xA3, stamped=1, stamp=500)
+    case.request(5, CCW, requester=requester(21), txn=3, write=0, address=0xA3, stamped=1, stamp=10, bounces=9)
+    case.request(6, CW, requester=requester(23), txn=3, write=1, address=0xA3, stamped=1, stamp=11)
+    case.run()
+    assert case.bounced(1) and case.bounced(2)
+    return case
+
+
+def against_respond(number):
+    case = Case(number, "a write waiting to respond matches no lookup")
+    writer = requester(20)
+    case.request(0, CW, requester=writer, txn=4, write=1, address=0xA4)
+    case.write_data(2, CW, writer, 4, 0, 0x1111)
+    case.write_data(3, CW, writer, 4, 1, 0x2222)
+    case.filler(0, 120, CCW)
+    case.request(90, CW, requester=requester(21), txn=4, write=0, address=0xA4)
+    case.run()
+    assert not case.bounced(1)
+    return case
+
+
+def three_way(number):
+    case = Case(number, "entry stamp 0, CW lookup 800, CCW lookup 400 on one line")
+    hold_port(case)
+    case.request(1, CW, requester=requester(20), txn=5, write=0, address=0xA5, stamped=1, stamp=0)
+    case.request(3, CW, requester=requester(21), txn=5, write=0, address=0xA5, stamped=1, stamp=800)
+    case.request(3, CCW, requester=requester(23), txn=5, write=0, address=0xA5, stamped=1, stamp=400)
+    case.run()
+    assert case.bounced(2) and case.bounced(3) and case.s.model.counters["displaced"] == 0
+    return case
+
+
+def full_half(number):
+    case = Case(number, "a full half bounces the winner that needs an entry, and the old entry stays")
+    for i in range(16):
+        case.request(i, CW, requester=requester(10 + i % 8, i // 8), txn=6, write=1, address=0x100 + i)
+    case.request(20, CW, requester=requester(20), txn=7, write=0, address=0xA6, stamped=1, stamp=5)
+    case.request(20, CCW, requester=requester(21), txn=7, write=0, address=0xA6, stamped=1, stamp=9)
+    case.request(22, CW, requester=requester(23), txn=7, write=1, address=0x105, stamped=1, stamp=1000)
+    case.request(23, CCW, requester=requester(24), txn=7, write=1, address=0x106, stamped=1, stamp=1000)
+    case.run()
+    assert [case.bounced(i) for i in (16, 17, 18, 19)] == [True, True, True, False]
+    assert case.s.model.counters["displaced"] == 1
+    return case
+
+
+def freed_by_last_read_beat(number):
+    case = Case(number, "an entry freed by a read's last beat is taken by the next cycle's lookup")
+    for i in range(15):
+        case.request(i, CW, requester=requester(10 + i % 8, i // 8), txn=11, write=1, address=0x300 + i)
+    case.request(15, CW, requester=requester(20), txn=11, write=0, address=0x3A0)
+    for i in range(24):
+        case.request(18 + i, CW, requester=requester(21 + i % 3, i % 2), txn=12 + i // 6, write=0,
+                     address=0x3B0 + i)
+    case.run()
+    accepted = [i for i in range(16, 40) if not case.bounced(i)]
+    cycle, _, _ = case.lookups[accepted[0]]
+    last_beat = min(c for c, name, details in case.s.model.events if name == "read_beat" and details["beat"] == 1)
+    assert cycle + 2 == last_beat + 1, (cycle, last_beat)
+    return case
+
+
+def conflict_cases():
+    cases = [
+        tie(1, "tie of equal stamps: CW wins", {"stamped": 1, "stamp": 30}, {"stamped": 1, "stamp": 30}, True),
+        tie(2, "equal age, only CCW escalated", {"stamped": 1, "stamp": 30},
+            {"stamped": 1, "stamp": 542, "bounces": 8}, False),
+        tie(3, "equal age, both escalated: CW wins", {"stamped": 1, "stamp": 7, "bounces": 9},
+            {"stamped": 1, "stamp": 7, "bounces": 12}, True),
+        tie(4, "CCW older", {"stamped": 1, "stamp": 100}, {"stamped": 1, "stamp": 90}, False),
+        tie(5, "CW older across the wrap", {"stamped": 1, "stamp": 1000}, {"stamped": 1, "stamp": 20}, True),
+        tie(6, "new requests: CW stamped first", {}, {}, True),
+        next_cycle_displacement(7),
+        against_state(8, "lookups against a Data entry", write=True),
+        against_state(9, "lookups against a Ready entry", write=False),
+        against_issued(10),
+        against_respond(11),
+        three_way(12),
+        full_half(13),
+        freed_by_last_read_beat(14),
+    ]
+    return cases
+
+
+# Starvation
+
+def escalation(number):
+    case = Case(number, "bounce count rises to 8, escalates, and holds at 15")
+    case.s.slice_ready(0, False)
+    case.request(0, CW, requester=requester(20), txn=8, write=0, address=0xC0)
+    probe = dict(requester=requester(21), txn=8, write=0, address=0xC0)
+    case.request(2, CCW, **probe)
+    bounces = 1
+    for resend in range(17):
+        case.request(6 + 4 * resend, CCW, **probe, stamped=1, stamp=1, bounces=bounces)
+        bounces = min(bounces + 1, 15)
+    case.run()
+    assert all(case.bounced(i) for i in range(1, 19))
+    assert Request.unpack(case.s.req_out(case.lookups[-1][0] + 3, CCW)).bounces == 15
+    assert case.s.model.counters["escalated"] == 10
+    return case
+
+
+def wrapped_stamp(number):
+    case = Case(number, "A0: an escalated request loses to a request stamped past half the range after it")
+    hot = 0xC1
+    starving = dict(requester=requester(22), txn=9, write=0, address=hot)
+    case.s.slice_ready(0, False)
+    case.request(0, CW, requester=requester(20), txn=9, write=0, address=hot)
+    case.request(2, CW, **starving)
+    for bounce in range(1, 9):
+        case.request(2 + 4 * bounce, CW, **starving, stamped=1, stamp=1, bounces=bounce)
+    cycle = 40
+    for i in range(620):
+        ring = i % 2
+        case.request(cycle, ring, requester=requester(22, 1), txn=i % 64, write=0, address=0x1000 + i)
+        cycle += ring
+    fresh = case.request(cycle + 2, CCW, requester=requester(23), txn=9, write=0, address=hot)
+    again = case.request(cycle + 2, CW, **starving, stamped=1, stamp=1, bounces=9)
+    case.run()
+    model = case.s.model
+    assert case.bounced(len(case.lookups) - 1) and case.bounced(len(case.lookups) - 2)
+    retry = Request.unpack(case.s.req_out(cycle + 5, CW))
+    assert retry.stamp == 1 and retry.bounces == 10
+    assert model.stamp_counter > 513
+    del fresh, again
+    return case
+
+
+def reserved_half(number):
+    case = Case(number, "an escalated request that finds its half full reserves it")
+    for i in range(16):
+        case.request(i, CCW, requester=requester(10 + i % 8, i // 8), txn=10, write=1, address=0x200 + i)
+    case.request(18, CCW, requester=requester(20), txn=10, write=0, address=0xD0, stamped=1, stamp=3, bounces=8)
+    case.request(20, CCW, requester=requester(21), txn=10, write=0, address=0xD1, stamped=1, stamp=2, bounces=9)
+    case.run()
+    assert case.s.model.reservation[CCW] == (requester(20), 10)
+    return case
+
+
+def starvation_cases():
+    return [escalation(1), wrapped_stamp(2), reserved_half(3)]
+
+
+def write(name, cases):
+    lines = [f"// Generated by tests/cases/gen_bench_cases.py from the reference model in model/; do not edit"]
+    for case in cases:
+        lines.append(f"// case {case.number}: {case.title}")
+        lines.extend(case.records())
+    lines.append(record(FILE_END))
+    with open(os.path.join(HERE, name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    write("conflict.hex", conflict_cases())
+    write("starvation.hex", starvation_cases())
