@@ -548,6 +548,14 @@ module hop_ring_model
     dat_in_flit <= next_dat_f;
   end
 
+  // A flit entering this block in the next cycle, when that slot is empty
+  function automatic void put_request(int ring, logic [79:0] flit);
+    if (!next_req_v[ring]) begin
+      next_req_v[ring] = 1'b1;
+      next_req_f[ring] = flit;
+    end
+  endfunction
+
   // Open transactions, abandoned ones aside
   function automatic int outstanding();
     int n;

@@ -42,6 +42,9 @@ module hop_rr_master
   logic        got_response = 1'b0;
   logic [46:0] response;
 
+  logic        hold_valid = 1'b0;
+  logic [46:0] hold_packet;
+
   // Slack granted by the test around a reset of either domain
   logic        relaxed = 1'b0;
 
@@ -80,7 +83,15 @@ module hop_rr_master
       // A packet already in the output register may leave in the first cycle of the reset
       if (rr_out_valid && reset_stage2_before) fail("rr_out_valid high while the node is in reset");
       busy = 1'b0;
+      hold_valid = 1'b0;
     end else if (reset_cycles >= 1 && cycle >= 4) begin
+      if (rr_out_valid) begin
+        hold_valid = 1'b1;
+        hold_packet = rr_out_packet;
+      end else if (hold_valid && rr_out_packet != hold_packet) begin
+        fail("rr_out_packet changed while rr_out_valid was low");
+        hold_packet = rr_out_packet;
+      end
       check_slot(in_valid, in_packet);
     end
     if (busy && cycle > busy_since + RESPONSE_LIMIT) begin

@@ -218,8 +218,6 @@ module hop_scoreboard
   longint reserved_holder_bounces = 0;
   longint reservations_taken = 0;
   longint displaced_seen = 0;
-  longint worst_stale_drop = 0;
-  int     lookup_outcome_log = 0;
 
   lost_t lost[$];
 
@@ -266,7 +264,6 @@ module hop_scoreboard
     for (int i = 0; i < 8; i++) count[i] = 0;
     enable = '0;
     stop_id = '0;
-    config_pending = 1'b0;
     stamp_counter = '0;
     reserved = '0;
     flush_state = FLUSH_WAIT;
@@ -283,12 +280,14 @@ module hop_scoreboard
 
   // Configuration from the register ring
   function automatic void config_write_started(logic [31:0] value);
+    if (trace) $display("trace %0d HOP_CTRL write %h started", cycle, value);
     config_pending = 1'b1;
     pending_enable = value[1:0];
     pending_stop_id = value[12:8];
   endfunction
 
   function automatic void config_write_done(logic applied);
+    if (trace) $display("trace %0d HOP_CTRL write done, applied %0d", cycle, applied);
     if (config_pending && applied) begin
       enable = pending_enable;
       stop_id = pending_stop_id;
@@ -782,7 +781,6 @@ module hop_scoreboard
         fail($sformatf("%s valid or payload changed before it was taken", name));
     end
     if (!(now.wd_v[direction] && now.wd_r[direction])) return;
-    lines[direction] += now.wd_l[direction];
     if (write_expect[direction].size() == 0) begin
       fail($sformatf("%s beat with tag %h and no write issued", name, now.wd_t[direction]));
       return;
@@ -801,6 +799,7 @@ module hop_scoreboard
 
   function automatic void drop_stale(string what);
     count[C_STALE]++;
+    if (trace) $display("trace %0d stale %s", tracker_cycle, what);
   endfunction
 
   function automatic void take_completion(logic [5:0] tag, logic status, longint t);
@@ -827,7 +826,6 @@ module hop_scoreboard
     read_expect[direction].push_back('{flit: encode_data(entry[i].requester[5:1], entry[i].requester, entry[i].txn,
                                                          last, data), since: t + 1});
     if (last) begin
-      lines[direction]++;
       if (read_free_lag == 0) begin
         entry[i].state = ST_RESPOND;
         entry[i].since = -1;
@@ -1014,6 +1012,7 @@ module hop_scoreboard
   endfunction
 
   function automatic void start_reset();
+    config_pending = 1'b0;
     /*verilator unroll_disable*/
     for (int i = 0; i < DEPTH; i++) begin
       if (entry[i].state != ST_FREE) lost.push_back('{requester: entry[i].requester, txn: entry[i].txn});
@@ -1062,6 +1061,12 @@ module hop_scoreboard
     now.flush_ack = sl_flush_ack;
     now.in_reset = reset_stage2;
     history[slot(cycle)] = now;
+
+    // Lines moved to or from the slice, for the figures
+    if (!now.in_reset) begin
+      /*verilator unroll_disable*/
+      for (int d = 0; d < 2; d++) lines[d] += (now.wd_v[d] && now.wd_r[d] && now.wd_l[d]) + (now.rd_v[d] && now.rd_r[d] && now.rd_l[d]);
+    end
 
     // Judge nothing before the first reset has acted
     if (now.in_reset) reset_cycles++;

@@ -39,7 +39,6 @@ module hop_slice_model
 
   longint now = 0;
   longint taken_requests = 0;
-  longint stale_sent = 0;
 
   typedef struct {
     longint      due;

@@ -34,7 +34,8 @@ run_one() {
   # shellcheck disable=SC2086
   ./build/bench/obj/tamarisk_hop_tb $args +period_ns=1.25 > "build/bench/logs/$name.log" 2>&1 || true
   local last
-  last=$(tail -n 1 "build/bench/logs/$name.log")
+  # Verilator's own report lines start with '- ' and follow $finish
+  last=$(grep -v '^- ' "build/bench/logs/$name.log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "build/bench/logs/$name.log"; then
     echo "PASS $name ($((SECONDS - start)) s)"
   else

@@ -579,8 +579,10 @@ module tamarisk_hop_tb;
     ring.generate_traffic = 1'b1;
     ring.keep_full = 1'b1;
     ring.write_percent = 50;
+    // Every stop takes every empty slot, so that a request reaches this block in every cycle
+    ring.inject_percent = 100;
+    ring.patience = 1 << 30;
     void'($value$plusargs("write_percent=%d", ring.write_percent));
-    void'($value$plusargs("inject_percent=%d", ring.inject_percent));
     wait_cycles(1500);
     window = 4000;
     lookups_start = sb.lookups;
@@ -671,8 +673,6 @@ module tamarisk_hop_tb;
   endfunction
 
   task automatic test_starvation();
-    int hot_txn;
-    longint bounces_before;
     play_cases("tests/cases/starvation.hex");
     configure();
     reservation_race(CW, 16);
@@ -690,14 +690,11 @@ module tamarisk_hop_tb;
       void'(ring.issue(12, 1, CCW, 1'b1, 46'h3FF00));
       wait_cycles(30);
     end
-    hot_txn = ring.issue(5, 0, CW, 1'b0, 46'h3FF00);
-    bounces_before = sb.count[C_ESCALATED_INDEX];
+    void'(ring.issue(5, 0, CW, 1'b0, 46'h3FF00));
     wait_cycles(1500);
     drain(400);
     check_counters();
   endtask
-
-  localparam int C_ESCALATED_INDEX = 3;
 
   task automatic test_replay();
     ring.generate_traffic = 1'b1;
@@ -905,14 +902,27 @@ module tamarisk_hop_tb;
     // A ring request and a slice transfer in the first cycle out of reset
     wait_cycles(200);
     slice.hold_across_reset = 1'b1;
-    reset_main(MIN_RESET_NS);
-    while (sb.history[sb.slot(sb.cycle - 1)].in_reset || !sb.history[sb.slot(sb.cycle - 2)].in_reset) @(posedge clk);
-    if (!sl_cpl_ready) fail("sl_cpl_ready low in the first cycle out of reset");
+    fork
+      reset_main(MIN_RESET_NS);
+      begin
+        wait_cycles(20);
+        slice.present_completion(6'h21, 1'b0);
+        slice.present_read_beat(CCW, 6'h31, 1'b1);
+      end
+    join
+    @(posedge clk);
+    @(posedge clk);
+    #(0.1);
+    ring.put_request(CW, make_request(HOME, {5'd28, 1'b0}, 6'd1, 1'b0, 1'b0, 4'd0, 1'b0, '0, 46'h3E0));
+    @(negedge clk);
+    #(0.1);
+    if (!sl_cpl_valid || !sl_cpl_ready) fail("no completion taken in the first cycle out of reset");
+    if (!rd_valid[CCW] || !rd_ready[CCW]) fail("no read beat taken in the first cycle out of reset");
+    if (!req_in_v[CW]) fail("no ring request in the first cycle out of reset");
     configure();
     slice.hold_across_reset = 1'b0;
     wait_cycles(800);
     drain(400);
-    if (sb.count[7] == 0 && slice.stale_sent == 0) $display("note: no stale completion in the last reset");
     check_counters();
   endtask
 
