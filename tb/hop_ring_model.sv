@@ -53,7 +53,6 @@ module hop_ring_model
     if (errors <= 20) $display("BENCH FAIL ring cycle %0d: %s", now, message);
   endfunction
 
-  // Lanes, position 0 right after this block
   // A starving stop reserves a passing slot, and only it may fill that slot when it comes by empty
   int                req_tag[2][LONG_LANE];
   int                dat_tag[2][LONG_LANE];
@@ -61,6 +60,8 @@ module hop_ring_model
   int                dat_tag_block[2][3];
   logic              req_reserving[STOPS][2];
   logic              dat_reserving[STOPS][2];
+
+  // Lanes, position 0 right after this block
   logic              req_v[2][LONG_LANE];
   logic [79:0]       req_f[2][LONG_LANE];
   logic              dat_v[2][LONG_LANE];
@@ -413,8 +414,10 @@ module hop_ring_model
     end
     // Data of an attempt that was already bounced would only pass the home, so it is not sent
     while (data_queue[stop][ring].size() != 0
-           && txn[data_queue[stop][ring][0].handle / TXNS][data_queue[stop][ring][0].handle % TXNS].attempt
-              != data_queue[stop][ring][0].attempt) void'(data_queue[stop][ring].pop_front());
+           && (txn[data_queue[stop][ring][0].handle / TXNS][data_queue[stop][ring][0].handle % TXNS].attempt
+               != data_queue[stop][ring][0].attempt
+               || txn[data_queue[stop][ring][0].handle / TXNS][data_queue[stop][ring][0].handle % TXNS].state != T_OPEN))
+      void'(data_queue[stop][ring].pop_front());
     if (!dat_v[ring][p] && data_queue[stop][ring].size() != 0 && data_queue[stop][ring][0].earliest <= now
         && (dat_tag[ring][p] == stop || (dat_tag[ring][p] == 0 && roll(inject_percent)))) begin
       if (dat_tag[ring][p] == stop) dat_reserving[stop][ring] = 1'b0;
@@ -564,6 +567,26 @@ module hop_ring_model
     for (int r = 0; r < REQUESTERS; r++) begin
       /*verilator unroll_disable*/
       for (int t = 0; t < TXNS; t++) if (txn[r][t].state == T_OPEN || txn[r][t].state == T_QUEUED) n++;
+    end
+    return n;
+  endfunction
+
+  // Requests still being bounced, as by a cycle of same-line stamps, are given up so the rings can settle
+  function automatic int give_up_active(longint window);
+    int n;
+    n = 0;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < REQUESTERS; r++) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < TXNS; t++) begin
+        if ((txn[r][t].state == T_OPEN || txn[r][t].state == T_QUEUED) && txn[r][t].changed + window >= now) begin
+          $display("note: requester %h txn %0d (line %h) still bouncing after %0d tries, given up", requester_id(r), t,
+                   txn[r][t].address, txn[r][t].tries);
+          txn[r][t].state = T_ABANDONED;
+          txn[r][t].changed = now;
+          n++;
+        end
+      end
     end
     return n;
   endfunction

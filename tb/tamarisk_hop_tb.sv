@@ -446,12 +446,15 @@ module tamarisk_hop_tb;
 
   // Settling and the counters
   task automatic drain(int limit);
+    int given_up;
     ring.generate_traffic = 1'b0;
     /*verilator unroll_disable*/
     for (int i = 0; i < limit; i++) begin
       wait_cycles(16);
       if (ring.outstanding() == 0 && sb.quiet() && slice.idle()) break;
     end
+    given_up = ring.give_up_active(200);
+    if (given_up != 0) wait_cycles(600);
     wait_cycles(32);
     if (ring.outstanding() != 0) begin
       fail($sformatf("%0d transactions never completed", ring.outstanding()));
@@ -497,7 +500,6 @@ module tamarisk_hop_tb;
     int           counter_address[$];
     logic [31:0]  counter_value[$];
     int           found;
-    logic         compare_index;
     logic [335:0] record;
 
     $display("case %0d: %0d records", case_record[first][311:292], stop - first - 1);
@@ -513,7 +515,6 @@ module tamarisk_hop_tb;
     @(posedge clk);
     base = tb_cycle + 2;
     last = base;
-    compare_index = 1'b0;
     /*verilator unroll_disable*/
     for (int i = first + 1; i < stop; i++) begin
       record = case_record[i];
@@ -525,10 +526,7 @@ module tamarisk_hop_tb;
         4'h5: plan.push_back('{at: base + longint'(record[335:320]), kind: PLAN_EXPECT, ring: int'(record[315:312]),
                                flit: {211'd0, record[292], record[79:0]}});
         4'h6: responses[record[315:312]].push_back(record[39:0]);
-        4'h7: begin
-          requests.push_back(record[95:0]);
-          compare_index = compare_index | record[292];
-        end
+        4'h7: requests.push_back(record[95:0]);
         4'h8: begin
           counter_address.push_back(int'(record[299:292]));
           counter_value.push_back(record[31:0]);
@@ -785,7 +783,38 @@ module tamarisk_hop_tb;
     return flit;
   endfunction
 
+  // Write data that reaches this block ahead of its request, then the requester's resend
+  task automatic early_data_then_resend();
+    logic [5:0]   writer;
+    logic [79:0]  write_request;
+    logic [255:0] data[2];
+    longint       at;
+    logic         done;
+    writer = {5'd27, 1'b0};
+    write_request = make_request(HOME, writer, 6'd5, 1'b1, 1'b0, 4'd0, 1'b0, '0, 46'h3E5);
+    data[0] = {8{$urandom}};
+    data[1] = {8{$urandom}};
+    use_direct = 1'b1;
+    sb.response_log[CCW].delete();
+    sb.record_events = 1'b1;
+    at = tb_cycle + 4;
+    plan_data(at, CW, encode_data(HOME, writer, 6'd5, 1'b0, data[0]));
+    plan_data(at + 1, CW, encode_data(HOME, writer, 6'd5, 1'b1, data[1]));
+    plan_request(at + 2, CW, write_request);
+    plan_request(at + 40, CW, write_request);
+    plan_data(at + 42, CW, encode_data(HOME, writer, 6'd5, 1'b0, data[0]));
+    plan_data(at + 43, CW, encode_data(HOME, writer, 6'd5, 1'b1, data[1]));
+    wait_cycles(150);
+    done = 1'b0;
+    foreach (sb.response_log[CCW][i])
+      if (sb.response_log[CCW][i] == make_response(writer, 6'd5, 1'b0, '0, '0, HOME)) done = 1'b1;
+    if (!done) fail("the write whose data came ahead of its request did not complete after the resend");
+    sb.record_events = 1'b0;
+    use_direct = 1'b0;
+  endtask
+
   task automatic test_latency();
+    early_data_then_resend();
     ring.saturate_responses = 1'b1;
     ring.generate_traffic = 1'b1;
     ring.request_percent = 25;
@@ -1008,10 +1037,11 @@ module tamarisk_hop_tb;
     slice.wd_stall_percent = 20;
     slice.rd_stall_percent = 20;
     /*verilator unroll_disable*/
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 12; phase++) begin
       ring.request_percent = 5 + int'($urandom_range(45));
       ring.shared_lines = 4 + int'($urandom_range(40));
-      wait_cycles(1500);
+      ring.write_percent = int'($urandom_range(100));
+      wait_cycles(2000);
     end
     drain(400);
     check_counters();
