@@ -283,7 +283,8 @@ empty slot as long as it takes. The ring's sources leave empty slots, because
 each removes its own flits when they come round. Likewise read data for
 CW entries is injected into the CCW data lane (``ccw_dat_out``) and read data
 for CCW entries into the CW data lane, in a cycle whose slot at the output
-register is empty.
+register is empty. A slot emptied by an ejected request or data flit counts as
+empty.
 
 A data flit on the CW data lane is ejected when its ``dest`` equals the stop
 id and a CW entry is waiting for the write data of
@@ -309,9 +310,11 @@ write's two data flits on the same ring as the request and at least two cycles
 after it. A requester that receives a retry sends the request again, with
 ``retry`` = 0, ``dest`` = the home, and ``stamped``, ``stamp`` and ``bounces``
 copied from the retry, followed by its data for a write. A requester removes
-a request or data flit of its own that comes round without being taken (for
-example because the home was disabled or in reset) and sends the request again
-in the same way, with ``stamped`` and ``bounces`` unchanged. A requester keeps room
+a request flit of its own that comes round without being taken (for example
+because the home was disabled or in reset) and sends the request again in the
+same way, with ``stamped`` and ``bounces`` unchanged. It removes a data flit of
+its own that comes round and does nothing else, because its request was then
+bounced or displaced and a retry is on its way. A requester keeps room
 for the response or the two read data flits of each request that it has
 open, so it always takes them off the ring. These rules are the ring's, and the
 block relies on them.
@@ -397,7 +400,16 @@ free entry, and that half holds no reservation, the half is reserved for that
 request's requester and txn. While a half is reserved, only a lookup with that
 requester and txn may take an entry of the half, and the reservation ends when
 it does. Any other lookup that needs an entry of a reserved half is bounced.
-``HOP_STATUS`` shows the reservations.
+``HOP_STATUS`` shows the reservations. A reservation relies on the ring rule
+that a bounced request is sent again. If its requester never returns, the half
+stays reserved until ``rst_n``.
+
+Stamps compared modulo 1024 are not transitive when the stamps of one line's
+requests span more than half the range, so three or more such requests can
+displace one another repeatedly. Each displaced request comes back with one
+more bounce and is escalated from 8 bounces, and an entry leaves this cycle
+once it reaches Issued, but the A0 rule gives no bound on the number of
+rounds.
 
 Slice arbiter
 -------------
@@ -452,8 +464,9 @@ The slice answers:
 * a read with two beats on the direction's ``sl_*_rd`` port, beat 0 first, not
   interleaved with another read's beats, ``_last`` on beat 1. The beats are
   encoded and sent as two data flits to the requester (``dest`` =
-  ``requester[5:1]``) on the other ring. The entry is freed when its second
-  beat is taken.
+  ``requester[5:1]``) on the other ring. The beat is registered at the port
+  first, so the entry stays live in the cycle after its second beat is taken
+  and is free for the lookups of the cycle after that.
 * either with ``sl_cpl`` status 1 (retry), after it has taken a write's beats.
   The entry returns to Ready and is sent again, with its data read again from
   the retry buffer.
