@@ -21,7 +21,7 @@ SETTINGS := NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE)
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC := constraints/tamarisk_hop.sdc
-SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk flow/layer_rc.tcl flow/synth.tcl
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.mk flow/pins.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/reserve.tcl
 PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/place.mk flow/regions.tcl flow/connect_supplies.tcl
@@ -36,7 +36,7 @@ all: place
 $(STAMPS)/synth: FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(SYNTH_INPUTS)
 $(STAMPS)/floorplan: $(OUT)/synth.v FORCE
-	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(FLOORPLAN_INPUTS) $(OUT)/synth.v $(RESULTS)/1_synth.sdc
+	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(FLOORPLAN_INPUTS) $(SDC) $(OUT)/synth.v
 $(STAMPS)/global-place: $(OUT)/floorplan.odb FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(PLACE_INPUTS) $(OUT)/floorplan.odb $(RESULTS)/2_floorplan.sdc
 $(STAMPS)/place: $(OUT)/global_place.odb FORCE
@@ -46,14 +46,17 @@ $(STAMPS)/place: $(OUT)/global_place.odb FORCE
 synth: $(OUT)/synth.v
 $(OUT)/synth.v: $(STAMPS)/synth
 	@test -n "$(RTL)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
 	@mkdir -p $(@D)
 	cp $(RESULTS)/1_2_yosys.v $@
 
 # Floorplan, macros, taps and power grid
 floorplan: $(OUT)/floorplan.odb
+# The netlist is read into a database here, with the SDC of this checkout, so
+# that a change of constraints alone does not run synthesis again.
 $(OUT)/floorplan.odb: $(STAMPS)/floorplan
-	$(ORFS) do-floorplan
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
 # Global placement, the last stage of ci-flow
@@ -89,9 +92,14 @@ ci-flow: global-place
 check-cases: $(OUT)/global_place.odb
 	tests/run_cases.sh
 
+# Layout picture of the placed design
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(LEF_DIR)/fakeregfile_32x46.lef
 picture: $(OUT)/placed.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/layout_picture.tcl \
-		-- $(OUT)/placed.odb doc/layout_placed.png
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(OUT)/placed.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd png=doc/layout_placed.png
 
 clean-flow:
 	rm -rf build/flow $(OUT)

@@ -39,6 +39,15 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# test_mode is a static pin, at 0 in functional operation and at 1 in shift,
+# and never changes at speed. The flow leaves it free for hold repair of both
+# modes but drops its setup paths, which would otherwise run the reset bypass
+# into every register within a main-clock cycle. Sign-off holds it by case
+# analysis instead, so this exception is the flow's alone.
+if {$sdc_mode eq "flow"} {
+    set_false_path -setup -from [get_ports test_mode]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]

@@ -146,7 +146,7 @@ lassign [make_region tracker $tracker_cells [expr {$centre_x - $side / 2}] [expr
 
 # Lookup registers of the two stops, beside the tracker
 foreach stop {cw ccw} {
-    set cells [group_cells [string map [list STOP u_stop_$stop] $::env(HOP_LOOKUP_CELLS)]]
+    set cells [group_cells [string map [list RING $stop] $::env(HOP_LOOKUP_CELLS)]]
     set height [expr {($tracker_y1 - $tracker_y0) / 2}]
     set width [expr {max([cell_area $cells] / $density / $height, 4.32 * $dbu)}]
     set y0 [expr {($tracker_y0 + $tracker_y1 - $height) / 2}]

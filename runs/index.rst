@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner, in
+ps, with ideal clocks until the clock tree is built. Area is the standard-cell
+and macro area from the LEF outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`01_first_synthesis`
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,603
+   * - :doc:`02_power_grid_via_stacks`
+     - power grid (failed supply check)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,480
+   * - :doc:`03_test_mode_setup`
+     - global placement
+     - -279.0
+     - -67,009
+     - 
+     - 
+     - 
+     - 8,863
+   * - :doc:`04_placement_regions`
+     - global placement, four variants
+     - 0.0 to -297.6
+     - 0 to -45,738
+     - 
+     - 
+     - 
+     - 8,863
+   * - :doc:`05_first_placement`
+     - detailed placement
+     - +66.8
+     - 0
+     - -277.9
+     - 
+     - 
+     - 8,865
