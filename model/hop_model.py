@@ -33,6 +33,7 @@ class Entry:
     response: Response = None
     read_beat0: bool = False
     beats_sent: int = 0
+    releasing: bool = False
 
 
 @dataclass
@@ -237,6 +238,7 @@ class HopModel:
     def _step(self, inputs, out):
         entries = self.entries
         flush_done = self.flush == "done"
+        released = [e for e in entries if e.releasing]
         shadow_for_data = self.shadow
         self.shadow = [(i, e.serial, e.request.requester, e.request.txn, e.beats[0] is not None,
                         e.beats[1] is not None) for i, e in enumerate(entries) if e.state == DATA]
@@ -330,6 +332,11 @@ class HopModel:
             self.flush = "wait_fall"
         elif self.flush == "wait_fall" and not inputs.flush_ack:
             self.flush = "done"
+
+        # A read entry stays live in the cycle after its last beat, because the beat is registered first
+        for entry in released:
+            entry.state = FREE
+            entry.releasing = False
 
         # Shift lanes, eject decode and stamps
         stamped = [None, None]
@@ -574,7 +581,7 @@ class HopModel:
         if not flush_done or tag >> 5 != self.epoch or index >= self.depth:
             return self._stale("completion")
         entry = self.entries[index]
-        if entry.state != ISSUED or (status == 0 and not entry.request.write):
+        if entry.state != ISSUED or entry.releasing or (status == 0 and not entry.request.write):
             return self._stale("completion")
         request = entry.request
         if status == 1:
@@ -598,7 +605,7 @@ class HopModel:
                 self._stale("read beat")
                 continue
             entry = self.entries[index]
-            if entry.state != ISSUED or entry.request.write or (last and not entry.read_beat0):
+            if entry.state != ISSUED or entry.releasing or entry.request.write or (last and not entry.read_beat0):
                 self._stale("read beat")
                 continue
             request = entry.request
@@ -606,6 +613,6 @@ class HopModel:
             self.read_queue[direction].append(flit.pack())
             self.log("read_beat", direction=direction, entry=index, beat=int(last))
             if last:
-                entry.state = FREE
+                entry.releasing = True
             else:
                 entry.read_beat0 = True

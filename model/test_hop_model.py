@@ -142,6 +142,36 @@ def test_read_accepted_issued_and_answered():
     assert s.model.entries[0].state == FREE
 
 
+def test_read_entry_is_live_in_the_cycle_after_its_last_beat():
+    s = Scenario("read release")
+    s.request(0, CW, requester=requester(3), txn=7, write=0, address=A)
+    early = s.request(12, CCW, requester=requester(4), txn=1, write=0, address=A)
+    s.request(13, CW, requester=requester(5), txn=2, write=0, address=A)
+    s.run(40)
+    ((last_beat, _),) = [(c, d) for c, d in s.events("read_beat") if d["beat"] == 1][:1]
+    assert last_beat == 13
+    assert s.req_out(15, CCW) == early.as_retry(1).pack()
+    assert s.req_out(16, CW) is None
+    assert [d["entry"] for _, d in s.events("accept")] == [0, 0]
+
+
+def test_read_flits_take_slots_emptied_by_write_data():
+    s = Scenario("emptied slots")
+    writer = requester(6)
+    passing = Data.encoded(4, requester(2), 0, 0, 5)
+    for cycle in range(0, 40):
+        if cycle not in (14, 15):
+            s.data[cycle][CCW] = passing.pack()
+    s.request(0, CW, requester=requester(3), txn=7, write=0, address=A)
+    s.request(10, CCW, requester=writer, txn=1, write=1, address=B)
+    s.write_data(14, CCW, writer, 1, 0, 0x10)
+    s.write_data(15, CCW, writer, 1, 1, 0x20)
+    s.run(30)
+    assert [c for c, d in s.events("beat_stored")] == [16, 17]
+    flits = [Data.unpack(s.trace[c][1].dat_out[CCW]) for c in (17, 18)]
+    assert [(f.requester, f.txn, f.beat) for f in flits] == [(requester(3), 7, 0), (requester(3), 7, 1)]
+
+
 def test_write_data_lag_and_done_response():
     s = Scenario("write")
     writer = requester(5)

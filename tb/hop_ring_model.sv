@@ -22,6 +22,7 @@ module hop_ring_model
   localparam int REQUESTERS = 2 * (STOPS - 1);
   localparam int TXNS = 64;
   localparam int ABANDON_COOLDOWN = 600;
+  localparam int TXN_REUSE_GAP = 64;
   localparam logic [4:0] FILLER_HOME = 5'd31;
 
   localparam int T_IDLE = 0;
@@ -81,8 +82,9 @@ module hop_ring_model
     logic [1:0]  got;
     longint      opened;
     longint      changed;
+    longint      closed;
     int          tries;
-    int          attempt;
+    logic [1:0][255:0] line;
   } txn_t;
 
   txn_t   txn[REQUESTERS][TXNS];
@@ -94,7 +96,7 @@ module hop_ring_model
     logic [291:0] flit;
     longint       earliest;
     int           handle;
-    int           attempt;
+    longint       opened;
   } data_item_t;
 
   int         request_queue[STOPS][2][$];
@@ -183,7 +185,8 @@ module hop_ring_model
       line_counter[r] = 0;
       /*verilator unroll_disable*/
       for (int t = 0; t < TXNS; t++) txn[r][t] = '{state: T_IDLE, ring: 0, write: 1'b0, address: '0, stamped: 1'b0,
-                                                 stamp: '0, bounces: '0, got: '0, opened: 0, changed: 0, tries: 0, attempt: 0};
+                                                 stamp: '0, bounces: '0, got: '0, opened: 0, changed: 0,
+                                                 closed: -TXN_REUSE_GAP, tries: 0, line: '0};
     end
     req_in_valid = '0;
     req_in_flit = '0;
@@ -206,10 +209,13 @@ module hop_ring_model
     /*verilator unroll_disable*/
     for (int k = 0; k < TXNS; k++) begin
       t = (next_txn[r] + k) % TXNS;
-      if (txn[r][t].state == T_IDLE) begin
+      // Data of the last use of this txn may still be on the ring for up to a lap
+      if (txn[r][t].state == T_IDLE && now >= txn[r][t].closed + TXN_REUSE_GAP) begin
         next_txn[r] = (t + 1) % TXNS;
         txn[r][t] = '{state: T_QUEUED, ring: ring, write: write, address: address, stamped: 1'b0, stamp: '0,
-                      bounces: '0, got: '0, opened: now, changed: now, tries: 0, attempt: 0};
+                      bounces: '0, got: '0, opened: now, changed: now, closed: 0, tries: 0, line: '0};
+        if (write) txn[r][t].line = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                                     $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         open_count[r]++;
         request_queue[r / 2 + 1][ring].push_back(r * TXNS + t);
         return t;
@@ -221,6 +227,7 @@ module hop_ring_model
   function automatic void close_transaction(int r, int t);
     if (txn[r][t].state != T_IDLE) open_count[r]--;
     txn[r][t].state = T_IDLE;
+    txn[r][t].closed = now;
   endfunction
 
   function automatic void resend(int r, int t, logic [9:0] stamp, logic [3:0] bounces);
@@ -230,7 +237,6 @@ module hop_ring_model
     txn[r][t].state = T_QUEUED;
     txn[r][t].changed = now;
     txn[r][t].tries++;
-    txn[r][t].attempt++;
     if (txn[r][t].tries > most_tries) most_tries = txn[r][t].tries;
     request_queue[r / 2 + 1][txn[r][t].ring].push_back(r * TXNS + t);
   endfunction
@@ -249,13 +255,11 @@ module hop_ring_model
   endfunction
 
   function automatic logic [291:0] write_flit(int r, int t, int beat);
-    logic [255:0] data;
     logic [291:0] flit;
     int error_bit;
     int kind;
     int check_bit;
-    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-    flit = encode_data(home, requester_id(r), 6'(t), 1'(beat), data);
+    flit = encode_data(home, requester_id(r), 6'(t), 1'(beat), txn[r][t].line[beat]);
     if (roll(error_percent)) begin
       kind = int'($urandom_range(3));
       error_bit = int'($urandom_range(254));
@@ -352,6 +356,12 @@ module hop_ring_model
     end
   endfunction
 
+  function automatic logic data_wanted(data_item_t item);
+    txn_t owner;
+    owner = txn[item.handle / TXNS][item.handle % TXNS];
+    return owner.opened == item.opened && (owner.state == T_QUEUED || owner.state == T_OPEN);
+  endfunction
+
   // One stop on one ring
   function automatic void stop_action(int stop, int ring);
     int p;
@@ -399,7 +409,7 @@ module hop_ring_model
         /*verilator unroll_disable*/
         for (int beat = 0; beat < 2; beat++)
           data_queue[stop][ring].push_back('{flit: write_flit(r, t, beat), earliest: now + 2, handle: r * TXNS + t,
-                                             attempt: txn[r][t].attempt});
+                                             opened: txn[r][t].opened});
       end
     end
 
@@ -412,11 +422,8 @@ module hop_ring_model
         dat_v[ring][p] = 1'b0;
       end
     end
-    // Data of an attempt that was already bounced would only pass the home, so it is not sent
-    while (data_queue[stop][ring].size() != 0
-           && (txn[data_queue[stop][ring][0].handle / TXNS][data_queue[stop][ring][0].handle % TXNS].attempt
-               != data_queue[stop][ring][0].attempt
-               || txn[data_queue[stop][ring][0].handle / TXNS][data_queue[stop][ring][0].handle % TXNS].state != T_OPEN))
+    // Every attempt sends its data, bounced or not, but a finished or lost write sends nothing more
+    while (data_queue[stop][ring].size() != 0 && !data_wanted(data_queue[stop][ring][0]))
       void'(data_queue[stop][ring].pop_front());
     if (!dat_v[ring][p] && data_queue[stop][ring].size() != 0 && data_queue[stop][ring][0].earliest <= now
         && (dat_tag[ring][p] == stop || (dat_tag[ring][p] == 0 && roll(inject_percent)))) begin

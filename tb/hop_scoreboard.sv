@@ -50,10 +50,11 @@ module hop_scoreboard
   // Failures
   int errors = 0;
   logic trace = 1'b0;
-  int   read_free_lag = 0;
+  // A check named here expects the wrong outcome on purpose, to show that it can fail
+  string expect_wrong = "";
   initial begin
     trace = $test$plusargs("trace");
-    void'($value$plusargs("read_free_lag=%d", read_free_lag));
+    void'($value$plusargs("expect_wrong=%s", expect_wrong));
   end
   int reported = 0;
   string test_name = "";
@@ -355,8 +356,6 @@ module hop_scoreboard
     if (entry[i].pend == PEND_RESPOND) begin
       entry[i].state = ST_RESPOND;
       entry[i].since = tracker_cycle;
-    end else if (entry[i].pend == PEND_FREE) begin
-      entry[i].state = ST_FREE;
     end else if (entry[i].pend == PEND_READY) begin
       entry[i].state = ST_READY;
       entry[i].since = tracker_cycle;
@@ -392,7 +391,7 @@ module hop_scoreboard
     if (h >= 0) begin
       state = entry[h].state;
       if (entry[h].pend != PEND_NONE) v.pend_entry = h;
-      if (early && (entry[h].pend == PEND_RESPOND || entry[h].pend == PEND_FREE)) h = -1;
+      if (early && entry[h].pend == PEND_RESPOND) h = -1;
       else if (early && entry[h].pend == PEND_READY) state = ST_READY;
     end
     if (h >= 0) begin
@@ -546,12 +545,8 @@ module hop_scoreboard
     // Completion effects that must have landed
     /*verilator unroll_disable*/
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry[i].pend == PEND_FREE) begin
-        if (t >= entry[i].pend_cycle + 1 + read_free_lag) begin
-          entry[i].state = ST_FREE;
-          entry[i].pend = PEND_NONE;
-        end
-      end else if (entry[i].pend != PEND_NONE && t >= entry[i].pend_cycle + EFFECT_LIMIT) apply_pending(i);
+      if (entry[i].pend != PEND_NONE && entry[i].pend != PEND_FREE && t >= entry[i].pend_cycle + EFFECT_LIMIT)
+        apply_pending(i);
     end
     /*verilator unroll_disable*/
     for (int i = 0; i < DEPTH; i++) begin
@@ -710,6 +705,10 @@ module hop_scoreboard
     /*verilator unroll_disable*/
     for (int i = 0; i < DEPTH; i++) begin
       if (entry[i].state == ST_RESPOND && entry[i].since < 0 && entry[i].free_at <= t) entry[i].state = ST_FREE;
+      if (entry[i].pend == PEND_FREE && entry[i].free_at <= t) begin
+        entry[i].state = ST_FREE;
+        entry[i].pend = PEND_NONE;
+      end
     end
   endtask
 
@@ -825,15 +824,11 @@ module hop_scoreboard
       begin drop_stale("read beat"); return; end
     read_expect[direction].push_back('{flit: encode_data(entry[i].requester[5:1], entry[i].requester, entry[i].txn,
                                                          last, data), since: t + 1});
+    // The entry stays Issued for the lookups of the next cycle and is free for those of the cycle after
     if (last) begin
-      if (read_free_lag == 0) begin
-        entry[i].state = ST_RESPOND;
-        entry[i].since = -1;
-        entry[i].free_at = t;
-      end else begin
-        entry[i].pend = PEND_FREE;
-        entry[i].pend_cycle = t;
-      end
+      entry[i].pend = PEND_FREE;
+      entry[i].pend_cycle = t;
+      entry[i].free_at = expect_wrong == "read_release" ? t : t + 1;
     end else begin
       entry[i].read_beat0 = 1'b1;
     end

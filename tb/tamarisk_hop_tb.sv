@@ -783,8 +783,8 @@ module tamarisk_hop_tb;
     return flit;
   endfunction
 
-  // Write data that reaches this block ahead of its request, then the requester's resend
-  task automatic early_data_then_resend();
+  // Write data that reaches this block ahead of its request passes, and the entry waits for data sent behind it
+  task automatic early_data_then_late_data();
     logic [5:0]   writer;
     logic [79:0]  write_request;
     logic [255:0] data[2];
@@ -801,20 +801,19 @@ module tamarisk_hop_tb;
     plan_data(at, CW, encode_data(HOME, writer, 6'd5, 1'b0, data[0]));
     plan_data(at + 1, CW, encode_data(HOME, writer, 6'd5, 1'b1, data[1]));
     plan_request(at + 2, CW, write_request);
-    plan_request(at + 40, CW, write_request);
     plan_data(at + 42, CW, encode_data(HOME, writer, 6'd5, 1'b0, data[0]));
     plan_data(at + 43, CW, encode_data(HOME, writer, 6'd5, 1'b1, data[1]));
     wait_cycles(150);
     done = 1'b0;
     foreach (sb.response_log[CCW][i])
       if (sb.response_log[CCW][i] == make_response(writer, 6'd5, 1'b0, '0, '0, HOME)) done = 1'b1;
-    if (!done) fail("the write whose data came ahead of its request did not complete after the resend");
+    if (!done) fail("the write whose data came ahead of its request did not complete with the later data");
     sb.record_events = 1'b0;
     use_direct = 1'b0;
   endtask
 
   task automatic test_latency();
-    early_data_then_resend();
+    early_data_then_late_data();
     ring.saturate_responses = 1'b1;
     ring.generate_traffic = 1'b1;
     ring.request_percent = 25;

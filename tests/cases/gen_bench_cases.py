@@ -189,18 +189,22 @@ def full_half(number):
 
 
 def freed_by_last_read_beat(number):
-    case = Case(number, "an entry freed by a read's last beat is taken by the next cycle's lookup")
+    case = Case(number, "a read's entry is live in the cycle after its last beat and taken in the one after that")
     for i in range(15):
         case.request(i, CW, requester=requester(10 + i % 8, i // 8), txn=11, write=1, address=0x300 + i)
     case.request(15, CW, requester=requester(20), txn=11, write=0, address=0x3A0)
     for i in range(24):
         case.request(18 + i, CW, requester=requester(21 + i % 3, i % 2), txn=12 + i // 6, write=0,
                      address=0x3B0 + i)
+    case.request(27, CCW, requester=requester(24), txn=11, write=0, address=0x3A0)
+    case.request(28, CCW, requester=requester(25), txn=11, write=0, address=0x3A0)
     case.run()
     accepted = [i for i in range(16, 40) if not case.bounced(i)]
     cycle, _, _ = case.lookups[accepted[0]]
     last_beat = min(c for c, name, details in case.s.model.events if name == "read_beat" and details["beat"] == 1)
-    assert cycle + 2 == last_beat + 1, (cycle, last_beat)
+    lookup = cycle + 2
+    assert last_beat == 28 and lookup == last_beat + 2, (lookup, last_beat)
+    assert case.bounced(40) and not case.bounced(41)
     return case
 
 
