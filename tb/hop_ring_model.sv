@@ -46,6 +46,12 @@ module hop_ring_model
   logic       detached;
   int         patience = 24;
 
+  // Paced traffic: every second slot of each request lane belongs to one stop in turn, which fills it with a new
+  // request, reads and writes alternating. The other slots carry resends.
+  logic       paced = 1'b0;
+  longint     paced_opened[2];
+  longint     paced_missed[2];
+
   int     errors = 0;
   longint now = 0;
 
@@ -188,6 +194,8 @@ module hop_ring_model
                                                  stamp: '0, bounces: '0, got: '0, opened: 0, changed: 0,
                                                  closed: -TXN_REUSE_GAP, tries: 0, line: '0};
     end
+    paced_opened = '{0, 0};
+    paced_missed = '{0, 0};
     req_in_valid = '0;
     req_in_flit = '0;
     rsp_in_valid = '0;
@@ -203,7 +211,7 @@ module hop_ring_model
     return {requester_id(r), 8'h00, 32'(line_counter[r])};
   endfunction
 
-  function automatic int open_transaction(int r, int ring, logic write, logic [45:0] address);
+  function automatic int open_transaction(int r, int ring, logic write, logic [45:0] address, logic queue = 1'b1);
     int t;
     if (open_count[r] >= max_open) return -1;
     /*verilator unroll_disable*/
@@ -217,7 +225,7 @@ module hop_ring_model
         if (write) txn[r][t].line = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
                                      $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         open_count[r]++;
-        request_queue[r / 2 + 1][ring].push_back(r * TXNS + t);
+        if (queue) request_queue[r / 2 + 1][ring].push_back(r * TXNS + t);
         return t;
       end
     end
@@ -362,6 +370,30 @@ module hop_ring_model
     return owner.opened == item.opened && (owner.state == T_QUEUED || owner.state == T_OPEN);
   endfunction
 
+  function automatic void send_request(int stop, int ring, int p, int r, int t);
+    req_v[ring][p] = 1'b1;
+    req_f[ring][p] = make_request(home, requester_id(r), 6'(t), txn[r][t].write, 1'b0, txn[r][t].bounces,
+                                  txn[r][t].stamped, txn[r][t].stamp, txn[r][t].address);
+    txn[r][t].state = T_OPEN;
+    txn[r][t].got = '0;
+    txn[r][t].changed = now;
+    if (txn[r][t].write) begin
+      /*verilator unroll_disable*/
+      for (int beat = 0; beat < 2; beat++)
+        data_queue[stop][ring].push_back('{flit: write_flit(r, t, beat), earliest: now + 2, handle: r * TXNS + t,
+                                           opened: txn[r][t].opened});
+    end
+  endfunction
+
+  // A slot's parity and owner come from the cycle in which it left this block
+  function automatic logic new_request_slot(int p);
+    return paced && generate_traffic && (now - longint'(p)) % 2 == 0;
+  endfunction
+
+  function automatic int paced_owner(int p);
+    return 1 + int'((now - longint'(p)) / 2 % (STOPS - 1));
+  endfunction
+
   // One stop on one ring
   function automatic void stop_action(int stop, int ring);
     int p;
@@ -391,7 +423,18 @@ module hop_ring_model
         end
       end
     end
-    while (!req_v[ring][p] && request_queue[stop][ring].size() != 0
+    if (new_request_slot(p)) begin
+      if (paced_owner(p) == stop) begin
+        r = (stop - 1) * 2 + int'(paced_opened[ring] / 2 % 2);
+        t = req_v[ring][p] ? -1 : open_transaction(r, ring, paced_opened[ring] % 2 == 0, pick_address(r), 1'b0);
+        if (t >= 0) begin
+          send_request(stop, ring, p, r, t);
+          paced_opened[ring]++;
+        end else begin
+          paced_missed[ring]++;
+        end
+      end
+    end else while (!req_v[ring][p] && request_queue[stop][ring].size() != 0
            && (req_tag[ring][p] == stop || (req_tag[ring][p] == 0 && roll(inject_percent)))) begin
       handle = request_queue[stop][ring].pop_front();
       r = handle / TXNS;
@@ -399,18 +442,7 @@ module hop_ring_model
       if (txn[r][t].state != T_QUEUED) continue;
       if (req_tag[ring][p] == stop) req_reserving[stop][ring] = 1'b0;
       req_tag[ring][p] = 0;
-      req_v[ring][p] = 1'b1;
-      req_f[ring][p] = make_request(home, requester_id(r), 6'(t), txn[r][t].write, 1'b0, txn[r][t].bounces,
-                                    txn[r][t].stamped, txn[r][t].stamp, txn[r][t].address);
-      txn[r][t].state = T_OPEN;
-      txn[r][t].got = '0;
-      txn[r][t].changed = now;
-      if (txn[r][t].write) begin
-        /*verilator unroll_disable*/
-        for (int beat = 0; beat < 2; beat++)
-          data_queue[stop][ring].push_back('{flit: write_flit(r, t, beat), earliest: now + 2, handle: r * TXNS + t,
-                                             opened: txn[r][t].opened});
-      end
+      send_request(stop, ring, p, r, t);
     end
 
     // Data lane
@@ -434,6 +466,7 @@ module hop_ring_model
     end
 
     if (!req_reserving[stop][ring] && request_queue[stop][ring].size() != 0 && req_tag[ring][p] == 0
+        && !new_request_slot(p)
         && now >= txn[request_queue[stop][ring][0] / TXNS][request_queue[stop][ring][0] % TXNS].changed + patience) begin
       req_tag[ring][p] = stop;
       req_reserving[stop][ring] = 1'b1;

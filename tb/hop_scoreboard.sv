@@ -235,6 +235,20 @@ module hop_scoreboard
   logic [95:0] slice_request_log[$];
   logic        record_events = 1'b0;
 
+  int last_half = -1;
+
+  // Slice port use while a test watches it
+  localparam int EXAMPLES = 6;
+  logic   watching = 1'b0;
+  longint watch_cycles = 0;
+  longint watch_taken = 0;
+  longint watch_same_half = 0;
+  longint watch_idle = 0;
+  longint watch_idle_ready[4];
+  longint watch_split_writes[2];
+  longint beat0_at[2];
+  string  watch_examples[$];
+
   // Last transfers for the hold rule
   logic              hold_valid_sreq = 1'b0;
   logic [95:0]       hold_sreq;
@@ -271,6 +285,7 @@ module hop_scoreboard
     flush_certain = 1'b0;
     hold_valid_sreq = 1'b0;
     hold_valid_wd = '0;
+    last_half = -1;
   endfunction
 
   initial begin
@@ -582,6 +597,11 @@ module hop_scoreboard
         if (entry[i].state == ST_READY && entry[i].pend == PEND_NONE && !entry[i].write && entry[i].since <= t)
           fail($sformatf("arbiter left the free slice port idle with read entry %0d Ready", i));
       end
+      if (watching) note_idle_port(t);
+    end
+    if (watching) begin
+      watch_cycles++;
+      watch_taken += now.sreq_v && now.sreq_r;
     end
     if (!(now.sreq_v && !now.sreq_r)) begin
       /*verilator unroll_disable*/
@@ -740,11 +760,57 @@ module hop_scoreboard
           fail($sformatf("entry %0d selected ahead of escalated read entry %0d", i, j));
       end
     end
+    if (watching && last_half == i / HALF) watch_same_half++;
+    last_half = i / HALF;
     if (record_events) slice_request_log.push_back(request);
     entry[i].state = ST_ISSUED;
     entry[i].read_beat0 = 1'b0;
     entry[i].waited = 0;
     if (entry[i].write) queue_write_beats(i);
+  endfunction
+
+  function automatic string half_name(int half);
+    if (half == CW) return "CW";
+    return "CCW";
+  endfunction
+
+  // Slice request port use, to find where a line rate is lost
+  function automatic void watch_slice_port(logic on);
+    if (on) begin
+      watch_cycles = 0;
+      watch_taken = 0;
+      watch_same_half = 0;
+      watch_idle = 0;
+      watch_idle_ready = '{0, 0, 0, 0};
+      watch_split_writes = '{0, 0};
+      beat0_at = '{-1, -1};
+      watch_examples.delete();
+    end
+    watching = on;
+  endfunction
+
+  // A cycle in which the arbiter could select and did not, by the halves that held a Ready entry
+  function automatic void note_idle_port(longint t);
+    logic [1:0] ready;
+    ready = '0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < DEPTH; i++)
+      if (entry[i].state == ST_READY && entry[i].pend == PEND_NONE && entry[i].since <= t) ready[i / HALF] = 1'b1;
+    watch_idle++;
+    watch_idle_ready[ready]++;
+    if (ready != 0 && watch_examples.size() < EXAMPLES)
+      watch_examples.push_back($sformatf("cycle %0d: sl_req free and nothing selected, Ready entry in %s", t,
+                                         ready == 2'b11 ? "both halves" : half_name(ready[CW] ? CW : CCW)));
+  endfunction
+
+  function automatic void report_slice_port();
+    $display("slice port: %0d cycles, %0d requests taken, %0d same half twice, %0d idle (%0d with no Ready entry,",
+             watch_cycles, watch_taken, watch_same_half, watch_idle, watch_idle_ready[0]);
+    $display("  %0d with a Ready entry in CW only, %0d in CCW only, %0d in both)", watch_idle_ready[1],
+             watch_idle_ready[2], watch_idle_ready[3]);
+    $display("write beats: %0d and %0d writes with their beats not back to back (CW, CCW)", watch_split_writes[CW],
+             watch_split_writes[CCW]);
+    foreach (watch_examples[i]) $display("  %s", watch_examples[i]);
   endfunction
 
   function automatic void queue_write_beats(int i);
@@ -780,6 +846,13 @@ module hop_scoreboard
         fail($sformatf("%s valid or payload changed before it was taken", name));
     end
     if (!(now.wd_v[direction] && now.wd_r[direction])) return;
+    if (watching && !now.wd_l[direction]) beat0_at[direction] = tracker_cycle;
+    if (watching && now.wd_l[direction] && beat0_at[direction] >= 0 && beat0_at[direction] != tracker_cycle - 1) begin
+      watch_split_writes[direction]++;
+      if (watch_examples.size() < 2 * EXAMPLES)
+        watch_examples.push_back($sformatf("cycle %0d: %s beat 1 of tag %h, beat 0 taken in cycle %0d", tracker_cycle,
+                                           name, now.wd_t[direction], beat0_at[direction]));
+    end
     if (write_expect[direction].size() == 0) begin
       fail($sformatf("%s beat with tag %h and no write issued", name, now.wd_t[direction]));
       return;

@@ -571,25 +571,55 @@ module tamarisk_hop_tb;
 
   // Tests
   task automatic test_workload();
+    localparam int SETTLE = 2000;
+    localparam int LINE_WINDOW = 4800;
+    localparam int LOOKUP_WINDOW = 1200;
     longint lookups_start;
     longint lines_start[2];
-    longint window;
+    longint lines_goal;
+    real    lines_per_cycle[2];
+    real    lookups_per_cycle;
+
+    // Line rate: a new request every second cycle on each ring, reads and writes to distinct lines
     ring.generate_traffic = 1'b1;
-    ring.keep_full = 1'b1;
-    ring.write_percent = 50;
-    // Every stop takes every empty slot, so that a request reaches this block in every cycle
+    ring.paced = 1'b1;
     ring.inject_percent = 100;
-    ring.patience = 1 << 30;
-    void'($value$plusargs("write_percent=%d", ring.write_percent));
-    wait_cycles(1500);
-    window = 4000;
-    lookups_start = sb.lookups;
+    ring.shared_percent = 0;
+    wait_cycles(SETTLE);
     lines_start[0] = sb.lines[0];
     lines_start[1] = sb.lines[1];
-    wait_cycles(int'(window));
-    $display("FIGURE lookups_per_cycle %0.3f", real'(sb.lookups - lookups_start) / real'(window));
-    $display("FIGURE cw_lines_per_cycle %0.3f", real'(sb.lines[CW] - lines_start[0]) / real'(window));
-    $display("FIGURE ccw_lines_per_cycle %0.3f", real'(sb.lines[CCW] - lines_start[1]) / real'(window));
+    sb.watch_slice_port(1'b1);
+    wait_cycles(LINE_WINDOW);
+    sb.watch_slice_port(1'b0);
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 2; d++) lines_per_cycle[d] = real'(sb.lines[d] - lines_start[d]) / real'(LINE_WINDOW);
+    $display("FIGURE cw_lines_per_cycle %0.4f", lines_per_cycle[CW]);
+    $display("FIGURE ccw_lines_per_cycle %0.4f", lines_per_cycle[CCW]);
+    $display("line rate: %0d and %0d new requests, %0d and %0d paced slots missed, %0d bounces", ring.paced_opened[CW],
+             ring.paced_opened[CCW], ring.paced_missed[CW], ring.paced_missed[CCW], sb.bounces_seen);
+    sb.report_slice_port();
+
+    // Half a line a cycle per ring, less one line for the edges of the window
+    lines_goal = sb.expect_wrong == "line_rate" ? LINE_WINDOW / 2 + 1 : LINE_WINDOW / 2 - 1;
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 2; d++)
+      if (sb.lines[d] - lines_start[d] < lines_goal)
+        fail($sformatf("%s line rate %0.4f, %0d lines in %0d cycles, below the goal of %0d", sb.half_name(d),
+                       lines_per_cycle[d], sb.lines[d] - lines_start[d], LINE_WINDOW, lines_goal));
+
+    // Lookup rate: every slot into this block carries a request for it
+    ring.paced = 1'b0;
+    ring.keep_full = 1'b1;
+    ring.write_percent = 50;
+    ring.shared_percent = 10;
+    ring.shared_lines = 32;
+    ring.patience = 1 << 30;
+    wait_cycles(300);
+    lookups_start = sb.lookups;
+    wait_cycles(LOOKUP_WINDOW);
+    lookups_per_cycle = real'(sb.lookups - lookups_start) / real'(LOOKUP_WINDOW);
+    $display("FIGURE lookups_per_cycle %0.4f", lookups_per_cycle);
+    if (sb.lookups - lookups_start < 2 * LOOKUP_WINDOW) fail($sformatf("lookup rate %0.4f, below 2", lookups_per_cycle));
     $display("workload: %0d reads and %0d writes completed, %0d bounces, %0d retries taken", ring.completed_reads,
              ring.completed_writes, sb.bounces_seen, ring.retries_taken);
     drain(400);
