@@ -235,7 +235,13 @@ module hop_scoreboard
   logic [95:0] slice_request_log[$];
   logic        record_events = 1'b0;
 
+  // Arbiter history: the half and class (escalated or not) of the last selection, and per half the last entry
+  // selected and its class, -1 until known
   int last_half = -1;
+  int last_class = -1;
+  int last_entry[2] = '{-1, -1};
+  int last_entry_class[2] = '{-1, -1};
+  longint order_checks[3] = '{0, 0, 0};
 
   // Slice port use while a test watches it
   localparam int EXAMPLES = 6;
@@ -286,6 +292,9 @@ module hop_scoreboard
     hold_valid_sreq = 1'b0;
     hold_valid_wd = '0;
     last_half = -1;
+    last_class = -1;
+    last_entry = '{-1, -1};
+    last_entry_class = '{-1, -1};
   endfunction
 
   initial begin
@@ -672,12 +681,13 @@ module hop_scoreboard
       end
     end
 
-    // Write entries whose second beat was stored in this cycle are Ready in the next
+    // A write whose second beat was stored in this cycle moves to Ready in the next, so the arbiter may take it in
+    // the one after. Lookups treat Data and Ready alike, so the state changes here already.
     /*verilator unroll_disable*/
     for (int i = 0; i < DEPTH; i++) begin
       if (entry[i].state == ST_DATA && entry[i].have == 2'b11) begin
         entry[i].state = ST_READY;
-        entry[i].since = t + 1;
+        entry[i].since = expect_wrong == "write_ready" ? t + 3 : t + 2;
         entry[i].waited = 0;
       end
     end
@@ -749,19 +759,11 @@ module hop_scoreboard
       fail($sformatf("slice request for entry %0d, which is not Ready (%s)", i, entry[i].state.name()));
       return;
     end
+    if (entry[i].since > t) fail($sformatf("write entry %0d selected before it is Ready in cycle %0d", i, entry[i].since));
     expected = {15'd0, 1'(i / HALF), entry[i].escalated, entry[i].bounces, entry[i].stamp, entry[i].txn,
                 entry[i].requester, epoch, 5'(i), entry[i].write, entry[i].address};
     if (request != expected) fail($sformatf("slice request %h, expected %h", request, expected));
-    if (!entry[i].escalated) begin
-      /*verilator unroll_disable*/
-      for (int j = 0; j < DEPTH; j++) begin
-        if (entry[j].state == ST_READY && entry[j].pend == PEND_NONE && entry[j].escalated && !entry[j].write
-            && entry[j].since <= t)
-          fail($sformatf("entry %0d selected ahead of escalated read entry %0d", i, j));
-      end
-    end
-    if (watching && last_half == i / HALF) watch_same_half++;
-    last_half = i / HALF;
+    check_arbiter_order(i, t);
     if (record_events) slice_request_log.push_back(request);
     entry[i].state = ST_ISSUED;
     entry[i].read_beat0 = 1'b0;
@@ -769,9 +771,89 @@ module hop_scoreboard
     if (entry[i].write) queue_write_beats(i);
   endfunction
 
+  // An entry that the arbiter must consider in cycle t. The room in a direction's write-beat queue cannot be seen at
+  // the ports, so a write counts only when a write of its half is selected in that cycle.
+  function automatic logic certain_candidate(int j, longint t, logic room);
+    return entry[j].state == ST_READY && entry[j].pend == PEND_NONE && entry[j].since <= t && (!entry[j].write || room);
+  endfunction
+
   function automatic string half_name(int half);
     if (half == CW) return "CW";
     return "CCW";
+  endfunction
+
+  function automatic string kind_name(int i);
+    if (entry[i].write) return "write";
+    return "read";
+  endfunction
+
+  function automatic void check_arbiter_order(int selected, longint t);
+    int   half;
+    int   other;
+    logic escalated;
+    logic room[2];
+    int   skipped;
+    int   j;
+    half = selected / HALF;
+    other = 1 - half;
+    escalated = entry[selected].escalated;
+    room[half] = entry[selected].write;
+    room[other] = 1'b0;
+
+    // Escalated entries first
+    skipped = -1;
+    /*verilator unroll_disable*/
+    for (j = 0; j < DEPTH && skipped < 0; j++)
+      if (certain_candidate(j, t, room[j / HALF]) && entry[j].escalated != escalated) skipped = j;
+    if (skipped >= 0) begin
+      order_checks[0]++;
+      if (expect_wrong == "arbiter_escalated" ? escalated : !escalated)
+        fail($sformatf("arbiter selected entry %0d (escalated %0d) ahead of entry %0d (escalated %0d)", selected,
+                       escalated, skipped, entry[skipped].escalated));
+    end
+
+    // The halves alternate when both have a candidate. Only selections of one class are compared, because the
+    // order across a change of class is not specified.
+    if (last_class == int'(escalated)) begin
+      skipped = -1;
+      /*verilator unroll_disable*/
+      for (j = other * HALF; j < (other + 1) * HALF && skipped < 0; j++)
+        if (certain_candidate(j, t, 1'b0) && entry[j].escalated == escalated) skipped = j;
+      if (skipped >= 0) order_checks[1]++;
+      if (skipped >= 0 && (expect_wrong == "arbiter_halves" ? half != last_half : half == last_half))
+        fail($sformatf("arbiter selected entry %0d in the %s half after a selection in the %s half, with entry %0d Ready",
+                       selected, half_name(half), half_name(last_half), skipped));
+    end
+
+    // Round robin within the half from the entry after the last one selected there
+    if (last_entry_class[half] == int'(escalated)) begin
+      /*verilator unroll_disable*/
+      for (j = half * HALF; j < (half + 1) * HALF; j++) begin
+        if (j != selected && certain_candidate(j, t, room[half]) && entry[j].escalated == escalated) begin
+          order_checks[2]++;
+          break;
+        end
+      end
+      skipped = -1;
+      /*verilator unroll_disable*/
+      for (int k = 1; k <= HALF && skipped < 0; k++) begin
+        int step;
+        step = expect_wrong == "arbiter_round_robin" ? HALF - k : k;
+        j = half * HALF + (last_entry[half] - half * HALF + step) % HALF;
+        if (j == selected) break;
+        if (certain_candidate(j, t, room[half]) && entry[j].escalated == escalated) skipped = j;
+      end
+      if (skipped >= 0)
+        fail($sformatf("arbiter selected entry %0d (%s) after entry %0d, passing over entry %0d (%s Ready since %0d)",
+                       selected, kind_name(selected), last_entry[half], skipped, kind_name(skipped),
+                       entry[skipped].since));
+    end
+
+    if (watching && last_half == half) watch_same_half++;
+    last_half = half;
+    last_class = int'(escalated);
+    last_entry[half] = selected;
+    last_entry_class[half] = int'(escalated);
   endfunction
 
   // Slice request port use, to find where a line rate is lost

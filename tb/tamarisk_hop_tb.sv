@@ -1125,6 +1125,8 @@ module tamarisk_hop_tb;
     wait_cycles(20);
     $display("%s: %0d lookups, %0d bounces, %0d displaced, %0d reads and %0d writes completed", test, sb.lookups,
              sb.bounces_seen, sb.displaced_seen, ring.completed_reads, ring.completed_writes);
+    $display("arbiter order checked in %0d selections against escalation, %0d against the halves, %0d in round robin",
+             sb.order_checks[0], sb.order_checks[1], sb.order_checks[2]);
     if (all_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", all_errors());
     $finish;
