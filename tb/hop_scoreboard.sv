@@ -590,7 +590,7 @@ module hop_scoreboard
           fail($sformatf("%s data lane: flit %h not passed through in 3 cycles", ring == CW ? "CW" : "CCW",
                          before2.dat_in_f[ring][291:256]));
       end
-      slot_free[ring] = !before2.dat_in_v[ring] || ejected_data[ring];
+      slot_free[ring] = !before2.dat_in_v[ring] || (ejected_data[ring] && expect_wrong != "emptied_slot");
     end
 
     // Slice request port

@@ -7,7 +7,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
-from flits import Request, Response  # noqa: E402
+from flits import Data, Request, Response  # noqa: E402
 from hop_model import CCW, CW  # noqa: E402
 from scenario import Scenario  # noqa: E402
 
@@ -55,6 +55,14 @@ class Case:
         filler = Response(requester=requester(28), txn=63, kind=0, home=31).pack()
         for cycle in range(first, last):
             self.s.response_in(cycle, ring, filler)
+        self.last = max(self.last, last)
+
+    def data_filler(self, first, last, ring, gaps=()):
+        passing = Data.encoded(28, requester(28), 63, 0, 0x5A5A).pack()
+        for cycle in range(first, last):
+            if cycle not in gaps:
+                assert self.s.data[cycle][ring] is None, (cycle, ring)
+                self.s.data[cycle][ring] = passing
         self.last = max(self.last, last)
 
     def run(self):
@@ -208,6 +216,20 @@ def freed_by_last_read_beat(number):
     return case
 
 
+def read_data_in_emptied_slots(number):
+    case = Case(number, "read data leaves in the data slots emptied by ejected write data")
+    writer = requester(20)
+    case.request(0, CW, requester=requester(21), txn=13, write=0, address=0x3C0)
+    case.request(20, CCW, requester=writer, txn=13, write=1, address=0x3C1)
+    case.data_filler(0, 60, CCW, gaps=(30, 31))
+    case.write_data(30, CCW, writer, 13, 0, 0x3333)
+    case.write_data(31, CCW, writer, 13, 1, 0x4444)
+    case.run()
+    out = [case.s.trace[cycle][1].dat_out[CCW] for cycle in (33, 34)]
+    assert [Data.unpack(flit).requester for flit in out] == [requester(21), requester(21)]
+    return case
+
+
 def conflict_cases():
     cases = [
         tie(1, "tie of equal stamps: CW wins", {"stamped": 1, "stamp": 30}, {"stamped": 1, "stamp": 30}, True),
@@ -226,6 +248,7 @@ def conflict_cases():
         three_way(12),
         full_half(13),
         freed_by_last_read_beat(14),
+        read_data_in_emptied_slots(15),
     ]
     return cases
 
