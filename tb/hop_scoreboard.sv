@@ -136,6 +136,7 @@ module hop_scoreboard
     longint            pend_cycle;
     longint            waited;
     longint            free_at;
+    logic              measured;
   } entry_t;
 
   entry_t entry[DEPTH];
@@ -252,6 +253,7 @@ module hop_scoreboard
   longint watch_idle = 0;
   longint watch_idle_ready[4];
   longint watch_split_writes[2];
+  longint measured_lines[2] = '{0, 0};
   longint beat0_at[2];
   string  watch_examples[$];
 
@@ -272,7 +274,8 @@ module hop_scoreboard
     for (int i = 0; i < DEPTH; i++) begin
       entry[i] = '{state: ST_FREE, serial: 0, address: '0, requester: '0, txn: '0, write: 1'b0,
                    bounces: '0, stamp: '0, escalated: 1'b0, have: '0, beat: '0, read_beat0: 1'b0,
-                   response: '0, since: 0, pend: PEND_NONE, pend_cycle: 0, waited: 0, free_at: 0};
+                   response: '0, since: 0, pend: PEND_NONE, pend_cycle: 0, waited: 0, free_at: 0,
+                   measured: 1'b0};
       shadow_previous[i] = '{waiting: 1'b0, serial: 0, requester: '0, txn: '0, have: '0};
       shadow_current[i] = shadow_previous[i];
     end
@@ -469,6 +472,7 @@ module hop_scoreboard
     entry[i].pend = PEND_NONE;
     entry[i].since = tracker_cycle + 1;
     entry[i].waited = 0;
+    entry[i].measured = watching;
     count[C_ACCEPTED]++;
   endfunction
 
@@ -867,8 +871,15 @@ module hop_scoreboard
       watch_split_writes = '{0, 0};
       beat0_at = '{-1, -1};
       watch_examples.delete();
+      measured_lines = '{0, 0};
     end
     watching = on;
+  endfunction
+
+  // Lines of requests accepted while the port is watched, counted when they move to or from the slice
+  function automatic void count_measured_line(int i);
+    if (entry[i].measured) measured_lines[i / HALF]++;
+    entry[i].measured = 1'b0;
   endfunction
 
   // A cycle in which the arbiter could select and did not, by the halves that held a Ready entry
@@ -949,6 +960,7 @@ module hop_scoreboard
       fail($sformatf("%s beat high half %h, expected %h", name, now.wd_d[direction][255:128], beat.data[255:128]));
     count[C_CORRECTED] += beat.corrected;
     count[C_UNCORRECTABLE] += beat.uncorrectable;
+    if (beat.last) count_measured_line(int'(beat.tag[4:0]));
   endfunction
 
   function automatic void drop_stale(string what);
@@ -981,6 +993,7 @@ module hop_scoreboard
                                                          last, data), since: t + 1});
     // The entry stays Issued for the lookups of the next cycle and is free for those of the cycle after
     if (last) begin
+      count_measured_line(i);
       entry[i].pend = PEND_FREE;
       entry[i].pend_cycle = t;
       entry[i].free_at = expect_wrong == "read_release" ? t : t + 1;

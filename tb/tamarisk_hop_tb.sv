@@ -591,21 +591,24 @@ module tamarisk_hop_tb;
     sb.watch_slice_port(1'b1);
     wait_cycles(LINE_WINDOW);
     sb.watch_slice_port(1'b0);
-    /*verilator unroll_disable*/
-    for (int d = 0; d < 2; d++) lines_per_cycle[d] = real'(sb.lines[d] - lines_start[d]) / real'(LINE_WINDOW);
-    $display("FIGURE cw_lines_per_cycle %0.4f", lines_per_cycle[CW]);
-    $display("FIGURE ccw_lines_per_cycle %0.4f", lines_per_cycle[CCW]);
     $display("line rate: %0d and %0d new requests, %0d and %0d paced slots missed, %0d bounces", ring.paced_opened[CW],
              ring.paced_opened[CCW], ring.paced_missed[CW], ring.paced_missed[CCW], sb.bounces_seen);
+    $display("lines at the slice ports during the window: %0d and %0d", sb.lines[CW] - lines_start[CW],
+             sb.lines[CCW] - lines_start[CCW]);
     sb.report_slice_port();
 
-    // Half a line a cycle per ring, less one line for the edges of the window
-    lines_goal = sb.expect_wrong == "line_rate" ? LINE_WINDOW / 2 + 1 : LINE_WINDOW / 2 - 1;
+    // Each line counts for the cycle its request was accepted, so the window's edges cut no line in two
+    wait_cycles(200);
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 2; d++) lines_per_cycle[d] = real'(sb.measured_lines[d]) / real'(LINE_WINDOW);
+    $display("FIGURE cw_lines_per_cycle %0.4f", lines_per_cycle[CW]);
+    $display("FIGURE ccw_lines_per_cycle %0.4f", lines_per_cycle[CCW]);
+    lines_goal = sb.expect_wrong == "line_rate" ? LINE_WINDOW / 2 + 1 : LINE_WINDOW / 2;
     /*verilator unroll_disable*/
     for (int d = 0; d < 2; d++)
-      if (sb.lines[d] - lines_start[d] < lines_goal)
+      if (sb.measured_lines[d] < lines_goal)
         fail($sformatf("%s line rate %0.4f, %0d lines in %0d cycles, below the goal of %0d", sb.half_name(d),
-                       lines_per_cycle[d], sb.lines[d] - lines_start[d], LINE_WINDOW, lines_goal));
+                       lines_per_cycle[d], sb.measured_lines[d], LINE_WINDOW, lines_goal));
 
     // Lookup rate: every slot into this block carries a request for it
     ring.paced = 1'b0;
