@@ -186,6 +186,13 @@ module hop_scoreboard
   logic        epoch = 1'b0;
   logic        epoch_known = 1'b0;
 
+  // The time a completion takes effect is not specified, so an escalated lookup that bounces on a line whose entry
+  // has a completion pending may or may not have reserved its half. The other reading is kept until a lookup tells.
+  logic [1:0]  alternative = '0;
+  logic [1:0]  alt_reserved = '0;
+  logic [5:0]  alt_requester[2];
+  logic [5:0]  alt_txn[2];
+
   // Epoch after the reset in progress: flips, is 0 (rr_rst_n seen low too), or is learnt
   localparam int EPOCH_FLIPS = 0;
   localparam int EPOCH_ZERO = 1;
@@ -290,6 +297,7 @@ module hop_scoreboard
     stop_id = '0;
     stamp_counter = '0;
     reserved = '0;
+    alternative = '0;
     flush_state = FLUSH_WAIT;
     flush_certain = 1'b0;
     hold_valid_sreq = 1'b0;
@@ -489,6 +497,43 @@ module hop_scoreboard
     end
   endfunction
 
+  function automatic verdict_t judge_alternative(logic [79:0] flit, int direction, logic [9:0] stamp,
+                                                logic escalated);
+    verdict_t v;
+    logic saved_reserved;
+    logic [5:0] saved_requester;
+    logic [5:0] saved_txn;
+    saved_reserved = reserved[direction];
+    saved_requester = reserved_requester[direction];
+    saved_txn = reserved_txn[direction];
+    reserved[direction] = alt_reserved[direction];
+    reserved_requester[direction] = alt_requester[direction];
+    reserved_txn[direction] = alt_txn[direction];
+    v = judge(flit, direction, stamp, escalated, 1'b0);
+    reserved[direction] = saved_reserved;
+    reserved_requester[direction] = saved_requester;
+    reserved_txn[direction] = saved_txn;
+    return v;
+  endfunction
+
+  // Side effects of a lookup on the other reading of the reservation, then whether the readings have met again
+  function automatic void follow_alternative(logic [79:0] flit, int direction, logic accepted, verdict_t v);
+    if (accepted && alt_reserved[direction] && alt_requester[direction] == rq_requester(flit)
+        && alt_txn[direction] == rq_txn(flit)) alt_reserved[direction] = 1'b0;
+    if (!accepted && v.reserve) begin
+      alt_reserved[direction] = 1'b1;
+      alt_requester[direction] = rq_requester(flit);
+      alt_txn[direction] = rq_txn(flit);
+    end
+  endfunction
+
+  function automatic void close_alternative(int direction);
+    if (alt_reserved[direction] == reserved[direction]
+        && (!reserved[direction] || (alt_requester[direction] == reserved_requester[direction]
+                                     && alt_txn[direction] == reserved_txn[direction])))
+      alternative[direction] = 1'b0;
+  endfunction
+
   // Checks one lookup against the slot that left in the next cycle
   function automatic void settle_lookup(int ring, logic [79:0] flit, logic [9:0] stamp, logic escalated,
                                         logic out_valid, logic [79:0] out_flit, logic must_bounce,
@@ -496,6 +541,7 @@ module hop_scoreboard
     logic observed_accept;
     verdict_t late;
     verdict_t early;
+    verdict_t other;
     logic [79:0] retry;
     retry = retry_of(flit, stamp);
     if (out_valid && out_flit != retry) begin
@@ -523,12 +569,38 @@ module hop_scoreboard
       flush_certain = 1'b1;
     end
     late = judge(flit, ring, stamp, escalated, 1'b0);
+    if (alternative[ring]) begin
+      other = judge_alternative(flit, ring, stamp, escalated);
+      if (other.accept != late.accept) begin
+        if (other.accept == observed_accept) begin
+          reserved[ring] = alt_reserved[ring];
+          reserved_requester[ring] = alt_requester[ring];
+          reserved_txn[ring] = alt_txn[ring];
+          late = other;
+        end
+        alternative[ring] = 1'b0;
+      end
+    end
     if (trace) $display("trace %0d lookup %s %h stamp %0d: %s take %0d displace %0d holder %0d", tracker_cycle,
                         ring == CW ? "CW" : "CCW", flit, stamp, observed_accept ? "accept" : "bounce", late.take,
                         late.displace, holder(rq_address(flit)));
     if (late.accept == observed_accept) begin
+      if (!observed_accept && late.pend_entry >= 0 && !alternative[ring]) begin
+        early = judge(flit, ring, stamp, escalated, 1'b1);
+        if (!early.accept && early.reserve != late.reserve) begin
+          if (trace) $display("trace %0d reservation of the %s half depends on when a completion landed",
+                              tracker_cycle, half_name(ring));
+          alternative[ring] = 1'b1;
+          alt_reserved[ring] = reserved[ring];
+          alt_requester[ring] = reserved_requester[ring];
+          alt_txn[ring] = reserved_txn[ring];
+          other = early;
+        end
+      end
+      if (alternative[ring]) follow_alternative(flit, ring, observed_accept, other);
       if (observed_accept) apply_accept(flit, ring, stamp, escalated, late);
       else apply_bounce(flit, ring, late);
+      if (alternative[ring]) close_alternative(ring);
       return;
     end
     early = judge(flit, ring, stamp, escalated, 1'b1);
@@ -971,6 +1043,7 @@ module hop_scoreboard
   function automatic void take_completion(logic [5:0] tag, logic status, longint t);
     int i;
     i = int'(tag[4:0]);
+    if (trace) $display("trace %0d completion tag %h status %0d", t, tag, status);
     if (!flush_complete() || !epoch_known || tag[5] != epoch) begin drop_stale("completion"); return; end
     if (entry[i].state != ST_ISSUED || entry[i].pend != PEND_NONE || (!status && !entry[i].write))
       begin drop_stale("completion"); return; end
@@ -1035,6 +1108,7 @@ module hop_scoreboard
       fail($sformatf("%s response lane: unexpected response %h", ring == CW ? "CW" : "CCW", next.rsp_out_f[ring]));
       return;
     end
+    if (trace) $display("trace %0d response %h from entry %0d", t, next.rsp_out_f[ring], found);
     if (record_events) response_log[ring].push_back(next.rsp_out_f[ring]);
     entry[found].pend = PEND_NONE;
     entry[found].state = ST_RESPOND;
