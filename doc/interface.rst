@@ -471,6 +471,11 @@ The slice answers:
   The entry returns to Ready and is sent again, with its data read again from
   the retry buffer.
 
+Like a read beat, a completion is registered at the port first: the lookups of
+the cycle after it is taken still see the entry Issued, and those of the cycle
+after that see its new state. An entry in Respond can be taken by a lookup in
+the cycle before its response appears on the output port.
+
 ``sl_*_rd_ready`` is high while the direction's read queue (four flits) has
 room for a beat. ``sl_cpl_ready`` is high whenever the block is out of reset.
 A completion or read beat is dropped, and counted in ``CNT_STALE``, when its

@@ -219,29 +219,35 @@ distance and that the slice port and the response slots are free when needed.
      - Beat 1 stored
      -
    * - 6
-     - Ready, selected
+     - Ready
      -
    * - 7
+     - Selected, Issued
+     -
+   * - 8
      - On ``sl_req``, bank read of beat 0
      -
-   * - 9, 10
+   * - 10, 11
      - Beats on ``sl_cw_wd``
      -
    * - 12, 13
      -
-     - Read beats taken, entry freed after the second
-   * - 18
-     - Completion, entry to Respond
+     - Read beats taken
+   * - 15
      -
+     - Entry free for lookups
    * - 19
-     - Write-done response injected, entry freed
+     - Completion taken
+     -
+   * - 21
+     - Entry in Respond, write-done response injected, entry freed
      -
    * - Held
-     - 17 cycles (3 to 19)
-     - 11 cycles (3 to 13)
+     - 19 cycles (3 to 21)
+     - 12 cycles (3 to 14)
 
 By Little's law the entries a half needs are the line rate times the lifetime.
-At 0.5 lines a cycle, a stream of writes alone keeps about 8.5 entries busy.
+At 0.5 lines a cycle, a stream of writes alone keeps about 9.5 entries busy.
 
 .. list-table:: Depth against lifetime at 0.5 lines a cycle per direction
    :header-rows: 1
@@ -254,13 +260,13 @@ At 0.5 lines a cycle, a stream of writes alone keeps about 8.5 entries busy.
    * - 24
      - 12
      - 24 cycles
-     - 7 cycles
-     - 13 cycles
+     - 5 cycles
+     - 12 cycles
    * - 32
      - 16
      - 32 cycles
-     - 15 cycles
-     - 21 cycles
+     - 13 cycles
+     - 20 cycles
 
 Both depths meet the target on this assumption. A slice that answers more
 slowly, or a response lane that stays full, uses up the waiting time, and
