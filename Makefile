@@ -24,7 +24,8 @@ SDC := constraints/tamarisk_hop.sdc
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.mk flow/pins.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/reserve.tcl
-PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/place.mk flow/regions.tcl flow/connect_supplies.tcl
+PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/place.mk flow/regions.tcl flow/scan_stitch.tcl \
+	flow/connect_supplies.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global-place place ci-flow check-constraints check-floorplan check-cases picture \

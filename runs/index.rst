@@ -56,3 +56,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 8,865
+   * - :doc:`06_scan_stitching`
+     - detailed placement, eight chains
+     - +51.4
+     - 0
+     - -278.0
+     - 
+     - 
+     - 8,869

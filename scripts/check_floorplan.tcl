@@ -342,49 +342,69 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set stitched 1
     }
 }
+# The scan inputs reached from a net through buffers and lockup latches, and
+# the ports found on the way
+proc scan_successors {net} {
+    set inputs {}
+    set ports {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$load getMTerm] getName] eq "SI"} {
+                lappend inputs $inst
+            } elseif {[regexp {^(BUF|HB|DLL)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list $inputs $ports]
+}
+
 if {!$stitched} {
     report scan_chains 1 "not stitched yet"
 } else {
     set chains 0
     set lengths {}
+    set endings {}
     for {set chain 0} {$chain < 8} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
-        set visited [dict create]
+        set last ""
         while {$net ne "NULL"} {
-            set next "NULL"
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                set inst [$load getInst]
-                if {[dict exists $visited [$inst getName]]} continue
-                set pin [[$load getMTerm] getName]
-                set master [[$inst getMaster] getName]
-                if {$pin eq "SI"} {
-                    incr length
-                } elseif {![string match BUF* $master] && ![string match DLL* $master] \
-                    && ![string match HB* $master]} {
-                    continue
-                }
-                dict set visited [$inst getName] 1
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        set next [$output getNet]
-                    }
+            lassign [scan_successors $net] inputs ports
+            if {"scan_out\[$chain\]" in $ports} {
+                incr chains
+                if {[string match *stage1_q* $last]} {
+                    lappend endings $last
                 }
                 break
             }
-            if {$next ne "NULL" && [llength [$next getBTerms]]} {
-                if {[[lindex [$next getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
-                    incr chains
-                }
-                break
-            }
-            set net $next
+            if {[llength $inputs] != 1} break
+            set flop [lindex $inputs 0]
+            incr length
+            set last [$flop getName]
+            set net [[$flop findITerm QN] getNet]
         }
         lappend lengths $length
     }
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-    report scan_chains [expr {$chains == 8 && $spread <= 1}] "$chains complete chains, lengths $lengths"
+    report scan_chains [expr {$chains == 8 && $spread <= 1 && ![llength $endings]}] \
+        "$chains complete chains, lengths $lengths[expr {[llength $endings] ? ", ending on $endings" : ""}]"
 }
 
 if {[llength $failures]} {

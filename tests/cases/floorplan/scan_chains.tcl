@@ -1,10 +1,5 @@
-# Expect: scan_chains. One flop is hung on scan_in[0], which makes a stitched design of a single short chain.
+# Expect: scan_chains. scan_out[5] is cut off the end of its chain, which leaves seven chains.
 set block [ord::get_db_block]
-set net [[$block findBTerm {scan_in[0]}] getNet]
-foreach inst [$block getInsts] {
-    set si [$inst findITerm SI]
-    if {$si ne "NULL"} {
-        $si connect $net
-        break
-    }
-}
+set port [$block findBTerm {scan_out[5]}]
+$port disconnect
+$port connect [odb::dbNet_create $block cut_scan_out]

@@ -1,0 +1,135 @@
+# Scan chains stitched by location after global placement
+
+# The scan flops are cut into eight chains of equal length by their x
+# position, and each chain runs down and up its strip of the die in bands, so
+# that every hop is short. scan_in and scan_out sit at the north centre.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 8
+set band_height [expr {5.4 * [$block getDbUnitsPerMicron]}]
+
+# Scan flops and the ones clocked by rr_clk
+set register_ring {}
+foreach inst [all_registers -clock rr_clk -cells] {
+    dict set register_ring [[sta::sta_to_db_inst $inst] getName] 1
+}
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+
+proc chain_order {members band_height} {
+    set bands [dict create]
+    foreach member $members {
+        dict lappend bands [expr {[lindex $member 2] / int($band_height)}] $member
+    }
+    set ordered {}
+    set direction 0
+    foreach band [lsort -integer -decreasing [dict keys $bands]] {
+        set row [lsort -integer -index 1 [dict get $bands $band]]
+        if {$direction} {
+            set row [lreverse $row]
+        }
+        set direction [expr {!$direction}]
+        lappend ordered {*}$row
+    }
+    return $ordered
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Drivers left on scan_out by the RTL (ties, and the flow's port buffers) go
+proc free_output {name} {
+    set net [port_net $name]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            odb::dbInst_destroy $driver
+        } elseif {[string match BUF* $master]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+                set tie [[lindex [$input getITerms] 0] getInst]
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                }
+            }
+        } else {
+            error "scan_stitch.tcl: $name is driven by [$driver getName]"
+        }
+    }
+    return $net
+}
+
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set members [chain_order [lrange $flops $first $last] $band_height]
+
+    # rr_clk flops lead the chain, so that it crosses to clk only once, through
+    # a lockup latch on rr_clk. The chain must not end on the first stage of a
+    # synchronizer, whose capture the next shift would make metastable.
+    set slow {}
+    set main {}
+    foreach member $members {
+        if {[dict exists $register_ring [[lindex $member 0] getName]]} {
+            lappend slow $member
+        } else {
+            lappend main $member
+        }
+    }
+    set members [concat $slow $main]
+    for {set end [expr {[llength $members] - 1}]} {$end > 0} {incr end -1} {
+        if {![string match *stage1_q* [[lindex $members $end 0] getName]]} break
+    }
+    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
+
+    set net [port_net "scan_in\[$chain\]"]
+    set previous ""
+    foreach member $members {
+        set inst [lindex $member 0]
+        if {$previous ne "" && [dict exists $register_ring [$previous getName]] \
+            && ![dict exists $register_ring [$inst getName]]} {
+            set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+            $lockup setLocation [[$previous getBBox] xMin] [[$previous getBBox] yMin]
+            $lockup setPlacementStatus PLACED
+            [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            [$lockup findITerm D] connect $net
+            set net [odb::dbNet_create $block "scan_lockup_$chain"]
+            [$lockup findITerm Q] connect $net
+        }
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [[$inst findITerm QN] getNet]
+        set previous $inst
+    }
+    set output [free_output "scan_out\[$chain\]"]
+    [$block findBTerm "scan_out\[$chain\]"] disconnect
+    [$block findBTerm "scan_out\[$chain\]"] connect $net
+    if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+        odb::dbNet_destroy $output
+    }
+    lappend lengths [llength $members]
+}
+puts "scan_stitch.tcl: $chain_count chains of $lengths flops"
+
+global_connect
