@@ -17,19 +17,20 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
-SETTINGS := NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE)
+SETTINGS := DONT_USE=$(DONT_USE)
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC := constraints/tamarisk_hop.sdc
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.mk flow/pins.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/reserve.tcl
+CTS_INPUTS := flow/config.mk flow/layer_rc.tcl flow/cts.mk flow/post_cts.tcl $(SDC)
 PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/place.mk flow/regions.tcl flow/scan_stitch.tcl \
 	flow/connect_supplies.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place ci-flow check-constraints check-floorplan check-cases picture \
-	clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts timing route-estimate ci-flow check-constraints check-floorplan \
+	check-cases picture clean-flow FORCE
 
 all: place
 
@@ -40,6 +41,8 @@ $(STAMPS)/floorplan: $(OUT)/synth.v FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(FLOORPLAN_INPUTS) $(SDC) $(OUT)/synth.v
 $(STAMPS)/global-place: $(OUT)/floorplan.odb FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(PLACE_INPUTS) $(OUT)/floorplan.odb $(RESULTS)/2_floorplan.sdc
+$(STAMPS)/cts: $(OUT)/placed.odb FORCE
+	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(CTS_INPUTS) $(OUT)/placed.odb $(RESULTS)/2_floorplan.sdc
 $(STAMPS)/place: $(OUT)/global_place.odb FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(PLACE_INPUTS) $(OUT)/global_place.odb $(RESULTS)/2_floorplan.sdc
 
@@ -74,6 +77,12 @@ $(OUT)/placed.odb: $(STAMPS)/place
 	cp $(RESULTS)/3_place.odb.def $(OUT)/placed.def
 	cp $(RESULTS)/3_place.odb $@
 
+# Clock tree and the repair after it
+cts: $(OUT)/cts.odb
+$(OUT)/cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
 # Checks on the placed design
 CHECK_ODB ?= $(OUT)/global_place.odb
 CHECK_CASE ?=
@@ -85,6 +94,14 @@ check-constraints: $(CHECK_ODB)
 check-floorplan: $(CHECK_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_CASE=$(CHECK_CASE)
+
+# Setup summary of the placed design, and the same on global routing
+timing: $(OUT)/placed.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_placed \
+		CHECK_ODB=$(CURDIR)/$(OUT)/placed.odb
+route-estimate: $(OUT)/placed.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/timing_report.tcl RUN_LOG_NAME_STEM=route_estimate \
+		CHECK_ODB=$(CURDIR)/$(OUT)/placed.odb ROUTE_ESTIMATE=1
 
 ci-flow: global-place
 	$(MAKE) --no-print-directory check-constraints check-floorplan
@@ -104,3 +121,5 @@ picture: $(OUT)/placed.odb
 
 clean-flow:
 	rm -rf build/flow $(OUT)
+
+include project.mk

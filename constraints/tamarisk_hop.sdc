@@ -39,13 +39,13 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
-# test_mode is a static pin, at 0 in functional operation and at 1 in shift,
-# and never changes at speed. The flow leaves it free for hold repair of both
-# modes but drops its setup paths, which would otherwise run the reset bypass
-# into every register within a main-clock cycle. Sign-off holds it by case
-# analysis instead, so this exception is the flow's alone.
+# scan_en and test_mode are held at 0 in functional operation and at 1 in
+# shift, and sign-off times each mode with them held. The flow leaves them free
+# for hold repair of both modes, but drops their setup paths. At the
+# main-clock period these would ask the scan-enable tree and the reset bypass
+# to reach every register within half a cycle, which no mode needs.
 if {$sdc_mode eq "flow"} {
-    set_false_path -setup -from [get_ports test_mode]
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads

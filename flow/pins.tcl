@@ -1,24 +1,21 @@
 # Pin placement by interface
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 
 set die_x0 [um [$die xMin]]
-set die_y0 [um [$die yMin]]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
-set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
-set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set ::pin_length 0.192
 
 # Track positions of a layer between two coordinates (um), every step-th track,
-# leaving out the bands that the power straps of that layer occupy.
+# leaving out the bands that the power straps of that layer occupy. pdngen
+# centres the first strap (VSS) on the offset from the core edge and puts VDD
+# beside it.
 proc tracks {layer_name low high step straps} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -38,7 +35,7 @@ proc tracks {layer_name low high step straps} {
         set position [um $position]
         if {$position < $low || $position > $high} continue
         if {[incr index] % $step} continue
-        set phase [expr {fmod($position - $origin - $offset + $pitch, $pitch)}]
+        set phase [expr {fmod($position - $origin - $offset + $width / 2.0 + $pitch, $pitch)}]
         if {$phase < 2 * $width + $spacing + $clearance || $phase > $pitch - $clearance} continue
         lappend found $position
     }
@@ -86,7 +83,8 @@ proc place_port {name layer_name x y} {
 # straight. Heights start above the macro rows, where M4 is free.
 set m4_straps {0 0 1e9 0}
 set m6_straps $::env(HOP_M6_STRAPS)
-set ring_low [expr {$core_y0 + 16.8 + 3.0}]
+set macro_height [um [[[ord::get_db] findMaster fakeregfile_32x46] getHeight]]
+set ring_low [expr {$core_y0 + $macro_height + 3.0}]
 set ring_high [expr {$core_y1 - 1.0}]
 set slots {}
 foreach y [tracks M4 $ring_low $ring_high 2 $m4_straps] { lappend slots [list $y M4] }

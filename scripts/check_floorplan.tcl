@@ -233,6 +233,39 @@ foreach bterm [$block getBTerms] {
         lappend problems "$name is on $layer"
     }
 }
+# Straps of the pin layers, which a pin must not face along its track
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M6}} continue
+            if {max([$box getDX], [$box getDY]) > [$core dy] / 2} {
+                lappend straps $box
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set layer [$shape getTechLayer]
+            set gap [$layer getSpacing]
+            foreach strap $straps {
+                if {[$strap getTechLayer] ne $layer} continue
+                if {[$layer getDirection] eq "HORIZONTAL"} {
+                    set clash [expr {[$shape yMin] < [$strap yMax] + $gap && [$shape yMax] > [$strap yMin] - $gap}]
+                } else {
+                    set clash [expr {[$shape xMin] < [$strap xMax] + $gap && [$shape xMax] > [$strap xMin] - $gap}]
+                }
+                if {$clash} {
+                    lappend problems "[$bterm getName] is in line with an [$layer getName] strap"
+                    break
+                }
+            }
+        }
+    }
+}
 dict for {bit places} $heights {
     if {[llength $places] != 2 || [lindex $places 0] ne [lindex $places 1]} {
         lappend problems "$bit enters and leaves at different heights"

@@ -1,12 +1,20 @@
-# Setup summary of the database CHECK_ODB: slack by clock and the worst paths,
-# each with its start and end, logic depth and the share of wire delay
+# Setup summary of the database CHECK_ODB and its worst paths, each with its
+# start and end, logic depth and share of wire delay. With ROUTE_ESTIMATE set
+# the design is routed globally first and timed on those wires.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 read_sdc $::env(HOP_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[info exists ::env(ROUTE_ESTIMATE)] && $::env(ROUTE_ESTIMATE)} {
+    source $::env(FASTROUTE_TCL)
+    global_route -congestion_iterations 20 -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/route_estimate_congestion.rpt
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 report_tns
 report_wns
