@@ -123,3 +123,6 @@ clean-flow:
 	rm -rf build/flow $(OUT)
 
 include project.mk
+
+# Verification, sign-off and CI targets
+include project.mk
