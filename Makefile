@@ -122,7 +122,5 @@ picture: $(OUT)/placed.odb
 clean-flow:
 	rm -rf build/flow $(OUT)
 
-include project.mk
-
 # Verification, sign-off and CI targets
 include project.mk
