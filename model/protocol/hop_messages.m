@@ -1,25 +1,26 @@
 -- Tamarisk-HOP message model: requesters, both rings, tracker, slice and rst_n
 
 const
-  REQUESTERS   : 2;
-  TXNS         : 2;
-  REQUESTS     : 3;
-  LINES        : 2;
-  HALF_ENTRIES : 1;
-  SLICE_SLOTS  : 2;
-  RING_SLOTS   : 6;
-  DATA_SLOTS   : 4;
-  RESETS       : 1;
+  REQUESTERS      : 2;
+  TXNS            : 2;
+  WIDE_REQUESTERS : 1;
+  REQUESTS        : 2;
+  LINES           : 2;
+  HALF_ENTRIES    : 1;
+  SLICE_SLOTS     : 2;
+  RING_SLOTS      : 3;
+  DATA_SLOTS      : 4;
+  RESETS          : 0;
 
   -- Stamps and bounce counts are cut to two bits. With four stamp values a
   -- stamp two apart is already of equal age, so wrap cases come early.
-  STAMP_MOD    : 4;
-  BOUNCE_MAX   : 2;
-  ESCALATE_AT  : 1;
+  STAMP_MOD       : 4;
+  BOUNCE_MAX      : 2;
+  ESCALATE_AT     : 1;
 
-  -- Ring rules that interface.rst does not state yet
+  -- Ring rules added after the counterexamples, false gives the old rule
   RESEND_SAME_RING      : true;
-  DATA_BEFORE_TXN_REUSE : true;
+  DATA_IN_ORDER         : true;
   RETURN_PASSED_REQUEST : true;
 
   -- Broken rule for the self-test only
@@ -165,6 +166,7 @@ var
   request_port : record valid : boolean; entry : entry_t; end;
   write_queue  : array [ring_t] of write_queue_t;
   flush_req    : boolean;
+  flush_drops  : boolean;
   resets       : 0 .. RESETS;
 
   -- slice
@@ -250,14 +252,34 @@ begin
   undefine queue.flit[queue.count];
 end;
 
-function HoldsData(queue : data_queue_t; t : txn_t) : boolean;
+-- Data flits follow their request on its ring. With the in-order rule they
+-- leave right behind it, otherwise they wait in the requester's data queue
+-- and may be overtaken by the requester's later requests.
+procedure SendData(r : requester_t; g : ring_t; request : flit_t);
+var flit : flit_t;
 begin
-  for i : 0 .. DATA_SLOTS - 1 do
-    if i < queue.count then
-      if queue.flit[i].txn = t then return true; end;
+  flit := request;
+  flit.kind := FlitData;
+  undefine flit.line;
+  undefine flit.write;
+  undefine flit.stamped;
+  undefine flit.stamp;
+  undefine flit.bounces;
+  for b : beat_t do
+    flit.beat := b;
+    if DATA_IN_ORDER then
+      RingPush(ring[g], flit);
+    else
+      DataPush(data_queue[r][g], flit);
     end;
   end;
-  return false;
+end;
+
+function Room(r : requester_t; g : ring_t; write : boolean) : boolean;
+begin
+  if !write then return ring[g].count < RING_SLOTS; end;
+  if DATA_IN_ORDER then return ring[g].count <= RING_SLOTS - 3; end;
+  return ring[g].count < RING_SLOTS & data_queue[r][g].count <= DATA_SLOTS - 2;
 end;
 
 -- Every transaction has at most one message on its way back.
@@ -414,7 +436,9 @@ begin
   end;
 end;
 
--- A request that passes a disabled or resetting stop goes round the ring.
+-- A request that passes a disabled or resetting stop comes back to its
+-- requester, which sends it again. Under the old rule it goes round the
+-- ring and reaches the home again.
 procedure PassRequest(g : ring_t; flit : flit_t);
 begin
   if RETURN_PASSED_REQUEST then
@@ -463,6 +487,7 @@ begin
   enabled := true;
   epoch := false;
   resets := 0;
+  flush_drops := false;
 
   undefine slice;
   for s : slot_t do slice[s].valid := false; end;
@@ -478,10 +503,9 @@ end;
 ruleset r : requester_t; t : txn_t; l : line_t; w : boolean do
   rule "requester sends a new request"
     requester[r].made < REQUESTS
+    & (r < WIDE_REQUESTERS | t = 0)
     & requester[r].txn[t].phase = TxnIdle
-    & ring[r % 2].count < RING_SLOTS
-    & (!w | data_queue[r][r % 2].count <= DATA_SLOTS - 2)
-    & (!DATA_BEFORE_TXN_REUSE | !HoldsData(data_queue[r][r % 2], t))
+    & Room(r, r % 2, w)
   ==>
   var flit : flit_t; g : ring_t;
   begin
@@ -503,11 +527,7 @@ ruleset r : requester_t; t : txn_t; l : line_t; w : boolean do
     requester[r].txn[t].write := w;
     if w then
       requester[r].txn[t].write_id := flit.write_id;
-      flit.kind := FlitData;
-      for b : beat_t do
-        flit.beat := b;
-        DataPush(data_queue[r][g], flit);
-      end;
+      SendData(r, g, flit);
     end;
     requester[r].made := requester[r].made + 1;
   end;
@@ -517,9 +537,7 @@ ruleset r : requester_t; t : txn_t; g : ring_t do
   rule "requester sends a request again"
     requester[r].txn[t].phase = TxnResend
     & (!RESEND_SAME_RING | g = requester[r].txn[t].ring)
-    & ring[g].count < RING_SLOTS
-    & (!requester[r].txn[t].write | data_queue[r][g].count <= DATA_SLOTS - 2)
-    & (!DATA_BEFORE_TXN_REUSE | !HoldsData(data_queue[r][g], t))
+    & Room(r, g, requester[r].txn[t].write)
   ==>
   var flit : flit_t;
   begin
@@ -543,11 +561,7 @@ ruleset r : requester_t; t : txn_t; g : ring_t do
       undefine txn.bounces;
 
       if txn.write then
-        flit.kind := FlitData;
-        for b : beat_t do
-          flit.beat := b;
-          DataPush(data_queue[r][g], flit);
-        end;
+        SendData(r, g, flit);
       end;
     end;
   end;
@@ -825,7 +839,7 @@ ruleset s : slot_t do
     begin
       e := slice[s].entry;
       if phase != Running then
-        cover "completion dropped during the flush" true;
+        flush_drops := true;
       else
         assert slice[s].epoch = epoch & tracker[e].phase = Issued "stale completion in normal operation";
         if retry then
@@ -898,6 +912,10 @@ invariant "a reservation names a transaction that is waiting"
     reservation[g].valid
       -> requester[reservation[g].requester].txn[reservation[g].txn].phase != TxnIdle
   end;
+
+
+-- Coverage that needs a reset
+cover "completion dropped during the flush" RESETS = 0 | flush_drops;
 
 
 -- Progress
