@@ -988,8 +988,10 @@ module hop_scoreboard
       logic ue_low;
       logic ce_high;
       logic ue_high;
-      secded_decode(entry[i].beat[b][127:0], entry[i].beat[b][264:256], low, ce_low, ue_low);
-      secded_decode(entry[i].beat[b][255:128], entry[i].beat[b][273:265], high, ce_high, ue_high);
+      secded_decode(entry[i].beat[b][127:0], entry[i].beat[b][264:256], low, ce_low, ue_low,
+                    expect_wrong != "syndrome_limit");
+      secded_decode(entry[i].beat[b][255:128], entry[i].beat[b][273:265], high, ce_high, ue_high,
+                    expect_wrong != "syndrome_limit");
       beat.data = {high, low};
       beat.halves_known = {!ue_high, !ue_low};
       beat.tag = {epoch, 5'(i)};

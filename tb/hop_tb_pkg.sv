@@ -118,7 +118,7 @@ package hop_tb_pkg;
 
   function automatic void secded_decode(input logic [127:0] data, input logic [8:0] check,
                                         output logic [127:0] corrected, output logic corrected_error,
-                                        output logic uncorrectable_error);
+                                        output logic uncorrectable_error, input logic limit_applies = 1'b1);
     logic [7:0] syndrome;
     logic parity;
     syndrome = hamming(data) ^ check[7:0];
@@ -127,7 +127,7 @@ package hop_tb_pkg;
     corrected_error = 1'b0;
     uncorrectable_error = 1'b0;
     if (parity) begin
-      if (syndrome > 8'd136) begin
+      if (syndrome > 8'd136 && limit_applies) begin
         uncorrectable_error = 1'b1;
       end else begin
         corrected_error = 1'b1;

@@ -741,7 +741,8 @@ module tamarisk_hop_tb;
     check_counters();
   endtask
 
-  // One write per error pattern: [half][kind] with kinds clean, data bit, check bit, parity bit, two data bits, data and check
+  // One write per error pattern: [half][kind] with kinds clean, data bit, check bit, parity bit, two data bits,
+  // data and check, three data bits
   task automatic test_ecc();
     logic [291:0] flit;
     logic [255:0] data;
@@ -753,9 +754,9 @@ module tamarisk_hop_tb;
     /*verilator unroll_disable*/
     for (int direction = 0; direction < 2; direction++) begin
       /*verilator unroll_disable*/
-      for (int low = 0; low < 6; low++) begin
+      for (int low = 0; low < 7; low++) begin
         /*verilator unroll_disable*/
-        for (int high = 0; high < 6; high += (low == 0 ? 1 : 5)) begin
+        for (int high = 0; high < 7; high += (low == 0 ? 1 : 5)) begin
           longint at;
           at = tb_cycle + 4;
           plan_request(at, direction, make_request(HOME, writer, 6'(pattern), 1'b1, 1'b0, 4'd0, 1'b0, '0,
@@ -795,6 +796,7 @@ module tamarisk_hop_tb;
     int check_base;
     int data_bit;
     int check_bit;
+    logic [127:0] flips;
     base = half * 128;
     check_base = half == 0 ? 256 : 265;
     data_bit = base + int'($urandom_range(120));
@@ -810,6 +812,14 @@ module tamarisk_hop_tb;
       5: begin
         flit[data_bit] ^= 1'b1;
         flit[check_bit] ^= 1'b1;
+      end
+      6: begin
+        // Three flips leave odd parity, and a syndrome above 136 names no position, so the half is uncorrectable
+        do begin
+          flips = '0;
+          while ($countones(flips) < 3) flips[$urandom_range(127)] = 1'b1;
+        end while (hamming(flips) <= 8'd136);
+        flit[base +: 128] ^= flips;
       end
       default: ;
     endcase
