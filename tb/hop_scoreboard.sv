@@ -430,8 +430,10 @@ module hop_scoreboard
       else if (early && entry[h].pend == PEND_READY) state = ST_READY;
     end
     if (h >= 0) begin
+      int order;
       if (state == ST_ISSUED) return v;
-      if (a0_beats(stamp, escalated, entry[h].stamp, entry[h].escalated) != 1) return v;
+      order = a0_beats(stamp, escalated, entry[h].stamp, entry[h].escalated);
+      if (order == 0 || (order == 2 && expect_wrong != "entry_tie")) return v;
       v.displace = h;
     end
     if (reserved[direction] && !(reserved_requester[direction] == rq_requester(flit)

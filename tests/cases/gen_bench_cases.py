@@ -230,6 +230,51 @@ def read_data_in_emptied_slots(number):
     return case
 
 
+def equal_stamps_against_entries(number, first_free):
+    """Every held entry of both halves is probed from both rings with its own stamp while each half keeps a
+    free entry, so the lookup would take that entry if it won. Escalation alternates over the entries."""
+    free = 0 if first_free else 15
+    case = Case(number, f"lookups with the stamp of a waiting entry are bounced, entry {free} of each half free")
+    first = 0
+    if first_free:
+        # The reads hold entries 0 and 16 on the held slice port until the writes have taken the others
+        case.s.slice_ready(0, False)
+        case.s.slice_ready(18, True)
+        for ring in (CW, CCW):
+            case.request(0, ring, requester=requester(19, ring), txn=20, write=0, address=0x440 + ring)
+        first = 1
+
+    # Writes with no data keep their entries waiting in Data
+    entries = []
+    for i in range(16):
+        if i == free:
+            continue
+        for ring in (CW, CCW):
+            stamp = (1000 + 67 * i + 509 * ring) % 1024
+            address = 0x400 + 0x20 * ring + i
+            bounces = 8 if i % 2 == first else 0
+            case.request(i, ring, requester=requester(10 + i % 8, ring), txn=20 + i // 8, write=1,
+                         address=address, stamped=1, stamp=stamp, bounces=bounces)
+            entries.append((ring * 16 + i, address, stamp, bounces))
+    entries.sort()
+
+    # No line from both rings in one cycle, so that only the tie with the entry decides
+    probes = len(case.lookups)
+    for k in range(30):
+        for ring in (CW, CCW):
+            _, address, stamp, bounces = entries[(k + 15 * ring) % 30]
+            case.request(40 + k, ring, requester=requester(20, ring), txn=k, write=0, address=address,
+                         stamped=1, stamp=stamp, bounces=bounces + k % 4)
+    case.s.run(40)
+    held = case.s.model.entries
+    assert held[free].state == held[16 + free].state == "Free"
+    assert all(held[index].request.address == address for index, address, _, _ in entries)
+    case.run()
+    assert all(case.bounced(i) for i in range(probes, probes + 60)), case.title
+    assert case.s.model.counters["displaced"] == 0
+    return case
+
+
 def conflict_cases():
     cases = [
         tie(1, "tie of equal stamps: CW wins", {"stamped": 1, "stamp": 30}, {"stamped": 1, "stamp": 30}, True),
@@ -249,6 +294,12 @@ def conflict_cases():
         full_half(13),
         freed_by_last_read_beat(14),
         read_data_in_emptied_slots(15),
+        equal_stamps_against_entries(16, first_free=True),
+        equal_stamps_against_entries(17, first_free=False),
+        tie(18, "stamps 512 apart, neither escalated: CW wins", {"stamped": 1, "stamp": 700},
+            {"stamped": 1, "stamp": 188}, True),
+        tie(19, "equal stamps of 1023, both escalated: CW wins", {"stamped": 1, "stamp": 1023, "bounces": 15},
+            {"stamped": 1, "stamp": 1023, "bounces": 8}, True),
     ]
     return cases
 
