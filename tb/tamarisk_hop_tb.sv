@@ -871,6 +871,54 @@ module tamarisk_hop_tb;
     check_counters();
   endtask
 
+  // Each of the eight counter events at least once, with no ring traffic
+  task automatic counter_events(int round);
+    logic [5:0]   writer;
+    logic [45:0]  contested;
+    logic [291:0] flit;
+    longint       at;
+    use_direct = 1'b1;
+    slice.retry_next = 1;
+    at = tb_cycle + 4;
+
+    // Escalated write with a corrected and an uncorrectable half, which the slice may retry
+    writer = {5'd24, 1'b0};
+    plan_request(at, CW, make_request(HOME, writer, 6'(round), 1'b1, 1'b0, 4'd8, 1'b1, 10'd200,
+                                      {38'h3D0, 8'(round)}));
+    flit = encode_data(HOME, writer, 6'(round), 1'b0, {8{$urandom}});
+    plan_data(at + 3, CW, inject_error(flit, 0, 1));
+    flit = encode_data(HOME, writer, 6'(round), 1'b1, {8{$urandom}});
+    plan_data(at + 4, CW, inject_error(flit, 1, 4));
+
+    // Older read displaces a waiting write, newer read bounces
+    contested = {38'h3D1, 8'(round)};
+    plan_request(at, CCW, make_request(HOME, {5'd24, 1'b1}, 6'(round), 1'b1, 1'b0, 4'd0, 1'b1, 10'd500, contested));
+    plan_request(at + 2, CCW, make_request(HOME, {5'd23, 1'b1}, 6'(round), 1'b0, 1'b0, 4'd0, 1'b1, 10'd400,
+                                           contested));
+    plan_request(at + 3, CW, make_request(HOME, {5'd23, 1'b0}, 6'(round), 1'b0, 1'b0, 4'd0, 1'b1, 10'd600,
+                                          contested));
+
+    // Stale completion from the other epoch
+    wait_cycles(20);
+    slice.present_completion({!sb.epoch, 5'd15}, 1'b0);
+    wait_cycles(150);
+    use_direct = 1'b0;
+  endtask
+
+  // Clearing one counter leaves the other seven as they were
+  task automatic clear_each_counter();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      counter_events(i);
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 8; j++)
+        if (sb.count[j] == 0) fail($sformatf("counter %h holds no events before counter %h is cleared", 4 + j, 4 + i));
+      reg_write(6'(4 + i), $urandom);
+      if (sb.expect_wrong == "counter_clear") sb.count[i ^ 2] = 0;
+      check_counters();
+    end
+  endtask
+
   task automatic test_regring();
     logic [1:0] status;
     logic [31:0] value;
@@ -886,6 +934,7 @@ module tamarisk_hop_tb;
     /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++) reg_write(6'(4 + i), 32'hFFFF_FFFF);
     check_counters();
+    clear_each_counter();
     reg_write(6'h00, 32'h1234_5678);
     reg_expect(6'h00, HOP_ID_VALUE, "HOP_ID after a write");
 
