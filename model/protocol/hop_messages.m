@@ -635,7 +635,7 @@ ruleset g : ring_t do
     flit := ring[g].flit[0];
     RingPop(ring[g]);
     found := false;
-    if phase != InReset & enabled then
+    if phase != InReset then
       for e : entry_t do
         if HalfOf(e) = g & tracker[e].phase = Data then
           if tracker[e].requester = flit.requester & tracker[e].txn = flit.txn

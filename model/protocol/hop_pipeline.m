@@ -187,7 +187,8 @@ var
   write_queue  : array [ring_t] of write_queue_t;
   read_queue   : array [ring_t] of read_queue_t;
 
-  slice : array [slot_t] of slice_slot_t;
+  slice  : array [slot_t] of slice_slot_t;
+  answer : record valid : boolean; entry : entry_t; kind : 0 .. 2; beat : beat_t; end;
 
   -- latest accepted request of each line
   owner : array [line_t] of record valid : boolean; ring : ring_t; txn : txn_t; end;
@@ -428,7 +429,13 @@ begin
   if kind = 1 then
     return (slice[s].write & slice[s].beats = 2) | (!slice[s].write & slice[s].sent = 0);
   end;
-  return !slice[s].write & read_queue[HalfOf(slice[s].entry)].count < READ_QUEUE;
+  if slice[s].write then return false; end;
+  if answer.valid then
+    if answer.kind = 2 then
+      return read_queue[HalfOf(slice[s].entry)].count < READ_QUEUE - 1;
+    end;
+  end;
+  return read_queue[HalfOf(slice[s].entry)].count < READ_QUEUE;
 end;
 
 procedure Post(g : ring_t; t : txn_t; kind : response_t; stamp : stamp_t; bounces : bounce_t);
@@ -555,6 +562,8 @@ begin
 
   undefine slice;
   for s : slot_t do slice[s].valid := false; end;
+  undefine answer;
+  answer.valid := false;
 
   undefine owner;
   for l : line_t do owner[l].valid := false; end;
@@ -626,7 +635,6 @@ var
   taken        : array [entry_t] of boolean;
   free_entry   : entry_t;
   found        : boolean;
-  kind         : 0 .. 2;
   s            : slot_t;
   e            : entry_t;
   take         : boolean;
@@ -822,38 +830,46 @@ begin
     end;
   end;
 
-  -- Slice answers
-  if event > 0 then
-    s := (event - 1) / 3;
-    kind := (event - 1) % 3;
-    e := slice[s].entry;
+  -- Slice answers are registered at the port and take effect a cycle later
+  if answer.valid then
+    e := answer.entry;
     assert before[e].phase = Issued & !taken[e] "slice answers an entry that is not Issued";
     taken[e] := true;
-    if kind = 0 then
+    if answer.kind = 0 then
       tracker[e].phase := Respond;
       tracker[e].response := ResponseDone;
       undefine tracker[e].write_id;
-      undefine slice[s];
-      slice[s].valid := false;
-    elsif kind = 1 then
+    elsif answer.kind = 1 then
       cover "slice retry" true;
       tracker[e].phase := Ready;
-      undefine slice[s];
-      slice[s].valid := false;
     else
       half := HalfOf(e);
       read_queue[half].flit[read_queue[half].count].txn := before[e].txn;
-      read_queue[half].flit[read_queue[half].count].beat := slice[s].sent;
+      read_queue[half].flit[read_queue[half].count].beat := answer.beat;
       read_queue[half].count := read_queue[half].count + 1;
-      if slice[s].sent = 1 then
+      if answer.beat = 1 then
         undefine tracker[e];
         tracker[e].phase := Free;
         undefine bank[e];
-        undefine slice[s];
-        slice[s].valid := false;
-      else
-        slice[s].sent := 1;
       end;
+    end;
+  end;
+
+  undefine answer;
+  answer.valid := false;
+  if event > 0 then
+    s := (event - 1) / 3;
+    answer.valid := true;
+    answer.entry := slice[s].entry;
+    answer.kind := (event - 1) % 3;
+    if answer.kind = 2 then
+      answer.beat := slice[s].sent;
+    end;
+    if answer.kind = 2 & slice[s].sent = 0 then
+      slice[s].sent := 1;
+    else
+      undefine slice[s];
+      slice[s].valid := false;
     end;
   end;
 
@@ -1082,5 +1098,5 @@ liveness "the block can go quiet"
          & write_queue[g].count = 0 & read_queue[g].count = 0
          & forall t : txn_t do requester[g].txn[t].phase = TxnIdle end
        end
-     & !request_port.valid
+     & !request_port.valid & !answer.valid
      & forall s : slot_t do !slice[s].valid end);

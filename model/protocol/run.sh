@@ -35,7 +35,7 @@ check() {
         sed -i -E "s/^( *$key *: *)[^;]*;/\1$value;/" "$out/$name.m"
     done
 
-    rumur --threads 2 --deadlock-detection off --output "$out/$name.c" "$out/$name.m"
+    rumur --threads 2 --deadlock-detection off --pack-state off --output "$out/$name.c" "$out/$name.m"
     cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
     start=$(date +%s)
