@@ -314,7 +314,11 @@ a request flit of its own that comes round without being taken (for example
 because the home was disabled or in reset) and sends the request again in the
 same way, with ``stamped`` and ``bounces`` unchanged. It removes a data flit of
 its own that comes round and does nothing else, because its request was then
-bounced or displaced and a retry is on its way. A requester keeps room
+bounced or displaced and a retry is on its way. A request is always sent again
+on the ring of its first attempt, because a reservation made for it holds only
+that ring's half. A requester reuses a txn only after every data flit of every
+earlier attempt with that txn has come round and been removed, because the
+block matches data by requester and txn alone. A requester keeps room
 for the response or the two read data flits of each request that it has
 open, so it always takes them off the ring. These rules are the ring's, and the
 block relies on them.
