@@ -1,10 +1,15 @@
-# Placement regions for the tracker, its lookup registers and the register file
+# Placement regions for the lookup registers and the register file
 
 # A group holds the registers named by its patterns and every gate whose
 # output reaches only those registers, so that a region takes a unit's logic
 # with its flops. The global placer keeps other cells out of a region, which
 # is why each one is sized for its own cells and separated from the next by a
 # channel of free rows.
+#
+# The tracker itself gets no fence. It fills the centre between the two lookup
+# regions on its own, while a fence around it made the global router overflow
+# along the fence walls and cost 240 ps on routed wires (see the run records).
+# Its area is still computed here, to set the lookup regions beside it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -141,8 +146,12 @@ set area [expr {[cell_area $tracker_cells] / $density}]
 set side [expr {sqrt($area)}]
 set centre_y [expr {($logic_y0 + $register_y0 - $channel) / 2}]
 set top [expr {min($centre_y + $side / 2, $register_y0 - $channel)}]
-lassign [make_region tracker $tracker_cells [expr {$centre_x - $side / 2}] [expr {$top - $side}] \
-    [expr {$centre_x + $side / 2}] $top] tracker_x0 tracker_y0 tracker_x1 tracker_y1
+set tracker_x0 [expr {$centre_x - $side / 2}]
+set tracker_x1 [expr {$centre_x + $side / 2}]
+set tracker_y0 [expr {$top - $side}]
+set tracker_y1 $top
+puts [format "regions.tcl: tracker left free, %d cells of its own in about %.1f um square" \
+    [llength $tracker_cells] [expr {$side / $dbu}]]
 
 # Lookup registers of the two stops, beside the tracker
 foreach stop {cw ccw} {

@@ -90,9 +90,11 @@ M7 capacity.
 Regions
 -------
 
-The tracker, stamp unit and arbiter share a fence of 44 x 44 um at the centre
-of the area above the macro rows, the lookup registers of each stop a 4.3 x
-21.9 um fence on its west and east sides, and the register file with the
-register-ring node a 40.6 x 13.5 um fence against the north edge. Each holds
-its registers and the gates that drive only them, at 55% fill, with 2.16 um of
-free rows between fences. The region study explains the choice.
+The lookup registers of each stop have a 4.3 x 22.1 um fence, west and east
+of the centre of the area above the macro rows, 2.16 um clear of the 44 um
+square that the tracker's own cells would fill at 55%. The register file and
+the register-ring node share a 40.6 x 13.5 um fence against the north edge.
+Each fence holds its registers and the gates that drive only them. The
+tracker, stamp unit and arbiter are not fenced. They gather about the die
+centre between the lookup fences, and a fence around them overflowed the
+global router (see the record on the tracker fence).

@@ -56,3 +56,6 @@ Some register names had to be added to the patterns. A register that drives a
 module port takes the name of the top-level net in the flat netlist, so the
 tracker's entries appear as ``entry_*`` and the lookup registers as
 ``cw_lookup_*`` and ``ccw_lookup_*``.
+
+The tracker's fence was dropped later, when global routing showed congestion
+along its walls (see :doc:`08_tracker_fence_and_routing`).

@@ -64,3 +64,27 @@ and macro area from the LEF outlines.
      - 
      - 
      - 8,869
+   * - :doc:`07_pins_clear_of_straps`
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`08_tracker_fence_and_routing`, tracker fenced
+     - global routing (estimate)
+     - -235.2
+     - -19,089
+     - -277.5
+     - 550
+     - 
+     - 8,870
+   * - :doc:`08_tracker_fence_and_routing`, tracker free
+     - global routing (estimate)
+     - +14.1
+     - 0
+     - -277.5
+     - 0
+     - 
+     - 8,870
