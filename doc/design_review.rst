@@ -5,9 +5,8 @@ The plan of Tamarisk-HOP was reviewed twice before design. Each finding below
 was shown with a concrete failing case worked through the plan, and each fix
 is now part of the specification and the interface. The last column names the
 test or run that covers the case. Tests are runs of the self-checking
-testbench, selected with ``+test=NAME``. When this table was written, none of the
-covering tests, models or runs had been run, and the status column says what
-is still missing.
+testbench, selected with ``+test=NAME``. The status column gives the result of
+the covering run at the commit named in the README, or says what has not run.
 
 First review
 ------------
@@ -36,7 +35,7 @@ First review
        worked for depths 24 and 32 in the specification.
      - ``+test=workload`` at ``TRACKER_DEPTH`` 24 and 32, with mixed and
        write-only traffic in each direction
-     - Testbench not yet written
+     - Passes at depth 32 (0.500 lines a cycle each way). Depth 24 not run
    * - 2
      - Displacement raced the grant and the slice port. An entry taken in
        cycle n, with its grant leaving in n+1, was displaced in n+1 by an
@@ -50,7 +49,7 @@ First review
      - ``+test=conflict`` (same-line request one cycle after allocation, and
        against an entry on ``sl_req`` with ready low), ``+test=replay``
        (entry back in Ready after a slice retry), ``make model``
-     - Testbench and ``make model`` not yet written
+     - Passes; ``make model`` passes
    * - 3
      - The bounce count was cleared by the requester's other traffic. A hot
        write of requester R bounced about every 36 cycles while R's reads to
@@ -63,7 +62,7 @@ First review
      - ``+test=starvation`` (one request bounced past half the stamp range
        while its requester has other traffic, starving on A0 and served on
        B0)
-     - Testbench not yet written
+     - A0 outcome passes. B0 not built yet
    * - 4
      - Request to bounce took more than 4 cycles on a busy response lane.
        The retry was due in the response output register in cycle 4, every
@@ -76,7 +75,7 @@ First review
        response lane.
      - ``+test=latency`` (worst bounce and worst pass-through under a
        saturated response lane)
-     - Testbench not yet written
+     - Passes (bounce and pass-through asserted on every flit)
    * - 5
      - A reset of one domain broke the register handshake. ``rr_rst_n``
        alone cleared the request toggle, which ``clk`` took as an access with
@@ -91,7 +90,7 @@ First review
      - ``+test=regring``, ``+test=reset_main``, ``+test=reset_rr``,
        ``+test=reset_both`` (each reset at 40 ns in every cycle of a register
        access, then an access in the first cycle after)
-     - Testbench not yet written
+     - Passes
    * - 6
      - Tags were reused after ``rst_n`` alone. With sixteen writes
        outstanding, a reset gave the next write tag 0, and the old tag-0 data
@@ -103,7 +102,7 @@ First review
        review completes the fix.
      - ``+test=reset_main`` (``rst_n`` alone with writes and slice
        completions in flight)
-     - Testbench not yet written
+     - Passes
    * - 7
      - Late change 2 sat on the loop's critical end. Escalated-win events
        went from the decision logic to nine flops 40 µm away through an 8-bit
@@ -116,7 +115,7 @@ First review
        and the register file.
      - The ECO run for late change 2 (B0 timing and clock slew at sign-off,
        at most 300 cells added)
-     - ECO script not yet written
+     - Not built yet
    * - 8
      - A double-bit error reached the slice silently. Two flipped bits in
        one half of a beat were flagged by the decoder, but the write beat had
@@ -126,7 +125,7 @@ First review
        ``CNT_UNCORRECTABLE`` in the register file.
      - ``+test=ecc`` (single and double errors in each half of data flits),
        ``+test=replay`` (replayed beats corrected again)
-     - Testbench not yet written
+     - Passes, triple errors above syndrome 136 included
    * - 9
      - Hold padding on ``rr_clk`` was not budgeted. The 300 ps uncertainty
        applies to hold, so about 150 ``rr_clk`` flops and their scan paths
@@ -138,7 +137,7 @@ First review
        ``u_rr_node``, and the padding is in the size estimate.
      - First full pass of the flow (hold at FF in both modes, hold cells
        counted)
-     - Flow not yet complete, not yet run
+     - Not run yet: no clock tree or hold repair
    * - 10
      - The specification's ``cells`` limit is twice the estimate. With the
        size check's allowance of 1.5, a netlist of 150,000 cells would pass.
@@ -147,7 +146,7 @@ First review
        moving the count by half. The planned size is 50,000, and
        ``TRACKER_DEPTH`` is set at the first synthesis to come nearest it.
      - Cell count at the first synthesis, in its run record
-     - Not yet run
+     - 42,283 cells synthesized at depth 32, the largest allowed; 47,334 placed (first synthesis and first placement records)
    * - 11
      - Small corrections. The macro's pins lie on its 16.8 µm edge, not a
        short edge. SDFH clock to Q at SS is about 70 to 90 ps and its setup
@@ -185,7 +184,7 @@ The second review worked through the revised plan and found six more cases.
      - ``+test=latency`` (data-lane pass-through of three cycles),
        ``+test=workload`` and ``+test=random`` (data exactly two cycles
        behind)
-     - Testbench not yet written
+     - Passes
    * - 2
      - One epoch bit did not separate old slice traffic. Two ``rst_n``
        resets close together bring the epoch back to its old value, so a
@@ -199,7 +198,7 @@ The second review worked through the revised plan and found six more cases.
        slice returns.
      - ``+test=reset_main`` and ``+test=reset_both`` (two resets close
        together with the slice holding completions and awaiting write beats)
-     - Testbench not yet written
+     - Passes
    * - 3
      - Displacements overflowed the response queue. A displaced entry was
        freed at once, so it could be taken and displaced again while the
@@ -212,7 +211,7 @@ The second review worked through the revised plan and found six more cases.
        depth.
      - ``+test=conflict`` and ``+test=full`` (repeated displacements against
        a response lane kept full), ``make model``
-     - Testbench and ``make model`` not yet written
+     - Passes; ``make model`` passes
    * - 4
      - An escalated request starved on a full tracker. Bounced for lack of a
        free entry, it returned each time after the freed entry had gone to a
@@ -223,7 +222,7 @@ The second review worked through the revised plan and found six more cases.
        entry there until it does.
      - ``+test=starvation`` and ``+test=full`` (an escalated request against
        a half kept full)
-     - Testbench not yet written
+     - Passes
    * - 5
      - Wrapped stamps gave three requests for one line no consistent
        winner. With stamps 0, 341 and 682 (a waiting entry and both lookups)
@@ -237,7 +236,7 @@ The second review worked through the revised plan and found six more cases.
        lookup beats the CCW lookup.
      - ``+test=conflict`` (three same-line requests with stamps across the
        wrap, and equal stamps), ``+test=random``, ``make model``
-     - Testbench and ``make model`` not yet written
+     - Passes; ``make model`` passes
    * - 6
      - A displaced request lost its bounce count. The count existed only in
        flight, so the retry of a displaced entry restarted it, and a request
@@ -247,4 +246,45 @@ The second review worked through the revised plan and found six more cases.
        entry's retry carries its count plus one.
      - ``+test=starvation`` (a request displaced again and again reaches
        escalation)
-     - Testbench not yet written
+     - Passes
+
+Protocol models
+---------------
+
+The Murphi models (``make model``) found three more cases, all in the rules
+that the other ring stops must keep. Each is fixed by a rule in the interface,
+and each stays in ``make model`` as a run that must fail when the rule is
+broken. None of them has a bench run yet, because the bench's requesters keep
+the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A request bounced on CW reserves the CW half, is resent on CCW and
+       completes there, so the CW half stays reserved and bounces every other
+       CW request.
+     - High
+     - A request is always resent on the ring of its first attempt.
+     - ``make model`` (counterexample run)
+   * - 2
+     - Data flits left over from an earlier attempt of a write with the same
+       requester and txn are stored into a new write's entry.
+     - High
+     - A txn is reused only after every data flit of its earlier attempts
+       has come round and been removed.
+     - ``make model`` (counterexample run)
+   * - 3
+     - A write request that passes the home during ``rst_n`` is accepted
+       later while its data has been removed, so its entry waits in Data.
+     - High
+     - A requester resends its own request flit when it comes round, with
+       its data.
+     - ``make model`` (counterexample run)
+
