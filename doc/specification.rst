@@ -538,6 +538,13 @@ comes nearest 50,000 standard cells (macros excluded). On this estimate that
 is 32, but ASAP7 counts move by a third or more with the synthesis script, so
 the rule is applied to the real count.
 
+The first synthesis of the full RTL at depth 32 gave 42,283 cells (10,699
+flops, 31,495 logic cells, 77 clock gates and the 12 macros) and detailed
+placement 47,334 movable cells besides taps. Depth 32 is the largest allowed,
+so it stays, and the planned size is corrected to about 47,000 placed cells
+before clock tree and hold repair, which will add the ``rr_clk`` padding on
+top. The cell limit of the specification (100,000) is unaffected.
+
 Pins
 ----
 
