@@ -6,7 +6,6 @@ RTL_DIR ?= rtl
 
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := $(FLOW_WORK)/results/asap7/tamarisk_hop/base
-LOGS := $(FLOW_WORK)/logs/asap7/tamarisk_hop/base
 STAMPS := build/flow/stamps
 OUT := build/tamarisk_hop
 
@@ -24,9 +23,9 @@ SDC := constraints/tamarisk_hop.sdc
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.mk flow/pins.tcl flow/scan_replace.tcl \
 	flow/macros.tcl flow/pdn.tcl flow/reserve.tcl
-CTS_INPUTS := flow/config.mk flow/layer_rc.tcl flow/cts.mk flow/post_cts.tcl $(SDC)
 PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/place.mk flow/regions.tcl flow/scan_stitch.tcl \
 	flow/connect_supplies.tcl
+CTS_INPUTS := flow/config.mk flow/layer_rc.tcl flow/cts.mk flow/post_cts.tcl $(SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global-place place cts timing route-estimate ci-flow check-constraints check-floorplan \
@@ -41,10 +40,10 @@ $(STAMPS)/floorplan: $(OUT)/synth.v FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(FLOORPLAN_INPUTS) $(SDC) $(OUT)/synth.v
 $(STAMPS)/global-place: $(OUT)/floorplan.odb FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(PLACE_INPUTS) $(OUT)/floorplan.odb $(RESULTS)/2_floorplan.sdc
-$(STAMPS)/cts: $(OUT)/placed.odb FORCE
-	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(CTS_INPUTS) $(OUT)/placed.odb $(RESULTS)/2_floorplan.sdc
 $(STAMPS)/place: $(OUT)/global_place.odb FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(PLACE_INPUTS) $(OUT)/global_place.odb $(RESULTS)/2_floorplan.sdc
+$(STAMPS)/cts: $(OUT)/placed.odb FORCE
+	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(CTS_INPUTS) $(OUT)/placed.odb $(RESULTS)/2_floorplan.sdc
 
 # Synthesis
 synth: $(OUT)/synth.v
