@@ -79,7 +79,7 @@ and macro area from the LEF outlines.
      - -277.5
      - 550
      - 
-     - 8,870
+     - 8,869
    * - :doc:`08_tracker_fence_and_routing`, tracker free
      - global routing (estimate)
      - +14.1
@@ -87,4 +87,12 @@ and macro area from the LEF outlines.
      - -277.5
      - 0
      - 
-     - 8,870
+     - 8,802
+   * - :doc:`09_first_clock_tree`
+     - clock tree, hold repair stopped (RSZ-0060)
+     - +0.1
+     - 0
+     - -287.9
+     - 
+     - 
+     - 
