@@ -259,7 +259,10 @@ have three registers and the response lane two, so a flit that is not ejected
 leaves on the output port three cycles (two on the response lane) after it was
 on the input port. Pass-through never stalls and does not depend on load.
 Ring traffic passes through unchanged while ``rst_n`` is asserted, so a reset
-of this block loses no flit of other stops.
+of this block loses no flit of other stops. The lane registers are not reset,
+so after power-up they may send up to three arbitrary flits on each lane
+before the empty slots at the inputs have passed through. They are gone
+before a power-on reset of the minimum length ends.
 
 A request flit is ejected when the stop is enabled (``HOP_CTRL``), ``retry``
 is 0 and ``dest`` equals the stop id. Every ejected request is looked up in

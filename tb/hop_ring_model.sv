@@ -44,6 +44,7 @@ module hop_ring_model
   int         max_open = TXNS;
   int         inject_percent = 60;
   logic       detached;
+  logic       powered = 1'b0;
   int         patience = 24;
 
   // Paced traffic: every second slot of each request lane belongs to one stop in turn, which fills it with a new
@@ -528,11 +529,11 @@ module hop_ring_model
       req_tag[ring][0] = req_tag_block[ring][2];
       dat_tag[ring][0] = dat_tag_block[ring][2];
       // While the block is driven directly, what it sends belongs to no requester here
-      req_v[ring][0] = req_out_valid[ring] === 1'b1 && !detached;
+      req_v[ring][0] = req_out_valid[ring] === 1'b1 && !detached && powered;
       req_f[ring][0] = req_out_flit[ring];
-      dat_v[ring][0] = dat_out_valid[ring] === 1'b1 && !detached;
+      dat_v[ring][0] = dat_out_valid[ring] === 1'b1 && !detached && powered;
       dat_f[ring][0] = dat_out_flit[ring];
-      rsp_v[ring][0] = rsp_out_valid[ring] === 1'b1 && !detached;
+      rsp_v[ring][0] = rsp_out_valid[ring] === 1'b1 && !detached && powered;
       rsp_f[ring][0] = rsp_out_flit[ring];
 
       // Flits of stops beyond this ring leave through a bridge

@@ -442,6 +442,7 @@ module tamarisk_hop_tb;
     rr_rst_n = 1'b1;
     wait_cycles(8);
     rr.wait_cycles(4);
+    ring.powered = 1'b1;
   endtask
 
   // Settling and the counters
