@@ -34,7 +34,9 @@ yet routed, so the layout, timing and deck checks of `signoff` have not run.
 | Scan | eight chains | 8 chains of 1,337 or 1,338 flops | `runs/06_scan_stitching.rst` |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (one set aside by the tool as scan-only) | `signoff --only mutants` |
-| Hold, routing, IR drop, DRC, LVS | limits of the specification | not run yet | |
+| Gate-level bench | every run on the synthesized and final netlists | 12 of 12 runs pass on the synthesized netlist from three random starts and all ones; final netlist not built | `signoff --only gatesim` |
+| Hold after the clock tree | no violation at FF in both modes | first tree: repair stopped at its buffer limit, 8,186 endpoints, worst -298 ps (`rr_clk`) | `runs/09_first_clock_tree.rst` |
+| Routing, IR drop, DRC, LVS | limits of the specification | not run yet | |
 
 ## Closed and open
 
@@ -55,8 +57,12 @@ Open:
 
 * Clock tree, hold repair, routing, GDS and the first full sign-off run.
 * Gate-level simulation, equivalence, crossings and power have not run.
-* The design has not been simulated at gate level, and scan shift has not
-  been simulated.
+* Hold repair after the clock tree, and everything after it. Scan shift has
+  not been simulated.
+* The lane registers are not reset (traffic passes through during `rst_n`),
+  so after power-up each lane can send up to three arbitrary flits. A chip
+  whose stops all power up together must flush its rings, which no rule
+  states yet.
 * The protocol models' counterexamples have no bench runs, because the
   bench's requesters keep the rules (see `doc/design_review.rst`).
 * Known weaknesses: the A0 stamp order is not transitive, so same-line
