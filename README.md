@@ -17,7 +17,7 @@ M7 bands kept free for the top's bridge buses (light blue).
 
 ## Status
 
-The figures below come from commit `REPLACE_COMMIT` and the runs named in the
+The figures below come from commit `14130da` and the runs named in the
 table. The design is **not signed off**: the block has been placed but not
 yet routed, so the layout, timing and deck checks of `signoff` have not run.
 
