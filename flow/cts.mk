@@ -1,5 +1,9 @@
 # Clock tree
 
+export PRE_CTS_TCL = $(HOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOP_FLOW)/post_cts.tcl
+
+# Hold repair
 export HOLD_SLACK_MARGIN = 10
+export HOLD_BUFFER_PERCENT = 30

@@ -7,9 +7,27 @@ set ::clock_tree_built 1
 read_sdc $::env(HOP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Tree as built
+report_clock_skew
+report_worst_slack -min
+report_tns -min
+
+# Setup
+repair_timing_helper -setup
+
+# Hold, with the HB delay cells
+# The platform's *xp* dont-use entry also bars the HB cells. Free them for hold
+# repair only, and bar them again afterwards so no later stage sizes into them.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $delay_cells
+
 detailed_placement
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
 report_metrics 4 "cts after repair"

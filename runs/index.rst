@@ -96,3 +96,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 
+   * - :doc:`10_clock_wires_and_delay_cells`
+     - clock tree, hold repaired on ``clk``
+     - -297.8
+     - -13,383
+     - -130.1
+     - 
+     - 
+     - 10,323
