@@ -104,3 +104,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 10,323
+   * - :doc:`11_gated_branch_balance`, dropped
+     - clock tree, gated branches delayed by hand
+     - -313.6
+     - -14,511
+     - -128.7
+     - 
+     - 
+     - 
