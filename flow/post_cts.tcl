@@ -17,11 +17,18 @@ repair_timing_helper -setup
 
 # Hold, with the HB delay cells
 # The platform's *xp* dont-use entry also bars the HB cells. Free them for hold
-# repair only, and bar them again afterwards so no later stage sizes into them.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-set_dont_use $delay_cells
+# repair only, and bar them again afterwards so no other repair sizes into them.
+proc repair_hold {} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    set_dont_use $delay_cells
+}
+
+# The first pass gives up with about 80 endpoints left (RSZ-0064), and a
+# second pass clears them.
+repair_hold
+repair_hold
 
 detailed_placement
 global_connect

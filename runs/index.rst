@@ -112,3 +112,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 
+   * - :doc:`12_second_hold_pass`
+     - clock tree, hold repaired in full
+     - -250.7
+     - -9,957
+     - +7.5
+     - 
+     - 
+     - 10,337
