@@ -29,7 +29,14 @@ proc repair_hold {} {
 # second pass clears them.
 repair_hold
 repair_hold
+detailed_placement
 
+# Crossings after legalization
+# The rr_clk to clk crossings miss their set_max_delay only once the hold cells
+# are legalized, so setup and hold are repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing_helper -setup
+repair_hold
 detailed_placement
 global_connect
 check_placement -verbose

@@ -120,3 +120,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 10,337
+   * - :doc:`13_repair_after_legalization`
+     - clock tree, setup and hold repaired
+     - +0.4
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
