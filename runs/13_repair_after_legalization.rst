@@ -45,9 +45,20 @@ seen.
      - 
      - 55,106
      - 55,105
+   * - HB cells, all buffers
+     - 0, 10,190 added
+     - 8,758, 7,655
+     - 8,754, 7,658
+   * - Design area
+     - 
+     - 10,337 um2
+     - 10,337 um2
 
 Open:
 
+- A fresh timing session on the saved database finds one setup miss that the
+  flow's own report does not show, -2.4 ps on
+  ``u_tracker.g_entry[3].u_payload_gate.u_icg/ENA`` under the crossing bound.
 - About 9,000 placed cells above the specification's estimate of 46,000,
   nearly all of them HB cells for hold.
 - The figures are the flow's own, on placement parasitics at its two corners.
