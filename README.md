@@ -35,7 +35,7 @@ yet routed, so the layout, timing and deck checks of `signoff` have not run.
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (one set aside by the tool as scan-only) | `signoff --only mutants` |
 | Gate-level bench | every run on the synthesized and final netlists | 12 of 12 runs pass on the synthesized netlist from three random starts and all ones; final netlist not built | `signoff --only gatesim` |
-| Hold and setup after the clock tree | no violation at SS and FF | hold met (+7.5 ps at FF) after two hold passes with HB delay cells; setup WNS -250.7 ps on 144 endpoints, most of them `rr_clk` to `clk` crossings lengthened by hold cells; `clk` skew 299 ps | `runs/12_second_hold_pass.rst` |
+| Hold and setup after the clock tree | no violation at SS and FF | flow's own timing on placement parasitics: hold +10.0 ps at FF, setup +0.4 ps at SS (a fresh session finds one -2.4 ps miss on a clock-gate enable); `clk` skew 299 ps; 55,105 placed cells with 8,754 HB delay cells | `runs/13*.rst` |
 | Routing, IR drop, DRC, LVS | limits of the specification | not run yet | |
 
 ## Closed and open
@@ -57,9 +57,11 @@ Open:
 
 * Clock tree, hold repair, routing, GDS and the first full sign-off run.
 * Gate-level simulation, equivalence, crossings and power have not run.
-* Setup after hold repair (crossings from `rr_clk` lengthened by hold cells),
-  clock skew, routing and everything after it. Scan shift has not been
-  simulated.
+* The last setup miss after the clock tree, clock skew, routing and
+  everything after it. The clock-tree figures are the flow's own and have not
+  been through `signoff`. Scan shift has not been simulated.
+* The placed count (55,105 with hold cells) is above the corrected planned
+  size, because the `rr_clk` and scan hold padding is larger than estimated.
 * The lane registers are not reset (traffic passes through during `rst_n`),
   so after power-up each lane can send up to three arbitrary flits. A chip
   whose stops all power up together must flush its rings, which no rule
