@@ -35,7 +35,7 @@ yet routed, so the layout, timing and deck checks of `signoff` have not run.
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20 (one set aside by the tool as scan-only) | `signoff --only mutants` |
 | Gate-level bench | every run on the synthesized and final netlists | 12 of 12 runs pass on the synthesized netlist from three random starts and all ones; final netlist not built | `signoff --only gatesim` |
-| Hold and setup after the clock tree | no violation at SS and FF | flow's own timing on placement parasitics: hold +10.0 ps at FF, setup +0.4 ps at SS (a fresh session finds one -2.4 ps miss on a clock-gate enable); `clk` skew 299 ps; 55,105 placed cells with 8,754 HB delay cells | `runs/13*.rst` |
+| Hold and setup after the clock tree | no violation at SS and FF | flow's own timing on placement parasitics: hold +10.0 ps at FF, setup +0.4 ps at SS (a fresh session finds one -2.4 ps miss on a clock-gate enable); `clk` skew 299 ps; 55,105 placed cells with 8,754 HB delay cells | `runs/13_repair_after_legalization.rst` |
 | Routing, IR drop, DRC, LVS | limits of the specification | not run yet | |
 
 ## Closed and open
