@@ -17,6 +17,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 SETTINGS := DONT_USE=$(DONT_USE)
+include flow/route.mk
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC := constraints/tamarisk_hop.sdc
@@ -26,9 +27,10 @@ FLOORPLAN_INPUTS := flow/config.mk flow/layer_rc.tcl flow/floorplan.mk flow/pins
 PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/place.mk flow/regions.tcl flow/scan_stitch.tcl \
 	flow/connect_supplies.tcl
 CTS_INPUTS := flow/config.mk flow/layer_rc.tcl flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl $(SDC)
+ROUTE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/route.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place cts timing route-estimate ci-flow check-constraints check-floorplan \
+.PHONY: all synth floorplan global-place place cts grt route final timing route-estimate ci-flow check-constraints check-floorplan \
 	check-cases picture clean-flow FORCE
 
 all: place
@@ -44,6 +46,12 @@ $(STAMPS)/place: $(OUT)/global_place.odb FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(PLACE_INPUTS) $(OUT)/global_place.odb $(RESULTS)/2_floorplan.sdc
 $(STAMPS)/cts: $(OUT)/placed.odb FORCE
 	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(CTS_INPUTS) $(OUT)/placed.odb $(RESULTS)/2_floorplan.sdc
+$(STAMPS)/grt: $(OUT)/cts.odb FORCE
+	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/cts.odb $(RESULTS)/4_cts.sdc
+$(STAMPS)/route: $(OUT)/grt.odb FORCE
+	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/grt.odb $(RESULTS)/5_1_grt.sdc
+$(STAMPS)/final: $(OUT)/routed.odb FORCE
+	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/routed.odb $(RESULTS)/5_route.sdc
 
 # Synthesis
 synth: $(OUT)/synth.v
@@ -81,6 +89,27 @@ cts: $(OUT)/cts.odb
 $(OUT)/cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 	cp $(RESULTS)/4_cts.odb $@
+
+# Global routing with repair and antenna repair
+grt: $(OUT)/grt.odb
+$(OUT)/grt.odb: $(STAMPS)/grt
+	$(ORFS) $(ROUTE_VARS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+# Detailed routing and filler cells
+route: $(OUT)/routed.odb
+$(OUT)/routed.odb: $(STAMPS)/route
+	$(ORFS) $(ROUTE_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+# Final database, netlist and GDS
+final: $(OUT)/final.odb
+$(OUT)/final.odb: $(STAMPS)/final
+	$(ORFS) $(ROUTE_VARS) do-finish
+	$(ORFS) $(ROUTE_VARS) do-gds
+	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
+	cp $(RESULTS)/6_final.v $(OUT)/final.v
+	cp $(RESULTS)/6_final.odb $@
 
 # Checks on the placed design
 CHECK_ODB ?= $(OUT)/global_place.odb

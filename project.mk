@@ -4,11 +4,11 @@ SIGNOFF_CONFIG := signoff/tamarisk_hop.toml
 SIGNOFF_CORES := 6
 PYTHON := /usr/bin/python3
 
-.PHONY: test ci lock function unit model-tests model early signoff-function
+.PHONY: test ci lock function unit model-tests xcheck model early signoff signoff-run own-checks power-sources
 
 test: ci
 
-ci: lock function unit model-tests ci-flow check-cases early
+ci: lock function unit model-tests xcheck ci-flow check-cases early
 
 lock:
 	signoff lock
@@ -24,6 +24,11 @@ unit:
 model-tests:
 	$(PYTHON) -m pytest -q model
 
+# Four-state simulation of the RTL after reset, and its bad input
+xcheck:
+	scripts/xcheck.sh
+	tests/run_xcheck_cases.sh
+
 # Protocol models, outside CI
 model:
 	model/protocol/run.sh
@@ -31,3 +36,26 @@ model:
 # Constraints and taps on the placed database
 early: $(OUT)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# Feed points at the bump sites, from the floorplan
+power-sources: $(OUT)/floorplan.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
+		CHECK_ODB=$(CURDIR)/$(OUT)/floorplan.odb SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml
+
+# Full sign-off of the final database, then the project's own checks. Every
+# part runs, and the target fails at the end if any part failed.
+signoff: $(OUT)/final.odb
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-run: $(OUT)/final.odb
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES)
+
+own-checks: $(OUT)/final.odb
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(OUT)/final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	scripts/xcheck.sh --netlist $(OUT)/final.v || status=1; \
+	exit $$status

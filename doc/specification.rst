@@ -610,6 +610,25 @@ Here ``A_cells`` is the cell area of the synthesized netlist with every flop
 counted as its scan flop (``SDFHx1``, 0.3645 µm²). H is rounded up to whole
 rows of 0.27 µm and W to whole sites of 0.054 µm.
 
+The RTL is frozen at commit ``56e20b9``, the last change to ``rtl/``. Its
+synthesized netlist (42,283 cells) gives the outline below, which is the
+block's outline from now on.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Cells with every flop as ``SDFHx1``, and the macros
+     - 7,603 µm²
+   * - Core at 46.1%, 336 rows
+     - 181.764 × 90.720 µm (16,490 µm²)
+   * - Die, with a 2.16 µm margin
+     - 186.136 × 95.228 µm (17,725 µm²)
+   * - Aspect ratio of the core
+     - 2.004:1, long side east-west
+
 .. list-table:: Outline, estimate
    :header-rows: 1
    :widths: 70 30
@@ -765,6 +784,40 @@ the edges between bump sites. If the top moved the bump grid by half a pitch
 against the block, only four VDD sites would remain and the drop in the straps
 would rise to about 2.2%, which is why the block's position on the bump grid
 is part of its integration.
+
+Clock tree
+----------
+
+Each clock has its own tree of LVT buffers on M5, built after detailed
+placement. The macros' clock pins hang on the register tree, and each clock
+gate drives a subtree of its own. The targets below hold at the slow corner
+with propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Target
+     - ``clk``
+     - ``rr_clk``
+   * - Insertion delay, latest register or macro clock pin
+     - 450 ps
+     - 450 ps
+   * - Skew over the register and macro clock pins
+     - 250 ps
+     - 250 ps
+
+The insertion delay comes from the output budget. An output port has 600 ps
+of output delay, 40 ps of uncertainty, about 60 ps of clock to output and
+about 100 ps of wire and buffer to the pin, which leaves 450 ps of the
+1.25 ns period for the clock. The skew target is the spread that the gated
+branches leave when the tree builder balances them against the free ones.
+Skew costs setup only where it adds to a critical path, and sign-off times
+every path with the real arrivals, so the target mainly bounds the hold
+padding. Registers on port paths must also lie within 5% of the period
+(62.5 ps) of the mean arrival, which sign-off checks. The SDC sets no slew
+limit on clock paths, so clock slew is held to the Liberty limits and to
+sign-off's own clock-pin limit.
 
 Threshold voltages
 ------------------

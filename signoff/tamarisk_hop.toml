@@ -1,5 +1,5 @@
 # Tamarisk-HOP A0: implementation side of the sign-off configuration
-include = "signoff/tamarisk_hop.limits.toml"
+include = ["signoff/tamarisk_hop.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
