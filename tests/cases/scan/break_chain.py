@@ -8,6 +8,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "scripts" / "scan"))
+sys.dont_write_bytecode = True
 import scan_chains  # noqa: E402
 
 
