@@ -347,10 +347,11 @@ Clocks, resets and modes
      - 1
 
 The block has full scan in eight balanced chains of about 1,300 flops. In
-shift both clocks are timed together at 10 ns. The ``rr_clk`` flops sit at the
-end of one chain, behind a lockup latch (``DLLx1``) between the last ``clk``
-flop and the first ``rr_clk`` flop, and no chain ends on the first stage of a
-synchronizer. Clock gates are ``hop_clock_gate`` cells (``ICGx1``) whose test
+shift both clocks are timed together at 10 ns. Chains are cut by location, so
+the ``rr_clk`` flops fall into the chains that cross the node's corner (two in
+the present layout). Where a chain passes from an ``rr_clk`` flop to a ``clk``
+flop, a lockup latch (``DLLx1``) on ``rr_clk`` stands between them, and no
+chain ends on the first stage of a synchronizer. Clock gates are ``hop_clock_gate`` cells (``ICGx1``) whose test
 enable is ``scan_en``, so every gate is open during shift. Capture with
 ``test_mode`` high is not one of the signed-off modes. The macros' clock pins
 hang on the same tree as the flops that feed and read them, so that their

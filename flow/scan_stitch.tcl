@@ -113,7 +113,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             $lockup setPlacementStatus PLACED
             [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
             [$lockup findITerm D] connect $net
-            set net [odb::dbNet_create $block "scan_lockup_$chain"]
+            # Verilog allows no net with an instance's name
+            set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
             [$lockup findITerm Q] connect $net
         }
         set si [$inst findITerm SI]
