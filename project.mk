@@ -58,4 +58,6 @@ own-checks: $(OUT)/final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(OUT)/final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	scripts/xcheck.sh --netlist $(OUT)/final.v || status=1; \
+	scripts/scan_shift.sh $(OUT)/final.odb || status=1; \
+	tests/run_scan_cases.sh $(OUT)/final.v || status=1; \
 	exit $$status
