@@ -128,3 +128,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 
+   * - :doc:`14_global_route`
+     - global route with repair
+     - +0.2
+     - 0
+     - +7.4
+     - 0
+     - 
+     - 10,417
