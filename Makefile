@@ -30,7 +30,7 @@ CTS_INPUTS := flow/config.mk flow/layer_rc.tcl flow/cts.mk flow/pre_cts.tcl flow
 ROUTE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/route.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place cts grt route final timing route-estimate ci-flow check-constraints check-floorplan \
+.PHONY: all synth floorplan global-place place cts grt route final timing route-estimate ci-flow check-constraints check-floorplan check-clock-tree \
 	check-cases picture clean-flow FORCE
 
 all: place
@@ -109,6 +109,7 @@ $(OUT)/final.odb: $(STAMPS)/final
 	$(ORFS) $(ROUTE_VARS) do-gds
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	cp $(RESULTS)/6_final.v $(OUT)/final.v
+	cp $(RESULTS)/6_final.spef $(OUT)/final.spef
 	cp $(RESULTS)/6_final.odb $@
 
 # Checks on the placed design
@@ -122,6 +123,17 @@ check-constraints: $(CHECK_ODB)
 check-floorplan: $(CHECK_ODB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_CASE=$(CHECK_CASE)
+
+# Clock-tree targets, one mode a session. A routed database is timed on the
+# flow's extracted SPEF.
+CLOCK_TARGETS := HOP_CLOCK_INSERTION_PS=450 HOP_CLOCK_SKEW_PS=150
+CHECK_SPEF ?=
+check-clock-tree: $(CHECK_ODB)
+	status=0; for mode in func shift; do \
+		$(ORFS) $(CLOCK_TARGETS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl \
+			RUN_LOG_NAME_STEM=check_clock_tree_$$mode CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_MODE=$$mode \
+			CHECK_CASE=$(CHECK_CASE) CHECK_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) || status=1; \
+	done; exit $$status
 
 # Setup summary of the placed design, and the same on global routing
 timing: $(OUT)/placed.odb

@@ -56,6 +56,8 @@ signoff-run: $(OUT)/final.odb
 own-checks: $(OUT)/final.odb
 	status=0; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(OUT)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree CHECK_ODB=$(OUT)/final.odb CHECK_SPEF=$(OUT)/final.spef || status=1; \
+	$(CLOCK_TARGETS) tests/run_clock_tree_cases.sh || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	scripts/xcheck.sh --netlist $(OUT)/final.v || status=1; \
 	scripts/scan_shift.sh $(OUT)/final.odb || status=1; \

@@ -805,17 +805,18 @@ with propagated clocks.
      - 450 ps
      - 450 ps
    * - Skew over the register and macro clock pins
-     - 250 ps
-     - 250 ps
+     - 150 ps
+     - 150 ps
 
 The insertion delay comes from the output budget. An output port has 600 ps
 of output delay, 40 ps of uncertainty, about 60 ps of clock to output and
 about 100 ps of wire and buffer to the pin, which leaves 450 ps of the
-1.25 ns period for the clock. The skew target is the spread that the gated
-branches leave when the tree builder balances them against the free ones.
-Skew costs setup only where it adds to a critical path, and sign-off times
-every path with the real arrivals, so the target mainly bounds the hold
-padding. Registers on port paths must also lie within 5% of the period
+1.25 ns period for the clock. The skew target allows for the coarse balance
+between the gated branches and the free ones. Skew costs setup only where it
+adds to a critical path, and sign-off times every path with the real
+arrivals, so the target mainly bounds the hold padding. The arrival at a sink
+is counted from the clock port, with the SDC's driving cell, and the clock
+pins of the clock gates are not sinks. Registers on port paths must also lie within 5% of the period
 (62.5 ps) of the mean arrival, which sign-off checks. The SDC sets no slew
 limit on clock paths, so clock slew is held to the Liberty limits and to
 sign-off's own clock-pin limit.
