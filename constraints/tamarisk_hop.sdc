@@ -111,12 +111,10 @@ set_output_delay {*}$clk_ref -min 0 $test_outputs
 
 # Reset inputs
 if {$sdc_mode eq "shift"} {
-    # With test_mode at 1 the reset synchronizers pass the ports straight
-    # through, so during shift the resets are ordinary inputs.
-    set_input_delay {*}$clk_ref -max 5000 [get_ports rst_n]
-    set_input_delay {*}$clk_ref -min 0 [get_ports rst_n]
-    set_input_delay {*}$rr_clk_ref -max 5000 [get_ports rr_rst_n]
-    set_input_delay {*}$rr_clk_ref -min 0 [get_ports rr_rst_n]
+    # The tester holds both resets released while it shifts. With test_mode
+    # at 1 the reset bypass would otherwise give port-to-port paths from the
+    # resets to the gated outputs, with no time left between two 5 ns budgets.
+    set_case_analysis 1 $reset_inputs
 } else {
     set_input_delay {*}$clk_ref 0 [get_ports rst_n]
     set_input_delay {*}$rr_clk_ref 0 [get_ports rr_rst_n]

@@ -77,6 +77,14 @@ proc free_output {name} {
     return $net
 }
 
+# Moves the last flop that is no synchronizer first stage to the end
+proc end_clear {members} {
+    for {set end [expr {[llength $members] - 1}]} {$end > 0} {incr end -1} {
+        if {![string match *stage1_q* [[lindex $members $end 0] getName]]} break
+    }
+    return [concat [lreplace $members $end $end] [list [lindex $members $end]]]
+}
+
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -85,8 +93,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [chain_order [lrange $flops $first $last] $band_height]
 
     # rr_clk flops lead the chain, so that it crosses to clk only once, through
-    # a lockup latch on rr_clk. The chain must not end on the first stage of a
-    # synchronizer, whose capture the next shift would make metastable.
+    # a lockup latch on rr_clk. Neither the chain nor its rr_clk part may end on
+    # the first stage of a synchronizer: that stage must feed its second stage
+    # and nothing else, and the next shift would make its capture metastable.
     set slow {}
     set main {}
     foreach member $members {
@@ -96,11 +105,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend main $member
         }
     }
-    set members [concat $slow $main]
-    for {set end [expr {[llength $members] - 1}]} {$end > 0} {incr end -1} {
-        if {![string match *stage1_q* [[lindex $members $end 0] getName]]} break
+    if {[llength $slow] && [llength $main]} {
+        set slow [end_clear $slow]
     }
-    set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
+    set members [end_clear [concat $slow $main]]
 
     set net [port_net "scan_in\[$chain\]"]
     set previous ""

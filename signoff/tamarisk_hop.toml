@@ -25,3 +25,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; in functional operation scan_en and test_mode are 0"
+
+# Clock-domain crossings, as the specification's crossing table gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["rr_request_reg", "csr_ack_reg", "clk_running_reg", "rr_running_reg"]
+reason = "register-ring request and acknowledge, and each domain's running flag, through hop_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rr_write_reg", "rr_address[*]_reg", "rr_write_data[*]_reg"]
+reason = "held by the node while its request is high, and taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["csr_read_data[*]_reg", "csr_status[*]_reg"]
+reason = "held by the register file while its acknowledge is high, and taken after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rr_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets into hop_reset_sync, and rr_rst_n into the main domain for the epoch rule; test_mode bypasses them"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from rr_clk to clk"
+
+[[allow]]
+what = "constant_output"
+names = ["sl_req_data[81]", "sl_req_data[82]", "sl_req_data[83]", "sl_req_data[84]", "sl_req_data[85]",
+         "sl_req_data[86]", "sl_req_data[87]", "sl_req_data[88]", "sl_req_data[89]", "sl_req_data[90]",
+         "sl_req_data[91]", "sl_req_data[92]", "sl_req_data[93]", "sl_req_data[94]", "sl_req_data[95]"]
+reason = "reserved bits of the slice request, 0 by the interface"
