@@ -136,3 +136,11 @@ and macro area from the LEF outlines.
      - 0
      - 
      - 10,417
+   * - :doc:`15_scan_and_crossings`
+     - netlist checks of run 14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
