@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 6
+# Detailed routing and the repair on its wires run alone, with more threads
+ROUTE_CORES := 12
 RTL_DIR ?= rtl
 
 FLOW_WORK := $(CURDIR)/build/flow
@@ -30,7 +32,7 @@ CTS_INPUTS := flow/config.mk flow/layer_rc.tcl flow/cts.mk flow/pre_cts.tcl flow
 ROUTE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/route.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place cts grt route final timing route-estimate ci-flow check-constraints check-floorplan check-clock-tree \
+.PHONY: all synth floorplan global-place place cts grt route eco final timing route-estimate ci-flow check-constraints check-floorplan check-clock-tree \
 	check-cases picture clean-flow FORCE
 
 all: place
@@ -50,8 +52,11 @@ $(STAMPS)/grt: $(OUT)/cts.odb FORCE
 	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/cts.odb $(RESULTS)/4_cts.sdc
 $(STAMPS)/route: $(OUT)/grt.odb FORCE
 	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/grt.odb $(RESULTS)/5_1_grt.sdc
-$(STAMPS)/final: $(OUT)/routed.odb FORCE
-	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/routed.odb $(RESULTS)/5_route.sdc
+$(STAMPS)/eco: $(OUT)/routed.odb FORCE
+	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) flow/eco.tcl $(OUT)/routed.odb \
+		$(RESULTS)/5_route.sdc
+$(STAMPS)/final: $(OUT)/eco.odb FORCE
+	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/eco.odb $(RESULTS)/5_route.sdc
 
 # Synthesis
 synth: $(OUT)/synth.v
@@ -99,13 +104,20 @@ $(OUT)/grt.odb: $(STAMPS)/grt
 # Detailed routing and filler cells
 route: $(OUT)/routed.odb
 $(OUT)/routed.odb: $(STAMPS)/route
-	$(ORFS) $(ROUTE_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(ROUTE_VARS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# Final database, netlist and GDS
+# Timing repair on the extracted wires of the routed database
+eco: $(OUT)/eco.odb
+$(OUT)/eco.odb: $(STAMPS)/eco
+	$(ORFS) $(ROUTE_VARS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $@
+
+# Final database, netlist and GDS, from the repaired database
 final: $(OUT)/final.odb
 $(OUT)/final.odb: $(STAMPS)/final
-	$(ORFS) $(ROUTE_VARS) do-finish
+	cp $(OUT)/eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) $(ROUTE_VARS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) $(ROUTE_VARS) do-gds
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	cp $(RESULTS)/6_final.v $(OUT)/final.v

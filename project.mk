@@ -50,8 +50,10 @@ signoff: $(OUT)/final.odb
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record writes the main figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-run: $(OUT)/final.odb
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 own-checks: $(OUT)/final.odb
 	status=0; \
