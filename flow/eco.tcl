@@ -15,8 +15,8 @@ define_process_corner -ext_model_index 0 X
 proc extract_routed {spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
     }
 }
 
