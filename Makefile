@@ -33,7 +33,7 @@ ROUTE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/route.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global-place place cts grt route eco final timing route-estimate ci-flow check-constraints check-floorplan check-clock-tree \
-	check-cases picture clean-flow FORCE
+	check-cases picture picture-final clean-flow FORCE
 
 all: place
 
@@ -170,6 +170,12 @@ PICTURE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_
 picture: $(OUT)/placed.odb
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(OUT)/placed.def -rd lefs="$(PICTURE_LEFS)" \
 		-rd png=doc/layout_placed.png
+
+# Layout picture of the final database, with its M7 bands and wires
+picture-final: $(OUT)/final.odb
+	echo 'read_db $(OUT)/final.odb; write_def $(OUT)/final_picture.def' | openroad -exit -no_init -threads 1
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(OUT)/final_picture.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd png=doc/layout_final.png
 
 clean-flow:
 	rm -rf build/flow $(OUT)

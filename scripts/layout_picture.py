@@ -17,9 +17,10 @@ index = view.load_layout(def_file, options, True)
 layout = view.cellview(index).layout()
 view.max_hier()
 
-# Cells, macros (their M3 obstruction), regions, the reserved M7 bands and the pins
+# Cells, macros (their M3 obstruction), regions, the reserved M7 bands, M7 wires and the pins
 styles = {
     "M7.BLK": (0x9fd8d8, 0xcdeeee, 0),
+    "M7": (0xd35400, 0xd35400, 0),
     "M3": (0x555555, 0x9a9a9a, 0),
     "OUTLINE": (0x2f5d8a, 0xb9cde2, 1),
     "REGIONS": (0xd08a1f, 0xd08a1f, 3),
