@@ -29,7 +29,12 @@ proc report_slack {label} {
 
 extract_routed $spef
 lassign [report_slack "routed"] setup hold
-if {$setup >= 0 && $hold >= 0} {
+
+# The repair below stops with RSZ-0074 on a database read back from disk,
+# which holds no global routes, so it is off until that is mended and the
+# database goes on as routed.
+set repair 0
+if {!$repair || ($setup >= 0 && $hold >= 0)} {
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
     exit
 }
