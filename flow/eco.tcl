@@ -10,6 +10,10 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
+# extract_parasitics drops the router's patches from the database in memory,
+# so the database is written before any extraction.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 # Extracted wires, read for each corner
 define_process_corner -ext_model_index 0 X
 proc extract_routed {spef} {
@@ -35,7 +39,6 @@ lassign [report_slack "routed"] setup hold
 # database goes on as routed.
 set repair 0
 if {!$repair || ($setup >= 0 && $hold >= 0)} {
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
     exit
 }
 
@@ -89,6 +92,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 extract_routed $spef
 report_slack "after repair"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
