@@ -171,11 +171,11 @@ picture: $(OUT)/placed.odb
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(OUT)/placed.def -rd lefs="$(PICTURE_LEFS)" \
 		-rd png=doc/layout_placed.png
 
-# Layout picture of the final database, with its M7 bands and wires
+# Layout picture of the final database, with its M7 bands, M7 and M6 wires
 picture-final: $(OUT)/final.odb
 	echo 'read_db $(OUT)/final.odb; write_def $(OUT)/final_picture.def' | openroad -exit -no_init -threads 1
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(OUT)/final_picture.def -rd lefs="$(PICTURE_LEFS)" \
-		-rd png=doc/layout_final.png
+		-rd png=doc/layout_final.png -rd routed=1
 
 clean-flow:
 	rm -rf build/flow $(OUT)

@@ -290,13 +290,16 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# The decoder's opcodes 0, 2 and 3 start a path, a short and a virtual wire
+# on the layer that getLayer then returns, and 12 ends the wire.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set decoder [odb::dbWireShapeItr]
     $decoder begin [$net getWire]
-    while {[$decoder next shape]} {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 7} {
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode ni {0 2 3}} continue
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > 7} {
             lappend problems "net [$net getName] is routed on [$layer getName]"
             break
         }

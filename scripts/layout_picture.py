@@ -17,10 +17,9 @@ index = view.load_layout(def_file, options, True)
 layout = view.cellview(index).layout()
 view.max_hier()
 
-# Cells, macros (their M3 obstruction), regions, the reserved M7 bands, M7 wires and the pins
+# Cells, macros (their M3 obstruction), regions, the reserved M7 bands and the pins
 styles = {
     "M7.BLK": (0x9fd8d8, 0xcdeeee, 0),
-    "M7": (0xd35400, 0xd35400, 0),
     "M3": (0x555555, 0x9a9a9a, 0),
     "OUTLINE": (0x2f5d8a, 0xb9cde2, 1),
     "REGIONS": (0xd08a1f, 0xd08a1f, 3),
@@ -28,6 +27,19 @@ styles = {
     "M5.PIN": (0xc0392b, 0xc0392b, 0),
     "M6.PIN": (0xc0392b, 0xc0392b, 0),
 }
+# A routed layout shows its M7 and M6 wires in place of the cells
+if "routed" in globals():
+    styles = {
+        "M6": (0xb8c4d0, 0xdde3ea, 0),
+        "M7.BLK": (0x9fd8d8, 0xcdeeee, 0),
+        "M3.OBS": (0x555555, 0x9a9a9a, 0),
+        "M7": (0xd35400, 0xd35400, 0),
+        "REGIONS": (0xd08a1f, 0xd08a1f, 3),
+        "M4.PIN": (0xc0392b, 0xc0392b, 0),
+        "M5.PIN": (0xc0392b, 0xc0392b, 0),
+        "M6.PIN": (0xc0392b, 0xc0392b, 0),
+    }
+
 view.clear_layers()
 for name, (frame, fill, dither) in styles.items():
     found = [info for info in layout.layer_infos() if info.name == name]
