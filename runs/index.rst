@@ -144,3 +144,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 
+   * - :doc:`16_detailed_route`
+     - detailed route, final database, full sign-off
+     - -125.9
+     - -2,916
+     - -235.5 (shift)
+     - 0
+     - 165 markers
+     - 10,402
