@@ -19,7 +19,10 @@ and the tracker, lookup and register regions (orange outlines).
 
 The figures below come from commit `ee312e5`, built from a clean checkout
 by `make signoff` (run record `runs/16_detailed_route.rst`), and from the
-full `signoff` run on that build. The design is **not signed off**: the run
+full `signoff` run on that build. The build started from an empty `build/`
+at commit `921c57f` and was resumed three times after pulling later commits
+(routing threads, the repair stage, the patches fix); each time `make` redid
+only the stages whose inputs had changed, from detailed routing on. The design is **not signed off**: the run
 ends with misses in timing, clock slew, electrical slew, IR drop and DRC,
 each listed in `signoff/pending` with its figure.
 
