@@ -23,8 +23,9 @@ full `signoff` run on that build. The build started from an empty `build/`
 at commit `921c57f` and was resumed three times after pulling later commits
 (routing threads, the repair stage, the patches fix); each time `make` redid
 only the stages whose inputs had changed, from detailed routing on. The design is **not signed off**: the run
-ends with misses in timing, clock slew, electrical slew, IR drop and DRC,
-each listed in `signoff/pending` with its figure.
+ends SIGNOFF OPEN (22 checks pass; slack, clocks, electrical, ir and drc
+open), and each miss is listed in `signoff/pending` with its figure. The
+run's main figures are recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,9 +50,9 @@ each listed in `signoff/pending` with its figure.
 | SLVT share | at most 32% of cells | 5.3% | `check_floorplan` on the final database |
 | M7 reservation | a third of the tracks | 970 of 2,908 tracks (33.4%) in 12 bands | `check_floorplan` |
 | Scan | eight chains, flushed | 8 chains of 1,337 or 1,338 flops | `check_floorplan`, `scripts/scan_shift.sh` |
-| RTL coverage | 90% of lines and branches | pass (99.8% and 99.1% in the last recorded run) | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 | pass | `signoff` mutants |
-| Gate-level bench | synthesized and final netlists | pass on both | `signoff` gatesim |
+| RTL coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 20 of 20 (one set aside by the tool as scan-only) | `signoff` mutants |
+| Gate-level bench | synthesized and final netlists | all twelve runs pass on both, from three random starts and all ones | `signoff` gatesim |
 
 ## RTL freeze and outline
 
