@@ -23,7 +23,7 @@ full `signoff` run on that build. The build started from an empty `build/`
 at commit `921c57f` and was resumed three times after pulling later commits
 (routing threads, the repair stage, the patches fix); each time `make` redid
 only the stages whose inputs had changed, from detailed routing on. The design is **not signed off**: the run
-ends SIGNOFF OPEN (22 checks pass; slack, clocks, electrical, ir and drc
+ends SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, ir and drc
 open), and each miss is listed in `signoff/pending` with its figure. The
 run's main figures are recorded in `runs/signoff.csv`.
 
