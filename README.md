@@ -25,7 +25,10 @@ at commit `921c57f` and was resumed three times after pulling later commits
 only the stages whose inputs had changed, from detailed routing on. The design is **not signed off**: the run
 ends SIGNOFF OPEN (23 checks pass; slack, clocks, electrical, ir and drc
 open), and each miss is listed in `signoff/pending` with its figure. The
-run's main figures are recorded in `runs/signoff.csv`.
+run's main figures are recorded in `runs/signoff.csv`. The last
+`make signoff` on commit `7a5c17e` rebuilt nothing, reran sign-off and the
+own checks, and exits with an error because the own clock-tree check fails
+its insertion and skew targets; every other own check passes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
