@@ -54,7 +54,8 @@ $(STAMPS)/grt: $(OUT)/cts.odb FORCE
 $(STAMPS)/route: $(OUT)/grt.odb FORCE
 	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/grt.odb $(RESULTS)/5_1_grt.sdc
 $(STAMPS)/eco: $(OUT)/routed.odb FORCE
-	@echo "$(SETTINGS) $(ROUTE_VARS) HOP_ECO_REPAIR=$(HOP_ECO_REPAIR)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) flow/eco.tcl $(OUT)/routed.odb \
+	@echo "$(SETTINGS) $(ROUTE_VARS) HOP_ECO_REPAIR=$(HOP_ECO_REPAIR) HOP_ECO_VT=$(HOP_ECO_VT)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) \
+		flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_tt.tcl $(OUT)/routed.odb \
 		$(RESULTS)/5_route.sdc
 $(STAMPS)/final: $(OUT)/eco.odb FORCE
 	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/eco.odb $(RESULTS)/5_route.sdc
@@ -113,9 +114,12 @@ $(OUT)/routed.odb: $(STAMPS)/route
 # default, because on the build of 8c976d8 the repair's detailed route ended
 # with 773 violations.
 HOP_ECO_REPAIR ?= 0
+# With the repair off, HOP_ECO_VT=1 swaps cells on failing paths and drivers of
+# slow pins to their SL twins, which needs no new routing (flow/eco_vt.tcl).
+HOP_ECO_VT ?= 1
 eco: $(OUT)/eco.odb
 $(OUT)/eco.odb: $(STAMPS)/eco
-	$(ORFS) $(ROUTE_VARS) NUM_CORES=$(ROUTE_CORES) HOP_ECO_REPAIR=$(HOP_ECO_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ORFS) $(ROUTE_VARS) NUM_CORES=$(ROUTE_CORES) HOP_ECO_REPAIR=$(HOP_ECO_REPAIR) HOP_ECO_VT=$(HOP_ECO_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $@
 

@@ -826,6 +826,14 @@ def compare(old, new, ignore, prove=None):
         for point in list(points):
             if point[0] == "PO" and any(fnmatch.fnmatchcase(point[1], pattern) for pattern in ignore):
                 del points[point]
+
+    # The flow splits clock gates into copies named NAME_cloneN after synthesis. Each copy's enable must
+    # match the synthesized gate's enable, so it is compared with that endpoint.
+    for points, other in ((old_points, new_points), (new_points, old_points)):
+        for point in list(other):
+            clone = re.fullmatch(r"(.+)_clone\d+", point[1]) if point[0] == "E" else None
+            if clone and point not in points and ("E", clone.group(1)) in points:
+                points[point] = points[("E", clone.group(1))]
     changed = []
     restructured = []
     added = []

@@ -57,12 +57,47 @@ proc report_scenes {label} {
 }
 report_scenes "routed"
 
-# Report only
-# With HOP_ECO_REPAIR at 0 the routed database passes through unchanged. The
-# repair and its detailed route take about an hour at twelve threads.
+# Threshold-voltage swap only
+# With HOP_ECO_REPAIR at 0 no cell is added or moved and no wire changes:
+# with HOP_ECO_VT at 1 (the default) cells on the failing paths and the
+# drivers of slow pins take their SL twins (eco_vt.tcl), and with 0 the
+# routed database passes through unchanged. The repair of HOP_ECO_REPAIR=1
+# and its detailed route take about an hour at twelve threads.
 if {!$::env(HOP_ECO_REPAIR)} {
+    if {$::env(HOP_ECO_VT)} {
+        set ::env(VT_TT_ODB) 5_route.odb
+        set ::env(VT_TT_SPEF) $spef
+        set ::env(VT_TT_LIST) $::env(RESULTS_DIR)/5_4_eco_clock_drivers.txt
+        if {![info exists ::env(HOP_VT_CLOCK_SLEW)]} {
+            set ::env(HOP_VT_CLOCK_SLEW) 58
+        }
+        exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_vt_tt.tcl >@ stdout 2>@ stderr
+        source $::env(HOP_FLOW)/eco_vt.tcl
+        set setup_margin [vt_setting HOP_VT_SETUP_MARGIN 5]
+        set hold_margin [vt_setting HOP_VT_HOLD_MARGIN 2]
+        set rounds [vt_setting HOP_VT_ROUNDS 8]
+        vt_report "routed"
+        vt_clock_slew $::env(VT_TT_LIST)
+        vt_slew
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            vt_setup $setup_margin $rounds
+            vt_hold $hold_margin $rounds
+        }
+        vt_report "swapped"
+        set counts [dict create]
+        dict for {name first} $::vt_first {
+            dict incr counts [lindex $first 1]
+        }
+        puts "eco: vt: [dict size $::vt_first] cells swapped to SL ($counts), [dict size $::vt_held] held back for hold"
+        report_check_types -max_slew -violators -format slack_only -max_count 10
+    }
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-    report_modes 5_4_eco.odb $spef "routed"
+    report_modes 5_4_eco.odb $spef [expr {$::env(HOP_ECO_VT) ? "swapped" : "routed"}]
+    if {$::env(HOP_ECO_VT)} {
+        set ::env(VT_TT_ODB) 5_4_eco.odb
+        set ::env(VT_TT_LIST) $::env(RESULTS_DIR)/5_4_eco_clock_drivers_after.txt
+        exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_vt_tt.tcl >@ stdout 2>@ stderr
+    }
     exit
 }
 
