@@ -55,7 +55,7 @@ $(STAMPS)/route: $(OUT)/grt.odb FORCE
 	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/grt.odb $(RESULTS)/5_1_grt.sdc
 $(STAMPS)/eco: $(OUT)/routed.odb FORCE
 	@echo "$(SETTINGS) $(ROUTE_VARS) HOP_ECO_REPAIR=$(HOP_ECO_REPAIR) HOP_ECO_VT=$(HOP_ECO_VT)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) \
-		flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_tt.tcl $(OUT)/routed.odb \
+		flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_tt.tcl flow/eco_slew.tcl $(OUT)/routed.odb \
 		$(RESULTS)/5_route.sdc
 $(STAMPS)/final: $(OUT)/eco.odb FORCE
 	@echo "$(SETTINGS) $(ROUTE_VARS)" | scripts/stamp.sh $@ $(ROUTE_INPUTS) $(OUT)/eco.odb $(RESULTS)/5_route.sdc
@@ -109,13 +109,13 @@ $(OUT)/routed.odb: $(STAMPS)/route
 	$(ORFS) $(ROUTE_VARS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# Timing repair on the extracted wires of the routed database. HOP_ECO_REPAIR=0
-# passes the routed database through with its reports only. It is the
-# default, because on the build of 8c976d8 the repair's detailed route ended
-# with 773 violations.
+# Timing repair on the extracted wires of the routed database (flow/eco.tcl).
+# HOP_ECO_REPAIR=0 adds and moves no cell and, with HOP_ECO_VT=1, swaps cells
+# to their SL twins, which needs no new routing. HOP_ECO_REPAIR=slew adds a
+# repeater on each net still over its slew limit and routes the changed nets.
+# HOP_ECO_REPAIR=1, the resizer's repair, left 773 router violations on the
+# build of 8c976d8.
 HOP_ECO_REPAIR ?= 0
-# With the repair off, HOP_ECO_VT=1 swaps cells on failing paths and drivers of
-# slow pins to their SL twins, which needs no new routing (flow/eco_vt.tcl).
 HOP_ECO_VT ?= 1
 eco: $(OUT)/eco.odb
 $(OUT)/eco.odb: $(STAMPS)/eco

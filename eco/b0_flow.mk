@@ -48,7 +48,8 @@ $(B0_WORK)/probe_%.v: $(B0_WORK)/probe_%/rtl/tamarisk_hop.sv flow/config.mk flow
 
 b0-synth: $(B0_WORK)/synth1.v $(B0_WORK)/synth2.v $(B0_WORK)/probe_a0.v $(B0_WORK)/probe_b0.v
 
-# One script a change, each on the database of the one before
+# One script a change, each on the database of the one before. Change 1 leaves its nets with global routes
+# only, and the detailed route after change 2 routes both.
 B0_SCRIPT_VARS = ECO_SDC=$(abspath $(B0_SDC)) ECO_LIBERTY="$(B0_LIBERTY)" ECO_THREADS=$(B0_THREADS) \
 	ECO_LIMIT=$(B0_LIMIT) ECO_PROBES="a0=$(B0_WORK)/probe_a0.v b0=$(B0_WORK)/probe_b0.v" \
 	ECO_PATCH_LIBERTY="$(B0_PATCH_LIBERTY)"
@@ -57,7 +58,7 @@ B0_SCRIPTS := eco/eco_common.tcl eco/eco_patch.py eco/eco_changes.py eco/cone_co
 $(B0_WORK)/change1.odb: $(B0_BASE) $(B0_WORK)/synth1.v $(B0_WORK)/probe_a0.v $(B0_WORK)/probe_b0.v \
 		eco/eco_change1.tcl $(B0_SCRIPTS)
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) $(B0_SCRIPT_VARS) ECO_IN=$(abspath $(B0_BASE)) ECO_OUT=$@ \
-		ECO_NETLIST=$(B0_WORK)/synth1.v ECO_WORK=$(B0_WORK)/change1_run \
+		ECO_NETLIST=$(B0_WORK)/synth1.v ECO_WORK=$(B0_WORK)/change1_run ECO_ROUTE=global \
 		run RUN_SCRIPT=$(CURDIR)/eco/eco_change1.tcl RUN_LOG_NAME_STEM=b0_change1
 
 $(B0_OUT)/routed.odb: $(B0_WORK)/change1.odb $(B0_WORK)/synth2.v eco/eco_change2.tcl $(B0_SCRIPTS)

@@ -258,8 +258,25 @@ proc eco_route {} {
         puts "eco: detailed routing not run (ECO_ROUTE=global), the database written has global routes only"
         return
     }
+    # Routing only the changed nets stops with DRT-1231 on untouched scan-enable pins of the A0 database, so
+    # with ECO_REROUTE=all (the default) every signal wire is routed again along the guides that it keeps.
+    if {[eco_setting ECO_REROUTE all] eq "all"} {
+        set destroyed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+        puts "eco: every signal wire routed again ($destroyed more nets)"
+    }
     set_thread_count [eco_setting ECO_THREADS 4]
-    detailed_route -output_drc $::eco_work/${::eco_name}drc.rpt -verbose 1
+    detailed_route -output_drc $::eco_work/${::eco_name}drc.rpt -droute_end_iter 64 -verbose 1
+    set report [open $::eco_work/${::eco_name}drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    if {$violations} {
+        error "eco: detailed route ends with $violations violations"
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose

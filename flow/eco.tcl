@@ -57,46 +57,60 @@ proc report_scenes {label} {
 }
 report_scenes "routed"
 
-# Threshold-voltage swap only
-# With HOP_ECO_REPAIR at 0 no cell is added or moved and no wire changes:
-# with HOP_ECO_VT at 1 (the default) cells on the failing paths and the
-# drivers of slow pins take their SL twins (eco_vt.tcl), and with 0 the
-# routed database passes through unchanged. The repair of HOP_ECO_REPAIR=1
-# and its detailed route take about an hour at twelve threads.
-if {!$::env(HOP_ECO_REPAIR)} {
+# Threshold-voltage swap
+proc vt_pass {spef odb} {
+    set ::env(VT_TT_ODB) $odb
+    set ::env(VT_TT_SPEF) $spef
+    set ::env(VT_TT_LIST) $::env(RESULTS_DIR)/5_4_eco_clock_drivers.txt
+    if {![info exists ::env(HOP_VT_CLOCK_SLEW)]} {
+        set ::env(HOP_VT_CLOCK_SLEW) 58
+    }
+    exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_vt_tt.tcl >@ stdout 2>@ stderr
+    set setup_margin [vt_setting HOP_VT_SETUP_MARGIN 5]
+    set hold_margin [vt_setting HOP_VT_HOLD_MARGIN 2]
+    set rounds [vt_setting HOP_VT_ROUNDS 8]
+    vt_report "routed"
+    vt_clock_slew $::env(VT_TT_LIST)
+    vt_slew
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        vt_setup $setup_margin $rounds
+        vt_hold $hold_margin $rounds
+    }
+    vt_report "swapped"
+    set counts [dict create]
+    dict for {name first} $::vt_first {
+        dict incr counts [lindex $first 1]
+    }
+    puts "eco: vt: [dict size $::vt_first] cells swapped to SL ($counts), [dict size $::vt_held] held back for hold"
+    report_check_types -max_slew -violators -format slack_only -max_count 10
+}
+proc vt_check_tt {odb list} {
+    set ::env(VT_TT_ODB) $odb
+    set ::env(VT_TT_LIST) $::env(RESULTS_DIR)/$list
+    exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_vt_tt.tcl >@ stdout 2>@ stderr
+}
+source $::env(HOP_FLOW)/eco_vt.tcl
+source $::env(HOP_FLOW)/eco_slew.tcl
+
+# HOP_ECO_REPAIR selects what the stage changes:
+#   0     no cell added or moved and no wire changed. With HOP_ECO_VT at 1 (the
+#         default) cells on failing paths and drivers of slow pins take their
+#         SL twins, with 0 the routed database passes through unchanged.
+#   slew  the swap, then a repeater on each net still over its slew limit,
+#         and a detailed route of the nets that changed.
+#   1     the resizer's repair of setup, hold and slew, and a detailed route.
+set mode $::env(HOP_ECO_REPAIR)
+if {$mode ni {0 1 slew}} {
+    error "eco: HOP_ECO_REPAIR must be 0, 1 or slew, not $mode"
+}
+if {$mode eq "0"} {
     if {$::env(HOP_ECO_VT)} {
-        set ::env(VT_TT_ODB) 5_route.odb
-        set ::env(VT_TT_SPEF) $spef
-        set ::env(VT_TT_LIST) $::env(RESULTS_DIR)/5_4_eco_clock_drivers.txt
-        if {![info exists ::env(HOP_VT_CLOCK_SLEW)]} {
-            set ::env(HOP_VT_CLOCK_SLEW) 58
-        }
-        exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_vt_tt.tcl >@ stdout 2>@ stderr
-        source $::env(HOP_FLOW)/eco_vt.tcl
-        set setup_margin [vt_setting HOP_VT_SETUP_MARGIN 5]
-        set hold_margin [vt_setting HOP_VT_HOLD_MARGIN 2]
-        set rounds [vt_setting HOP_VT_ROUNDS 8]
-        vt_report "routed"
-        vt_clock_slew $::env(VT_TT_LIST)
-        vt_slew
-        for {set pass 1} {$pass <= 3} {incr pass} {
-            vt_setup $setup_margin $rounds
-            vt_hold $hold_margin $rounds
-        }
-        vt_report "swapped"
-        set counts [dict create]
-        dict for {name first} $::vt_first {
-            dict incr counts [lindex $first 1]
-        }
-        puts "eco: vt: [dict size $::vt_first] cells swapped to SL ($counts), [dict size $::vt_held] held back for hold"
-        report_check_types -max_slew -violators -format slack_only -max_count 10
+        vt_pass $spef 5_route.odb
     }
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
     report_modes 5_4_eco.odb $spef [expr {$::env(HOP_ECO_VT) ? "swapped" : "routed"}]
     if {$::env(HOP_ECO_VT)} {
-        set ::env(VT_TT_ODB) 5_4_eco.odb
-        set ::env(VT_TT_LIST) $::env(RESULTS_DIR)/5_4_eco_clock_drivers_after.txt
-        exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_vt_tt.tcl >@ stdout 2>@ stderr
+        vt_check_tt 5_4_eco.odb 5_4_eco_clock_drivers_after.txt
     }
     exit
 }
@@ -130,22 +144,32 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_extracted $spef $scenes
 
-repair_design
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+if {$mode eq "slew"} {
+    vt_pass $spef 5_route.odb
+    puts "eco: slew: [slew_buffers BUFx6f_ASAP7_75t_SL] repeaters added"
+} else {
+    repair_design
+    repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 
-# Hold repair gets the HB delay cells, as after the clock tree
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-set_dont_use $delay_cells
+    # Hold repair gets the HB delay cells, as after the clock tree
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+    set_dont_use $delay_cells
+}
 report_scenes "repaired"
 
 # Legalize only new and resized cells
+# A threshold twin has the same abstract, so it stays where it is.
+proc footprint {master_name} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+    return $base
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} continue
+    if {[footprint [lindex [dict get $cells_before $name] 1]] ne [footprint [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -158,16 +182,22 @@ check_placement -verbose
 # Nets whose pins were added, removed, resized or moved lose their wires
 set touched [dict create]
 set added 0
+set added_names {}
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    set now [list [$inst getLocation] [footprint [[$inst getMaster] getName]]]
     if {![dict exists $cells_before $name]} {
         incr added
-    } elseif {[dict get $cells_before $name] eq $now} {
-        continue
-    } elseif {[lindex [dict get $cells_before $name] 1] ne [lindex $now 1]} {
-        incr resized
+        lappend added_names $name
+    } else {
+        lassign [dict get $cells_before $name] location master
+        set before [list $location [footprint $master]]
+        if {$before eq $now} {
+            continue
+        } elseif {[lindex $before 1] ne [lindex $now 1]} {
+            incr resized
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -187,11 +217,25 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $added cells added, $resized resized, [dict size $touched] nets routed again"
+puts "eco: $added cells added, $resized resized, [dict size $touched] nets with new pins"
 global_route -end_incremental
 
+# An incremental detailed route of this database stops with DRT-1231 on
+# untouched scan-enable pins, and after retries it stalled at 773 shorts, so
+# with HOP_ECO_REROUTE=all (the default) every signal wire is routed again
+# along the guides, which the database keeps.
+if {[vt_setting HOP_ECO_REROUTE all] eq "all"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    puts "eco: every signal wire routed again ($destroyed more nets)"
+}
+
 # Routing and fill
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args [concat $route_args $::env(DETAILED_ROUTE_ARGS)]
 }
@@ -236,4 +280,11 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 extract_routed 5_4_eco.odb $spef
 read_extracted $spef $scenes
 report_scenes "after repair"
+
+# The new wires move the slack, so the swap runs again on their extraction
+if {$mode eq "slew"} {
+    vt_pass $spef 5_4_eco.odb
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    vt_check_tt 5_4_eco.odb 5_4_eco_clock_drivers_after.txt
+}
 report_modes 5_4_eco.odb $spef "after repair"
