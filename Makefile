@@ -191,6 +191,6 @@ clean-flow:
 	rm -rf build/flow $(OUT)
 
 # Verification, sign-off and CI targets
+include eco/b0_flow.mk
 include project.mk
 include flow/views.mk
-include eco/b0_flow.mk

@@ -5,7 +5,8 @@ SIGNOFF_CORES := 6
 include eco/eco.mk
 PYTHON := /usr/bin/python3
 
-.PHONY: test ci lock function unit model-tests xcheck model early signoff signoff-run own-checks power-sources
+.PHONY: test ci lock function unit model-tests xcheck model early signoff signoff-run own-checks power-sources \
+	b0-signoff b0-own-checks
 
 test: ci
 
@@ -50,6 +51,7 @@ signoff: $(OUT)/final.odb
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory b0-signoff || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record writes the main figures to runs/signoff.csv
@@ -66,4 +68,26 @@ own-checks: $(OUT)/final.odb
 	scripts/xcheck.sh --netlist $(OUT)/final.v || status=1; \
 	scripts/scan_shift.sh $(OUT)/final.odb || status=1; \
 	tests/run_scan_cases.sh $(OUT)/final.v || status=1; \
+	exit $$status
+
+# B0: patched RTL and bench, the late changes on the A0 database, its views,
+# sign-off and the own checks that do not need a bad input again
+B0_SIGNOFF_CONFIG := signoff/tamarisk_hop_b0.toml
+b0-signoff: $(OUT)/final.odb
+	$(MAKE) --no-print-directory b0-rtl
+	$(MAKE) --no-print-directory b0-db
+	status=0; \
+	$(MAKE) --no-print-directory views VIEWS_DB=$(B0_OUT) VIEWS_OUT=build/views/b0 || status=1; \
+	signoff run $(B0_SIGNOFF_CONFIG) --out build/signoff/b0 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory b0-own-checks || status=1; \
+	exit $$status
+
+b0-own-checks: $(B0_OUT)/final.odb
+	status=0; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(B0_OUT)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree CHECK_ODB=$(B0_OUT)/final.odb CHECK_SPEF=$(B0_OUT)/final.spef \
+		|| status=1; \
+	scripts/xcheck.sh --rtl $(B0_DIR)/rtl --out build/xcheck/b0_rtl || status=1; \
+	scripts/xcheck.sh --netlist $(B0_OUT)/final.v --out build/xcheck/b0_netlist || status=1; \
+	scripts/scan_shift.sh $(B0_OUT)/final.odb || status=1; \
 	exit $$status

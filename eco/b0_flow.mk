@@ -6,7 +6,7 @@
 B0_BASE ?= $(OUT)/final.odb
 B0_SDC ?= $(RESULTS)/5_route.sdc
 B0_WORK ?= $(CURDIR)/build/b0_eco
-B0_OUT := build/b0
+B0_OUT := build/b0_db
 B0_THREADS ?= 4
 B0_LIMIT ?= 300
 B0_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib* \

@@ -5,9 +5,9 @@ patience = 4
 
 # Written by eco/apply.sh (RTL and bench) and by the ECO scripts (database, GDS, netlist)
 [files]
-synth = "build/b0/synth.v"
-odb = "build/b0/final.odb"
-gds = "build/b0/final.gds"
+synth = "build/b0_db/synth.v"
+odb = "build/b0_db/final.odb"
+gds = "build/b0_db/final.gds"
 
 # The routed A0 database is the start. Ports, pins, outline and the clock tree stay, and the power grid's own
 # layers (V7 to M9 carry no signal) keep every shape.
