@@ -117,11 +117,21 @@ proc vt_slew_pins {} {
     return [lsort -unique $pins]
 }
 
-proc vt_driver_of {pin_name} {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        return ""
+# Reports print names without the escapes that bus-like instance names carry
+proc vt_find_pin {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        regsub -all {([][])} $pin_name {\\\1} escaped
+        set pin [sta::find_pin $escaped]
     }
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: no pin $pin_name"
+    }
+    return $pin
+}
+
+proc vt_driver_of {pin_name} {
+    set pin [vt_find_pin $pin_name]
     if {[sta::pin_direction $pin] eq "output"} {
         return [get_full_name [$pin instance]]
     }
