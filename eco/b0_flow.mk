@@ -68,11 +68,16 @@ $(B0_OUT)/routed.odb: $(B0_WORK)/change1.odb $(B0_WORK)/synth2.v eco/eco_change2
 		run RUN_SCRIPT=$(CURDIR)/eco/eco_change2.tcl RUN_LOG_NAME_STEM=b0_change2
 	cp $(B0_WORK)/synth2.v $(B0_OUT)/synth.v
 
-# Final database, netlist, SPEF and GDS, as the A0 final stage makes them
-$(B0_OUT)/final.odb: $(B0_OUT)/routed.odb
+# Final database, netlist, SPEF and GDS, as the A0 eco and final stages make them. The new wires move the
+# slack, so the SL swap of the A0 eco stage runs on them too. It adds and moves no cell, and the clock gates
+# are left as A0 has them.
+$(B0_OUT)/final.odb: $(B0_OUT)/routed.odb flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_tt.tcl flow/eco_slew.tcl
 	mkdir -p $(B0_RESULTS)
-	cp $(B0_OUT)/routed.odb $(B0_RESULTS)/6_1_fill.odb
+	cp $(B0_OUT)/routed.odb $(B0_RESULTS)/5_route.odb
 	cp $(B0_SDC) $(B0_RESULTS)/5_route.sdc
+	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) HOP_ECO_REPAIR=0 HOP_ECO_VT=1 HOP_VT_CLOCK_SLEW=1000 \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(B0_RESULTS)/5_4_eco.odb $(B0_RESULTS)/6_1_fill.odb
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) do-gds
 	cp $(B0_RESULTS)/6_final.gds $(B0_OUT)/final.gds
