@@ -41,6 +41,8 @@ proc slew_buffers {buffer_cell} {
         dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
     }
 
+    # insert_buffer keeps estimated parasitics up to date and stops (EST-0104) on extracted ones
+    estimate_parasitics -placement
     set index 0
     dict for {net_name pins} $loads {
         set net [sta::sta_to_db_net [lindex [get_nets -of_objects [lindex $pins 0]] 0]]
