@@ -146,7 +146,11 @@ read_extracted $spef $scenes
 
 if {$mode eq "slew"} {
     vt_pass $spef 5_route.odb
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
+    vt_check_tt 5_4_eco_swapped.odb 5_4_eco_clock_drivers_swapped.txt
     puts "eco: slew: [slew_buffers BUFx6f_ASAP7_75t_SL] repeaters added"
+    set pins $::env(RESULTS_DIR)/5_4_eco_clock_drivers_swapped.txt.pins
+    puts "eco: clock slew: [clock_buffers $pins BUFx12f_ASAP7_75t_SL] repeaters added"
 } else {
     repair_design
     repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap

@@ -72,3 +72,39 @@ proc slew_buffers {buffer_cell} {
     }
     return $index
 }
+
+# Clock pins still over the clock-slew target at TT, listed by eco_vt_tt.tcl,
+# get a repeater halfway from their driver
+proc clock_buffers {pins_file buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $pins_file]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    set index 0
+    foreach name $names {
+        if {$name eq ""} continue
+        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set net [$iterm getNet]
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend driver $other
+            }
+        }
+        if {[llength $driver] != 1} {
+            error "eco: clock slew: net [$net getName] has [llength $driver] drivers"
+        }
+        lassign [slew_center $driver] driver_x driver_y
+        lassign [slew_center [list $iterm]] load_x load_y
+        set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+        incr index
+        set pin [vt_find_pin [string map {\\ {}} $name]]
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list $x $y] -buffer_name eco_clock_$index -net_name eco_clock_net_$index
+        puts [format "eco: clock slew: %s behind eco_clock_%d at (%.1f, %.1f)" $name $index $x $y]
+    }
+    return $index
+}

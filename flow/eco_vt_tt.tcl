@@ -28,6 +28,7 @@ set worst 0
 set over 0
 set pins 0
 set drivers [dict create]
+set over_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
@@ -38,9 +39,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         set worst [expr {max($worst, $slew)}]
         if {$slew <= $target} continue
         incr over
+        lappend over_pins "[$inst getName]/[[$iterm getMTerm] getName]"
         foreach driver [[$iterm getNet] getITerms] {
             if {[$driver isOutputSignal]} {
                 dict set drivers [[$driver getInst] getName] 1
+                if {$over <= 20} {
+                    puts [format "eco: vt TT: %s/%s %.1f ps, driven by %s (%s), net %s" [$inst getName] \
+                        [[$iterm getMTerm] getName] $slew [[$driver getInst] getName] \
+                        [[[$driver getInst] getMaster] getName] [[$iterm getNet] getName]]
+                }
             }
         }
     }
@@ -50,6 +57,9 @@ if {$pins == 0} {
 }
 set file [open $::env(VT_TT_LIST) w]
 puts $file [join [dict keys $drivers] \n]
+close $file
+set file [open $::env(VT_TT_LIST).pins w]
+puts $file [join $over_pins \n]
 close $file
 puts [format "eco: vt TT: %d clock pins, worst slew %.1f ps, %d over %.1f ps, %d drivers listed" \
     $pins $worst $over $target [dict size $drivers]]
