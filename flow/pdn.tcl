@@ -10,13 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # reached from M5 by stacked vias through M6 and M7. pdngen drops a stack that
 # would cut through an M6 strap, so the M8 straps fill the gaps of the M6
 # pattern, one pair every M6 pitch. M8 and M9 carry the current across the
-# block to the bump sites and are drawn as wide as the deck allows at 1 um
-# spacing. The stacks under the 1.7 um M8 straps are held to seven rows of
-# cuts, which keeps their M6 pads within the 0.64 um maximum width of M6
-# (M6.W.2). M9 has two 2 um straps of each rail in every 12 um, the widest
-# pattern that the deck allows. Its offset puts three or four straps of the
-# right rail under most bump sites; offsets from 0 to 1.25 um all read within
-# 1 mV of the best drop, and 2.75 um or more reads up to 3 mV worse. The cut
+# block to the bump sites at the deck's 1 um spacing. The M8 straps are as
+# wide as the M6 pitch leaves room for. The stacks under them are held to
+# seven rows of cuts, which keeps their M6 pads within the 0.64 um maximum
+# width of M6 (M6.W.2). M9 has two 2 um straps of each rail in every 12 um,
+# the densest pattern that the deck allows. The drop depends on how this
+# pattern lines up with the bump sites: offsets from 0 to 1.25 um read within
+# about 1 mV of each other, and 2.75 um or more up to 3 mV worse. The cut
 # pitches keep the V6 and V8 arrays to the deck's spacing, which pdngen's
 # default arrays break.
 lassign $::env(HOP_M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
