@@ -114,8 +114,8 @@ $(OUT)/routed.odb: $(STAMPS)/route
 # to their SL twins, which needs no new routing. HOP_ECO_REPAIR=slew adds a
 # repeater on each net still over its slew limit and routes the changed nets.
 # HOP_ECO_REPAIR=1, the resizer's repair, left 773 router violations on the
-# build of 8c976d8.
-HOP_ECO_REPAIR ?= 0
+# build of 8c976d8. The default is slew.
+HOP_ECO_REPAIR ?= slew
 HOP_ECO_VT ?= 1
 eco: $(OUT)/eco.odb
 $(OUT)/eco.odb: $(STAMPS)/eco
