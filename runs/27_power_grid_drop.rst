@@ -300,8 +300,10 @@ Open points
   pattern at 6 µm (its rails swapped) reads 2.97% and 3.00% that way, but
   3.98% and 3.41% with sign-off's feed points. If the feed model changes,
   the offset must be chosen again.
-* ``signoff/power_sources.toml`` still holds the 13 and 11 points of the grid
-  before run 23 and must be generated again (``make power-sources``).
+* ``signoff/power_sources.toml`` holds the 27 and 23 points of the run 23
+  grid. On the new M9 pattern only one point of each rail lies fully on a
+  strap of its net, so the file must be generated again from the rebuilt
+  floorplan (``make power-sources``, 27 and 18 points) before sign-off.
 * The grid has not been through a routed build, and neither sign-off's
   ``ir`` nor its ``drc`` has been run on it. V7.M7.EN.1 can only be judged
   with M7 signal wiring.
