@@ -29,6 +29,11 @@ cell power of the sign-off of 7a5c17e). At the specification's load each
 macro draws 2.5 mW and the cells 70 mW. The estimate has no clock tree,
 hold cells, fill or activity map, and the database is placed, not routed.
 
+The estimate agrees with sign-off where both were run. With the 13 VDD and
+11 VSS feed points that the repository held before run 23's points were
+generated, the run 23 grid reads 5.13% and 4.59% here, and sign-off's ir
+check on the routed database of the same rebuild read 5.20% and 4.61%.
+
 Where the drop is spent
 -----------------------
 
