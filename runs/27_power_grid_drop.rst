@@ -227,8 +227,10 @@ Tried and not kept
   was not adopted here. With the same position of the pattern against the
   macro row it reads 3.01% / 3.40%, and 2.70% / 2.92% fed along each
   overlap, with the same three AUX classes in the grid-only DRC (2, 12 and
-  17 markers). With the M6 and M8 patterns moved up by 1.5 or 3 µm it reads
-  3.67% / 3.65% and 3.55% / 3.62%, so the gain rests on the alignment.
+  17 markers). With the M9 offset at 6 µm it reads 3.34% / 3.23% (2.95% /
+  2.79% fed along each overlap). With the M6 and M8 patterns moved up by 1.5
+  or 3 µm it reads 3.67% / 3.65% and 3.55% / 3.62%, so the gain rests on the
+  alignment.
 
 Design rules and routing room
 -----------------------------
