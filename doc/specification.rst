@@ -951,13 +951,28 @@ Flops and the clock tree are LVT, and LVT is the first flavour given to
 synthesis. LVT and RVT are free, and SLVT may make up at most 32% of the
 cells. The loop budget above assumes LVT flops.
 
+The last setup misses on the routed database are closed by threshold swaps.
+An SL cell has the same abstract as its R and L twins except for the implant
+layers, so a swap keeps every wire. The routed-database stage swaps the
+cells on each path that misses setup by less than 5 ps at SS, and the driver
+of each pin over its slew limit or of each clock pin over 58 ps at TT. A
+swapped cell on a path with less than 2 ps of hold at FF is put back. On the
+build of ``1447b11`` this took 205 cells (0.4%) from -50.0 ps to +5.0 ps.
+A net that still misses its slew limit with an SL driver gets a repeater
+halfway to its failing loads, and the stage then routes every signal wire
+again along the stored guides.
+
 Late changes
 ------------
 
 Both changes come after netlist freeze and are scripts on the routed A0
 database, each proved equivalent to patched RTL. Each adds or moves at most
 300 cells. Macros, clock tree and power grid stay where they are, and new
-flops join existing clock leaves and scan chains.
+flops join existing clock leaves and scan chains. Routing only the changed
+nets stops with DRT-1231 on untouched scan-enable pins of the A0 database, so
+the B0 route keeps every cell and guide of A0 and routes every signal wire
+again. The threshold swap of the A0 routed-database stage then runs on the
+B0 wires, with the clock gates left as A0 has them.
 
 Late change 1 edits only the three decision points and the two threshold
 compares of cycle 1. A request is escalated at 4 bounces instead of 8. At

@@ -315,3 +315,8 @@ Open points
   ``ir`` nor its ``drc`` has been run on it. V7.M7.EN.1 can only be judged
   with M7 signal wiring.
 * The south pins under the macros do not avoid the macro straps.
+
+This grid was committed at ``98635b9`` and taken out again at ``aa9b843``,
+because the A0 and B0 databases of this release were built on the grid of
+run 23 and a clean ``make signoff`` must rebuild them. It goes back in with
+the next rebuild, together with newly generated feed points.
