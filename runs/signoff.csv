@@ -2,16 +2,16 @@ name,figure,value
 tamarisk_hop,bench_ccw_lines_per_cycle,0.5
 tamarisk_hop,bench_cw_lines_per_cycle,0.5
 tamarisk_hop,bench_lookups_per_cycle,2
-tamarisk_hop,cell_area_um2,8331.19
+tamarisk_hop,cell_area_um2,8318.01
 tamarisk_hop,core_area_um2,16489.6
 tamarisk_hop,die_area_um2,17725.4
-tamarisk_hop,excepted_endpoints,722
-tamarisk_hop,exceptions,11
-tamarisk_hop,hold_slack_ns,0.006499
+tamarisk_hop,excepted_endpoints,1055
+tamarisk_hop,exceptions,12
+tamarisk_hop,hold_slack_ns,0.004726
 tamarisk_hop,max_delays_ns,1.25
 tamarisk_hop,period_ns,1.25
-tamarisk_hop,power_mw,101.1
-tamarisk_hop,setup_slack_ns,-0.056813
+tamarisk_hop,power_mw,101.184
+tamarisk_hop,setup_slack_ns,0.005007
 tamarisk_hop,synth_cells,42323
-tamarisk_hop,timed_endpoints,48799
-tamarisk_hop,wire_length_um,606065
+tamarisk_hop,timed_endpoints,48817
+tamarisk_hop,wire_length_um,596773
