@@ -10,57 +10,55 @@ in ASAP7 at 800 MHz.
 
 ![Routed layout](doc/layout_final.png)
 
-The routed block of commit `8c976d8`, 186.1 x 95.2 um: the twelve retry-buffer macros along the
+The routed A0 block of the build of commit `1447b11` (flow of `aa9b843`), 186.1 x 95.2 um: the twelve retry-buffer macros along the
 south edge (dark grey), the twelve M7 bands kept free for the top's bridge
 buses (light blue), the block's own M7 wires (orange) and M6 wires (grey),
 and the tracker, lookup and register regions (orange outlines).
 
 ## Status
 
-The design is **not signed off**. The last complete build is of commit
-`8c976d8` (run record `runs/26_routed_split_gates.rst`), and its full
-`signoff` run, with the views and pending list of commit `053f1d0`, ends
-SIGNOFF OPEN (24 checks pass; ir, slack, clocks and electrical open, each
-miss listed in `signoff/pending`). Its figures are
-recorded in `runs/signoff.csv`. Later commits change the power grid (run
-record 23), the shift hold check of the crossings and the repair stage on
-the routed database. They have been built to global routing only, so a clean
-`make signoff` at the latest commit will not give exactly these figures.
+The design is **not signed off**. The A0 database was built from a clean
+rebuild of commit `1447b11` up to detailed routing, and its routed-database
+stage and final database with the scripts of commit `aa9b843` (run record
+`runs/28_threshold_swap.rst`). A clean `make signoff` at `aa9b843` or later
+rebuilds exactly that flow. The full `signoff` run of this database, with the
+views and pending list of commit `8285bcf`, ends **SIGNOFF OPEN**: 26 checks
+pass, and only ir and electrical are open, each miss listed in
+`signoff/pending`. Its figures are recorded in `runs/signoff.csv`.
 
-| Target | Specification | Measured, build of `8c976d8` | First pass (`ee312e5`) | Source |
-|---|---|---|---|---|
-| Lookups per cycle | >= 2.0 | 2.000 | 2.000 | `signoff` goals, bench `+test=workload` |
-| Lines per cycle, CW and CCW ring | >= 0.5 each | 0.500 and 0.500 | 0.500 and 0.500 | `signoff` goals |
-| Main clock, setup | 1.25 ns at SS, 5% OCV, 40 ps uncertainty | **-56.8 ps**, 153 endpoints (func, SS); shift met | -125.9 ps | `signoff` slack |
-| Hold | met at SS, TT and FF | met in both modes (+6.5 ps) | shift -235 ps | `signoff` slack |
-| Port budgets and port-register skew | 62.5 ps of the mean arrival | 24.2 ps (clk), 15.0 ps (rr_clk) | 46.9 ps | `signoff` clocks |
-| Clock-pin slew at TT | 60 ps | **60.8 ps**, 6 of 10,702 pins over | 76.4 ps, 22 pins | `signoff` clocks |
-| Clock insertion and skew at SS (own check) | 450 ps and 150 ps | clk 328.2 ps and 60.8 ps, rr_clk 247.5 ps and 33.9 ps | 500.4 and 171.7 ps | `scripts/check_clock_tree.tcl` on the final database and SPEF |
-| Slew, capacitance | Liberty limits | capacitance met; **slew 57 pins over at SS** (498 ps against 320) | 177 pins | `signoff` electrical |
-| Static IR drop | 3% per rail, fed at the bumps | **10.44% VDD, 11.09% VSS** (grid of `8c976d8`); the current grid estimates 4.28% and 3.89% (run 23) | 9.23% and 10.76% | `signoff` ir |
-| Power | | 101.1 mW at TT under the workload | 100.7 mW | `signoff` power |
-| Routing | M1 to M7, no violation | 0 router violations, no open or short, 606,065 um of wire | 623,093 um | `signoff` routing |
-| DRC | no class beyond a stock block's | no judged class (38 of 190 windows) | M6.W.2, V7.M7.EN.1 | `signoff` drc |
-| LVS, equivalence, RTL match, crossings, structure | | pass | pass | `signoff` |
-| Cells | about 50,000 (limit 100,000) | 42,323 synthesized; 54,135 in the final database | 60,496 | flow report |
-| Outline | frozen at RTL freeze | die 186.136 x 95.228 um, core 181.764 x 90.720 um | same | `check_floorplan` |
-| Final utilization | | 58.4% of the core | 63.1% | flow report |
-| Scan | eight chains, flushed | 8 chains, all scan flops' SE on `scan_en` | same | `check_floorplan`, `scripts/scan_shift.sh` |
-| RTL coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | 99.8% and 99.1% | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 | pass | 30 and 20 | `signoff` mutants |
-| Gate-level bench | synthesized and final netlists | 24 of 24 runs pass | 12 of 12 | `signoff` gatesim |
+| Target | Specification | Measured, A0 (build of `1447b11`) | Build of `8c976d8` | First pass (`ee312e5`) | Source |
+|---|---|---|---|---|---|
+| Lookups per cycle | >= 2.0 | 2.000 | 2.000 | 2.000 | `signoff` goals, bench `+test=workload` |
+| Lines per cycle, CW and CCW ring | >= 0.5 each | 0.500 and 0.500 | 0.500 and 0.500 | 0.500 and 0.500 | `signoff` goals |
+| Main clock, setup | 1.25 ns at SS, 5% OCV, 40 ps uncertainty | +5.0 ps (func, SS); shift met | -56.8 ps | -125.9 ps | `signoff` slack |
+| Hold | met at SS, TT and FF | +4.7 ps, both modes | +6.5 ps | shift -235 ps | `signoff` slack |
+| Port budgets and port-register skew | 62.5 ps of the mean arrival | 27.2 ps | 24.2 ps | 46.9 ps | `signoff` clocks |
+| Clock-pin slew at TT | 60 ps | 54.5 ps | 60.8 ps, 6 pins over | 76.4 ps, 22 pins | `signoff` clocks |
+| Clock insertion and skew at SS (own check) | 450 ps and 150 ps | see Closed and open | 328.2 ps and 60.8 ps | 500.4 and 171.7 ps | `scripts/check_clock_tree.tcl` on the final database and SPEF |
+| Slew, capacitance | Liberty limits | capacitance met; **slew 3 pins over at SS** (322.4 ps against 320) | 57 pins, 498 ps | 177 pins | `signoff` electrical |
+| Static IR drop | 3% per rail, fed at the bumps | **4.32% VDD, 3.80% VSS** | 10.44% and 11.09% | 9.23% and 10.76% | `signoff` ir |
+| Power | | 101.2 mW at TT under the workload (83.3 mW in the macros) | 101.1 mW | 100.7 mW | `signoff` power |
+| Routing | M1 to M7, no violation | 0 router violations, no open or short, 596,773 um of wire | 606,065 um | 623,093 um | `signoff` routing |
+| DRC | no class beyond a stock block's | no judged class | none | M6.W.2, V7.M7.EN.1 | `signoff` drc |
+| LVS, equivalence, RTL match, crossings, structure | | pass | pass | pass | `signoff` |
+| Cells | about 50,000 (limit 100,000) | 42,323 synthesized; 54,051 in the final database, 3,507 of them hold cells | 54,135 | 60,496 | flow report |
+| SLVT share | at most 32% | 3,644 cells (7%), 205 of them swapped on the routed database | | | `check_floorplan` |
+| Outline | frozen at RTL freeze | die 186.136 x 95.228 um, core 181.764 x 90.720 um | same | same | `check_floorplan` |
+| Final utilization | | 58.3% of the core | 58.4% | 63.1% | `signoff` placement |
+| Scan | eight chains, flushed | 8 chains | same | same | `check_floorplan`, `scripts/scan_shift.sh` |
+| RTL coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | same | same | `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 | 100% and 100% | pass | pass | `signoff` mutants |
+| Gate-level bench | synthesized and final netlists | 24 of 24 runs pass | 24 of 24 | 12 of 12 | `signoff` gatesim |
 
-What closed the gap since the first pass: every `clk` clock gate is split
-before the tree into copies that each drive at most 20 registers within
-30 um directly (run 25), which moved the gates' clock pins to within 30 to
-45 ps of their registers and shortened the tree (insertion 328 ps against
-500); the scan chains start on a `clk` flop and are ordered by clock leaf
-(hold cells after the tree 8,761 to 3,740); the flow keeps the crossings'
-hold checks outside `func`; and the frozen outline. The two setup classes
-left are the lookup-address broadcast into the tracker's clock-gate enables
-and the `clk` to `rr_clk` crossings, whose 1.25 ns bound is used up by
-about 1 ns of hold cells that the flow adds for the crossing flops' D pins
-in shift (run record 26).
+What closed the gap since the build of `8c976d8`: the crossings' shift hold
+check is dropped at the scan flops' D pins, which capture nothing in shift,
+so the hold cells that used up the crossings' 1.25 ns bound are gone
+(commit `1447b11`); the macro grids of run 23 roughly halved the drop; and the
+routed-database stage now swaps cells to their SL twins, which share the
+same abstract and need no new wire (-50.0 to +5.0 ps with 205 cells), puts a
+repeater on the two nets and the one clock pin that a swap cannot fix, and
+routes every wire again (run record 28). The feed points of
+`signoff/power_sources.toml` are now generated for the current grid.
 
 ## RTL freeze and outline
 
@@ -83,8 +81,8 @@ Closed at this commit:
   and the run or test that covers each).
 * Reference model (`model/`, with a B0 switch), full RTL (`rtl/`), testbench
   (`tb/`) whose runs pass on the RTL and on the synthesized and final
-  netlists of `8c976d8` (`signoff` bench and gatesim), coverage and mutants
-  over the bar, coverage in CI.
+  netlists (`signoff` bench and gatesim), coverage and mutants over the bar,
+  coverage in CI.
 * Lane valid bits clear under a reset of both domains: every bench run
   starts from random lane flits, and the four-state check requires the lane
   valids to be a known 0 (each fails on the old RTL or a bad case).
@@ -93,18 +91,21 @@ Closed at this commit:
   (`scripts/check_floorplan.tcl`), clock-tree targets
   (`scripts/check_clock_tree.tcl`), four-state simulation
   (`scripts/xcheck.sh`), scan shift through all eight chains
-  (`scripts/scan_shift.sh`).
-* Hold in both modes, the scan port buffers, the power grid's M6.W.2 and
-  V7.M7.EN.1, the own clock-tree targets and the port-register skew, all on
-  the routed build of `8c976d8` (run record 26).
-* Clock tree: split clock gates (run 25), insertion 328.2 ps and skew
-  60.8 ps on extracted wires. The macros' clock pins hang on the tree
-  builder's macro tree, which it balances with the register tree (273 to
-  286 ps against a register mean of 303 ps); the specification now says so.
+  (`scripts/scan_shift.sh`). On the A0 database all pass (clk insertion
+  328.2 ps and skew 60.2 ps on the extracted wires, SLVT 7.1%).
+* Setup, hold in both modes, clock-pin slew at TT, port-register skew, DRC,
+  LVS and equivalence of the A0 database, all in sign-off.
+* Routed-database stage (`flow/eco.tcl`, `HOP_ECO_REPAIR=slew`): SL swaps
+  on failing paths and slow drivers with a hold guard, repeaters on nets and
+  clock pins that a swap cannot fix, every wire routed again, the swap once
+  more on the new wires (run record 28).
+* Clock tree: split clock gates (run 25). The macros' clock pins hang on the
+  tree builder's macro tree, which it balances with the register tree; the
+  specification says so.
 * Hand-off views: `make views` writes GDS, LEF abstract, Liberty at SS, TT
   and FF (one corner a session), netlist, SPEF and mode constraints of a
   routed database. The A0 abstract and models in `views/a0/` come from the
-  `8c976d8` database, and `signoff` compares them with the rebuilt ones
+  A0 database above, and `signoff` compares them with the rebuilt ones
   (`[[rebuilt]]`, passes). `doc/integration.rst` gives what integration
   needs beyond the views.
 * B0 at RTL: both late changes as patches in `eco/` on a copy of the tree
@@ -113,41 +114,29 @@ Closed at this commit:
   the starvation case fails on A0 and passes on B0.
 * B0 patches: both late changes as netlist patches on the A0 database's own
   nets, 86 and 165 cells, each proved by ABC against the synthesis of the
-  patched RTL, with a wrong patch refused (`make b0-eco-case`, run record
-  24). Tried on the global-route database of `d875535` only.
+  patched RTL (split clock-gate copies are compared with the synthesized
+  gate), with a wrong patch refused (`make b0-eco-case`, run record 24).
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-* Setup at SS, -56.8 ps on 153 endpoints: the lookup-address broadcast into
-  the tracker's clock-gate enables, and the `clk` to `rr_clk` crossings whose
-  1.25 ns bound is used up by hold cells that the flow pads for their D pins
-  in shift. The SDC now drops that shift hold check at the scan flops' D
-  pins, which capture nothing in shift (commit `1447b11`). A rebuild of the
-  latest flow with it and with the new power grid reached global routing at
-  +15.5 ps setup and +10.0 ps hold with no overflow (run record 26), but was
-  not taken through sign-off. The lookup broadcast still needs a planned
-  tree (run records 22 and 26).
-* The repair stage on the routed database brought setup to +5.4 ps in the
-  resizer's view, but its detailed route stalled at 773 violations after
-  DRT-1231 retries, so it is off by default (`HOP_ECO_REPAIR=0`) and now
-  fails on any violation left.
-* Clock-pin slew at TT, 60.8 ps against 60 on 6 pins, and 57 signal pins
-  over 320 ps at SS.
-* IR drop: 10.44% and 11.09% against 3% on the grid of `8c976d8`. The macro
-  grids and wide M8 and M9 straps now in `flow/pdn.tcl` estimate 4.28% and
-  3.89% at the macro power that sign-off applies (4.44 mW from Liberty plus
-  2.5 mW), and 2.81% and 2.00% at the specification's 2.5 mW (run record
-  23). They have not been through a routed build. 146 of the 469 south M5
-  pins line up with a macro strap, which the router must step around.
-* Hold cells: 3,740 after the tree, still thousands. Most pad functional
-  `clk` paths.
-* B0 database: the patches are not yet applied to a routed database, so B0
-  layout, its sign-off and its views are not done, and `make signoff` builds
-  A0 only. Release 1.0 is not marked.
-* The bad input of the own insertion check (`tests/cases/clock_tree/
-  insertion.tcl`) no longer broke the limit on the shorter tree, so the case
-  failed in the own checks of `8c976d8`. It now adds eight buffers instead of
-  two.
+* IR drop: 4.32% on VDD and 3.80% on VSS against 3%, at the bottom-row
+  macros. Sign-off charges each macro its Liberty power (4.44 mW) plus the
+  2.5 mW of the power plan, 83.3 mW in all, while the specification's table
+  assumes 2.5 mW a macro. A grid with sixteen straps over each macro and 2 um
+  M9 straps estimates 3.48% and 3.58% (run record 27, commit `98635b9`). It
+  was taken out again at `aa9b843` so that this release's databases rebuild,
+  and it is not yet through a routed build. Run 27 lists what could reach
+  3% (feed points spread along each bump, M6 and M8 on a 6 um pitch).
+* Slew: 3 pins at SS and 2 at FF over the 320 ps limit, worst 322.4 ps.
+  The stage's repeaters fixed the 14 pins it found, and routing every wire
+  again moved three other nets just over the limit. Another round costs
+  another full route.
+* Routing only the changed nets of a routed database stops with DRT-1231 on
+  untouched scan-enable pins, and after retries stalled at 773 shorts (run
+  26). The stage and the late changes therefore route every signal wire
+  again along the stored guides, which takes about 48 min at eleven threads.
+* Hold cells: 3,507 in the final database, still thousands. Most pad
+  functional `clk` paths.
 * Known weaknesses: the A0 stamp order is not transitive, so same-line
   requests whose stamps span more than half the range can displace one
   another repeatedly (`doc/interface.rst`, Reservation); a reservation whose
@@ -159,20 +148,25 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   release `rr_rst_n` before `rst_n`; the B0 bench reads its cases from
   `build/b0` wherever its tree was built; the ESC_WINS count is checked only
   in directed runs; five of the B0 patch's new scan hops join flops 40 to
-  90 um apart, and the worst misses hold on the estimate (-77 ps); the clock
-  gates' 30 um span leaves too little slew margin on extracted wires.
+  90 um apart; the routed-database stage's TT clock-slew session counts
+  clock-gate clock pins that sign-off does not (it repeated a pin at 65.8 ps
+  that sign-off did not flag); `make signoff` does not regenerate
+  `signoff/power_sources.toml`, so a grid change needs `make power-sources`
+  by hand, which the build of `1447b11` first missed (5.20% read on stale
+  points); 146 of the 469 south M5 pins line up with a macro strap.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make test` | The CI suite: lock, bench with coverage and mutants, unit and model tests, the four-state reset check with its bad input, the flow to global placement, its floorplan and constraint checks with their bad inputs, and the early sign-off |
-| `make signoff` | Everything from a clean checkout to GDS, then the full `signoff` run and the project's own checks; fails if any part fails |
+| `make signoff` | Everything from a clean checkout to GDS for A0, then B0 from it, the views of both, the full `signoff` run of each and the project's own checks; fails if any part fails |
 | `make final` | Synthesis to the final database, netlist, SPEF and GDS in `build/tamarisk_hop/` (stages: `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
 | `make own-checks` | The project's own checks on the final database: floorplan targets, clock-tree targets, four-state simulation of the RTL and of the final netlist, scan shift through every chain, and each check's bad inputs |
-| `make views` | Hand-off views of the routed A0 database in `build/views/a0/` (`VIEWS_DB=build/b0` for B0) |
+| `make views` | Hand-off views of the routed A0 database in `build/views/a0/` (`VIEWS_DB=build/b0_db` for B0) |
 | `make b0-eco-case` | The B0 patch script's bad input: a wrong change-1 patch that its proof must refuse |
 | `make b0-rtl`, `make b0-function` | The B0 tree (both late changes applied to a copy in `build/b0/`) and its bench, coverage and mutants |
+| `make b0-db`, `make b0-signoff` | The B0 database in `build/b0_db/` from the A0 final database, and its views, sign-off and own checks |
 | `make power-sources` | Writes the IR-drop feed points at the bump sites (`signoff/power_sources.toml`) from the floorplan |
 | `make model` | The Murphi protocol models (needs the Debian package `rumur`) |
 | `tb/run_bench.sh` | The twelve bench runs under Verilator |
@@ -180,8 +174,10 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 The test command, which `.ci/run` calls, is `make test`.
 
 A stage is redone when the content of its inputs changes, never on a date
-alone. Most stages run at six threads, detailed routing and the repair after
-it at twelve, and results repeat exactly at those counts.
+alone. Most stages run at six threads, detailed routing and the routed-database
+stage at twelve, and results repeat exactly at those counts. The A0
+database of this release ran its routed-database stage at eleven threads and
+the B0 route at ten, because other runs shared the machine.
 
 The project needs these tools, all on the machine image: Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
