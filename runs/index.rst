@@ -232,3 +232,27 @@ and macro area from the LEF outlines.
      - 0
      - 0 router violations, no judged DRC class
      - 8,331
+   * - :doc:`27_power_grid_drop`
+     - power grid on the placed database of c6a6ee4 (drop split, estimate, grid-only DRC); not built
+     - 
+     - 
+     - 
+     - 
+     - 0 judged markers (25 in stock AUX rules)
+     - 
+   * - :doc:`28_threshold_swap`
+     - sign-off of the build of 1447b11 after SL swaps, repeaters and a full reroute: SIGNOFF OPEN (ir, electrical)
+     - +5.0
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations, no judged DRC class
+     - 8,318
+   * - :doc:`29_b0_database`
+     - B0 database from the A0 of run 28 (86 and 165 cells, full reroute, SL swap)
+     - -102.2
+     - -9,484
+     - -28.9
+     - 0
+     - 0 router violations
+     - 
