@@ -75,7 +75,7 @@ $(B0_OUT)/final.odb: $(B0_OUT)/routed.odb flow/eco.tcl flow/eco_vt.tcl flow/eco_
 	mkdir -p $(B0_RESULTS)
 	cp $(B0_OUT)/routed.odb $(B0_RESULTS)/5_route.odb
 	cp $(B0_SDC) $(B0_RESULTS)/5_route.sdc
-	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) HOP_ECO_REPAIR=0 HOP_ECO_VT=1 HOP_VT_CLOCK_SLEW=1000 \
+	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) HOP_ECO_REPAIR=0 HOP_ECO_VT=1 HOP_VT_CLOCK_SLEW=1000 HOP_VT_KEEP_CLOCK=1 \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(B0_RESULTS)/5_4_eco.odb $(B0_RESULTS)/6_1_fill.odb
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) do-6_1_fill.sdc do-6_final.sdc do-6_report

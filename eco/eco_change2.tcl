@@ -2,7 +2,7 @@
 #
 # Same inputs as eco_change1.tcl. The new flops are scan flops from the start (SDFH, as the flow's scan
 # replacement makes them), hang on the leaf of the nearest flop of the free-running clk tree and go into the
-# chains that have taken the fewest, ahead of their nearest flop there.
+# shortest chains, ahead of their nearest flop there.
 
 set eco_name eco2_
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -102,9 +102,13 @@ proc free_clk_leaf {net} {
     return 0
 }
 
+# Chain lengths as built, so that the new flops even them out
 set counts [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
     dict set counts $chain 0
+}
+dict for {inst chain} $chain_of {
+    dict incr counts $chain
 }
 set leaves_before {}
 foreach entry $eco_new_flops {
@@ -132,7 +136,7 @@ foreach entry $eco_new_flops {
     leaf_report before [list $leaf]
     [$flop findITerm CLK] connect $leaf
 
-    # Scan: ahead of the nearest clk flop of a chain that has taken the fewest new flops, so chains stay balanced
+    # Scan: ahead of the nearest clk flop of a shortest chain, so chains stay within one flop of each other
     set fewest [tcl::mathfunc::min {*}[dict values $counts]]
     set best ""
     set best_distance 0

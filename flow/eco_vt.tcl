@@ -32,8 +32,47 @@ proc vt_twin {master_name} {
 set ::vt_first [dict create]
 set ::vt_held [dict create]
 
+# Cells of the clock network, from the clock ports through buffers,
+# inverters and clock gates
+proc vt_clock_cells {} {
+    set cells [dict create]
+    set nets {}
+    foreach port {clk rr_clk} {
+        lappend nets [[[ord::get_db_block] findBTerm $port] getNet]
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $cells [$inst getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|CKINV|ICG)} $master]} continue
+            if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            dict set cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# With HOP_VT_KEEP_CLOCK at 1 the clock network keeps its masters
+set ::vt_clock [dict create]
+if {[vt_setting HOP_VT_KEEP_CLOCK 0]} {
+    set ::vt_clock [vt_clock_cells]
+    puts "eco: vt: [dict size $::vt_clock] clock-network cells kept as they are"
+}
+
 proc vt_swap {inst_name reason} {
     if {[dict exists $::vt_held $inst_name] || [dict exists $::vt_first $inst_name]} {
+        return 0
+    }
+    if {[dict exists $::vt_clock $inst_name]} {
         return 0
     }
     set inst [[ord::get_db_block] findInst $inst_name]
