@@ -25,12 +25,20 @@ for patch in "$@"; do
 	else
 		only=
 	fi
-	if ! (cd "$out" && git apply -p1 --whitespace=nowarn $only "$path"); then
+	# Inside a git work tree, git apply takes paths from the tree's top and
+	# skips the rest without a word, so the search for a repository stops at $out
+	if ! (cd "$out" && GIT_CEILING_DIRECTORIES=$(cd .. && pwd) git apply -p1 --whitespace=nowarn $only "$path"); then
 		echo "apply.sh: ERROR: $patch does not apply to the RTL and bench of this checkout" >&2
 		exit 1
 	fi
 	echo "apply.sh: applied $patch"
 done
+
+# A patch that applied to nothing leaves the copy equal to A0
+if [ "${B0_PARTS:-all}" != tests ] && diff -rq rtl "$out/rtl" >/dev/null; then
+	echo "apply.sh: ERROR: the patched RTL in $out is the same as rtl/" >&2
+	exit 1
+fi
 
 # Directed cases of the B0 rules, from the reference model in B0 mode
 python3 "$out/tests/cases/gen_bench_cases.py" --b0

@@ -18,6 +18,8 @@ b0-function: b0-rtl
 b0-starvation-a0:
 	eco/starvation_a0.sh build/b0_a0
 
-# apply.sh must stop on a patch whose context this tree does not have
+# apply.sh must stop on a patch whose context this tree does not have, and on
+# patches that leave the RTL as it is
 b0-apply-case:
 	! eco/apply.sh build/b0_case eco/cases/stale_context.patch
+	! eco/apply.sh build/b0_case eco/cases/bench_only.patch
