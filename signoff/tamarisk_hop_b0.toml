@@ -71,3 +71,12 @@ names = ["sl_req_data[81]", "sl_req_data[82]", "sl_req_data[83]", "sl_req_data[8
          "sl_req_data[86]", "sl_req_data[87]", "sl_req_data[88]", "sl_req_data[89]", "sl_req_data[90]",
          "sl_req_data[91]", "sl_req_data[92]", "sl_req_data[93]", "sl_req_data[94]", "sl_req_data[95]"]
 reason = "reserved bits of the slice request, 0 by the interface"
+
+# Hand-off views of B0, written by make views VIEWS_DB=build/b0_db VIEWS_OUT=build/views/b0
+[[rebuilt]]
+committed = "views/b0/tamarisk_hop.lef"
+built = "build/views/b0/tamarisk_hop.lef"
+
+[[rebuilt]]
+committed = "views/b0/tamarisk_hop_*.lib"
+built = "build/views/b0/tamarisk_hop_*.lib"

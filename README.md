@@ -60,6 +60,37 @@ repeater on the two nets and the one clock pin that a swap cannot fix, and
 routes every wire again (run record 28). The feed points of
 `signoff/power_sources.toml` are now generated for the current grid.
 
+### B0
+
+The first B0 database was built by `make b0-db` from the A0 database above
+(run record `runs/29_b0_database.rst`): late change 1 (86 cells) and late
+change 2 (165 cells), each proved by ABC against the synthesis of the patched
+RTL, every signal wire routed again with no violation, and the SL swap on the
+new wires (419 cells). It is **not signed off**; see the B0 sign-off below.
+
+| Target | Specification | Measured, B0 | Source |
+|---|---|---|---|
+| Cells per late change | at most 300 | 86 and 165 added, 0 moved | `eco/eco_change1.tcl`, `eco/eco_change2.tcl` |
+| Equivalence to the patched RTL | proved | ABC: equivalent (2,844 and 3,010 endpoints) | `eco/eco_patch.py` |
+| Setup at SS | met | **-102.2 ps**, 252 endpoints, -9.48 ns in all: tracker gate enables, where change 1 adds about 72 ps | `signoff` slack |
+| Hold | met | **-28.9 ps** at FF on the new scan hop into `u_csr.esc_wins_count[1]_reg` | `signoff` slack |
+| Slew | Liberty limits | **35 pins over at SS**, worst 401 ps | `signoff` electrical |
+| Frozen clock tree | kept | **3 clock-gate copies swapped to SL** by the B0 swap | `signoff` frozen |
+| Scan chains | within one flop | **1338 to 1340** (change 2 balanced the new flops, not the lengths) | `check_floorplan` |
+| Clock insertion and skew at SS (own check) | 450 ps and 150 ps | clk 329.4 ps and 60.3 ps | `check_clock_tree` |
+| Four-state check, scan shift | pass | pass on the B0 RTL and netlist; all eight chains flush | `scripts/xcheck.sh`, `scripts/scan_shift.sh` |
+
+The swap of clock-gate copies and the chain balance are fixed in the scripts
+(commit `24d8f26`) but not yet rebuilt. Closing B0 also needs more setup
+margin on the decision cone in A0, or a B0 repair stage that adds hold cells
+and restructures within the 300-cell budget.
+
+### Release 1.0
+
+Release 1.0 is **not** marked. `signoff run --release` of A0 fails on ir and
+electrical, and B0 fails on the items above, so neither configuration has
+only listed misses left.
+
 ## RTL freeze and outline
 
 The RTL was frozen at commit `56e20b9`. It changed once since, at commit
@@ -116,6 +147,9 @@ Closed at this commit:
   nets, 86 and 165 cells, each proved by ABC against the synthesis of the
   patched RTL (split clock-gate copies are compared with the synthesized
   gate), with a wrong patch refused (`make b0-eco-case`, run record 24).
+  Applied to the routed A0 database with a full reroute (run record 29).
+* `make signoff` builds and signs off B0 after A0 (`make b0-signoff`: the
+  patched tree, the B0 database, its views, sign-off and own checks).
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
