@@ -87,9 +87,11 @@ and restructures within the 300-cell budget.
 
 ### Release 1.0
 
-Release 1.0 is **not** marked. `signoff run --release` of A0 fails on ir and
-electrical, and B0 fails on the items above, so neither configuration has
-only listed misses left.
+Release 1.0 is **not** marked. `signoff run --release` of A0 (build of
+`1447b11`) ends SIGNOFF FAIL with 27 checks passing and ir and electrical
+failing, as the release allows nothing open. B0 fails on the items above,
+two of which are script faults fixed but not rebuilt, so B0 does not yet
+have only listed misses left.
 
 ## RTL freeze and outline
 
