@@ -68,3 +68,25 @@ The sign-off of this database and its figures are in ``runs/signoff.csv``
 and the README. Closing B0 needs a repair stage that can add hold cells and
 restructure the decision cone within the 300-cell budget, or more setup
 margin on that cone in A0.
+
+Sign-off
+--------
+
+The B0 sign-off was run twice. The first run read the A0 RTL, because
+``eco/apply.sh`` applied no patch in a checkout whose build folder is a plain
+directory (git apply took paths from the top of the work tree and skipped
+them without a word). Its rtl check found 2,854 registers whose next state
+differs from the B0 netlist. The script is fixed and now fails when the
+patched RTL equals ``rtl/``. The second run, on the patched tree, passes
+rtl, bench, coverage, mutants, gatesim, LVS, DRC and routing, and fails on:
+
+* slack: setup -102.2 ps at SS (252 endpoints), hold -12.5, -19.7 and
+  -28.9 ps at SS, TT and FF on the new scan hop;
+* clocks: 86.4 ps at TT on five clock pins of the new ESC_WINS flops;
+* electrical: 35 pins over the slew limit at SS, worst 401 ps;
+* frozen: three clock-gate copies that the swap took to SL;
+* ir, as A0.
+
+Of these, the frozen clock tree and the chain spread of the own floorplan
+check (lengths 1338 to 1340) are script faults. Both are fixed (commit
+``24d8f26``) but the database has not been built again.

@@ -75,6 +75,7 @@ new wires (419 cells). It is **not signed off**; see the B0 sign-off below.
 | Setup at SS | met | **-102.2 ps**, 252 endpoints, -9.48 ns in all: tracker gate enables, where change 1 adds about 72 ps | `signoff` slack |
 | Hold | met | **-28.9 ps** at FF on the new scan hop into `u_csr.esc_wins_count[1]_reg` | `signoff` slack |
 | Slew | Liberty limits | **35 pins over at SS**, worst 401 ps | `signoff` electrical |
+| Clock-pin slew at TT | 60 ps | **86.4 ps**, 5 pins, at the new ESC_WINS flops | `signoff` clocks |
 | Frozen clock tree | kept | **3 clock-gate copies swapped to SL** by the B0 swap | `signoff` frozen |
 | Scan chains | within one flop | **1338 to 1340** (change 2 balanced the new flops, not the lengths) | `check_floorplan` |
 | Clock insertion and skew at SS (own check) | 450 ps and 150 ps | clk 329.4 ps and 60.3 ps | `check_clock_tree` |
