@@ -85,7 +85,14 @@ rtl, bench, coverage, mutants, gatesim, LVS, DRC and routing, and fails on:
 * clocks: 86.4 ps at TT on five clock pins of the new ESC_WINS flops;
 * electrical: 35 pins over the slew limit at SS, worst 401 ps;
 * frozen: three clock-gate copies that the swap took to SL;
-* ir, as A0.
+* ir, as A0;
+* equiv: after 44 minutes, 1,060 of 10,712 registers' next states were still
+  undecided between the B0 netlist and the patched RTL (our own ABC proofs of
+  both patches against the patched RTL's synthesis did finish, but they are
+  not sign-off's check).
+
+The run ended SIGNOFF FAIL with 22 checks passing. Its figures are recorded
+in ``runs/signoff.csv`` under ``tamarisk_hop_b0``.
 
 Of these, the frozen clock tree and the chain spread of the own floorplan
 check (lengths 1338 to 1340) are script faults. Both are fixed (commit

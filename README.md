@@ -66,12 +66,15 @@ The first B0 database was built by `make b0-db` from the A0 database above
 (run record `runs/29_b0_database.rst`): late change 1 (86 cells) and late
 change 2 (165 cells), each proved by ABC against the synthesis of the patched
 RTL, every signal wire routed again with no violation, and the SL swap on the
-new wires (419 cells). It is **not signed off**; see the B0 sign-off below.
+new wires (419 cells). It is **not signed off**: its `signoff` run on the
+patched tree ends SIGNOFF FAIL (22 checks pass; equiv, frozen, ir, slack,
+clocks and electrical fail), recorded under `tamarisk_hop_b0` in
+`runs/signoff.csv`.
 
 | Target | Specification | Measured, B0 | Source |
 |---|---|---|---|
 | Cells per late change | at most 300 | 86 and 165 added, 0 moved | `eco/eco_change1.tcl`, `eco/eco_change2.tcl` |
-| Equivalence to the patched RTL | proved | ABC: equivalent (2,844 and 3,010 endpoints) | `eco/eco_patch.py` |
+| Equivalence to the patched RTL | proved | ABC: equivalent (2,844 and 3,010 endpoints) against the patched RTL's synthesis; **sign-off's equiv left 1,060 of 10,712 registers undecided** | `eco/eco_patch.py`, `signoff` equiv |
 | Setup at SS | met | **-102.2 ps**, 252 endpoints, -9.48 ns in all: tracker gate enables, where change 1 adds about 72 ps | `signoff` slack |
 | Hold | met | **-28.9 ps** at FF on the new scan hop into `u_csr.esc_wins_count[1]_reg` | `signoff` slack |
 | Slew | Liberty limits | **35 pins over at SS**, worst 401 ps | `signoff` electrical |
