@@ -53,8 +53,8 @@ The worst setup paths end at the clock-gate enables of the tracker entries
 (``u_tracker.g_entry[23].u_payload_gate``), the class that limited A0. Change
 1 puts two gates (``eco1_c58``, ``eco1_c60``) into the lookup-against-entry
 decision ahead of the allocate logic, about 72 ps, on a cone where A0 has
-5 ps of slack. The issue that asked for the late changes also asked for A0
-to be closed with that much slack on this cone, and it was not.
+5 ps of slack. A0 should have been closed with that much slack on this cone, and it was
+not.
 
 The hold miss is a new scan hop. ``cw_store_txn[0]_reg`` feeds the scan
 input of ``u_csr.esc_wins_count[1]_reg``, whose clock arrives 63 ps later.
