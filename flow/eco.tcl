@@ -144,7 +144,10 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_extracted $spef $scenes
 
+# Routing every wire again moves some nets by several ps of slew, so the swap
+# and the repeaters work to a tighter limit than the Liberty's 320 ps.
 if {$mode eq "slew"} {
+    set_max_transition [vt_setting HOP_ECO_SLEW_TARGET 290] [current_design]
     vt_pass $spef 5_route.odb
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
     vt_check_tt 5_4_eco_swapped.odb 5_4_eco_clock_drivers_swapped.txt

@@ -16,7 +16,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(HOP_FLOW)/pdn.tcl
 # Power straps: width, spacing, pitch and offset in um. Pins keep clear of them.
 export HOP_M5_STRAPS = 0.12 0.072 5.4 0.300
-export HOP_M6_STRAPS = 0.288 0.096 5.4 0.513
+export HOP_M6_STRAPS = 0.288 0.096 6.0 0.513
 export POST_PDN_TCL = $(HOP_FLOW)/reserve.tcl
 export HOP_CHANNEL_UM = 10
 export HOP_M7_RESERVED = 0.3334

@@ -26,6 +26,16 @@ views and pending list of commit `8285bcf`, ends **SIGNOFF OPEN**: 26 checks
 pass, and only ir and electrical are open, each miss listed in
 `signoff/pending`. Its figures are recorded in `runs/signoff.csv`.
 
+The commit that follows this A0 changes the flow for the two open items, so a
+clean `make signoff` from it builds a new A0 that the table does not yet
+describe. The power grid has sixteen M5 straps over each macro, 2 um M8
+straps one pair every 6 um over M6 straps at the same pitch, and 2 um M9
+straps (run record 27 and its M6 and M8 variant). Sign-off now feeds each M9
+strap under a bump every 2 um along the overlap, as the bump's pad meets it,
+instead of at one point in the middle. The routed-database stage puts
+repeaters on nets over 290 ps, so that routing every wire again leaves
+margin under the 320 ps limit.
+
 | Target | Specification | Measured, A0 (build of `1447b11`) | Build of `8c976d8` | First pass (`ee312e5`) | Source |
 |---|---|---|---|---|---|
 | Lookups per cycle | >= 2.0 | 2.000 | 2.000 | 2.000 | `signoff` goals, bench `+test=workload` |
