@@ -72,8 +72,15 @@ proc vt_pass {spef odb} {
     vt_report "routed"
     vt_clock_slew $::env(VT_TT_LIST)
     vt_slew
+    # The tracker's entry gate enables get more margin, because late change 1 adds
+    # a gate to their cone after the database is frozen.
+    set cone [get_pins -quiet u_tracker.g_entry*u_payload_gate*/ENA]
+    set cone_margin [vt_setting HOP_VT_CONE_MARGIN 60]
     for {set pass 1} {$pass <= 3} {incr pass} {
         vt_setup $setup_margin $rounds
+        if {[llength $cone]} {
+            vt_setup $cone_margin $rounds $cone
+        }
         vt_hold $hold_margin $rounds
     }
     vt_report "swapped"

@@ -122,10 +122,14 @@ proc vt_report {label} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]] [dict size $::vt_first]]
 }
 
-proc vt_setup {margin rounds} {
+proc vt_setup {margin rounds {to {}}} {
+    set only {}
+    if {[llength $to]} {
+        set only [list -to $to]
+    }
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
-            -slack_max $margin]
+            -slack_max $margin {*}$only]
         if {![llength $ends]} {
             break
         }
