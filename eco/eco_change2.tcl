@@ -1,8 +1,8 @@
 # Late change 2 on the change-1 database: escalated-win events, ESC_WINS count and flag
 #
 # Same inputs as eco_change1.tcl. The new flops are scan flops from the start (SDFH, as the flow's scan
-# replacement makes them), hang on the leaf of the nearest flop of the free-running clk tree and go into the
-# shortest chains, ahead of their nearest flop there.
+# replacement makes them). Each is placed beside its nearest flop of a shortest chain, goes ahead of it in the
+# chain and hangs on its leaf of the free-running clk tree.
 
 set eco_name eco2_
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -111,32 +111,16 @@ dict for {inst chain} $chain_of {
     dict incr counts $chain
 }
 set leaves_before {}
+set leaves_taken [dict create]
 foreach entry $eco_new_flops {
     lassign $entry flop clock
     if {$clock ne {port clk}} {
         error "eco: [$flop getName] is clocked by $clock, not by clk"
     }
 
-    # Clock: the leaf of the nearest flop on the free-running clk tree
-    set leaf_flop ""
-    set leaf_distance 0
-    dict for {inst chain} $chain_of {
-        if {[dict exists $register_ring [$inst getName]]} continue
-        set d [distance $flop $inst]
-        if {$leaf_flop ne "" && $d >= $leaf_distance} continue
-        if {![free_clk_leaf [[$inst findITerm CLK] getNet]]} continue
-        set leaf_flop $inst
-        set leaf_distance $d
-    }
-    if {$leaf_flop eq ""} {
-        error "eco: no clk leaf for [$flop getName]"
-    }
-    set leaf [[$leaf_flop findITerm CLK] getNet]
-    lappend leaves_before $leaf
-    leaf_report before [list $leaf]
-    [$flop findITerm CLK] connect $leaf
-
-    # Scan: ahead of the nearest clk flop of a shortest chain, so chains stay within one flop of each other
+    # Scan and clock together: the new flop is placed beside the nearest flop of a shortest chain, goes ahead
+    # of it in the chain and takes its leaf. The scan hop into the new flop then keeps the clock skew, and any
+    # hold cells, that the hop into that flop had in A0. A leaf takes two new flops at most, to keep its slew.
     set fewest [tcl::mathfunc::min {*}[dict values $counts]]
     set best ""
     set best_distance 0
@@ -144,14 +128,25 @@ foreach entry $eco_new_flops {
         if {[dict get $counts $chain] > $fewest} continue
         if {[dict exists $register_ring [$inst getName]]} continue
         set d [distance $flop $inst]
-        if {$best eq "" || $d < $best_distance} {
-            set best $inst
-            set best_distance $d
-        }
+        if {$best ne "" && $d >= $best_distance} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        if {([dict exists $leaves_taken [$leaf getName]] && [dict get $leaves_taken [$leaf getName]] >= 2)
+            || ![free_clk_leaf $leaf]} continue
+        set best $inst
+        set best_distance $d
     }
     if {$best eq ""} {
         error "eco: no chain takes [$flop getName]"
     }
+    set leaf [[$best findITerm CLK] getNet]
+    dict incr leaves_taken [$leaf getName]
+    $flop setLocation {*}[$best getLocation]
+    $flop setPlacementStatus PLACED
+    dict set ::eco_fixed_seeds $flop 1
+    lappend leaves_before $leaf
+    leaf_report before [list $leaf]
+    [$flop findITerm CLK] connect $leaf
+
     set chain [dict get $chain_of $best]
     dict incr counts $chain
     [$flop findITerm SE] connect [[$best findITerm SE] getNet]
@@ -163,8 +158,8 @@ foreach entry $eco_new_flops {
     foreach net [list $leaf $scan_net [[$flop findITerm QN] getNet]] {
         dict set ::eco_changed_nets [$net getName] $net
     }
-    puts "eco: [$flop getName] on [$leaf getName] ([format %.1f [expr {$leaf_distance / 1000.0}]] um from\
-        [$leaf_flop getName]), chain $chain ahead of [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um)"
+    puts "eco: [$flop getName] on [$leaf getName], chain $chain ahead of [$best getName]\
+        ([format %.1f [expr {$best_distance / 1000.0}]] um)"
 }
 
 set lengths {}

@@ -18,9 +18,6 @@ def change1(session):
     signals = {
         "cw_escalated": lookup_escalated("cw"),
         "ccw_escalated": lookup_escalated("ccw"),
-        "cw_admit": ("probe", "a0", "u_tracker.eco_cw_admit"),
-        "ccw_admit": ("probe", "a0", "u_tracker.eco_ccw_admit"),
-        "cw_wins_ccw": ("probe", "a0", "u_tracker.cw_wins_ccw"),
     }
     for side in ("cw", "ccw"):
         signals[f"{side}_eject_live"] = ("probe", "a0", f"u_stop_{side}.eco_eject_live")
@@ -32,27 +29,35 @@ def change1(session):
         for side in ("cw", "ccw"):
             signals[f"{side}_hit_{entry}"] = ("probe", "a0", f"u_tracker.{side}_hit[{entry}]")
 
-    logic = []
+    # A0 has the hit entry's escalated bit for its equal-stamp rule. Where synthesis folded it into its loads,
+    # the patch builds it from the hits again. Each hit is late and feeds the A0 decision, so it gets one small
+    # gate of its own beside its driver, and the OR tree hangs on those gates.
     for side in ("cw", "ccw"):
-        terms = " | ".join(f"({side}_hit_{entry} & entry_escalated_{entry})" for entry in range(DEPTH))
-        # kept as a net of its own, so that change 2 finds it
-        logic.append(f"    (* keep *) wire {side}_table_escalated = {terms};")
+        for entry in range(DEPTH):
+            signals[f"{side}_escalated_hit_{entry}"] = ("logic", f"{side}_hit_{entry} & entry_escalated_{entry}")
+        terms = " | ".join(f"{side}_escalated_hit_{entry}" for entry in range(DEPTH))
+        signals[f"{side}_table_escalated"] = ("first", [("probe", "a0", f"u_tracker.{side}_table_escalated"),
+                                                        ("logic", terms)])
 
-    # The admission of a lookup that hits an entry is !hit_any | wins_table. Where the escalated bits differ the
-    # escalated side now wins, so the lookup is admitted exactly when it is the escalated one; otherwise A0 stands.
+    # The admission of a lookup that hits an entry is !hit_any | wins_table. An escalated lookup is now admitted
+    # unless the entry is escalated too, and a plain one only if the entry is plain as well and A0 admits it. The
+    # escalated bits settle long before the A0 admission, so they make a force term and an allow term of their
+    # own, and the A0 admission meets only the last gate. The CW against CCW decision has the same form.
+    for side in ("cw", "ccw"):
+        signals[f"{side}_force"] = ("logic", f"{side}_escalated & !{side}_table_escalated")
+        signals[f"{side}_allow"] = ("logic", f"{side}_escalated | !{side}_table_escalated")
+    signals["wins_force"] = ("logic", "cw_escalated & !ccw_escalated")
+    signals["wins_allow"] = ("logic", "cw_escalated | !ccw_escalated")
     replace = [
-        ("a0:u_tracker.eco_cw_admit",
-         "(cw_escalated ^ cw_table_escalated) ? cw_escalated : cw_admit"),
-        ("a0:u_tracker.eco_ccw_admit",
-         "(ccw_escalated ^ ccw_table_escalated) ? ccw_escalated : ccw_admit"),
-        ("a0:u_tracker.cw_wins_ccw",
-         "(cw_escalated ^ ccw_escalated) ? cw_escalated : cw_wins_ccw"),
+        ("a0:u_tracker.eco_cw_admit", ("force_or_allow", "cw_force", "cw_allow")),
+        ("a0:u_tracker.eco_ccw_admit", ("force_or_allow", "ccw_force", "ccw_allow")),
+        ("a0:u_tracker.cw_wins_ccw", ("force_or_allow", "wins_force", "wins_allow")),
     ]
     pins = [
         ("cw_lookup_escalated_reg", "D", "cw_eject_live & (cw_bounces_3 | cw_bounces_2)"),
         ("ccw_lookup_escalated_reg", "D", "ccw_eject_live & (ccw_bounces_3 | ccw_bounces_2)"),
     ]
-    return {"signals": signals, "logic": logic, "replace": replace, "pins": pins, "flops": []}
+    return {"signals": signals, "logic": [], "replace": replace, "pins": pins, "flops": []}
 
 
 def change2(session):

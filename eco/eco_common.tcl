@@ -160,11 +160,14 @@ proc eco_patch {change} {
         [dict size $::eco_changed_nets] nets changed"
 }
 
-# New cells start at the centre of the cells that they connect to
+# New cells start at the centre of the cells that they connect to, unless the change script has set their
+# place (::eco_fixed_seeds)
+set ::eco_fixed_seeds [dict create]
 proc eco_seed_locations {} {
-    set placed [dict create]
+    set placed $::eco_fixed_seeds
     for {set round 0} {$round < 4} {incr round} {
         foreach inst $::eco_new_cells {
+            if {[dict exists $::eco_fixed_seeds $inst]} continue
             set x 0
             set y 0
             set count 0

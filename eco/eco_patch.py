@@ -434,7 +434,9 @@ def map_patch(session, verilog, liberty_patterns, dont_use):
         handle.write(verilog)
     libraries = " ".join(f"-liberty {path}" for path in liberty_files)
     exclusions = " ".join(f"-dont_use {pattern}" for pattern in dont_use)
-    script = (f"read_verilog -sv {source}; synth -top eco_patch -flatten; "
+    # the Liberty cells as black boxes, for gates that a patch names itself
+    cells = "".join(f"read_liberty -lib {path}; " for path in liberty_files)
+    script = (f"{cells}read_verilog -sv {source}; synth -top eco_patch -flatten; "
               f"abc {libraries} {exclusions}; opt_clean -purge; "
               f"stat; write_verilog -noattr {mapped}")
     result = subprocess.run(["yosys", "-q", "-l", os.path.join(session.work, "patch_yosys.log"), "-p", script],
@@ -492,7 +494,8 @@ def build(session, change, edit):
             print(f"eco_patch.py: {identifier}: {source[0]} {source[1] if source[0] == 'logic' else source[2]}")
         kind = source[0]
         if kind == "logic":
-            body.append(f"    wire {identifier} = {source[1]};")
+            # kept as a net of its own, so that mapping does not fold it into a late path and a later change finds it
+            body.append(f"    (* keep *) wire {identifier} = {source[1]};")
         elif kind == "probe":
             matches = roots(session, found.get(source[1:], []))
             if not matches:
@@ -527,29 +530,42 @@ def build(session, change, edit):
     # Outputs: replacements of database nets, flop D pins and new flops' D pins
     outputs = []
     targets = []
+    last_gates = []
     for target, expression in spec["replace"]:
         matches = roots(session, found.get(tuple(target.split(":", 1)), []))
         if not matches:
             raise SystemExit(f"eco_patch.py: no net of the database carries {target}")
         for net, inverted in matches:
-            label = f"out_{len(outputs)}"
-            outputs.append((label, f"{'~' if inverted else ''}({expression})"))
+            label = f"out_{len(targets)}"
             targets.append((label, "net", net))
+            # ("force_or_allow", force, allow) is force | (allow & net), as one gate whose late input is the
+            # database net as it is: AO21, or OA21 with force and allow inverted where the net carries the
+            # complement. Mapping would not know which input is late.
+            if isinstance(expression, tuple) and expression[0] == "force_or_allow":
+                force, allow = expression[1:]
+                if inverted:
+                    cell, force, allow = "OA21x2_ASAP7_75t_L", f"~({force})", f"~({allow})"
+                else:
+                    cell = "AO21x2_ASAP7_75t_L"
+                last_gates.append(f"    {cell} {label}_gate (.A1({allow}), .A2({port(net)}), .B({force}), "
+                                  f".Y({label}));")
+                continue
+            outputs.append((label, f"{'~' if inverted else ''}({expression})"))
     for instance, pin, expression in spec["pins"]:
-        label = f"out_{len(outputs)}"
+        label = f"out_{len(targets)}"
         outputs.append((label, expression))
         targets.append((label, "pin", (instance, pin)))
     for flop in spec["flops"]:
-        label = f"out_{len(outputs)}"
+        label = f"out_{len(targets)}"
         outputs.append((label, flop["d"]))
         targets.append((label, "flop", flop))
 
     header = [f"    input {name}," for name in ports.values()]
     header += [f"    input {flop['q']}_qn," for flop in spec["flops"]]
-    header += [f"    output {label}," for label, _ in outputs]
+    header += [f"    output {label}," for label, _, _ in targets]
     header[-1] = header[-1].rstrip(",")
     verilog = ["// Written by eco/eco_patch.py", "module eco_patch ("] + header + [");"]
-    verilog += flop_outputs + body + spec.get("declarations", []) + spec["logic"]
+    verilog += flop_outputs + body + spec.get("declarations", []) + spec["logic"] + last_gates
     verilog += [f"    assign {label} = {expression};" for label, expression in outputs]
     verilog += ["endmodule", ""]
     mapped = map_patch(session, "\n".join(verilog), session.patch_liberty, session.patch_dont_use)
@@ -564,7 +580,7 @@ def build(session, change, edit):
         edit.nets.append(q_net)
         flop_nets[flop["q"] + "_qn"] = q_net
         net_of[flop["q"] + "_qn"] = q_net
-    output_names = {label for label, _ in outputs}
+    output_names = {label for label, _, _ in targets}
 
     def mapped_net(name):
         name = mapped.resolve(name)
