@@ -6,7 +6,7 @@ include eco/eco.mk
 PYTHON := /usr/bin/python3
 
 .PHONY: test ci lock function unit model-tests xcheck model early signoff signoff-run own-checks power-sources \
-	b0-signoff b0-own-checks
+	b0-signoff b0-own-checks b0-equiv
 
 test: ci
 
@@ -90,4 +90,16 @@ b0-own-checks: $(B0_OUT)/final.odb
 	scripts/xcheck.sh --rtl $(B0_DIR)/rtl --out build/xcheck/b0_rtl || status=1; \
 	scripts/xcheck.sh --netlist $(B0_OUT)/final.v --out build/xcheck/b0_netlist || status=1; \
 	scripts/scan_shift.sh $(B0_OUT)/final.odb || status=1; \
+	$(MAKE) --no-print-directory b0-equiv || status=1; \
 	exit $$status
+
+# The final B0 netlist against the synthesis of the patched RTL, by the patch
+# script's own proof, whose structural keys see through XOR trees of different
+# shape. The A0 netlist must fail the same proof against the synthesis of
+# change 1, which has the same registers.
+B0_PROOF = python3 eco/eco_patch.py --check --ignore 'scan_out*' \
+	$(foreach pattern,$(B0_LIBERTY),$(if $(findstring fakeregfile,$(pattern)),--macro-liberty,--liberty) '$(pattern)')
+b0-equiv: $(B0_OUT)/final.odb
+	mkdir -p build/b0_equiv/final build/b0_equiv/a0
+	$(B0_PROOF) --old $(B0_OUT)/final.v --new $(B0_OUT)/synth.v --work build/b0_equiv/final
+	! $(B0_PROOF) --old $(OUT)/final.v --new $(B0_WORK)/synth1.v --work build/b0_equiv/a0
