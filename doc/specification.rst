@@ -955,12 +955,15 @@ The last setup misses on the routed database are closed by threshold swaps.
 An SL cell has the same abstract as its R and L twins except for the implant
 layers, so a swap keeps every wire. The routed-database stage swaps the
 cells on each path that misses setup by less than 5 ps at SS, and the driver
-of each pin over its slew limit or of each clock pin over 58 ps at TT. A
-swapped cell on a path with less than 2 ps of hold at FF is put back. On the
+of each pin over its slew limit or of each clock pin over 58 ps at TT. The
+paths to the tracker's entry gate enables are worked to 60 ps instead of
+5 ps, because late change 1 adds a gate to them after the database is frozen.
+A swapped cell on a path with less than 2 ps of hold at FF is put back. On the
 build of ``1447b11`` this took 205 cells (0.4%) from -50.0 ps to +5.0 ps.
-A net that still misses its slew limit with an SL driver gets a repeater
-halfway to its failing loads, and the stage then routes every signal wire
-again along the stored guides.
+A net that still misses a 290 ps slew target with an SL driver gets a
+repeater halfway to its failing loads, and the stage then routes every signal
+wire again along the stored guides. The target leaves 30 ps under the 320 ps
+limit, because the new route moves a net's slew by a few ps either way.
 
 Late changes
 ------------
@@ -971,8 +974,8 @@ database, each proved equivalent to patched RTL. Each adds or moves at most
 flops join existing clock leaves and scan chains. Routing only the changed
 nets stops with DRT-1231 on untouched scan-enable pins of the A0 database, so
 the B0 route keeps every cell and guide of A0 and routes every signal wire
-again. The threshold swap of the A0 routed-database stage then runs on the
-B0 wires, with the clock gates left as A0 has them.
+again. The A0 routed-database stage then runs on the B0 wires (swap,
+repeaters and a second route), with the clock tree left as A0 has it.
 
 Late change 1 edits only the three decision points and the two threshold
 compares of cycle 1. A request is escalated at 4 bounces instead of 8. At
@@ -981,6 +984,16 @@ whatever the stamps. Between two escalated or two plain requests the older
 stamp wins, and the tie rules of A0 stand. The reservation, the arbiter's
 priority and ``CNT_ESCALATED`` follow the new threshold through the escalated
 bit.
+
+In the netlist the A0 admission of a lookup that hits an entry is left as it
+is, and the change meets it at one gate. The lookup's escalated bit and the
+hit entry's escalated bit settle early, so they form a force term (lookup
+escalated, entry plain) and an allow term (lookup escalated or entry plain),
+and the new admission is force OR (allow AND A0 admission), one AO21 (or an
+OA21 where the database carries the admission inverted). The hit entry's
+escalated bit is an OR over the hits, built beside the A0 compare from one
+AND gate a hit. The CW against CCW decision has the same form with the two
+lookups' escalated bits.
 
 Late change 2 counts escalated wins. An escalated win is a lookup whose
 request is escalated and which beats a request that is not escalated at one
@@ -991,8 +1004,10 @@ the decision logic register the events of the two lookups, so the loop's last
 gates only gain a flop load.
 ``u_csr`` adds 0, 1 or 2 a cycle from them into an 8-bit count that saturates
 at 255, and sets a sticky flag at the first event. That is eleven flops in all
-(two event flops, eight count bits and the flag), placed on clock leaves whose
-measured slew leaves room. The register file answers at one more address.
+(two event flops, eight count bits and the flag). Each is placed beside the
+nearest flop of a shortest scan chain, goes ahead of it in the chain and
+takes its clock leaf, so the scan hop into it keeps the skew and the hold
+cells of the hop into that flop, and no leaf takes more than two of them. The register file answers at one more address.
 
 .. list-table::
    :header-rows: 1
