@@ -6,7 +6,7 @@ include eco/eco.mk
 PYTHON := /usr/bin/python3
 
 .PHONY: test ci lock function unit model-tests xcheck model early signoff signoff-run own-checks power-sources \
-	b0-signoff b0-own-checks b0-equiv
+	b0-signoff b0-own-checks b0-equiv power-sources-check
 
 test: ci
 
@@ -44,6 +44,16 @@ power-sources: $(OUT)/floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
 		CHECK_ODB=$(CURDIR)/$(OUT)/floorplan.odb SOURCES_FILE=$(CURDIR)/signoff/power_sources.toml
 
+# The committed feed points must be those of the floorplan as built; a copy
+# with one point moved must fail the comparison.
+power-sources-check: $(OUT)/floorplan.odb
+	mkdir -p build/power_sources
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources_check \
+		CHECK_ODB=$(CURDIR)/$(OUT)/floorplan.odb SOURCES_FILE=$(CURDIR)/build/power_sources/built.toml
+	sed '0,/"M9", [0-9.]*,/s//"M9", 0.000,/' signoff/power_sources.toml > build/power_sources/moved.toml
+	! cmp -s build/power_sources/built.toml build/power_sources/moved.toml
+	cmp build/power_sources/built.toml signoff/power_sources.toml
+
 # Full sign-off of the final database, then the project's own checks. Every
 # part runs, and the target fails at the end if any part failed.
 signoff: $(OUT)/final.odb
@@ -61,6 +71,7 @@ signoff-run: $(OUT)/final.odb
 
 own-checks: $(OUT)/final.odb
 	status=0; \
+	$(MAKE) --no-print-directory power-sources-check || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(OUT)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree CHECK_ODB=$(OUT)/final.odb CHECK_SPEF=$(OUT)/final.spef || status=1; \
 	$(CLOCK_TARGETS) tests/run_clock_tree_cases.sh || status=1; \
