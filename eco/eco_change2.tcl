@@ -35,6 +35,15 @@ eco_seed_locations
 
 set block [ord::get_db_block]
 
+# A flop whose leaf is free-running and has room for another new flop
+proc leaf_free {inst leaves_taken} {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves_taken [$leaf getName]] && [dict get $leaves_taken [$leaf getName]] >= 2} {
+        return 0
+    }
+    return [free_clk_leaf $leaf]
+}
+
 # Chains as built, traced from scan_in through buffers and lockup latches. A flop's output can also feed
 # functional buffers, so only a path that reaches a scan input counts.
 proc scan_successor {net depth} {
@@ -118,29 +127,56 @@ foreach entry $eco_new_flops {
         error "eco: [$flop getName] is clocked by $clock, not by clk"
     }
 
-    # Scan and clock together: the new flop is placed beside the nearest flop of a shortest chain, goes ahead
-    # of it in the chain and takes its leaf. The scan hop into the new flop then keeps the clock skew, and any
-    # hold cells, that the hop into that flop had in A0. A leaf takes two new flops at most, to keep its slew.
+    # Scan and clock together: the new flop is placed beside the nearest flop of a shortest chain that sits on
+    # a free-running leaf, goes ahead of it in the chain and takes its leaf. The scan hop into the new flop then
+    # keeps the clock skew, and any hold cells, that the hop into that flop had in A0. A leaf takes two new flops
+    # at most, to keep its slew.
     set fewest [tcl::mathfunc::min {*}[dict values $counts]]
     set best ""
     set best_distance 0
+    set nearest ""
+    set nearest_distance 0
     dict for {inst chain} $chain_of {
         if {[dict get $counts $chain] > $fewest} continue
         if {[dict exists $register_ring [$inst getName]]} continue
         set d [distance $flop $inst]
+        if {$nearest eq "" || $d < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $d
+        }
         if {$best ne "" && $d >= $best_distance} continue
-        set leaf [[$inst findITerm CLK] getNet]
-        if {([dict exists $leaves_taken [$leaf getName]] && [dict get $leaves_taken [$leaf getName]] >= 2)
-            || ![free_clk_leaf $leaf]} continue
+        if {![leaf_free $inst $leaves_taken]} continue
         set best $inst
         set best_distance $d
     }
-    if {$best eq ""} {
+    if {$nearest eq ""} {
         error "eco: no chain takes [$flop getName]"
     }
-    set leaf [[$best findITerm CLK] getNet]
+    set leaf_flop $best
+
+    # Where no flop of the shortest chains has a free-running leaf, the new flop goes ahead of the nearest of
+    # them and takes the leaf of the nearest flop elsewhere. Its scan hop then crosses leaves, and the B0
+    # routed-database stage pads it if it misses hold.
+    if {$best eq ""} {
+        set best $nearest
+        set best_distance $nearest_distance
+        set leaf_distance 0
+        dict for {inst chain} $chain_of {
+            if {[dict exists $register_ring [$inst getName]]} continue
+            set d [distance $flop $inst]
+            if {$leaf_flop ne "" && $d >= $leaf_distance} continue
+            if {![leaf_free $inst $leaves_taken]} continue
+            set leaf_flop $inst
+            set leaf_distance $d
+        }
+        if {$leaf_flop eq ""} {
+            error "eco: no free-running clk leaf for [$flop getName]"
+        }
+        puts "eco: [$flop getName] takes the leaf of [$leaf_flop getName], no flop of a shortest chain has one"
+    }
+    set leaf [[$leaf_flop findITerm CLK] getNet]
     dict incr leaves_taken [$leaf getName]
-    $flop setLocation {*}[$best getLocation]
+    $flop setLocation {*}[$leaf_flop getLocation]
     $flop setPlacementStatus PLACED
     dict set ::eco_fixed_seeds $flop 1
     lappend leaves_before $leaf

@@ -56,6 +56,7 @@ proc report_scenes {label} {
     report_check_types -max_slew -max_capacitance -violators -format slack_only -max_count 10
 }
 report_scenes "routed"
+set ::eco_routed_hold [sta::worst_slack_cmd min]
 
 # Threshold-voltage swap
 proc vt_pass {spef odb} {
@@ -161,6 +162,17 @@ if {$mode eq "slew"} {
     puts "eco: slew: [slew_buffers BUFx6f_ASAP7_75t_SL] repeaters added"
     set pins $::env(RESULTS_DIR)/5_4_eco_clock_drivers_swapped.txt.pins
     puts "eco: clock slew: [clock_buffers $pins BUFx12f_ASAP7_75t_SL] repeaters added"
+
+    # With HOP_ECO_HOLD=1, hold misses on the extracted wires get delay cells at
+    # their own pins, as after the clock tree. A0 meets hold as routed, and the
+    # placement estimate of the new nets reads a few ps of false misses, so
+    # only a database that misses hold as routed is repaired.
+    if {[vt_setting HOP_ECO_HOLD 0] && $::eco_routed_hold < 0} {
+        set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+        unset_dont_use $delay_cells
+        repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -skip_pin_swap
+        set_dont_use $delay_cells
+    }
 } else {
     repair_design
     repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
