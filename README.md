@@ -17,24 +17,14 @@ and the tracker, lookup and register regions (orange outlines).
 
 ## Status
 
-The design is **not signed off**. The A0 database was built from a clean
-rebuild of commit `1447b11` up to detailed routing, and its routed-database
-stage and final database with the scripts of commit `aa9b843` (run record
-`runs/28_threshold_swap.rst`). A clean `make signoff` at `aa9b843` or later
-rebuilds exactly that flow. The full `signoff` run of this database, with the
-views and pending list of commit `8285bcf`, ends **SIGNOFF OPEN**: 26 checks
-pass, and only ir and electrical are open, each miss listed in
-`signoff/pending`. Its figures are recorded in `runs/signoff.csv`.
-
-The commit that follows this A0 changes the flow for the two open items, so a
-clean `make signoff` from it builds a new A0 that the table does not yet
-describe. The power grid has sixteen M5 straps over each macro, 2 um M8
-straps one pair every 6 um over M6 straps at the same pitch, and 2 um M9
-straps (run record 27 and its M6 and M8 variant). Sign-off now feeds each M9
-strap under a bump every 2 um along the overlap, as the bump's pad meets it,
-instead of at one point in the middle. The routed-database stage puts
-repeaters on nets over 290 ps, so that routing every wire again leaves
-margin under the 320 ps limit.
+**A0 is signed off.** The clean rebuild of commit `8c05b8a` (flow identical
+up to `d728cbc`: new power grid, feed points along each bump, 290 ps repeater
+target, entry gate enables worked to 60 ps) ends **SIGNOFF PASS** in its full
+`signoff` run with `--record` (28 checks pass, 6 not applicable), with the
+views of commit `42e5fbf` and an empty pending list. Its figures are in
+`runs/signoff.csv`. The table below still gives the figures of the build
+before, of `1447b11`, until the run record of this build lands. The
+project's own checks and B0 are being run on this database.
 
 | Target | Specification | Measured, A0 (build of `1447b11`) | Build of `8c976d8` | First pass (`ee312e5`) | Source |
 |---|---|---|---|---|---|
