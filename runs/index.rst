@@ -256,3 +256,11 @@ and macro area from the LEF outlines.
      - 0
      - 0 router violations
      - 
+   * - :doc:`30_grid_and_margins`
+     - A0 sign-off, SIGNOFF PASS (new power grid, feed points along each bump, 290 ps repeaters, 60 ps on the entry gate enables)
+     - +49.6
+     - 0
+     - +1.0
+     - 0
+     - 0 router violations, no judged DRC class
+     - 8,348
