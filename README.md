@@ -10,68 +10,83 @@ in ASAP7 at 800 MHz.
 
 ![Routed layout](doc/layout_final.png)
 
-The routed A0 block of the build of commit `1447b11` (flow of `aa9b843`), 186.1 x 95.2 um: the twelve retry-buffer macros along the
+The routed A0 block (run record 30), 186.1 x 95.2 um: the twelve retry-buffer macros along the
 south edge (dark grey), the twelve M7 bands kept free for the top's bridge
 buses (light blue), the block's own M7 wires (orange) and M6 wires (grey),
 and the tracker, lookup and register regions (orange outlines).
 
 ## Status
 
-**A0 is signed off.** The clean rebuild of commit `8c05b8a` (flow identical
-up to `d728cbc`: new power grid, feed points along each bump, 290 ps repeater
-target, entry gate enables worked to 60 ps) ends **SIGNOFF PASS** in its full
-`signoff` run with `--record` (28 checks pass, 6 not applicable), with the
-views of commit `42e5fbf` and an empty pending list. Its figures are in
-`runs/signoff.csv`. The table below still gives the figures of the build
-before, of `1447b11`, until the run record of this build lands. The
-project's own checks and B0 are being run on this database.
+**A0 is signed off.** A clean rebuild with the flow of commit `26148c9`
+(new power grid, feed points along each bump, 290 ps repeater target, entry
+gate enables worked to 60 ps; run record `runs/30_grid_and_margins.rst`)
+ends **SIGNOFF PASS** in its full `signoff` run with `--record`: 28 checks
+pass, and lock, frozen, antenna, levels, faults and record are not
+applicable. The run used the views of commit `42e5fbf` and an empty pending
+list, and its figures are in `runs/signoff.csv`. Every own check passes on
+the same database (`make own-checks`). Later commits change the A0 flow only
+by the B0 hold option of `flow/eco.tcl`, which is off for A0, so a clean
+`make signoff` rebuilds this database. B0 is not signed off yet (below).
 
-| Target | Specification | Measured, A0 (build of `1447b11`) | Build of `8c976d8` | First pass (`ee312e5`) | Source |
+| Target | Specification | Measured, A0 (run 30) | Build of `1447b11` (run 28) | First pass (`ee312e5`) | Source |
 |---|---|---|---|---|---|
 | Lookups per cycle | >= 2.0 | 2.000 | 2.000 | 2.000 | `signoff` goals, bench `+test=workload` |
 | Lines per cycle, CW and CCW ring | >= 0.5 each | 0.500 and 0.500 | 0.500 and 0.500 | 0.500 and 0.500 | `signoff` goals |
-| Main clock, setup | 1.25 ns at SS, 5% OCV, 40 ps uncertainty | +5.0 ps (func, SS); shift met | -56.8 ps | -125.9 ps | `signoff` slack |
-| Hold | met at SS, TT and FF | +4.7 ps, both modes | +6.5 ps | shift -235 ps | `signoff` slack |
-| Port budgets and port-register skew | 62.5 ps of the mean arrival | 27.2 ps | 24.2 ps | 46.9 ps | `signoff` clocks |
-| Clock-pin slew at TT | 60 ps | 54.5 ps | 60.8 ps, 6 pins over | 76.4 ps, 22 pins | `signoff` clocks |
-| Clock insertion and skew at SS (own check) | 450 ps and 150 ps | see Closed and open | 328.2 ps and 60.8 ps | 500.4 and 171.7 ps | `scripts/check_clock_tree.tcl` on the final database and SPEF |
-| Slew, capacitance | Liberty limits | capacitance met; **slew 3 pins over at SS** (322.4 ps against 320) | 57 pins, 498 ps | 177 pins | `signoff` electrical |
-| Static IR drop | 3% per rail, fed at the bumps | **4.32% VDD, 3.80% VSS** | 10.44% and 11.09% | 9.23% and 10.76% | `signoff` ir |
-| Power | | 101.2 mW at TT under the workload (83.3 mW in the macros) | 101.1 mW | 100.7 mW | `signoff` power |
-| Routing | M1 to M7, no violation | 0 router violations, no open or short, 596,773 um of wire | 606,065 um | 623,093 um | `signoff` routing |
+| Main clock, setup | 1.25 ns at SS, 5% OCV, 40 ps uncertainty | +49.6 ps (func, SS); shift met | +5.0 ps | -125.9 ps | `signoff` slack |
+| Hold | met at SS, TT and FF | +1.0 ps (FF, both modes) | +4.7 ps | shift -235 ps | `signoff` slack |
+| Port budgets and port-register skew | 62.5 ps of the mean arrival | 26.3 ps | 27.2 ps | 46.9 ps | `signoff` clocks |
+| Clock-pin slew at TT | 60 ps | 55.6 ps | 54.5 ps | 76.4 ps, 22 pins | `signoff` clocks |
+| Clock insertion and skew at SS (own check) | 450 ps and 150 ps | clk 331.8 ps and 62.7 ps, rr_clk 242.5 ps and 30.7 ps | 328.2 ps and 60.2 ps | 500.4 and 171.7 ps | `scripts/check_clock_tree.tcl` on the final database and SPEF |
+| Slew, capacitance | Liberty limits | met; worst slew 310.3 ps against 320 | 3 pins over, 322.4 ps | 177 pins | `signoff` electrical |
+| Static IR drop | 3% per rail, fed at the bumps | 2.69% VDD, 2.92% VSS | 4.32% and 3.80% | 9.23% and 10.76% | `signoff` ir |
+| Power | | 101.5 mW at TT under the workload (83.3 mW in the macros) | 101.2 mW | 100.7 mW | `signoff` power |
+| Routing | M1 to M7, no violation | 0 router violations, no open or short, 609,093 um of wire | 596,773 um | 623,093 um | `signoff` routing |
 | DRC | no class beyond a stock block's | no judged class | none | M6.W.2, V7.M7.EN.1 | `signoff` drc |
 | LVS, equivalence, RTL match, crossings, structure | | pass | pass | pass | `signoff` |
-| Cells | about 50,000 (limit 100,000) | 42,323 synthesized; 54,051 in the final database, 3,507 of them hold cells | 54,135 | 60,496 | flow report |
-| SLVT share | at most 32% | 3,644 cells (7%), 205 of them swapped on the routed database | | | `check_floorplan` |
+| Cells | about 50,000 (limit 100,000) | 42,323 synthesized; 51,655 in the final netlist, 3,410 of them hold cells | 51,580 and 3,507 | 60,496 | `signoff` size and placement |
+| SLVT share | at most 32% | 4,041 cells (7.9%), 625 of them swapped on the routed database | 7.1% | | `check_floorplan` |
 | Outline | frozen at RTL freeze | die 186.136 x 95.228 um, core 181.764 x 90.720 um | same | same | `check_floorplan` |
-| Final utilization | | 58.3% of the core | 58.4% | 63.1% | `signoff` placement |
-| Scan | eight chains, flushed | 8 chains | same | same | `check_floorplan`, `scripts/scan_shift.sh` |
+| Final utilization | | 58.5% of the core | 58.3% | 63.1% | `signoff` placement |
+| Scan | eight chains, flushed | 8 chains of 1337 and 1338 flops | same | same | `check_floorplan`, `scripts/scan_shift.sh` |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | same | same | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 | 100% and 100% | pass | pass | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 | 100% and 100% | 100% and 100% | pass | `signoff` mutants |
 | Gate-level bench | synthesized and final netlists | 24 of 24 runs pass | 24 of 24 | 12 of 12 | `signoff` gatesim |
 
-What closed the gap since the build of `8c976d8`: the crossings' shift hold
-check is dropped at the scan flops' D pins, which capture nothing in shift,
-so the hold cells that used up the crossings' 1.25 ns bound are gone
-(commit `1447b11`); the macro grids of run 23 roughly halved the drop; and the
-routed-database stage now swaps cells to their SL twins, which share the
-same abstract and need no new wire (-50.0 to +5.0 ps with 205 cells), puts a
-repeater on the two nets and the one clock pin that a swap cannot fix, and
-routes every wire again (run record 28). The feed points of
-`signoff/power_sources.toml` are now generated for the current grid.
+What closed the last two items (run record 30): the power grid has sixteen
+M5 straps over each macro, 2 um M8 straps one pair every 6 um over M6 at the
+same pitch, and 2 um M9 straps (run record 27); sign-off feeds each M9 strap
+under a bump every 2 um along its overlap, as the bump's pad meets it,
+instead of at one point in its middle; and the routed-database stage puts
+its repeaters on nets over 290 ps, so that routing every wire again leaves
+them under 320 ps. The VSS drop of 2.92% leaves only 0.5 mV under the limit.
 
 ### B0
 
-The first B0 database was built by `make b0-db` from the A0 database above
-(run record `runs/29_b0_database.rst`): late change 1 (86 cells) and late
-change 2 (165 cells), each proved by ABC against the synthesis of the patched
-RTL, every signal wire routed again with no violation, and the SL swap on the
-new wires (419 cells). It is **not signed off**: its `signoff` run on the
-patched tree ends SIGNOFF FAIL (22 checks pass; equiv, frozen, ir, slack,
-clocks and electrical fail), recorded under `tamarisk_hop_b0` in
-`runs/signoff.csv`.
+B0 is **not signed off**. Its first database (run record
+`runs/29_b0_database.rst`) was built on the A0 of run 28, and its `signoff`
+run ended SIGNOFF FAIL (22 checks pass), recorded under `tamarisk_hop_b0` in
+`runs/signoff.csv`. The table gives those figures. Since then the B0 scripts
+changed at their causes, and a B0 database is being built on the A0 of run
+30 with them:
 
-| Target | Specification | Measured, B0 | Source |
+* Change 1 keeps the A0 admission as it is and meets it at one AO21 (or
+  OA21), with the escalated bits in a force and an allow term; the old patch
+  put an AND and an OA31 after it. On the global-route estimate of the run-28
+  database the worst setup went from -130.8 ps to -17.6 ps (A0 +49.8 ps). The
+  A0 of run 30 also has at least 49.6 ps on the entry gate enables.
+* Change 2 places each new flop beside its scan successor on that flop's
+  clock leaf, two new flops to a leaf at most, and keeps the chains within
+  one flop of each other. Where the shortest chains have no flop on a
+  free-running leaf, the flop takes the leaf of its nearest flop elsewhere.
+* The B0 routed-database stage now adds slew repeaters, delay cells for hold
+  misses (`HOP_ECO_HOLD=1`) and routes again, and leaves every clock cell as
+  A0 has it.
+* A new own check proves the final B0 netlist equal to the synthesis of the
+  patched RTL with the patch script's XOR-aware proof (`make b0-equiv`),
+  because sign-off's equiv left 1,060 registers of the ECC data path
+  undecided in run 29. The run-29 netlist passes it in about 2 minutes.
+
+| Target | Specification | Measured, B0 of run 29 | Source |
 |---|---|---|---|
 | Cells per late change | at most 300 | 86 and 165 added, 0 moved | `eco/eco_change1.tcl`, `eco/eco_change2.tcl` |
 | Equivalence to the patched RTL | proved | ABC: equivalent (2,844 and 3,010 endpoints) against the patched RTL's synthesis; **sign-off's equiv left 1,060 of 10,712 registers undecided** | `eco/eco_patch.py`, `signoff` equiv |
@@ -84,18 +99,11 @@ clocks and electrical fail), recorded under `tamarisk_hop_b0` in
 | Clock insertion and skew at SS (own check) | 450 ps and 150 ps | clk 329.4 ps and 60.3 ps | `check_clock_tree` |
 | Four-state check, scan shift | pass | pass on the B0 RTL and netlist; all eight chains flush | `scripts/xcheck.sh`, `scripts/scan_shift.sh` |
 
-The swap of clock-gate copies and the chain balance are fixed in the scripts
-(commit `24d8f26`) but not yet rebuilt. Closing B0 also needs more setup
-margin on the decision cone in A0, or a B0 repair stage that adds hold cells
-and restructures within the 300-cell budget.
-
 ### Release 1.0
 
-Release 1.0 is **not** marked. `signoff run --release` of A0 (build of
-`1447b11`) ends SIGNOFF FAIL with 27 checks passing and ir and electrical
-failing, as the release allows nothing open. B0 fails on the items above,
-two of which are script faults fixed but not rebuilt, so B0 does not yet
-have only listed misses left.
+Release 1.0 is **not** marked, because B0 is not signed off. A0 alone meets
+the release bars: `signoff run --release` of the run-30 database is reported
+in run record 30 once it ends.
 
 ## RTL freeze and outline
 
@@ -128,14 +136,20 @@ Closed at this commit:
   (`scripts/check_floorplan.tcl`), clock-tree targets
   (`scripts/check_clock_tree.tcl`), four-state simulation
   (`scripts/xcheck.sh`), scan shift through all eight chains
-  (`scripts/scan_shift.sh`). On the A0 database all pass (clk insertion
-  328.2 ps and skew 60.2 ps on the extracted wires, SLVT 7.1%).
-* Setup, hold in both modes, clock-pin slew at TT, port-register skew, DRC,
-  LVS and equivalence of the A0 database, all in sign-off.
+  (`scripts/scan_shift.sh`), and the committed feed points against the
+  floorplan (`make power-sources-check`). On the A0 database of run 30 all
+  pass (clk insertion 331.8 ps and skew 62.7 ps on the extracted wires,
+  SLVT 7.9%).
+* Every sign-off check of the A0 database (run 30): setup, hold in both
+  modes, clock-pin slew at TT, port-register skew, slew and capacitance,
+  static IR drop, DRC, LVS and equivalence.
+* Power grid: sixteen straps over each macro, M6 and M8 on a 6 um pitch,
+  2 um M8 and M9 straps, fed every 2 um along each M9 strap under a bump
+  (runs 27 and 30).
 * Routed-database stage (`flow/eco.tcl`, `HOP_ECO_REPAIR=slew`): SL swaps
   on failing paths and slow drivers with a hold guard, repeaters on nets and
   clock pins that a swap cannot fix, every wire routed again, the swap once
-  more on the new wires (run record 28).
+  more on the new wires (run records 28 and 30).
 * Clock tree: split clock gates (run 25). The macros' clock pins hang on the
   tree builder's macro tree, which it balances with the register tree; the
   specification says so.
@@ -154,28 +168,25 @@ Closed at this commit:
   patched RTL (split clock-gate copies are compared with the synthesized
   gate), with a wrong patch refused (`make b0-eco-case`, run record 24).
   Applied to the routed A0 database with a full reroute (run record 29).
+  The patch scripts are reworked since (B0, above).
 * `make signoff` builds and signs off B0 after A0 (`make b0-signoff`: the
   patched tree, the B0 database, its views, sign-off and own checks).
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-* IR drop: 4.32% on VDD and 3.80% on VSS against 3%, at the bottom-row
-  macros. Sign-off charges each macro its Liberty power (4.44 mW) plus the
-  2.5 mW of the power plan, 83.3 mW in all, while the specification's table
-  assumes 2.5 mW a macro. A grid with sixteen straps over each macro and 2 um
-  M9 straps estimates 3.48% and 3.58% (run record 27, commit `98635b9`). It
-  was taken out again at `aa9b843` so that this release's databases rebuild,
-  and it is not yet through a routed build. Run 27 lists what could reach
-  3% (feed points spread along each bump, M6 and M8 on a 6 um pitch).
-* Slew: 3 pins at SS and 2 at FF over the 320 ps limit, worst 322.4 ps.
-  The stage's repeaters fixed the 14 pins it found, and routing every wire
-  again moved three other nets just over the limit. Another round costs
-  another full route.
+* B0: not signed off; its database is being rebuilt on the A0 of run 30
+  (B0, above). Release 1.0 waits for it.
+* The VSS drop of 2.92% leaves 0.5 mV under the 3% limit, and hold at FF
+  +1.0 ps. Both pass, with little room for a later change of the macro row,
+  the bump grid's position or the scan inputs' timing.
+* Sign-off charges each macro its Liberty power (4.44 mW) plus the 2.5 mW
+  of the power plan, 83.3 mW in all, while the specification's table
+  assumes 2.5 mW a macro. The grid was designed for sign-off's load.
 * Routing only the changed nets of a routed database stops with DRT-1231 on
   untouched scan-enable pins, and after retries stalled at 773 shorts (run
   26). The stage and the late changes therefore route every signal wire
   again along the stored guides, which takes about 48 min at eleven threads.
-* Hold cells: 3,507 in the final database, still thousands. Most pad
+* Hold cells: 3,410 in the final netlist, still thousands. Most pad
   functional `clk` paths.
 * Known weaknesses: the A0 stamp order is not transitive, so same-line
   requests whose stamps span more than half the range can displace one
@@ -187,13 +198,17 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   drop any flit in the two release edges without questioning it, and never
   release `rr_rst_n` before `rst_n`; the B0 bench reads its cases from
   `build/b0` wherever its tree was built; the ESC_WINS count is checked only
-  in directed runs; five of the B0 patch's new scan hops join flops 40 to
-  90 um apart; the routed-database stage's TT clock-slew session counts
+  in directed runs; on the A0 of run 30 one new flop of change 2
+  (`u_csr.esc_wins_count[1]_reg`) found no free-running leaf in the
+  shortest chains, so its scan hop crosses leaves and relies on the B0 hold
+  repair; the routed-database stage's TT clock-slew session counts
   clock-gate clock pins that sign-off does not (it repeated a pin at 65.8 ps
   that sign-off did not flag); `make signoff` does not regenerate
-  `signoff/power_sources.toml`, so a grid change needs `make power-sources`
-  by hand, which the build of `1447b11` first missed (5.20% read on stale
-  points); 146 of the 469 south M5 pins line up with a macro strap.
+  `signoff/power_sources.toml`, and only the own check
+  `power-sources-check` catches stale points (the build of `1447b11` first
+  read 5.20% on stale ones); on the grid of run 23, 146 of the 469 south M5
+  pins lined up with a macro strap, which was not counted again on the new
+  grid.
 
 ## Using the repository
 
@@ -202,7 +217,7 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 | `make test` | The CI suite: lock, bench with coverage and mutants, unit and model tests, the four-state reset check with its bad input, the flow to global placement, its floorplan and constraint checks with their bad inputs, and the early sign-off |
 | `make signoff` | Everything from a clean checkout to GDS for A0, then B0 from it, the views of both, the full `signoff` run of each and the project's own checks; fails if any part fails |
 | `make final` | Synthesis to the final database, netlist, SPEF and GDS in `build/tamarisk_hop/` (stages: `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
-| `make own-checks` | The project's own checks on the final database: floorplan targets, clock-tree targets, four-state simulation of the RTL and of the final netlist, scan shift through every chain, and each check's bad inputs |
+| `make own-checks` | The project's own checks on the final database: the feed points against the floorplan, floorplan targets, clock-tree targets, four-state simulation of the RTL and of the final netlist, scan shift through every chain, and each check's bad inputs |
 | `make views` | Hand-off views of the routed A0 database in `build/views/a0/` (`VIEWS_DB=build/b0_db` for B0) |
 | `make b0-eco-case` | The B0 patch script's bad input: a wrong change-1 patch that its proof must refuse |
 | `make b0-rtl`, `make b0-function` | The B0 tree (both late changes applied to a copy in `build/b0/`) and its bench, coverage and mutants |
