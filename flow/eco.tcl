@@ -156,6 +156,24 @@ read_extracted $spef $scenes
 # and the repeaters work to a tighter limit than the Liberty's 320 ps.
 if {$mode eq "slew"} {
     set_max_transition [vt_setting HOP_ECO_SLEW_TARGET 290] [current_design]
+
+    # With HOP_ECO_SIZE set to a name pattern, the cells of that name (a late
+    # change's own gates, which were mapped without sizing) may take larger
+    # sizes on failing paths before the swap. Every other cell is held.
+    set size_pattern [vt_setting HOP_ECO_SIZE none]
+    if {$size_pattern ne "none"} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {![string match $size_pattern [$inst getName]]} {
+                lappend held [$inst getName]
+            }
+        }
+        set_dont_touch [get_cells $held]
+        repair_timing -setup -setup_margin 5 -sequence sizeup -skip_pin_swap -skip_gate_cloning \
+            -skip_buffering -skip_buffer_removal
+        unset_dont_touch [get_cells $held]
+        report_scenes "sized"
+    }
     vt_pass $spef 5_route.odb
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swapped.odb
     vt_check_tt 5_4_eco_swapped.odb 5_4_eco_clock_drivers_swapped.txt
