@@ -220,6 +220,8 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 | `make own-checks` | The project's own checks on the final database: the feed points against the floorplan, floorplan targets, clock-tree targets, four-state simulation of the RTL and of the final netlist, scan shift through every chain, and each check's bad inputs |
 | `make views` | Hand-off views of the routed A0 database in `build/views/a0/` (`VIEWS_DB=build/b0_db` for B0) |
 | `make b0-eco-case` | The B0 patch script's bad input: a wrong change-1 patch that its proof must refuse |
+| `make b0-equiv` | The final B0 netlist against the synthesis of the patched RTL by the patch script's proof, and the A0 netlist against change 1's synthesis, which must fail (part of the B0 own checks) |
+| `make power-sources-check` | The committed feed points against those generated from the floorplan, and a moved point, which must differ (part of `make own-checks`) |
 | `make b0-rtl`, `make b0-function` | The B0 tree (both late changes applied to a copy in `build/b0/`) and its bench, coverage and mutants |
 | `make b0-db`, `make b0-signoff` | The B0 database in `build/b0_db/` from the A0 final database, and its views, sign-off and own checks |
 | `make power-sources` | Writes the IR-drop feed points at the bump sites (`signoff/power_sources.toml`) from the floorplan |
