@@ -68,7 +68,8 @@ The full ``signoff`` run of the final database, with ``--record``, ended
 SIGNOFF PASS with 28 checks passing (lock, frozen, antenna, levels, faults
 and record not applicable). A first run ended FAIL only because the pending
 rows of ir and slew had nothing left to cover; they were removed and the
-run repeated.
+run repeated. ``signoff run --release`` of the same database, which allows
+nothing open, ended SIGNOFF PASS with 29 checks passing.
 
 .. list-table:: Sign-off figures
    :header-rows: 1

@@ -102,8 +102,8 @@ changed at their causes, and a B0 database is being built on the A0 of run
 ### Release 1.0
 
 Release 1.0 is **not** marked, because B0 is not signed off. A0 alone meets
-the release bars: `signoff run --release` of the run-30 database is reported
-in run record 30 once it ends.
+the release bars: `signoff run --release` of the run-30 database ends
+SIGNOFF PASS with 29 checks passing (run record 30).
 
 ## RTL freeze and outline
 
