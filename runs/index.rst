@@ -264,3 +264,11 @@ and macro area from the LEF outlines.
      - 0
      - 0 router violations, no judged DRC class
      - 8,348
+   * - :doc:`31_b0_on_signed_off_a0`
+     - B0 on the A0 of run 30 (141 and 201 cells, sized patch gates, full reroutes, SL swap); sign-off fails on equiv only
+     - +14.9
+     - 0
+     - +1.7
+     - 0
+     - 0 router violations, no judged DRC class
+     - 8,384
