@@ -26,7 +26,8 @@ applicable. The run used the views of commit `42e5fbf` and an empty pending
 list, and its figures are in `runs/signoff.csv`. Every own check passes on
 the same database (`make own-checks`). Later commits change the A0 flow only
 by the B0 hold option of `flow/eco.tcl`, which is off for A0, so a clean
-`make signoff` rebuilds this database. B0 is not signed off yet (below).
+`make signoff` rebuilds this database. B0 fails only sign-off's equiv
+(below).
 
 | Target | Specification | Measured, A0 (run 30) | Build of `1447b11` (run 28) | First pass (`ee312e5`) | Source |
 |---|---|---|---|---|---|
@@ -62,42 +63,37 @@ them under 320 ps. The VSS drop of 2.92% leaves only 0.5 mV under the limit.
 
 ### B0
 
-B0 is **not signed off**. Its first database (run record
-`runs/29_b0_database.rst`) was built on the A0 of run 28, and its `signoff`
-run ended SIGNOFF FAIL (22 checks pass), recorded under `tamarisk_hop_b0` in
-`runs/signoff.csv`. The table gives those figures. Since then the B0 scripts
-changed at their causes, and a B0 database is being built on the A0 of run
-30 with them:
+B0 is **not signed off**. It was rebuilt on the A0 of run 30 with reworked
+patch scripts (run record `runs/31_b0_on_signed_off_a0.rst`). Its full
+`signoff` run with `--record` ends SIGNOFF FAIL with 28 checks passing and
+only equiv failing: ABC's proof stops at its conflict limit with 1,122 of
+10,711 registers undecided, nearly all on the ECC data path that the patches
+do not touch. That item stands in `signoff/pending` with a `tool:` reason,
+and the own check `make b0-equiv` stands in for it: it proves every endpoint
+of the final B0 netlist equal to the synthesis of the patched RTL. Sign-off
+has not been run again with the row, so no SIGNOFF OPEN verdict of B0 has
+been seen. Figures are in `runs/signoff.csv` under `tamarisk_hop_b0`.
 
-* Change 1 keeps the A0 admission as it is and meets it at one AO21 (or
-  OA21), with the escalated bits in a force and an allow term; the old patch
-  put an AND and an OA31 after it. On the global-route estimate of the run-28
-  database the worst setup went from -130.8 ps to -17.6 ps (A0 +49.8 ps). The
-  A0 of run 30 also has at least 49.6 ps on the entry gate enables.
-* Change 2 places each new flop beside its scan successor on that flop's
-  clock leaf, two new flops to a leaf at most, and keeps the chains within
-  one flop of each other. Where the shortest chains have no flop on a
-  free-running leaf, the flop takes the leaf of its nearest flop elsewhere.
-* The B0 routed-database stage now adds slew repeaters, delay cells for hold
-  misses (`HOP_ECO_HOLD=1`) and routes again, and leaves every clock cell as
-  A0 has it.
-* A new own check proves the final B0 netlist equal to the synthesis of the
-  patched RTL with the patch script's XOR-aware proof (`make b0-equiv`),
-  because sign-off's equiv left 1,060 registers of the ECC data path
-  undecided in run 29. The run-29 netlist passes it in about 2 minutes.
+| Target | Specification | Measured, B0 (run 31) | B0 of run 29 | Source |
+|---|---|---|---|---|
+| Cells per late change | at most 300 added or moved | 141 and 201 added (plus 8 repeaters of the B0 stage), no A0 cell moved | 86 and 165 | `eco/eco_change1.tcl`, `eco/eco_change2.tcl`, `signoff` frozen |
+| Equivalence to the patched RTL | proved | own proof: equal; **sign-off's equiv: 1,122 registers undecided** | 1,060 undecided | `make b0-equiv`, `signoff` equiv |
+| Setup at SS | met | +14.9 ps | -102.2 ps | `signoff` slack |
+| Hold | met | +1.7 ps | -28.9 ps | `signoff` slack |
+| Slew, capacitance | Liberty limits | met | 35 pins over | `signoff` electrical |
+| Clock-pin slew at TT | 60 ps | met (56.6 ps in the flow's session) | 86.4 ps | `signoff` clocks |
+| Frozen start | ports, pins, outline, clock tree, grid layers kept | pass | 3 clock-gate copies changed | `signoff` frozen |
+| Static IR drop | 3% per rail | pass | as A0 | `signoff` ir |
+| RTL match, gatesim, bench, coverage, mutants on B0 | | pass | pass | `signoff` |
+| Own checks | | floorplan (chains 1338 and 1339), clock tree (clk 333.7 ps, skew 64.5 ps), four-state, scan shift, b0-equiv: pass | chains 1338 to 1340 | `make b0-own-checks` |
 
-| Target | Specification | Measured, B0 of run 29 | Source |
-|---|---|---|---|
-| Cells per late change | at most 300 | 86 and 165 added, 0 moved | `eco/eco_change1.tcl`, `eco/eco_change2.tcl` |
-| Equivalence to the patched RTL | proved | ABC: equivalent (2,844 and 3,010 endpoints) against the patched RTL's synthesis; **sign-off's equiv left 1,060 of 10,712 registers undecided** | `eco/eco_patch.py`, `signoff` equiv |
-| Setup at SS | met | **-102.2 ps**, 252 endpoints, -9.48 ns in all: tracker gate enables, where change 1 adds about 72 ps | `signoff` slack |
-| Hold | met | **-28.9 ps** at FF on the new scan hop into `u_csr.esc_wins_count[1]_reg` | `signoff` slack |
-| Slew | Liberty limits | **35 pins over at SS**, worst 401 ps | `signoff` electrical |
-| Clock-pin slew at TT | 60 ps | **86.4 ps**, 5 pins, at the new ESC_WINS flops | `signoff` clocks |
-| Frozen clock tree | kept | **3 clock-gate copies swapped to SL** by the B0 swap | `signoff` frozen |
-| Scan chains | within one flop | **1338 to 1340** (change 2 balanced the new flops, not the lengths) | `check_floorplan` |
-| Clock insertion and skew at SS (own check) | 450 ps and 150 ps | clk 329.4 ps and 60.3 ps | `check_clock_tree` |
-| Four-state check, scan shift | pass | pass on the B0 RTL and netlist; all eight chains flush | `scripts/xcheck.sh`, `scripts/scan_shift.sh` |
+What changed since run 29: change 1 meets the A0 admission at one AO21 or
+OA21 with the escalated bits in a force and an allow term (the old patch put
+two gates behind it); change 2 places each new flop beside its scan
+successor on that flop's leaf; the B0 stage sizes the changes' own gates up
+on failing paths (36 gates, -107.3 to -26.9 ps), then swaps, adds repeaters
+and routes again; and the A0 of run 30 works its entry gate enables to more
+margin.
 
 ### Release 1.0
 
@@ -174,8 +170,9 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
-* B0: not signed off; its database is being rebuilt on the A0 of run 30
-  (B0, above). Release 1.0 waits for it.
+* B0: not signed off. Sign-off's equiv leaves 1,122 registers undecided
+  (pending, `tool:`), the own proof stands in, and the run with the pending
+  row has not been made (B0, above). Release 1.0 waits for it.
 * The VSS drop of 2.92% leaves 0.5 mV under the 3% limit, and hold at FF
   +1.0 ps. Both pass, with little room for a later change of the macro row,
   the bump grid's position or the scan inputs' timing.
