@@ -25,7 +25,7 @@ pass, and lock, frozen, antenna, levels, faults and record are not
 applicable. The run used the views of commit `42e5fbf` and an empty pending
 list, and its figures are in `runs/signoff.csv`. Every own check passes on
 the same database (`make own-checks`). Later commits change the A0 flow only
-by the B0 hold option of `flow/eco.tcl`, which is off for A0, so a clean
+by the B0 hold and sizing options of `flow/eco.tcl`, which are off for A0, so a clean
 `make signoff` rebuilds this database. B0 fails only sign-off's equiv
 (below).
 
@@ -160,11 +160,11 @@ Closed at this commit:
   99.1%, mutants 30 of 30 and 20 of 20 on B0 (runs 18 and the ECC sweep);
   the starvation case fails on A0 and passes on B0.
 * B0 patches: both late changes as netlist patches on the A0 database's own
-  nets, 86 and 165 cells, each proved by ABC against the synthesis of the
+  nets, 141 and 201 cells in run 31, each proved by ABC against the synthesis of the
   patched RTL (split clock-gate copies are compared with the synthesized
   gate), with a wrong patch refused (`make b0-eco-case`, run record 24).
-  Applied to the routed A0 database with a full reroute (run record 29).
-  The patch scripts are reworked since (B0, above).
+  Applied to the routed A0 database with full reroutes (run records 29
+  and 31).
 * `make signoff` builds and signs off B0 after A0 (`make b0-signoff`: the
   patched tree, the B0 database, its views, sign-off and own checks).
 
