@@ -158,7 +158,11 @@ Closed at this commit:
 * B0 at RTL: both late changes as patches in `eco/` on a copy of the tree
   (`make b0-rtl`, `make b0-function`). Bench 16 of 16, coverage 99.8% and
   99.1%, mutants 30 of 30 and 20 of 20 on B0 (runs 18 and the ECC sweep);
-  the starvation case fails on A0 and passes on B0.
+  the starvation case fails on A0 and passes on B0. Every B0 run compares
+  `ESC_WINS` with the scoreboard's own count of escalated wins, and the
+  random run takes it to 255, clears it while wins come, and has cycles in
+  which both lookups win. A count that adds one for two wins, wraps, counts
+  CW alone or counts wins of the older stamp fails the random run.
 * B0 patches: both late changes as netlist patches on the A0 database's own
   nets, 141 and 201 cells in run 31, each proved by ABC against the synthesis of the
   patched RTL (split clock-gate copies are compared with the synthesized
@@ -214,8 +218,9 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   the lane-reset checks allow one edge of slack at the start of the clear and
   drop any flit in the two release edges without questioning it, and never
   release `rr_rst_n` before `rst_n`; the B0 bench reads its cases from
-  `build/b0` wherever its tree was built; the ESC_WINS count is checked only
-  in directed runs; on the A0 of run 30 one new flop of change 2
+  `build/b0` wherever its tree was built; the B0 workload run sees at most
+  one escalated win, so its ESC_WINS reads check little and the random run
+  carries that check; on the A0 of run 30 one new flop of change 2
   (`u_csr.esc_wins_count[1]_reg`) found no free-running leaf in the
   shortest chains, so its scan hop crosses leaves (it met hold as routed in
   run 31); the routed-database stage's TT clock-slew session counts
