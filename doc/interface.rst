@@ -422,6 +422,13 @@ more bounce and is escalated from 8 bounces, and an entry leaves this cycle
 once it reaches Issued, but the A0 rule gives no bound on the number of
 rounds.
 
+A write in Data can be displaced until its second beat is stored, so the
+time that a write holds its line, and the rate at which a contended line is
+served, fall as its data trails further behind the request. The ring rules
+put no upper bound on that distance. A write whose data never comes stays in
+Data and holds its line until a request that beats it arrives, or until
+``rst_n``.
+
 Slice arbiter
 -------------
 
@@ -659,7 +666,9 @@ database. Everything above holds for B0 except as follows.
 1. A request is escalated when its ``bounces`` is 4 or more. An escalated
    request beats a non-escalated one whatever their stamps, at all three
    decision points. Between two escalated or two non-escalated requests the
-   A0 rule, with its tie rules, still decides.
+   A0 rule, with its tie rules, still decides. Under heavy contention for one
+   line every request soon reaches 4 bounces, and the A0 rule alone then
+   orders them, so the limits given under Reservation hold for B0 too.
 2. Register 0x0C ``ESC_WINS`` (RW) holds in [7:0] the number of lookups in
    which an escalated request beat a non-escalated one only because it was
    escalated (its stamp was not older), saturating at 255, and in [8] a sticky

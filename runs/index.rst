@@ -280,3 +280,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 
+   * - :doc:`33_b0_bench_probes`
+     - B0 bench compares ESC_WINS with the scoreboard's count in every run; hot-line probe stalls on a bench fault, not the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

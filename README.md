@@ -220,7 +220,13 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   release `rr_rst_n` before `rst_n`; the B0 bench reads its cases from
   `build/b0` wherever its tree was built; the B0 workload run sees at most
   one escalated win, so its ESC_WINS reads check little and the random run
-  carries that check; on the A0 of run 30 one new flop of change 2
+  carries that check; the bench's requester model queues the data of every
+  earlier attempt of an open write, and its drain gives up requests still
+  bouncing, drops the data of writes already accepted and still passes the
+  run (no committed run gives a request up; a heavier hot-line trial stalled
+  on both steppings for this reason, run record 33); a contended line has no
+  bound on its service time, and once all its requests are escalated B0
+  orders them by the A0 rule (`doc/interface.rst`, Reservation); on the A0 of run 30 one new flop of change 2
   (`u_csr.esc_wins_count[1]_reg`) found no free-running leaf in the
   shortest chains, so its scan hop crosses leaves (it met hold as routed in
   run 31); the routed-database stage's TT clock-slew session counts
