@@ -116,13 +116,28 @@ late change 1 adds no order and the A0 rule decides. Neither document bounds
 the service time of a contended line, and the interface now says why
 (Reservation, and B0 stepping, item 1).
 
+Give-ups now fail
+-----------------
+
+The same trial on the A0 RTL with seeds 2 to 5 gave up 48 to 152 requests
+at the drain and still printed BENCH PASS, so a livelock would have passed
+too. The drain now fails the run when it has to give any request up. With
+that change the trial fails where it passed before::
+
+    seed 2, old drain:  123 given up, BENCH PASS
+    seed 2, new drain:  BENCH FAIL random at cycle 33631: 123 requests still
+                        bouncing at the end of the drain
+
+No committed run gives a request up, so both benches still pass at
+``e2c5b1f`` (``signoff --only lock,design,bench,coverage,mutants``, A0 and
+B0: 16 of 16 runs, 99.80% and 99.12% on B0, mutants 100%), and the A0
+starvation run still fails for its own reason (``make b0-starvation-a0``).
+
 Not done
 --------
 
-The bench was not changed for the probe's findings. Its requester model
-still queues the data of earlier attempts, the drain's give-up still drops
-the data of accepted writes, and a run that gives requests up still passes.
-No committed run gives any request up (none of the twelve B0 runs above
-prints a give-up note). The hot-line trial was not committed, and was not
-run at ``TRACKER_DEPTH`` 24 or on a netlist. The new bench has not yet run
-on the B0 netlists (``gatesim``).
+The requester model still queues the data of earlier attempts, and the
+give-up still drops the data of accepted writes before the run fails. The
+hot-line trial was not committed, and was not run at ``TRACKER_DEPTH`` 24 or
+on a netlist. The new benches have not yet run on the netlists
+(``gatesim``).

@@ -476,8 +476,12 @@ module tamarisk_hop_tb;
       wait_cycles(16);
       if (ring.outstanding() == 0 && sb.quiet() && slice.idle()) break;
     end
+    // A request given up here has been bouncing to the end of the drain, which a livelock would look like
     given_up = ring.give_up_active(200);
-    if (given_up != 0) wait_cycles(600);
+    if (given_up != 0) begin
+      fail($sformatf("%0d requests still bouncing at the end of the drain", given_up));
+      wait_cycles(600);
+    end
     wait_cycles(32);
     if (ring.outstanding() != 0) begin
       fail($sformatf("%0d transactions never completed", ring.outstanding()));

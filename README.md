@@ -221,10 +221,9 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   `build/b0` wherever its tree was built; the B0 workload run sees at most
   one escalated win, so its ESC_WINS reads check little and the random run
   carries that check; the bench's requester model queues the data of every
-  earlier attempt of an open write, and its drain gives up requests still
-  bouncing, drops the data of writes already accepted and still passes the
-  run (no committed run gives a request up; a heavier hot-line trial stalled
-  on both steppings for this reason, run record 33); a contended line has no
+  earlier attempt of an open write, so a heavier hot-line trial stalled on
+  both steppings at its drain (run record 33; the drain now fails a run that
+  gives any request up, which no committed run does); a contended line has no
   bound on its service time, and once all its requests are escalated B0
   orders them by the A0 rule (`doc/interface.rst`, Reservation); on the A0 of run 30 one new flop of change 2
   (`u_csr.esc_wins_count[1]_reg`) found no free-running leaf in the
