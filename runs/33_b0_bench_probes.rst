@@ -129,7 +129,7 @@ that change the trial fails where it passed before::
                         bouncing at the end of the drain
 
 No committed run gives a request up, so both benches still pass at
-``e2c5b1f`` (``signoff --only lock,design,bench,coverage,mutants``, A0 and
+``e02626f`` (``signoff --only lock,design,bench,coverage,mutants``, A0 and
 B0: 16 of 16 runs, 99.80% and 99.12% on B0, mutants 100%), and the A0
 starvation run still fails for its own reason (``make b0-starvation-a0``).
 
