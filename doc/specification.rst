@@ -1095,8 +1095,10 @@ built by the scripts above in run 31. Every sign-off check of B0 passes except
 equiv, whose proof stops at its conflict limit with 1,122 registers of the
 ECC data path undecided, so B0 is not signed off. The project's own proof
 (``make b0-equiv``) shows every endpoint of the B0 netlist equal to the
-synthesis of the patched RTL. The views of both, and what integration needs
-beyond them, are in the *Tamarisk-HOP integration notes*.
+synthesis of the patched RTL. A clean ``make signoff`` rebuilds both
+databases byte for byte and gives these two verdicts. The views of both, and
+what integration needs beyond them, are in the *Tamarisk-HOP integration
+notes*.
 
 Hierarchy
 ---------

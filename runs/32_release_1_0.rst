@@ -178,5 +178,6 @@ again.
      - identical
 
 Not done: the clean rebuild was still in B0's routed-database stage when
-this record was written, so no clean ``make signoff`` has yet given both
-verdicts end to end. A corrected dont-touch list for the B0 stage was not built.
+this record was written, so no clean ``make signoff`` had yet given both
+verdicts end to end. It was finished in run record 34. A corrected
+dont-touch list for the B0 stage was not built.

@@ -139,5 +139,5 @@ Not done
 The requester model still queues the data of earlier attempts, and the
 give-up still drops the data of accepted writes before the run fails. The
 hot-line trial was not committed, and was not run at ``TRACKER_DEPTH`` 24 or
-on a netlist. The new benches have not yet run on the netlists
-(``gatesim``).
+on a netlist. The new benches passed on the netlists later, in the
+sign-off runs of run record 34.

@@ -288,3 +288,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 
+   * - :doc:`34_clean_make_signoff`
+     - Clean make signoff of d8e9003 to its end: B0 identical to run 31, A0 SIGNOFF PASS, B0 SIGNOFF OPEN (equiv pending), own checks pass; views and both sign-offs repeated at 731deb8
+     - as runs 30 and 31
+     - 
+     - 
+     - 
+     - 
+     - 

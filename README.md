@@ -30,7 +30,15 @@ same under Release 1.0.
 | B0 | run record 31, on that A0 | SIGNOFF OPEN at `c8cf55d`, 28 checks pass, equiv open with a `tool:` reason | SIGNOFF FAIL, 29 checks pass, equiv fails |
 
 A release run allows nothing open, so B0's release run fails on the pending
-equiv item and nothing else. The release runs read the views of `a5801d9`,
+equiv item and nothing else.
+
+One clean `make signoff` of `d8e9003`, from an empty build folder, rebuilt
+both databases identical to those of runs 30 and 31 (SPEF and GDS differ
+only in their dates) and ended with A0 SIGNOFF PASS, B0 SIGNOFF OPEN on the
+pending equiv row, and every own check passing (run records 32 and 34). At
+`731deb8` the views written from those databases are identical to the
+committed ones, and full sign-off runs of both give the same verdicts with
+29 checks passing each (run record 34). The release runs read the views of `a5801d9`,
 whose models were rewritten without the constraints' port loads, and both
 pass `rebuilt`. The B0 run with `--record` wrote the same figures as run 31,
 so `runs/signoff.csv` did not change. Every own check passes on both
@@ -174,6 +182,8 @@ Closed at this commit:
 * `make signoff` builds and signs off B0 after A0 (`make b0-signoff`: the
   patched tree, the B0 database, its views, sign-off and own checks).
 * Release 1.0, with B0 not signed off (Status).
+* A clean `make signoff` of `d8e9003` rebuilds A0 and B0 byte for byte and
+  gives the verdicts above (run records 32 and 34).
 
 Open, each with its figure in `signoff/pending` where sign-off measures it:
 
@@ -181,13 +191,13 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   (pending, `tool:`, tried again in this release's runs with the same
   result), and the own proof `make b0-equiv` stands in. The full run ends
   SIGNOFF OPEN and the release run SIGNOFF FAIL on that item alone.
-* A clean `make signoff` has not run to its end. In a clean clone of
-  `d8e9003` it rebuilt the A0 database, netlist, SPEF and GDS identical to
-  those of run 30 but for file dates, ended A0's sign-off with SIGNOFF PASS
-  (29 checks, `record` equal to `runs/signoff.csv`) and passed every own
-  check, and its B0 change scripts gave the routed B0 database of run 31
-  byte for byte (run record 32). It had not finished B0's routed-database
-  stage, views and sign-off when this README was written.
+* A single `make signoff` of the current commit has not run from an empty
+  build folder. The clean run was of `d8e9003`, and the later commits
+  change the view script, the views, the benches and documents only, whose
+  results were checked at `731deb8` on the rebuilt databases (run record
+  34). The B0 stages follow file dates, not content, so a new
+  `eco/change2.patch` makes B0 start again from synthesis in a build folder
+  that holds it.
 * The B0 stage's dont-touch list misses every bussed instance, whose names
   keep their escaped brackets, so its sizing step also sized 13 A0
   lookup-address flops, and detailed placement moved them by up to 3.6 um
