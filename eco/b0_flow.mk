@@ -38,11 +38,20 @@ $(B0_WORK)/probe_b0/rtl/tamarisk_hop.sv: $(B0_WORK)/change2/rtl/tamarisk_hop.sv 
 	rm -rf $(B0_WORK)/probe_b0 && mkdir -p $(B0_WORK)/probe_b0 && cp -R $(B0_WORK)/change2/rtl $(B0_WORK)/probe_b0/
 	python3 eco/keep_nets.py $(B0_WORK)/probe_b0/rtl
 
+# Content stamps of the patched RTL. A copy is made again whenever a patch is newer, but synthesis follows
+# the content of its RTL, so a change to a patch's bench hunks alone redoes nothing below.
+B0_STAMPS := $(STAMPS)/b0
+.SECONDARY: $(B0_STAMPS)/synth1 $(B0_STAMPS)/synth2 $(B0_STAMPS)/probe_a0 $(B0_STAMPS)/probe_b0
+$(B0_STAMPS)/synth%: $(B0_WORK)/change%/rtl/tamarisk_hop.sv FORCE
+	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(B0_WORK)/change$*/rtl/*.sv flow/config.mk flow/synth.tcl
+$(B0_STAMPS)/probe_%: $(B0_WORK)/probe_%/rtl/tamarisk_hop.sv FORCE
+	@echo "$(SETTINGS)" | scripts/stamp.sh $@ $(B0_WORK)/probe_$*/rtl/*.sv flow/config.mk flow/synth.tcl
+
 # Synthesis of each copy with the flow's own settings
-$(B0_WORK)/synth%.v: $(B0_WORK)/change%/rtl/tamarisk_hop.sv flow/config.mk flow/synth.tcl
+$(B0_WORK)/synth%.v: $(B0_STAMPS)/synth%
 	$(B0_ORFS) WORK_HOME=$(B0_WORK)/synth$* RTL_DIR=$(B0_WORK)/change$*/rtl do-yosys-canonicalize do-yosys
 	cp $(B0_WORK)/synth$*/results/asap7/tamarisk_hop/base/1_2_yosys.v $@
-$(B0_WORK)/probe_%.v: $(B0_WORK)/probe_%/rtl/tamarisk_hop.sv flow/config.mk flow/synth.tcl
+$(B0_WORK)/probe_%.v: $(B0_STAMPS)/probe_%
 	$(B0_ORFS) WORK_HOME=$(B0_WORK)/probe_$*/flow RTL_DIR=$(B0_WORK)/probe_$*/rtl do-yosys-canonicalize do-yosys
 	cp $(B0_WORK)/probe_$*/flow/results/asap7/tamarisk_hop/base/1_2_yosys.v $@
 

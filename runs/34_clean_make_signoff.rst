@@ -92,7 +92,12 @@ Not done
 --------
 
 No single ``make signoff`` of ``731deb8`` ran from an empty build folder.
-The B0 stages follow file dates, so in a folder that already holds B0 a new
-``eco/change2.patch`` starts B0 again from synthesis, although its RTL is
-unchanged. The own checks were not repeated at ``731deb8``, since none of
+The B0 stages then followed file dates, so in a folder that already held
+B0 a new ``eco/change2.patch`` started B0 again from synthesis, although its
+RTL was unchanged. B0's synthesis now follows the content of the patched RTL
+(``eco/b0_flow.mk``). In a scratch clone, the synthesis of both changes ran
+once (75 s), a ``make`` of it again did nothing, the ``eco/change2.patch``
+of ``d8e9003``, whose bench hunks differ, only made the patched tree again,
+and a patch with the ``ESC_WINS`` address moved synthesized again. The
+database stages below were not run with the new rule. The own checks were not repeated at ``731deb8``, since none of
 their inputs changed.

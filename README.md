@@ -195,9 +195,7 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   build folder. The clean run was of `d8e9003`, and the later commits
   change the view script, the views, the benches and documents only, whose
   results were checked at `731deb8` on the rebuilt databases (run record
-  34). The B0 stages follow file dates, not content, so a new
-  `eco/change2.patch` makes B0 start again from synthesis in a build folder
-  that holds it.
+  34).
 * The B0 stage's dont-touch list misses every bussed instance, whose names
   keep their escaped brackets, so its sizing step also sized 13 A0
   lookup-address flops, and detailed placement moved them by up to 3.6 um
@@ -268,9 +266,13 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 The test command, which `.ci/run` calls, is `make test`.
 
 An A0 stage is redone when the content of its inputs changes, never on a
-date alone. The B0 stages (`eco/b0_flow.mk`) are plain make rules and follow
-file dates, so a checkout or pull that touches their scripts builds B0
-again. Most stages run at six threads, detailed routing, the routed-database
+date alone. B0's synthesis follows the content of the patched RTL through
+its own stamps, so a change to the bench hunks of a patch redoes nothing
+below it. The B0 database stages below synthesis are plain make rules on the
+dates of the netlists, scripts and the A0 database, which change only with
+their content in a checkout, but a copied build folder that loses its dates
+builds B0 again. A build folder made before the B0 stamps existed has none,
+so its first make synthesizes B0 again and then rebuilds the B0 database. Most stages run at six threads, detailed routing, the routed-database
 stage and the B0 scripts at twelve, and results repeat exactly at those
 counts. Both release databases were built at these counts; the routers'
 CPU-time ratios at pin access (11.9 and 10.7 under load) show twelve threads
