@@ -6,7 +6,7 @@ include eco/eco.mk
 PYTHON := /usr/bin/python3
 
 .PHONY: test ci lock function unit model-tests xcheck model early signoff signoff-run own-checks power-sources \
-	b0-signoff b0-own-checks b0-equiv power-sources-check
+	b0-signoff b0-own-checks b0-equiv power-sources-check bench-depth24 bench-depth-cases
 
 test: ci
 
@@ -22,6 +22,15 @@ function:
 
 unit:
 	tb/unit/run.sh
+
+# Every bench run with the design and the bench at TRACKER_DEPTH 24, outside sign-off
+BENCH_JOBS ?= 3
+bench-depth24:
+	BENCH_DEPTH=24 BENCH_JOBS=$(BENCH_JOBS) tb/run_bench.sh
+
+# The depth check must fail where the bench and the design differ in depth
+bench-depth-cases:
+	BENCH_JOBS=$(BENCH_JOBS) tests/run_depth_cases.sh
 
 model-tests:
 	$(PYTHON) -m pytest -q model

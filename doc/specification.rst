@@ -272,7 +272,8 @@ Both depths meet the target on this assumption. A slice that answers more
 slowly, or a response lane that stays full, uses up the waiting time, and
 depth 24 has the least of it. The sustained workload of the testbench measures
 lookups and lines per cycle with the ring's real lap latency (16 stops of
-three cycles on the request and data lanes) and this slice model.
+three cycles on the request and data lanes) and this slice model, at depth 32
+in sign-off and at depth 24 with ``make bench-depth24``.
 
 Memories
 --------

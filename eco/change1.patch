@@ -98,10 +98,10 @@ index f58dac4..6df75d0 100644
      // free entries and reservations of each half
      logic [HALF-1:0] cw_free_pick;
 diff --git a/tb/hop_scoreboard.sv b/tb/hop_scoreboard.sv
-index ed4327e..f234c6f 100644
+index 58fa348..ba941b8 100644
 --- a/tb/hop_scoreboard.sv
 +++ b/tb/hop_scoreboard.sv
-@@ -439,7 +439,7 @@ module hop_scoreboard
+@@ -442,7 +442,7 @@ module hop_scoreboard
      if (h >= 0) begin
        int order;
        if (state == ST_ISSUED) return v;
@@ -110,7 +110,7 @@ index ed4327e..f234c6f 100644
        if (order == 0 || (order == 2 && expect_wrong != "entry_tie")) return v;
        v.displace = h;
      end
-@@ -733,7 +733,7 @@ module hop_scoreboard
+@@ -736,7 +736,7 @@ module hop_scoreboard
      /*verilator unroll_disable*/
      for (int ring = 0; ring < 2; ring++) begin
        if (eject[ring]) begin
@@ -119,7 +119,7 @@ index ed4327e..f234c6f 100644
          if (rq_stamped(before2.req_in_f[ring])) stamp[ring] = rq_stamp(before2.req_in_f[ring]);
          else begin
            stamp[ring] = stamp_counter;
-@@ -753,7 +753,7 @@ module hop_scoreboard
+@@ -756,7 +756,7 @@ module hop_scoreboard
      end
      if (eject == 2'b11 && rq_address(before2.req_in_f[CW]) == rq_address(before2.req_in_f[CCW])) begin
        int loser;
@@ -129,10 +129,10 @@ index ed4327e..f234c6f 100644
                      next.req_out_f[loser], 1'b1, "same line in the other lookup");
        settle_lookup(1 - loser, before2.req_in_f[1 - loser], stamp[1 - loser], escalated[1 - loser],
 diff --git a/tb/hop_tb_pkg.sv b/tb/hop_tb_pkg.sv
-index 434b15a..27767d2 100644
+index 5bb7cb9..75ce629 100644
 --- a/tb/hop_tb_pkg.sv
 +++ b/tb/hop_tb_pkg.sv
-@@ -160,6 +160,12 @@ package hop_tb_pkg;
+@@ -158,6 +158,12 @@ package hop_tb_pkg;
      return 2;
    endfunction
  
@@ -146,66 +146,41 @@ index 434b15a..27767d2 100644
    function automatic logic [46:0] make_packet(logic [4:0] hops, logic response, logic write, logic [1:0] status,
                                                logic [5:0] address, logic [31:0] data);
 diff --git a/tb/tamarisk_hop_tb.sv b/tb/tamarisk_hop_tb.sv
-index cdc8243..6072022 100644
+index 839646d..8bda9f8 100644
 --- a/tb/tamarisk_hop_tb.sv
 +++ b/tb/tamarisk_hop_tb.sv
-@@ -11,6 +11,7 @@ module tamarisk_hop_tb;
+@@ -14,7 +14,7 @@ module tamarisk_hop_tb #(
    // Run options
    string test = "workload";
    int    seed = 1;
+-  string cases = "tests/cases";
 +  string cases = "build/b0/tests/cases";
    real   period_ns = 1.25;
    real   rr_phase_ns = 3.37;
  
-@@ -24,6 +25,7 @@ module tamarisk_hop_tb;
-   initial begin
-     void'($value$plusargs("test=%s", test));
-     void'($value$plusargs("seed=%d", seed));
-+    void'($value$plusargs("cases=%s", cases));
-     void'($value$plusargs("period_ns=%f", period_ns));
-     void'($urandom(seed));
-     rr_phase_ns = 1.0 + real'($urandom_range(800)) / 100.0;
-@@ -653,7 +655,7 @@ module tamarisk_hop_tb;
-   endtask
- 
-   task automatic test_conflict();
--    play_cases("tests/cases/conflict.hex");
-+    play_cases({cases, "/conflict.hex"});
-     configure();
-     ring.generate_traffic = 1'b1;
-     ring.request_percent = 20;
-@@ -727,7 +729,7 @@ module tamarisk_hop_tb;
-   endfunction
- 
-   task automatic test_starvation();
--    play_cases("tests/cases/starvation.hex");
-+    play_cases({cases, "/starvation.hex"});
-     configure();
-     reservation_race(CW, 16);
-     reservation_race(CCW, 16);
 diff --git a/tests/cases/gen_bench_cases.py b/tests/cases/gen_bench_cases.py
-index a240a37..5af99f2 100644
+index 8f80569..598c1b5 100644
 --- a/tests/cases/gen_bench_cases.py
 +++ b/tests/cases/gen_bench_cases.py
-@@ -13,6 +13,8 @@ from scenario import Scenario  # noqa: E402
- 
- HOME = 9
+@@ -16,6 +16,8 @@ HOME = 9
  DRAIN = 300
+ DEPTH = 32
+ HALF = DEPTH // 2
 +B0 = "--b0" in sys.argv[1:]
 +THRESHOLD = 4 if B0 else 8
  
  # Record kinds, as tamarisk_hop_tb.sv reads them
  DRIVE_REQ, DRIVE_DAT, DRIVE_RSP, SLICE_READY = 1, 2, 3, 4
-@@ -37,7 +39,7 @@ class Case:
+@@ -40,7 +42,7 @@ class Case:
      def __init__(self, number, title):
          self.number = number
          self.title = title
--        self.s = Scenario(title, stop_id=HOME)
-+        self.s = Scenario(title, stop_id=HOME, b0=B0)
+-        self.s = Scenario(title, stop_id=HOME, depth=DEPTH)
++        self.s = Scenario(title, stop_id=HOME, depth=DEPTH, b0=B0)
          self.lookups = []
          self.last = 0
  
-@@ -307,7 +309,7 @@ def conflict_cases():
+@@ -311,7 +313,7 @@ def conflict_cases():
  # Starvation
  
  def escalation(number):
@@ -214,7 +189,7 @@ index a240a37..5af99f2 100644
      case.s.slice_ready(0, False)
      case.request(0, CW, requester=requester(20), txn=8, write=0, address=0xC0)
      probe = dict(requester=requester(21), txn=8, write=0, address=0xC0)
-@@ -319,7 +321,7 @@ def escalation(number):
+@@ -323,7 +325,7 @@ def escalation(number):
      case.run()
      assert all(case.bounced(i) for i in range(1, 19))
      assert Request.unpack(case.s.req_out(case.lookups[-1][0] + 3, CCW)).bounces == 15
@@ -223,7 +198,7 @@ index a240a37..5af99f2 100644
      return case
  
  
-@@ -360,7 +362,36 @@ def reserved_half(number):
+@@ -364,7 +366,36 @@ def reserved_half(number):
      return case
  
  

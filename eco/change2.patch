@@ -152,10 +152,10 @@ index a50ed63..c9af62c 100644
  
      // slice arbiter
 diff --git a/tb/hop_scoreboard.sv b/tb/hop_scoreboard.sv
-index f234c6f..4f9db9c 100644
+index ba941b8..8b06fc6 100644
 --- a/tb/hop_scoreboard.sv
 +++ b/tb/hop_scoreboard.sv
-@@ -235,6 +235,19 @@ module hop_scoreboard
+@@ -238,6 +238,19 @@ module hop_scoreboard
    longint reservations_taken = 0;
    longint displaced_seen = 0;
  
@@ -175,7 +175,7 @@ index f234c6f..4f9db9c 100644
    lost_t lost[$];
  
    // Events that a directed case looks for
-@@ -300,6 +313,10 @@ module hop_scoreboard
+@@ -303,6 +316,10 @@ module hop_scoreboard
      end
      /*verilator unroll_disable*/
      for (int i = 0; i < 8; i++) count[i] = 0;
@@ -186,7 +186,7 @@ index f234c6f..4f9db9c 100644
      enable = '0;
      stop_id = '0;
      stamp_counter = '0;
-@@ -543,6 +560,30 @@ module hop_scoreboard
+@@ -546,6 +563,30 @@ module hop_scoreboard
        alternative[direction] = 1'b0;
    endfunction
  
@@ -217,7 +217,7 @@ index f234c6f..4f9db9c 100644
    // Checks one lookup against the slot that left in the next cycle
    function automatic void settle_lookup(int ring, logic [79:0] flit, logic [9:0] stamp, logic escalated,
                                          logic out_valid, logic [79:0] out_flit, logic must_bounce,
-@@ -571,6 +612,8 @@ module hop_scoreboard
+@@ -574,6 +615,8 @@ module hop_scoreboard
        if (flush_state != FLUSH_FALLING || !observed_accept) begin
          if (observed_accept) fail($sformatf("%s lookup %h accepted before the slice flush completed",
                                              ring == CW ? "CW" : "CCW", flit));
@@ -226,7 +226,7 @@ index f234c6f..4f9db9c 100644
          count[C_BOUNCED]++;
          bounces_seen++;
          return;
-@@ -594,6 +637,7 @@ module hop_scoreboard
+@@ -597,6 +640,7 @@ module hop_scoreboard
                          ring == CW ? "CW" : "CCW", flit, stamp, observed_accept ? "accept" : "bounce", late.take,
                          late.displace, holder(rq_address(flit)));
      if (late.accept == observed_accept) begin
@@ -234,7 +234,7 @@ index f234c6f..4f9db9c 100644
        if (!observed_accept && late.pend_entry >= 0 && !alternative[ring]) begin
          early = judge(flit, ring, stamp, escalated, 1'b1);
          if (!early.accept && early.reserve != late.reserve) begin
-@@ -615,11 +659,13 @@ module hop_scoreboard
+@@ -618,11 +662,13 @@ module hop_scoreboard
      early = judge(flit, ring, stamp, escalated, 1'b1);
      if (late.pend_entry >= 0 && early.accept == observed_accept) begin
        apply_pending(late.pend_entry);
@@ -248,7 +248,7 @@ index f234c6f..4f9db9c 100644
      if (observed_accept) begin
        fail($sformatf("%s lookup %h (stamp %0d) accepted, expected a bounce", ring == CW ? "CW" : "CCW",
                       flit, stamp));
-@@ -641,6 +687,7 @@ module hop_scoreboard
+@@ -644,6 +690,7 @@ module hop_scoreboard
      logic [1:0] eject;
      logic [1:0][9:0] stamp;
      logic [1:0] escalated;
@@ -256,7 +256,7 @@ index f234c6f..4f9db9c 100644
      logic [1:0] slot_free;
      logic [1:0] ejected_data;
      int selected;
-@@ -751,6 +798,9 @@ module hop_scoreboard
+@@ -754,6 +801,9 @@ module hop_scoreboard
                         next.req_out_f[ring]));
        end
      end
@@ -266,7 +266,7 @@ index f234c6f..4f9db9c 100644
      if (eject == 2'b11 && rq_address(before2.req_in_f[CW]) == rq_address(before2.req_in_f[CCW])) begin
        int loser;
        loser = b0_beats(stamp[CW], escalated[CW], stamp[CCW], escalated[CCW]) == 0 ? CW : CCW;
-@@ -758,6 +808,7 @@ module hop_scoreboard
+@@ -761,6 +811,7 @@ module hop_scoreboard
                      next.req_out_f[loser], 1'b1, "same line in the other lookup");
        settle_lookup(1 - loser, before2.req_in_f[1 - loser], stamp[1 - loser], escalated[1 - loser],
                      next.req_out_v[1 - loser], next.req_out_f[1 - loser], 1'b0, "");
@@ -274,7 +274,7 @@ index f234c6f..4f9db9c 100644
      end else begin
        /*verilator unroll_disable*/
        for (int ring = 0; ring < 2; ring++) begin
-@@ -765,6 +816,7 @@ module hop_scoreboard
+@@ -768,6 +819,7 @@ module hop_scoreboard
                                         next.req_out_v[ring], next.req_out_f[ring], 1'b0, "");
        end
      end
@@ -282,7 +282,7 @@ index f234c6f..4f9db9c 100644
  
      // A write whose second beat was stored in this cycle moves to Ready in the next, so the arbiter may take it in
      // the one after. Lookups treat Data and Ready alike, so the state changes here already.
-@@ -827,6 +879,36 @@ module hop_scoreboard
+@@ -830,6 +882,36 @@ module hop_scoreboard
      end
    endtask
  
@@ -320,10 +320,10 @@ index f234c6f..4f9db9c 100644
      logic [95:0] expected;
      if (!flush_complete()) begin
 diff --git a/tb/tamarisk_hop_tb.sv b/tb/tamarisk_hop_tb.sv
-index a7836bb..e43a9d3 100644
+index 8bda9f8..a97cf78 100644
 --- a/tb/tamarisk_hop_tb.sv
 +++ b/tb/tamarisk_hop_tb.sv
-@@ -416,12 +416,20 @@ module tamarisk_hop_tb;
+@@ -429,12 +429,20 @@ module tamarisk_hop_tb #(
      logic [1:0] status;
      logic [31:0] read_data;
      logic answered;
@@ -344,7 +344,7 @@ index a7836bb..e43a9d3 100644
    endtask
  
    task automatic reg_read(input logic [5:0] address, output logic [31:0] value);
-@@ -493,6 +501,29 @@ module tamarisk_hop_tb;
+@@ -510,6 +518,29 @@ module tamarisk_hop_tb #(
                          "CNT_CORRECTED", "CNT_UNCORRECTABLE", "CNT_STALE"};
      /*verilator unroll_disable*/
      for (int i = 0; i < 8; i++) reg_expect(6'(4 + i), 32'(sb.count[i]), names[i]);
@@ -374,7 +374,7 @@ index a7836bb..e43a9d3 100644
    endtask
  
    // Directed cases generated by the model
-@@ -614,7 +645,13 @@ module tamarisk_hop_tb;
+@@ -631,7 +662,13 @@ module tamarisk_hop_tb #(
      lines_start[0] = sb.lines[0];
      lines_start[1] = sb.lines[1];
      sb.watch_slice_port(1'b1);
@@ -389,7 +389,7 @@ index a7836bb..e43a9d3 100644
      sb.watch_slice_port(1'b0);
      $display("line rate: %0d and %0d new requests, %0d and %0d paced slots missed, %0d bounces", ring.paced_opened[CW],
               ring.paced_opened[CCW], ring.paced_missed[CW], ring.paced_missed[CCW], sb.bounces_seen);
-@@ -644,7 +681,13 @@ module tamarisk_hop_tb;
+@@ -661,7 +698,13 @@ module tamarisk_hop_tb #(
      ring.patience = 1 << 30;
      wait_cycles(300);
      lookups_start = sb.lookups;
@@ -404,7 +404,7 @@ index a7836bb..e43a9d3 100644
      lookups_per_cycle = real'(sb.lookups - lookups_start) / real'(LOOKUP_WINDOW);
      $display("FIGURE lookups_per_cycle %0.4f", lookups_per_cycle);
      if (sb.lookups - lookups_start < 2 * LOOKUP_WINDOW) fail($sformatf("lookup rate %0.4f, below 2", lookups_per_cycle));
-@@ -1007,7 +1050,7 @@ module tamarisk_hop_tb;
+@@ -1024,7 +1067,7 @@ module tamarisk_hop_tb #(
      /*verilator unroll_disable*/
      for (int i = 0; i < 5; i++) begin
        logic [5:0] address;
@@ -413,7 +413,7 @@ index a7836bb..e43a9d3 100644
        access(1'b0, address, '0, status, value, answered);
        if (!answered || status != 2'd2) fail($sformatf("read of %h: status %0d, expected 2", address, status));
        access(1'b1, address, 32'hFFFF_FFFF, status, value, answered);
-@@ -1041,6 +1084,73 @@ module tamarisk_hop_tb;
+@@ -1058,6 +1101,73 @@ module tamarisk_hop_tb #(
      reg_expect(6'h01, 32'd0, "HOP_CTRL after rst_n");
      configure();
      reg_expect(6'h02, {28'd0, sb.epoch, 3'b001}, "HOP_STATUS after rst_n");
@@ -487,7 +487,7 @@ index a7836bb..e43a9d3 100644
    endtask
  
    task automatic test_reset_main();
-@@ -1192,10 +1302,53 @@ module tamarisk_hop_tb;
+@@ -1209,10 +1319,53 @@ module tamarisk_hop_tb #(
        ring.request_percent = 5 + int'($urandom_range(45));
        ring.shared_lines = 4 + int'($urandom_range(40));
        ring.write_percent = int'($urandom_range(100));
@@ -542,7 +542,7 @@ index a7836bb..e43a9d3 100644
    endtask
  
    task automatic test_full();
-@@ -1249,6 +1402,8 @@ module tamarisk_hop_tb;
+@@ -1266,6 +1419,8 @@ module tamarisk_hop_tb #(
               sb.bounces_seen, sb.displaced_seen, ring.completed_reads, ring.completed_writes);
      $display("arbiter order checked in %0d selections against escalation, %0d against the halves, %0d in round robin",
               sb.order_checks[0], sb.order_checks[1], sb.order_checks[2]);

@@ -296,3 +296,11 @@ and macro area from the LEF outlines.
      - 
      - 
      - 
+   * - :doc:`35_bench_depth_24`
+     - Every bench run at TRACKER_DEPTH 24 on A0 and B0: all pass, 2.000 lookups and 0.500 lines a cycle each way; depth check fails on two bad copies
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -1,7 +1,9 @@
 // Port-level model of the block that checks every output of the clk domain
 module hop_scoreboard
   import hop_tb_pkg::*;
-(
+#(
+  parameter int DEPTH = 32
+) (
   input logic                 clk,
   input logic                 rst_n,
   input logic                 rr_rst_n,
@@ -39,6 +41,7 @@ module hop_scoreboard
   input logic [1:0]           rd_last
 );
 
+  localparam int HALF = DEPTH / 2;
   localparam int HISTORY = 8;
   localparam int PEND_NONE = 0;
   localparam int PEND_RESPOND = 1;
@@ -832,6 +835,12 @@ module hop_scoreboard
     if (!flush_complete()) begin
       if (flush_state == FLUSH_FALLING) flush_certain = 1'b1;
       else fail("slice request before the slice flush completed");
+    end
+    // A design built at another depth than the bench names entries past the end or in the other half
+    if (i >= DEPTH || request[80] != 1'(i / HALF)) begin
+      fail($sformatf("slice request %h names entry %0d from the %s half, which does not fit the bench's TRACKER_DEPTH %0d",
+                     request, i, half_name(int'(request[80])), DEPTH));
+      return;
     end
     if (!epoch_known) learn_epoch(request[52]);
     if (trace) $display("trace %0d select entry %0d %h", tracker_cycle, i, request);

@@ -1,8 +1,6 @@
 // Flit layouts, SEC-DED and line data shared by the testbench models
 package hop_tb_pkg;
 
-  localparam int DEPTH = 32;
-  localparam int HALF = DEPTH / 2;
   localparam int CW = 0;
   localparam int CCW = 1;
   localparam int STOPS = 16;

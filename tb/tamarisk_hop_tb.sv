@@ -1,8 +1,11 @@
 `timescale 1ns / 1ps
 
-module tamarisk_hop_tb;
+module tamarisk_hop_tb #(
+  parameter int TRACKER_DEPTH = 32
+);
   import hop_tb_pkg::*;
 
+  localparam int HALF = TRACKER_DEPTH / 2;
   localparam logic [4:0] HOME = 5'd9;
   localparam logic [31:0] CTRL_ON = {19'd0, HOME, 8'h03};
   localparam real RR_PERIOD_NS = 10.0;
@@ -11,6 +14,7 @@ module tamarisk_hop_tb;
   // Run options
   string test = "workload";
   int    seed = 1;
+  string cases = "tests/cases";
   real   period_ns = 1.25;
   real   rr_phase_ns = 3.37;
 
@@ -24,6 +28,7 @@ module tamarisk_hop_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
     rr_phase_ns = 1.0 + real'($urandom_range(800)) / 100.0;
@@ -104,7 +109,15 @@ module tamarisk_hop_tb;
   logic [46:0]        rr_out_packet;
   logic [7:0]         scan_out;
 
+  // A depth run defines BENCH_DEPTH_OVERRIDE and passes the bench's depth down. Every other build leaves the
+  // design at its own default, which is also the depth of the netlists.
+`ifdef BENCH_DEPTH_OVERRIDE
+  tamarisk_hop #(
+    .TRACKER_DEPTH (TRACKER_DEPTH)
+  ) dut (
+`else
   tamarisk_hop dut (
+`endif
     .clk              (clk),
     .rst_n            (rst_n),
     .rr_clk           (rr_clk),
@@ -222,7 +235,9 @@ module tamarisk_hop_tb;
     .rr_out_packet(rr_out_packet)
   );
 
-  hop_scoreboard sb (
+  hop_scoreboard #(
+    .DEPTH (TRACKER_DEPTH)
+  ) sb (
     .clk          (clk),
     .rst_n        (rst_n),
     .rr_rst_n     (rr_rst_n),
@@ -657,7 +672,7 @@ module tamarisk_hop_tb;
   endtask
 
   task automatic test_conflict();
-    play_cases("tests/cases/conflict.hex");
+    play_cases({cases, "/conflict.hex"});
     configure();
     ring.generate_traffic = 1'b1;
     ring.request_percent = 20;
@@ -731,10 +746,10 @@ module tamarisk_hop_tb;
   endfunction
 
   task automatic test_starvation();
-    play_cases("tests/cases/starvation.hex");
+    play_cases({cases, "/starvation.hex"});
     configure();
-    reservation_race(CW, 16);
-    reservation_race(CCW, 16);
+    reservation_race(CW, HALF);
+    reservation_race(CCW, HALF);
     drain(100);
     check_counters();
 
@@ -1219,7 +1234,7 @@ module tamarisk_hop_tb;
     if (sb.displaced_seen == 0) fail("no displacement while the response lane was busy");
 
     // A resend that finds its half reserved
-    reservation_race(CCW, 16);
+    reservation_race(CCW, HALF);
     if (sb.reservation_bounces == 0) fail("no lookup found its half reserved");
     drain(200);
     check_counters();
@@ -1228,7 +1243,7 @@ module tamarisk_hop_tb;
   // Run
   initial begin
     wait (clocks_ready);
-    $display("test %s seed %0d clk %0.3f ns", test, seed, period_ns);
+    $display("test %s seed %0d clk %0.3f ns, TRACKER_DEPTH %0d", test, seed, period_ns, TRACKER_DEPTH);
     power_up();
     configure();
     case (test)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the directed testbench cases (conflict.hex, starvation.hex) from the reference model."""
 
+import argparse
 import os
 import sys
 
@@ -13,6 +14,8 @@ from scenario import Scenario  # noqa: E402
 
 HOME = 9
 DRAIN = 300
+DEPTH = 32
+HALF = DEPTH // 2
 
 # Record kinds, as tamarisk_hop_tb.sv reads them
 DRIVE_REQ, DRIVE_DAT, DRIVE_RSP, SLICE_READY = 1, 2, 3, 4
@@ -37,7 +40,7 @@ class Case:
     def __init__(self, number, title):
         self.number = number
         self.title = title
-        self.s = Scenario(title, stop_id=HOME)
+        self.s = Scenario(title, stop_id=HOME, depth=DEPTH)
         self.lookups = []
         self.last = 0
 
@@ -184,21 +187,21 @@ def three_way(number):
 
 def full_half(number):
     case = Case(number, "a full half bounces the winner that needs an entry, and the old entry stays")
-    for i in range(16):
+    for i in range(HALF):
         case.request(i, CW, requester=requester(10 + i % 8, i // 8), txn=6, write=1, address=0x100 + i)
     case.request(20, CW, requester=requester(20), txn=7, write=0, address=0xA6, stamped=1, stamp=5)
     case.request(20, CCW, requester=requester(21), txn=7, write=0, address=0xA6, stamped=1, stamp=9)
     case.request(22, CW, requester=requester(23), txn=7, write=1, address=0x105, stamped=1, stamp=1000)
     case.request(23, CCW, requester=requester(24), txn=7, write=1, address=0x106, stamped=1, stamp=1000)
     case.run()
-    assert [case.bounced(i) for i in (16, 17, 18, 19)] == [True, True, True, False]
+    assert [case.bounced(HALF + i) for i in range(4)] == [True, True, True, False]
     assert case.s.model.counters["displaced"] == 1
     return case
 
 
 def freed_by_last_read_beat(number):
     case = Case(number, "a read's entry is live in the cycle after its last beat and taken in the one after that")
-    for i in range(15):
+    for i in range(HALF - 1):
         case.request(i, CW, requester=requester(10 + i % 8, i // 8), txn=11, write=1, address=0x300 + i)
     case.request(15, CW, requester=requester(20), txn=11, write=0, address=0x3A0)
     for i in range(24):
@@ -207,12 +210,12 @@ def freed_by_last_read_beat(number):
     case.request(27, CCW, requester=requester(24), txn=11, write=0, address=0x3A0)
     case.request(28, CCW, requester=requester(25), txn=11, write=0, address=0x3A0)
     case.run()
-    accepted = [i for i in range(16, 40) if not case.bounced(i)]
+    accepted = [i for i in range(HALF, HALF + 24) if not case.bounced(i)]
     cycle, _, _ = case.lookups[accepted[0]]
     last_beat = min(c for c, name, details in case.s.model.events if name == "read_beat" and details["beat"] == 1)
     lookup = cycle + 2
     assert last_beat == 28 and lookup == last_beat + 2, (lookup, last_beat)
-    assert case.bounced(40) and not case.bounced(41)
+    assert case.bounced(HALF + 24) and not case.bounced(HALF + 25)
     return case
 
 
@@ -233,11 +236,11 @@ def read_data_in_emptied_slots(number):
 def equal_stamps_against_entries(number, first_free):
     """Every held entry of both halves is probed from both rings with its own stamp while each half keeps a
     free entry, so the lookup would take that entry if it won. Escalation alternates over the entries."""
-    free = 0 if first_free else 15
+    free = 0 if first_free else HALF - 1
     case = Case(number, f"lookups with the stamp of a waiting entry are bounced, entry {free} of each half free")
     first = 0
     if first_free:
-        # The reads hold entries 0 and 16 on the held slice port until the writes have taken the others
+        # The reads hold the first entry of each half on the held slice port until the writes have taken the others
         case.s.slice_ready(0, False)
         case.s.slice_ready(18, True)
         for ring in (CW, CCW):
@@ -246,7 +249,7 @@ def equal_stamps_against_entries(number, first_free):
 
     # Writes with no data keep their entries waiting in Data
     entries = []
-    for i in range(16):
+    for i in range(HALF):
         if i == free:
             continue
         for ring in (CW, CCW):
@@ -255,22 +258,23 @@ def equal_stamps_against_entries(number, first_free):
             bounces = 8 if i % 2 == first else 0
             case.request(i, ring, requester=requester(10 + i % 8, ring), txn=20 + i // 8, write=1,
                          address=address, stamped=1, stamp=stamp, bounces=bounces)
-            entries.append((ring * 16 + i, address, stamp, bounces))
+            entries.append((ring * HALF + i, address, stamp, bounces))
     entries.sort()
 
     # No line from both rings in one cycle, so that only the tie with the entry decides
     probes = len(case.lookups)
-    for k in range(30):
+    held_count = len(entries)
+    for k in range(held_count):
         for ring in (CW, CCW):
-            _, address, stamp, bounces = entries[(k + 15 * ring) % 30]
+            _, address, stamp, bounces = entries[(k + held_count // 2 * ring) % held_count]
             case.request(40 + k, ring, requester=requester(20, ring), txn=k, write=0, address=address,
                          stamped=1, stamp=stamp, bounces=bounces + k % 4)
     case.s.run(40)
     held = case.s.model.entries
-    assert held[free].state == held[16 + free].state == "Free"
+    assert held[free].state == held[HALF + free].state == "Free"
     assert all(held[index].request.address == address for index, address, _, _ in entries)
     case.run()
-    assert all(case.bounced(i) for i in range(probes, probes + 60)), case.title
+    assert all(case.bounced(i) for i in range(probes, probes + 2 * held_count)), case.title
     assert case.s.model.counters["displaced"] == 0
     return case
 
@@ -351,7 +355,7 @@ def wrapped_stamp(number):
 
 def reserved_half(number):
     case = Case(number, "an escalated request that finds its half full reserves it")
-    for i in range(16):
+    for i in range(HALF):
         case.request(i, CCW, requester=requester(10 + i % 8, i // 8), txn=10, write=1, address=0x200 + i)
     case.request(18, CCW, requester=requester(20), txn=10, write=0, address=0xD0, stamped=1, stamp=3, bounces=8)
     case.request(20, CCW, requester=requester(21), txn=10, write=0, address=0xD1, stamped=1, stamp=2, bounces=9)
@@ -364,16 +368,24 @@ def starvation_cases():
     return [escalation(1), wrapped_stamp(2), reserved_half(3)]
 
 
-def write(name, cases):
+def write(folder, name, cases):
     lines = [f"// Generated by tests/cases/gen_bench_cases.py from the reference model in model/; do not edit"]
+    if DEPTH != 32:
+        lines.append(f"// TRACKER_DEPTH {DEPTH}")
     for case in cases:
         lines.append(f"// case {case.number}: {case.title}")
         lines.extend(case.records())
     lines.append(record(FILE_END))
-    with open(os.path.join(HERE, name), "w") as handle:
+    with open(os.path.join(folder, name), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":
-    write("conflict.hex", conflict_cases())
-    write("starvation.hex", starvation_cases())
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--depth", type=int, default=32, help="TRACKER_DEPTH of the bench that plays the cases")
+    parser.add_argument("--out", default=HERE, help="folder for the case files")
+    options, _ = parser.parse_known_args()
+    DEPTH = options.depth
+    HALF = DEPTH // 2
+    write(options.out, "conflict.hex", conflict_cases())
+    write(options.out, "starvation.hex", starvation_cases())

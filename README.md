@@ -222,8 +222,11 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 * Known weaknesses: the A0 stamp order is not transitive, so same-line
   requests whose stamps span more than half the range can displace one
   another repeatedly (`doc/interface.rst`, Reservation); a reservation whose
-  requester never returns holds its half until `rst_n`; the bench runs at
-  `TRACKER_DEPTH` 32 only; the four-state check on the RTL takes an unknown
+  requester never returns holds its half until `rst_n`; at
+  `TRACKER_DEPTH` 24 the workload's busiest half holds up to 11 of its 12
+  entries, so a slice slower than the bench's model would bounce requests at
+  the line rate (run record 35); the depth-24 runs are outside sign-off, so
+  coverage, mutants and the netlists are judged at depth 32 only; the four-state check on the RTL takes an unknown
   `if` condition as false; the scan shift simulation has zero cell delays;
   the lane-reset checks allow one edge of slack at the start of the clear and
   drop any flit in the two release edges without questioning it, and never
@@ -263,7 +266,9 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 | `make b0-db`, `make b0-signoff` | The B0 database in `build/b0_db/` from the A0 final database, and its views, sign-off and own checks |
 | `make power-sources` | Writes the IR-drop feed points at the bump sites (`signoff/power_sources.toml`) from the floorplan |
 | `make model` | The Murphi protocol models (needs the Debian package `rumur`) |
-| `tb/run_bench.sh` | The twelve bench runs under Verilator |
+| `tb/run_bench.sh` | The twelve bench runs under Verilator (`BENCH_DEPTH=24` runs them with the design and bench at that depth, `BENCH_TREE=build/b0` on the B0 tree) |
+| `make bench-depth24`, `make b0-bench-depth24` | The twelve runs of the A0 and the B0 bench at `TRACKER_DEPTH` 24, with cases made for that depth |
+| `make bench-depth-cases` | The scoreboard's depth check on two copies where the bench and the design differ in depth, which must fail |
 
 The test command, which `.ci/run` calls, is `make test`.
 
