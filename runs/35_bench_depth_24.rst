@@ -117,9 +117,36 @@ Their RTL hunks are the same bytes as before, and ``make b0-rtl`` gives a
 ``make b0-apply-case`` and ``make b0-starvation-a0`` still fail where they
 must.
 
+At ``94c4801``, after the merge, sign-off's function checks were run again
+at depth 32 on both configurations (``--only lock,design,bench,coverage,
+mutants``, and ``--only design,gatesim`` on the rebuilt databases of run
+record 34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - A0
+     - B0
+   * - lock, design
+     - pass
+     - pass
+   * - bench
+     - 16 of 16
+     - 16 of 16
+   * - coverage, mutants
+     - pass
+     - pass
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+
+``make bench-depth24``, ``make b0-bench-depth24`` and ``make
+bench-depth-cases`` gave the same results as above.
+
 Not done
 --------
 
-Coverage, mutants and the gate-level runs were not repeated. The depth-24
-runs are outside sign-off, so they are never judged on a netlist, and no
-database was built at 24.
+The depth-24 runs are outside sign-off, so they are never judged on a
+netlist, and no database was built at 24. Coverage and mutants were not
+measured at 24.
