@@ -10,7 +10,7 @@ PYTHON := /usr/bin/python3
 
 test: ci
 
-ci: lock function unit model-tests xcheck ci-flow check-cases early
+ci: lock function bench-depth24 bench-depth-cases unit model-tests xcheck ci-flow check-cases early
 
 lock:
 	signoff lock

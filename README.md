@@ -30,7 +30,11 @@ same under Release 1.0.
 | B0 | run record 31, on that A0 | SIGNOFF OPEN at `c8cf55d`, 28 checks pass, equiv open with a `tool:` reason | SIGNOFF FAIL, 29 checks pass, equiv fails |
 
 A release run allows nothing open, so B0's release run fails on the pending
-equiv item and nothing else.
+equiv item and nothing else. The release runs read the views of `a5801d9`,
+whose models were rewritten without the constraints' port loads, and both
+pass `rebuilt`. The B0 run with `--record` wrote the same figures as run 31,
+so `runs/signoff.csv` did not change. Every own check passes on both
+databases (`make own-checks`, `make b0-own-checks`, run records 30 and 31).
 
 One clean `make signoff` of `d8e9003`, from an empty build folder, rebuilt
 both databases identical to those of runs 30 and 31 (SPEF and GDS differ
@@ -38,11 +42,10 @@ only in their dates) and ended with A0 SIGNOFF PASS, B0 SIGNOFF OPEN on the
 pending equiv row, and every own check passing (run records 32 and 34). At
 `731deb8` the views written from those databases are identical to the
 committed ones, and full sign-off runs of both give the same verdicts with
-29 checks passing each (run record 34). The release runs read the views of `a5801d9`,
-whose models were rewritten without the constraints' port loads, and both
-pass `rebuilt`. The B0 run with `--record` wrote the same figures as run 31,
-so `runs/signoff.csv` did not change. Every own check passes on both
-databases (`make own-checks`, `make b0-own-checks`, run records 30 and 31).
+29 checks passing each (run record 34). The benches gained checks after
+that (run records 33 and 35), and at `94c4801` sign-off's bench, coverage,
+mutants and gate-level runs pass again on both configurations. CI
+(`.ci/run` with an empty HOME) passed on a clean clone of `48d67ca`.
 
 | Target | Specification | A0 (run 30) | B0 (run 31) | Source |
 |---|---|---|---|---|
@@ -223,8 +226,9 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
   requester never returns holds its half until `rst_n`; at
   `TRACKER_DEPTH` 24 the workload's busiest half holds up to 11 of its 12
   entries, so a slice slower than the bench's model would bounce requests at
-  the line rate (run record 35); the depth-24 runs are outside sign-off, so
-  coverage, mutants and the netlists are judged at depth 32 only; the four-state check on the RTL takes an unknown
+  the line rate (run record 35); the depth-24 runs are in CI but outside
+  sign-off, so coverage, mutants and the netlists are judged at depth 32
+  only; the four-state check on the RTL takes an unknown
   `if` condition as false; the scan shift simulation has zero cell delays;
   the lane-reset checks allow one edge of slack at the start of the clear and
   drop any flit in the two release edges without questioning it, and never
@@ -252,7 +256,7 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI suite: lock, bench with coverage and mutants, unit and model tests, the four-state reset check with its bad input, the flow to global placement, its floorplan and constraint checks with their bad inputs, and the early sign-off |
+| `make test` | The CI suite: lock, bench with coverage and mutants, the bench at `TRACKER_DEPTH` 24 and its depth check's bad inputs, unit and model tests, the four-state reset check with its bad input, the flow to global placement, its floorplan and constraint checks with their bad inputs, and the early sign-off |
 | `make signoff` | Everything from a clean checkout to GDS for A0, then B0 from it, the views of both, the full `signoff` run of each and the project's own checks; fails if any part fails |
 | `make final` | Synthesis to the final database, netlist, SPEF and GDS in `build/tamarisk_hop/` (stages: `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
 | `make own-checks` | The project's own checks on the final database: the feed points against the floorplan, floorplan targets, clock-tree targets, four-state simulation of the RTL and of the final netlist, scan shift through every chain, and each check's bad inputs |
