@@ -45,7 +45,8 @@ committed ones, and full sign-off runs of both give the same verdicts with
 29 checks passing each (run record 34). The benches gained checks after
 that (run records 33 and 35), and at `94c4801` sign-off's bench, coverage,
 mutants and gate-level runs pass again on both configurations. CI
-(`.ci/run` with an empty HOME) passed on a clean clone of `48d67ca`.
+(`.ci/run` with an empty HOME) passed on a clean clone of `5da33d9`,
+with the depth-24 runs.
 
 | Target | Specification | A0 (run 30) | B0 (run 31) | Source |
 |---|---|---|---|---|
