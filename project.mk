@@ -135,6 +135,7 @@ b0-own-checks: $(B0_OUT)/final.odb
 	scripts/xcheck.sh --netlist $(B0_OUT)/final.v --out build/xcheck/b0_netlist || status=1; \
 	scripts/scan_shift.sh $(B0_OUT)/final.odb || status=1; \
 	$(MAKE) --no-print-directory b0-equiv || status=1; \
+	$(MAKE) --no-print-directory b0-size-case || status=1; \
 	exit $$status
 
 # The final B0 netlist against the synthesis of the patched RTL, by the patch

@@ -77,17 +77,22 @@ $(B0_OUT)/routed.odb: $(B0_WORK)/change1.odb $(B0_WORK)/synth2.v eco/eco_change2
 		run RUN_SCRIPT=$(CURDIR)/eco/eco_change2.tcl RUN_LOG_NAME_STEM=b0_change2
 	cp $(B0_WORK)/synth2.v $(B0_OUT)/synth.v
 
-# Final database, netlist, SPEF and GDS, as the A0 eco and final stages make them. The new wires move the
-# slack and the slew, so the A0 routed-database stage runs on them too: larger sizes for the changes' own
-# gates and for the older cells of change 1's cone (listed in 5_4_eco_sized_cone.txt and counted with change 1
-# against 300; every other cell is held), the SL swap, a repeater on each net over 290 ps, delay cells on hold misses, every wire routed again,
-# and the swap once more. The clock tree is left as A0 has it.
-$(B0_OUT)/final.odb: $(B0_OUT)/routed.odb flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_tt.tcl flow/eco_slew.tcl
+# Final database, netlist, SPEF and GDS, as the A0 eco and final stages make them. The patch gates hang on A0
+# nets whose drivers were sized for A0 alone, so eco/eco_b0_size.tcl first sizes the patch gates and those
+# drivers, and puts the patch gates of failing A0 nets behind a buffer of their change (each change's cells
+# counted against 300, the sized drivers listed in size_run/sized.txt; every other cell is held). It reads the
+# extraction that change 2 wrote. The new wires move the slack and the slew, so the A0 routed-database stage
+# runs next: the SL swap, a repeater on each net over 290 ps, delay cells on hold misses, every wire routed
+# again, and the swap once more. The clock tree is left as A0 has it.
+$(B0_OUT)/final.odb: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl eco/eco_common.tcl \
+		flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_tt.tcl flow/eco_slew.tcl
 	mkdir -p $(B0_RESULTS)
-	cp $(B0_OUT)/routed.odb $(B0_RESULTS)/5_route.odb
 	cp $(B0_SDC) $(B0_RESULTS)/5_route.sdc
-	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) HOP_ECO_REPAIR=slew HOP_ECO_HOLD=1 HOP_ECO_SIZE='eco[12]_*' HOP_ECO_SIZE_CONE='eco1_*' HOP_ECO_VT=1 HOP_VT_CLOCK_SLEW=1000 HOP_VT_KEEP_CLOCK=1 \
-		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) $(B0_SCRIPT_VARS) ECO_IN=$(abspath $(B0_OUT)/routed.odb) \
+		ECO_OUT=$(B0_RESULTS)/5_route.odb ECO_BASE=$(abspath $(B0_BASE)) ECO_SPEF=$(B0_WORK)/change2_run/eco2_after.spef \
+		ECO_WORK=$(B0_WORK)/size_run run RUN_SCRIPT=$(CURDIR)/eco/eco_b0_size.tcl RUN_LOG_NAME_STEM=5_3_b0_size
+	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) HOP_ECO_REPAIR=slew HOP_ECO_HOLD=1 HOP_ECO_VT=1 HOP_VT_CLOCK_SLEW=1000 \
+		HOP_VT_KEEP_CLOCK=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(B0_RESULTS)/5_4_eco.odb $(B0_RESULTS)/6_1_fill.odb
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) do-gds
@@ -110,6 +115,17 @@ b0-eco-case: $(B0_BASE) $(B0_WORK)/synth1.v $(B0_WORK)/probe_a0.v $(B0_WORK)/pro
 		--edits $(B0_WORK)/case/edits.tcl --work $(B0_WORK)/case --ignore 'scan_out*' 2>&1 \
 		| tee $(B0_WORK)/case/eco_patch.log
 	grep -q 'ABC does not prove' $(B0_WORK)/case/eco_patch.log
+
+# The sizing step's count must refuse a change over its limit: the same step at a limit of 250
+.PHONY: b0-size-case
+b0-size-case: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl eco/eco_common.tcl
+	mkdir -p $(B0_WORK)/size_case
+	! $(B0_ORFS) WORK_HOME=$(B0_WORK)/size_case/flow $(B0_SCRIPT_VARS) ECO_LIMIT=250 \
+		ECO_IN=$(abspath $(B0_OUT)/routed.odb) ECO_OUT=$(B0_WORK)/size_case/sized.odb ECO_BASE=$(abspath $(B0_BASE)) \
+		ECO_SPEF=$(B0_WORK)/change2_run/eco2_after.spef ECO_WORK=$(B0_WORK)/size_case \
+		run RUN_SCRIPT=$(CURDIR)/eco/eco_b0_size.tcl RUN_LOG_NAME_STEM=b0_size_case > $(B0_WORK)/size_case/run.log 2>&1
+	grep -q 'eco_b0_size: change 2 counts .* cells, over 250' $(B0_WORK)/size_case/run.log
+	test ! -e $(B0_WORK)/size_case/sized.odb
 
 # Trial of sign-off's equiv on netlists alone, before any layout: both changes patched into the synthesized A0
 # netlist by the same patch scripts, put in a database with no placement, and compared by sign-off with the
