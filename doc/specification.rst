@@ -1036,6 +1036,17 @@ the B0 route keeps every cell and guide of A0 and routes every signal wire
 again. The A0 routed-database stage then runs on the B0 wires (swap,
 repeaters and a second route), with the clock tree left as A0 has it.
 
+The patch gates load A0 nets whose drivers were sized for A0 alone, and the
+hits, which are late, are among them. Ahead of the stage, a sizing step
+(``eco/eco_b0_size.tcl``) therefore frees the patch gates and the A0 drivers
+of the nets that they load, and holds every other cell. It sizes them on
+failing paths, then moves the patch gates of each A0 net that still fails
+behind a buffer of their own change at the driver, so that the A0 path sees
+one small pin, and sizes again. A sized driver counts against the limit of
+each change that it serves, a buffer against its own change, and a new flop
+against both. On the B0 of run 39 this took the routed -235.0 ps to -7.5 ps
+with 202 cells for change 1 and 288 for change 2.
+
 Late change 1 edits only the three decision points and the two threshold
 compares of cycle 1. A request is escalated at 4 bounces instead of 8. At
 every decision point an escalated request beats one that is not escalated,

@@ -328,3 +328,11 @@ and macro area from the LEF outlines.
      - 0
      - 0
      - 9,663
+   * - :doc:`39_b0_on_eco_ready_a0`
+     - B0 on the run-38 A0: both changes routed (-235.0), the change-1 cone sizing stopped at 430 cells, the new sizing step reached -7.5 with 202 and 288 cells, sign-off's equiv passed on it; B0 stage's detailed route not converged at landing
+     - -7.5
+     - -26.1
+     - +3.2
+     - 
+     - 124
+     - 

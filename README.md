@@ -20,22 +20,31 @@ and the tracker, lookup and register regions (orange outlines).
 **Work toward release 1.1 (this commit).** The synthesis is now ready for
 ECOs (run record 36): the SEC-DED encoder and decoder are mapped each on its
 own, and the three decision nets that late change 1 rewires are ECO hooks.
-With it, sign-off's equiv proves all 10,710 registers of B0 on netlists, in
-30 s (`make b0-equiv-trial`), where release 1.0 left 1,122 undecided. A0 was
-rebuilt on this synthesis and signed off again (run record 38): SIGNOFF PASS
-with 29 checks in the full run with `--record`, and SIGNOFF PASS with 30
-checks in `signoff run --release` at `0a09f6f`. Setup is +24.9 ps against
-+49.6 ps for the A0 of release 1.0, which is the hooks' cost, and hold +1.9 ps
-against +1.0 ps. Its static drop at the specification's
-2.5 mW a macro, measured by the own check `make ir-static`, is 1.83% on VDD
-and 1.39% on VSS (run record 37), inside the block's 2% share. Change 1
-patches it with 127 cells. B0 has not been built on it, so B0 is still not
-signed off and the hand-off stays release 1.0 below. Its databases are built
-by the flow of commit `3efe43e`, the last before this synthesis, and every
-figure of the two tables below comes from runs 30 and 31. The layout picture
-and the views in `views/a0` are of the A0 of run record 38. CI (`.ci/run`
-with an empty HOME) passed on a clean clone of `0a09f6f`. The later commits
-change the pending row's reason and this README.
+A0 was rebuilt on this synthesis and signed off again (run record 38):
+SIGNOFF PASS with 29 checks in the full run with `--record`, and SIGNOFF PASS
+with 30 checks in `signoff run --release` at `0a09f6f`. Setup is +24.9 ps
+against +49.6 ps for the A0 of release 1.0, which is the hooks' cost, and
+hold +1.9 ps against +1.0 ps. Its static drop at the specification's 2.5 mW a
+macro, measured by the own check `make ir-static`, is 1.83% on VDD and 1.39%
+on VSS (run record 37), inside the block's 2% share.
+
+B0 on this A0 (run record 39) takes change 1 with 127 cells and change 2 with
+213, each proved. Routed, it read -235.0 ps, because the new netlist has no
+net for the hit entry's escalated bit and the patches load the late hit nets
+far from their drivers. A new sizing step (`eco/eco_b0_size.tcl`) sizes the
+patch gates and those drivers and puts the patch gates of failing nets behind
+buffers. It reaches -7.5 ps with 202 cells for change 1 and 288 for change 2
+against 300. Sign-off's equiv proves every point of that B0 layout database in
+44 s, so the `tool:` row has left `signoff/pending`. The B0 routed-database
+stage then ran on it, but its detailed route had not converged when this
+commit landed (124 violations after 17 iterations), so no final B0 database
+exists yet, B0 has no full sign-off run, and B0 is not signed off. The
+hand-off stays release 1.0 below. Its databases are built by the flow of
+commit `3efe43e`, the last before this synthesis, and every figure of the two
+tables below comes from runs 30 and 31. The layout picture and the views in
+`views/a0` are of the A0 of run record 38, and `views/b0` still holds the
+release-1.0 B0 views. CI (`.ci/run` with an empty HOME) passed on a clean
+clone of `107ea09`. The later commits change documents only.
 
 **Release 1.0** hands over two databases. **A0 is signed off. B0 is not
 signed off**, because sign-off's equiv cannot decide 1,122 of its registers
@@ -205,26 +214,40 @@ Closed at this commit:
   and 31).
 * B0 database: every sign-off check passes but equiv (run 31), and its own
   checks pass.
+* B0 sizing step (`eco/eco_b0_size.tcl`, run record 39): patch gates and
+  the A0 drivers of the nets they load take larger sizes, and the patch gates
+  of failing A0 nets move behind buffers of their change; each change's
+  cells are counted against 300 and a held cell that changes stops it. On
+  the routed B0 of the run-38 A0 it gives -7.5 ps from -235.0 ps, and a
+  second run writes the same database. `make b0-size-case` sees it stop at
+  a limit of 250.
+* Sign-off's equiv on B0 with the ECO-ready synthesis: every point proved on
+  the sized B0 layout database in 44 s (run record 39).
 * `make signoff` builds and signs off B0 after A0 (`make b0-signoff`: the
   patched tree, the B0 database, its views, sign-off and own checks).
 * Release 1.0, with B0 not signed off (Status).
 * A clean `make signoff` of `d8e9003` rebuilds A0 and B0 byte for byte and
   gives the verdicts above (run records 32 and 34).
 
-Open, each with its figure in `signoff/pending` where sign-off measures it:
+Open (nothing stands in `signoff/pending`, since no B0 final database has been judged):
 
 * B0: not signed off. On the release-1.0 databases sign-off's equiv leaves
-  1,122 registers undecided (pending, `tool:`, tried again in this
-  release's runs with the same result), and the own proof `make b0-equiv`
-  stands in. The full run ends SIGNOFF OPEN and the release run SIGNOFF FAIL
-  on that item alone. The ECO-ready synthesis of this commit lets equiv
-  prove every register on patched netlists (run record 36, 127 and 213
-  cells for the two changes there), but no B0 layout has been built on it,
-  so the pending row stays until a B0 database passes.
+  1,122 registers undecided, and the full run ends SIGNOFF OPEN and the
+  release run SIGNOFF FAIL on that item alone. On the ECO-ready synthesis
+  equiv proves every point of the sized B0 layout database (run record 39),
+  so the pending row is gone, but the B0 routed-database stage's detailed
+  route had 124 violations left after 17 iterations at landing. The final B0
+  database, its views, its sign-off runs, its own checks and its worst paths
+  are still to come, and then release 1.1.
+* The ECO-ready A0 netlist has no net for the hit entry's escalated bit
+  (`cw_table_escalated`, `ccw_table_escalated`), so change 1 builds it from
+  the 32 hits, and the patches of both changes hang on the hit nets (ECO
+  review, finding 6). The sizing step spends 75 of change 1's and 86 of
+  change 2's 300 cells on that, and change 2 has 12 left. A hook on those
+  nets in synthesis would remove the cause, but it needs a new A0.
 * A0 on the ECO-ready synthesis (run record 38) has 24.7 ps less setup
-  margin than release 1.0's, and the B0 stage has to absorb change 1's gate
-  behind the hooked decision nets on it. Its VSS drop at sign-off's load
-  leaves 0.7 mV under the limit.
+  margin than release 1.0's. Its VSS drop at sign-off's load leaves 0.7 mV
+  under the limit.
 * A single `make signoff` of the current commit has not run from an empty
   build folder. The clean run was of `d8e9003`, whose flow is the one of
   release 1.0 (run records 32 and 34). From `59a14d0` on, `make` builds a new
@@ -232,20 +255,15 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 * The worst-path excerpts (`make worst-paths`) exist for the A0 of run
   record 38 only, not for the release-1.0 databases, which this machine did
   not hold (ECO review, finding 5).
-* The B0 stage's dont-touch list misses every bussed instance, whose names
-  keep their escaped brackets, so its sizing step also sized 13 A0
-  lookup-address flops, and detailed placement moved them by up to 3.6 um
-  (run record 31). B0 keeps them. The frozen check passes, and with them
-  change 1 counts 154 cells against 300. With every A0 cell held, the stage
-  reaches only -47.8 ps after its first swap in the resizer's view, against
-  -17.9 ps with the flops free (run record 32), so a fix must size the A0
-  cells of change 1's cone on purpose (ECO review, finding 3). The stage
-  of this commit holds every other cell with the database's own dont-touch
-  flag, lets change 1's cone size, lists the cone cells it sizes in
-  `5_4_eco_sized_cone.txt`, and fails if a held cell changed or if change 1
-  with its sized cone passes 300 cells. `make check-eco-hold` shows on the
-  A0 global route that the flag holds bussed cells (0 of 11,146 sized, 21
-  without it). The corrected stage has not yet run on a B0 database.
+* The B0 stage of release 1.0 sized 13 A0 lookup-address flops that its
+  dont-touch list missed (bussed names), and B0 of release 1.0 keeps them
+  (run record 31; change 1 counts 154 cells with them). The stage now holds
+  cells with the database's own dont-touch flag (`make check-eco-hold`: 0 of
+  11,146 bussed cells sized when held, 21 without it). Its option to free
+  change 1's whole cone (`HOP_ECO_SIZE_CONE`) sized 303 cone cells on the B0
+  of run 39 and stopped at 430 cells against 300, so the B0 rule no longer
+  uses it, and sizing for B0 is the separate step above. The option stays in
+  `flow/eco.tcl`, an input of the A0 database, until A0 is built again.
 * The VSS drop of 2.92% leaves 0.5 mV under the 3% limit, and hold at FF
   +1.0 ps. Both pass, with little room for a later change of the macro row,
   the bump grid's position or the scan inputs' timing.
@@ -301,6 +319,7 @@ Open, each with its figure in `signoff/pending` where sign-off measures it:
 | `make own-checks` | The project's own checks on the final database: the feed points against the floorplan, floorplan targets, clock-tree targets, four-state simulation of the RTL and of the final netlist, scan shift through every chain, and each check's bad inputs |
 | `make views` | Hand-off views of the routed A0 database in `build/views/a0/` (`VIEWS_DB=build/b0_db` for B0) |
 | `make b0-eco-case` | The B0 patch script's bad input: a wrong change-1 patch that its proof must refuse |
+| `make b0-size-case` | The B0 sizing step at a limit of 250 cells, which must stop on change 2 (part of the B0 own checks) |
 | `make b0-equiv` | The final B0 netlist against the synthesis of the patched RTL by the patch script's proof, and the A0 netlist against change 1's synthesis, which must fail (part of the B0 own checks) |
 | `make power-sources-check` | The committed feed points against those generated from the floorplan, and a moved point, which must differ (part of `make own-checks`) |
 | `make b0-rtl`, `make b0-function` | The B0 tree (both late changes applied to a copy in `build/b0/`) and its bench, coverage and mutants |
