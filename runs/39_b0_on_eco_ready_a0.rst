@@ -119,10 +119,10 @@ The B0 stage
 The routed-database stage then ran on the sized database. Its first
 extraction does not see the nets that the sizing step unrouted, so its first
 reading is optimistic; those nets are timed by the placement estimate once
-the repair opens. The SL swap took 110 cells, and 7 repeaters went on nets
+the repair opens. The SL swap took 157 cells, and 7 repeaters went on nets
 over 290 ps, which we count with both changes (209 and 295 against 300)::
 
-    eco: vt slew: 63 pins over the limit at SS, 7 drivers swapped
+    eco: vt: 157 cells swapped to SL (slew 7 setup 150), 0 held back for hold
     eco: slew: 7 repeaters added
     eco: repaired: slow setup 63.8 ps (TNS 0.0), hold 23.3 ps (TNS 0.0)
     eco: repaired: fast setup 323.8 ps (TNS 0.0), hold -6.4 ps (TNS -107.7)
@@ -132,6 +132,24 @@ which it did not (+1.4 ps at FF), so the -6.4 ps on placement estimates was
 left for the route to settle.
 
 Its detailed route of every wire converged much more slowly than A0's
-(eight iterations) or change 2's (sixteen)::
+(eight passes to none) or change 2's (seventeen). The violations after each
+pass were::
 
-    30208 8597 7297 1415 695 607 475 438 294 275 226 174 170 162 124
+    30208 8597 7297 1415 695 607 475 438 294 275 226 174 170 162 124 124 69 165
+
+They are shorts, end-of-line keep-outs and spacing on M2 to M4, with a few
+cut-spacing errors on V3 and V4, the kind seen where pins are crowded. The
+later passes ran about nine minutes each with the router on one or two
+threads. The stage was still routing when this record was written, so the
+final B0 database, its sign-off runs, its views, its own checks and its worst
+paths do not exist yet. The cause of the slow convergence has not been
+found; the 85 load buffers and 31 sized drivers beside dense tracker logic
+are the first suspects, and the router's violation report, which it writes
+only at its end, has not been read.
+
+Not run
+-------
+
+No full or release sign-off of a final B0, no B0 own checks (``make
+b0-own-checks``, apart from ``b0-size-case``), no B0 views, no worst-path
+excerpt for B0.

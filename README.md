@@ -37,14 +37,15 @@ buffers. It reaches -7.5 ps with 202 cells for change 1 and 288 for change 2
 against 300. Sign-off's equiv proves every point of that B0 layout database in
 44 s, so the `tool:` row has left `signoff/pending`. The B0 routed-database
 stage then ran on it, but its detailed route had not converged when this
-commit landed (124 violations after 17 iterations), so no final B0 database
+commit landed (165 violations after 18 passes, 69 at best), so no final B0 database
 exists yet, B0 has no full sign-off run, and B0 is not signed off. The
 hand-off stays release 1.0 below. Its databases are built by the flow of
 commit `3efe43e`, the last before this synthesis, and every figure of the two
 tables below comes from runs 30 and 31. The layout picture and the views in
 `views/a0` are of the A0 of run record 38, and `views/b0` still holds the
 release-1.0 B0 views. CI (`.ci/run` with an empty HOME) passed on a clean
-clone of `107ea09`. The later commits change documents only.
+clone of `107ea09`. The later commits change documents and remove the
+pending row.
 
 **Release 1.0** hands over two databases. **A0 is signed off. B0 is not
 signed off**, because sign-off's equiv cannot decide 1,122 of its registers
@@ -236,7 +237,8 @@ Open (nothing stands in `signoff/pending`, since no B0 final database has been j
   release run SIGNOFF FAIL on that item alone. On the ECO-ready synthesis
   equiv proves every point of the sized B0 layout database (run record 39),
   so the pending row is gone, but the B0 routed-database stage's detailed
-  route had 124 violations left after 17 iterations at landing. The final B0
+  route had 165 violations left after 18 passes at landing (69 at best),
+  with its cause not yet found. The final B0
   database, its views, its sign-off runs, its own checks and its worst paths
   are still to come, and then release 1.1.
 * The ECO-ready A0 netlist has no net for the hit entry's escalated bit
