@@ -251,7 +251,10 @@ Open (nothing stands in `signoff/pending`, since no B0 final database has been j
   margin than release 1.0's. Its VSS drop at sign-off's load leaves 0.7 mV
   under the limit.
 * A single `make signoff` of the current commit has not run from an empty
-  build folder. The clean run was of `d8e9003`, whose flow is the one of
+  build folder. A clean build of `28ee18a` in a fresh clone gave the same
+  synthesized netlist but for source paths, a byte-identical placed DEF and
+  the same global-route figures, and was then stopped to free memory for
+  the B0 stage. The clean run was of `d8e9003`, whose flow is the one of
   release 1.0 (run records 32 and 34). From `59a14d0` on, `make` builds a new
   synthesis, so the release-1.0 databases come from the flow of `3efe43e`.
 * The worst-path excerpts (`make worst-paths`) exist for the A0 of run
