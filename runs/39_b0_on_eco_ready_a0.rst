@@ -136,11 +136,13 @@ Its detailed route of every wire converged much more slowly than A0's
 pass were::
 
     30208 8597 7297 1415 695 607 475 438 294 275 226 174 170 162 124 124 69 165
+    65 58 58 21 20 20 20 20 20
 
-They are shorts, end-of-line keep-outs and spacing on M2 to M4, with a few
-cut-spacing errors on V3 and V4, the kind seen where pins are crowded. The
-later passes ran about nine minutes each with the router on one or two
-threads. The stage was still routing when this record was written, so the
+At 170 they were shorts, end-of-line keep-outs and spacing on M2 to M4, with a
+few cut-spacing errors on V3 and V4, the kind seen where pins are crowded.
+The last 20 (shorts, end-of-line and spacing on M2, M3 and M6, one V4 cut)
+stood through five passes. Passes ran up to eleven minutes each with the
+router on one or two threads. The stage was still routing when this record was written, so the
 final B0 database, its sign-off runs, its views, its own checks and its worst
 paths do not exist yet. The cause of the slow convergence has not been
 found; the 85 load buffers and 31 sized drivers beside dense tracker logic

@@ -334,5 +334,5 @@ and macro area from the LEF outlines.
      - -26.1
      - +3.2
      - 
-     - 165
+     - 20
      - 

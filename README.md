@@ -37,7 +37,8 @@ buffers. It reaches -7.5 ps with 202 cells for change 1 and 288 for change 2
 against 300. Sign-off's equiv proves every point of that B0 layout database in
 44 s, so the `tool:` row has left `signoff/pending`. The B0 routed-database
 stage then ran on it, but its detailed route had not converged when this
-commit landed (165 violations after 18 passes, 69 at best), so no final B0 database
+commit landed (20 violations after 27 passes, unchanged over the last five),
+so no final B0 database
 exists yet, B0 has no full sign-off run, and B0 is not signed off. The
 hand-off stays release 1.0 below. Its databases are built by the flow of
 commit `3efe43e`, the last before this synthesis, and every figure of the two
@@ -237,8 +238,8 @@ Open (nothing stands in `signoff/pending`, since no B0 final database has been j
   release run SIGNOFF FAIL on that item alone. On the ECO-ready synthesis
   equiv proves every point of the sized B0 layout database (run record 39),
   so the pending row is gone, but the B0 routed-database stage's detailed
-  route had 165 violations left after 18 passes at landing (69 at best),
-  with its cause not yet found. The final B0
+  route had 20 violations left after 27 passes at landing, unchanged over
+  the last five, with its cause not yet found. The final B0
   database, its views, its sign-off runs, its own checks and its worst paths
   are still to come, and then release 1.1.
 * The ECO-ready A0 netlist has no net for the hit entry's escalated bit
