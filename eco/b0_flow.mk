@@ -81,9 +81,13 @@ $(B0_OUT)/routed.odb: $(B0_WORK)/change1.odb $(B0_WORK)/synth2.v eco/eco_change2
 # nets whose drivers were sized for A0 alone, so eco/eco_b0_size.tcl first sizes the patch gates and those
 # drivers, and puts the patch gates of failing A0 nets behind a buffer of their change (each change's cells
 # counted against 300, the sized drivers listed in size_run/sized.txt; every other cell is held). It reads the
-# extraction that change 2 wrote. The new wires move the slack and the slew, so the A0 routed-database stage
-# runs next: the SL swap, a repeater on each net over 290 ps, delay cells on hold misses, every wire routed
-# again, and the swap once more. The clock tree is left as A0 has it.
+# extraction that change 2 wrote. It also spreads the cells of both changes, which the change scripts crowd into
+# the middle of the tracker. The new wires move the slack and the slew, so the A0 routed-database stage runs
+# next: the SL swap, a repeater on each net over 290 ps, every wire routed again, and the swap once more. The
+# clock tree is left as A0 has it. The stage's hold repair is off (HOP_ECO_HOLD=0): it acts on the stage's first
+# extraction, which sees no wire on the nets that the sizing step moved, and read hold misses of -46.3 ps
+# where the sizing step, on the wires of change 2, reads +3.2 ps (run record 40). Hold is judged on the final
+# extraction.
 $(B0_OUT)/final.odb: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl eco/eco_common.tcl \
 		flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_tt.tcl flow/eco_slew.tcl
 	mkdir -p $(B0_RESULTS)
@@ -91,7 +95,7 @@ $(B0_OUT)/final.odb: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl eco/eco
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) $(B0_SCRIPT_VARS) ECO_IN=$(abspath $(B0_OUT)/routed.odb) \
 		ECO_OUT=$(B0_RESULTS)/5_route.odb ECO_BASE=$(abspath $(B0_BASE)) ECO_SPEF=$(B0_WORK)/change2_run/eco2_after.spef \
 		ECO_WORK=$(B0_WORK)/size_run run RUN_SCRIPT=$(CURDIR)/eco/eco_b0_size.tcl RUN_LOG_NAME_STEM=5_3_b0_size
-	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) HOP_ECO_REPAIR=slew HOP_ECO_HOLD=1 HOP_ECO_VT=1 HOP_VT_CLOCK_SLEW=1000 \
+	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) HOP_ECO_REPAIR=slew HOP_ECO_HOLD=0 HOP_ECO_VT=1 HOP_VT_CLOCK_SLEW=1000 \
 		HOP_VT_KEEP_CLOCK=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(B0_RESULTS)/5_4_eco.odb $(B0_RESULTS)/6_1_fill.odb
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -186,23 +186,45 @@ foreach change {1 2} {
     }
 }
 
-# Legalize only new and resized cells
-# A threshold twin has the same abstract, so it stays where it is.
+# Legalize new and resized cells, and spread the cells of both changes
+# The change scripts place each patch gate at the mean of the cells it connects to, so gates that read hit
+# nets from all over the tracker crowd into its middle, where the full route of the B0 stage found half of
+# its violations after three passes (run record 39). Every cell of a change therefore gets ECO_PAD sites of
+# padding on each side and is legalized again; A0 cells stay where they are. A threshold twin has the same
+# abstract, so it stays where it is.
+set pad [eco_setting ECO_PAD 2]
+set padded {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[change_of $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        set sta_inst [sta::find_instance $name]
+        if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+            error "eco_b0_size: no timing instance for $name"
+        }
+        lappend padded $sta_inst
+        continue
+    }
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
     if {[footprint [lindex [dict get $cells_before $name] 1]] ne [footprint [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+if {$pad > 0} {
+    set_placement_padding -instances $padded -left $pad -right $pad
+}
+puts "eco_b0_size: [llength $padded] cells of the changes legalized with $pad sites of padding each side"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+if {$pad > 0} {
+    set_placement_padding -instances $padded -left 0 -right 0
+}
 check_placement -verbose
 
-# Nets whose pins were added, removed, resized or moved lose their wires
+# Nets whose pins were added, removed, resized or moved lose their wires. The incremental global route would
+# drop the wires of moved pins' nets anyway, so the stage's first extraction sees none on them (run record 40).
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
