@@ -79,15 +79,15 @@ $(B0_OUT)/routed.odb: $(B0_WORK)/change1.odb $(B0_WORK)/synth2.v eco/eco_change2
 
 # Final database, netlist, SPEF and GDS, as the A0 eco and final stages make them. The patch gates hang on A0
 # nets whose drivers were sized for A0 alone, so eco/eco_b0_size.tcl first sizes the patch gates and those
-# drivers, and puts the patch gates of failing A0 nets behind a buffer of their change (each change's cells
-# counted against 300, the sized drivers listed in size_run/sized.txt; every other cell is held). It reads the
-# extraction that change 2 wrote. It also spreads the cells of both changes, which the change scripts crowd into
-# the middle of the tracker. The new wires move the slack and the slew, so the A0 routed-database stage runs
-# next: the SL swap, a repeater on each net over 290 ps, every wire routed again, and the swap once more. The
-# clock tree is left as A0 has it. The stage's hold repair is off (HOP_ECO_HOLD=0): it acts on the stage's first
-# extraction, which sees no wire on the nets that the sizing step moved, and read hold misses of -46.3 ps
-# where the sizing step, on the wires of change 2, reads +3.2 ps (run record 40). Hold is judged on the final
-# extraction.
+# drivers, and puts the patch gates of failing A0 nets behind one buffer at the driver for both changes (each
+# change's cells counted against 300, the sized drivers listed in size_run/sized.txt; every other cell is held).
+# It reads the extraction that change 2 wrote. The new wires move the slack and the slew, so the A0
+# routed-database stage runs next: the SL swap, a repeater on each net over 290 ps, every wire routed again,
+# and the swap once more. The clock tree is left as A0 has it. The stage's hold repair is off (HOP_ECO_HOLD=0):
+# it acts on the stage's first extraction, which sees no wire on the nets that the sizing step left unrouted.
+# In a trial that also moved the patch gates, that reading put hold at -46.3 ps where the sizing step, on the
+# wires of change 2, reads +3.2 ps, and the repair added 207 delay cells (run record 40). Hold is judged on the
+# final extraction.
 $(B0_OUT)/final.odb: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl eco/eco_common.tcl \
 		flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_tt.tcl flow/eco_slew.tcl
 	mkdir -p $(B0_RESULTS)

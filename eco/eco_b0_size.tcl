@@ -2,9 +2,9 @@
 #
 # The patches hang their gates on A0 nets far from the nets' drivers, and those drivers were sized for their A0
 # loads only. The patch gates and those drivers take larger sizes on failing paths. Where a failing A0 net also
-# feeds patch gates, the patch gates move behind a buffer of their change at the driver, so that the A0 path
-# sees one small pin. Every other cell is held. Each change's own cells, its buffers and the drivers sized for
-# it are counted against ECO_LIMIT. The routed-database stage (flow/eco.tcl) runs next.
+# feeds patch gates, the patch gates of both changes move behind one buffer at the driver, so that the A0 path
+# sees one small pin. Every other cell is held. Each change's own cells, the buffers and the drivers sized for
+# it are counted against ECO_LIMIT, a buffer or driver for each change it serves. The routed-database stage (flow/eco.tcl) runs next.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 eco_read
@@ -88,7 +88,11 @@ repair_timing -setup -setup_margin 5 -sequence sizeup -skip_pin_swap -skip_gate_
 report_setup "sized"
 
 # Buffers at the drivers of failing A0 nets for the patch gates they feed
+# The patch gates of both changes sit together in the middle of the tracker. A buffer for each change put two
+# new wires from each driver to them, and the full route of the B0 stage found most of its violations there
+# (run record 40).
 set buffers [dict create 1 0 2 0]
+set inserted 0
 set index 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -112,16 +116,27 @@ foreach net [$block getNets] {
     if {[sta::time_sta_ui $slack] >= 0} continue
     lassign [$driver_inst getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    foreach change {1 2} {
-        set pins [dict get $loads $change]
-        if {![llength $pins]} continue
-        insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pins] -buffer_cell BUFx2_ASAP7_75t_SL \
-            -location $location -buffer_name eco${change}_load$index -net_name eco${change}_load${index}_net
-        dict incr buffers $change
+    # One buffer takes the patch gates of both changes, so that the net gains one new wire to them, not two.
+    # It counts for each change that it serves, and a buffer of both changes is named eco12_.
+    set pins [concat [dict get $loads 1] [dict get $loads 2]]
+    # The index counts every failing A0 net, so that the names follow the nets' order
+    if {![llength $pins]} {
         incr index
+        continue
     }
+    set prefix eco
+    foreach change {1 2} {
+        if {[llength [dict get $loads $change]]} {
+            append prefix $change
+            dict incr buffers $change
+        }
+    }
+    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pins] -buffer_cell BUFx2_ASAP7_75t_SL \
+        -location $location -buffer_name ${prefix}_load$index -net_name ${prefix}_load${index}_net
+    incr inserted
+    incr index
 }
-puts "eco_b0_size: load buffers: change 1 [dict get $buffers 1], change 2 [dict get $buffers 2]"
+puts "eco_b0_size: load buffers: $inserted, change 1 [dict get $buffers 1], change 2 [dict get $buffers 2]"
 report_setup "buffered"
 repair_timing -setup -setup_margin 5 -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal
@@ -150,6 +165,11 @@ foreach inst [$block getInsts] {
     set change [change_of $name]
     if {$change} {
         dict incr count $change
+        continue
+    }
+    if {[string match eco12_load* $name]} {
+        dict incr count 1
+        dict incr count 2
         continue
     }
     if {![dict exists $cells_before $name]} {
@@ -186,45 +206,23 @@ foreach change {1 2} {
     }
 }
 
-# Legalize new and resized cells, and spread the cells of both changes
-# The change scripts place each patch gate at the mean of the cells it connects to, so gates that read hit
-# nets from all over the tracker crowd into its middle, where the full route of the B0 stage found half of
-# its violations after three passes (run record 39). Every cell of a change therefore gets ECO_PAD sites of
-# padding on each side and is legalized again; A0 cells stay where they are. A threshold twin has the same
-# abstract, so it stays where it is.
-set pad [eco_setting ECO_PAD 2]
-set padded {}
+# Legalize only new and resized cells
+# A threshold twin has the same abstract, so it stays where it is.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[change_of $name] && [$inst getPlacementStatus] eq "PLACED"} {
-        set sta_inst [sta::find_instance $name]
-        if {$sta_inst eq "NULL" || $sta_inst eq ""} {
-            error "eco_b0_size: no timing instance for $name"
-        }
-        lappend padded $sta_inst
-        continue
-    }
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
     if {[footprint [lindex [dict get $cells_before $name] 1]] ne [footprint [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-if {$pad > 0} {
-    set_placement_padding -instances $padded -left $pad -right $pad
-}
-puts "eco_b0_size: [llength $padded] cells of the changes legalized with $pad sites of padding each side"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-if {$pad > 0} {
-    set_placement_padding -instances $padded -left 0 -right 0
-}
 check_placement -verbose
 
-# Nets whose pins were added, removed, resized or moved lose their wires. The incremental global route would
-# drop the wires of moved pins' nets anyway, so the stage's first extraction sees none on them (run record 40).
+# Nets whose pins were added, removed, resized or moved lose their wires
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
