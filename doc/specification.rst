@@ -1041,11 +1041,20 @@ hits, which are late, are among them. Ahead of the stage, a sizing step
 (``eco/eco_b0_size.tcl``) therefore frees the patch gates and the A0 drivers
 of the nets that they load, and holds every other cell. It sizes them on
 failing paths, then moves the patch gates of each A0 net that still fails
-behind a buffer of their own change at the driver, so that the A0 path sees
-one small pin, and sizes again. A sized driver counts against the limit of
-each change that it serves, a buffer against its own change, and a new flop
-against both. On the B0 of run 39 this took the routed -235.0 ps to -7.5 ps
-with 202 cells for change 1 and 288 for change 2.
+behind one buffer at the driver, so that the A0 path sees one small pin, and
+sizes again. The buffer takes the patch gates of both changes: with a buffer
+for each change, most such nets gained two new wires into the middle of the
+tracker, where both changes' gates sit, and the stage's route did not
+converge there (run record 40). A sized driver or a buffer counts against the
+limit of each change that it serves, and a new flop against both. On the B0
+of run 40 this took the routed -235.0 ps to -12.0 ps with 202 cells for
+change 1 and 288 for change 2.
+
+The stage's first extraction sees no wire on the nets that the sizing step
+left unrouted and times them as bare pins, so its hold repair, which acts on
+that reading, is off for B0 (``HOP_ECO_HOLD=0``). Hold is judged on the final
+extraction. Its setup repair before the route works on the same reading, and
+only the SL swap after the route sees the new wires.
 
 Late change 1 edits only the three decision points and the two threshold
 compares of cycle 1. A request is escalated at 4 bounces instead of 8. At

@@ -149,6 +149,10 @@ found; the 85 load buffers and 31 sized drivers beside dense tracker logic
 are the first suspects, and the router's violation report, which it writes
 only at its end, has not been read.
 
+The route went on to 14, 14 and then 12 violations, which stood from pass 29
+to pass 33. The session ended during pass 34, which stopped it. Run record 40
+finds where the route struggled and why.
+
 Not run
 -------
 

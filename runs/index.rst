@@ -329,10 +329,18 @@ and macro area from the LEF outlines.
      - 0
      - 9,663
    * - :doc:`39_b0_on_eco_ready_a0`
-     - B0 on the run-38 A0: both changes routed (-235.0), the change-1 cone sizing stopped at 430 cells, the new sizing step reached -7.5 with 202 and 288 cells, sign-off's equiv passed on it; B0 stage's detailed route not converged at landing
+     - B0 on the run-38 A0: both changes routed (-235.0), the change-1 cone sizing stopped at 430 cells, the new sizing step reached -7.5 with 202 and 288 cells, sign-off's equiv passed on it; B0 stage's detailed route at 12 violations after 34 passes when the session ended
      - -7.5
      - -26.1
      - +3.2
      - 
-     - 20
+     - 12
+     - 
+   * - :doc:`40_b0_route_hot_spot`
+     - B0 stage's route: its hot spot found with a report after every pass; padding the change cells made it worse; one load buffer for both changes lets it converge in 22 passes; final B0 misses setup after the route's SL swap
+     - -10.8
+     - -38.6
+     - +1.2
+     - 
+     - 0
      - 

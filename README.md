@@ -28,25 +28,33 @@ hold +1.9 ps against +1.0 ps. Its static drop at the specification's 2.5 mW a
 macro, measured by the own check `make ir-static`, is 1.83% on VDD and 1.39%
 on VSS (run record 37), inside the block's 2% share.
 
-B0 on this A0 (run record 39) takes change 1 with 127 cells and change 2 with
-213, each proved. Routed, it read -235.0 ps, because the new netlist has no
-net for the hit entry's escalated bit and the patches load the late hit nets
-far from their drivers. A new sizing step (`eco/eco_b0_size.tcl`) sizes the
-patch gates and those drivers and puts the patch gates of failing nets behind
-buffers. It reaches -7.5 ps with 202 cells for change 1 and 288 for change 2
-against 300. Sign-off's equiv proves every point of that B0 layout database in
-44 s, so the `tool:` row has left `signoff/pending`. The B0 routed-database
-stage then ran on it, but its detailed route had not converged when this
-commit landed (20 violations after 27 passes, unchanged over the last five),
-so no final B0 database
-exists yet, B0 has no full sign-off run, and B0 is not signed off. The
-hand-off stays release 1.0 below. Its databases are built by the flow of
+B0 on this A0 (run records 39 and 40) takes change 1 with 127 cells and
+change 2 with 213, each proved. Routed, it read -235.0 ps, because the new
+netlist has no net for the hit entry's escalated bit and the patches load the
+late hit nets far from their drivers. A sizing step (`eco/eco_b0_size.tcl`)
+sizes the patch gates and those drivers and puts the patch gates of failing
+nets behind one buffer at the driver for both changes. It reaches -12.0 ps
+with 202 cells for change 1 and 288 for change 2 against 300. Sign-off's
+equiv proves every point of a sized B0 layout database in 44 s (run record
+39), so the `tool:` row has left `signoff/pending`. In run 39 the B0
+routed-database stage's route did not converge (12 violations after 34
+passes). A route with a report after every pass put most of the violations
+in the middle of the tracker, where each failing net had gained two new wires
+into the patch gates, one buffer for each change. With one buffer for both
+changes the route converged in 22 passes to no violation (run record 40),
+and the final B0 database exists. **It misses setup by 10.8 ps** at SS (TNS
+-38.6 ps) after the SL swap on its routed wires, and hold is met at +1.2 ps at
+FF. So B0 is not signed off and release 1.1 is not marked. The figures of
+that database are from `make b0-db` with the flow of `0e620c8` (run record
+40).
+
+The hand-off stays release 1.0 below. Its databases are built by the flow of
 commit `3efe43e`, the last before this synthesis, and every figure of the two
 tables below comes from runs 30 and 31. The layout picture and the views in
 `views/a0` are of the A0 of run record 38, and `views/b0` still holds the
 release-1.0 B0 views. CI (`.ci/run` with an empty HOME) passed on a clean
-clone of `107ea09`. The later commits change documents and remove the
-pending row.
+clone of `107ea09`. The later commits change the B0 sizing step, the B0
+rule and documents.
 
 **Release 1.0** hands over two databases. **A0 is signed off. B0 is not
 signed off**, because sign-off's equiv cannot decide 1,122 of its registers
@@ -216,13 +224,16 @@ Closed at this commit:
   and 31).
 * B0 database: every sign-off check passes but equiv (run 31), and its own
   checks pass.
-* B0 sizing step (`eco/eco_b0_size.tcl`, run record 39): patch gates and
-  the A0 drivers of the nets they load take larger sizes, and the patch gates
-  of failing A0 nets move behind buffers of their change; each change's
-  cells are counted against 300 and a held cell that changes stops it. On
-  the routed B0 of the run-38 A0 it gives -7.5 ps from -235.0 ps, and a
-  second run writes the same database. `make b0-size-case` sees it stop at
-  a limit of 250.
+* B0 sizing step (`eco/eco_b0_size.tcl`, run records 39 and 40): patch
+  gates and the A0 drivers of the nets they load take larger sizes, and the
+  patch gates of failing A0 nets move behind one buffer at the driver for
+  both changes; each change's cells are counted against 300 and a held cell
+  that changes stops it. On the routed B0 of the run-38 A0 it gives -12.0 ps
+  from -235.0 ps, and a second run writes the same database. `make
+  b0-size-case` sees it stop at a limit of 250.
+* The B0 routed-database stage's route converges: 22 passes to no violation
+  on the B0 of run 40, where run 39's stood at 12 after 34 passes. The cause
+  was found with a report after every pass (run record 40).
 * Sign-off's equiv on B0 with the ECO-ready synthesis: every point proved on
   the sized B0 layout database in 44 s (run record 39).
 * `make signoff` builds and signs off B0 after A0 (`make b0-signoff`: the
@@ -237,16 +248,25 @@ Open (nothing stands in `signoff/pending`, since no B0 final database has been j
   1,122 registers undecided, and the full run ends SIGNOFF OPEN and the
   release run SIGNOFF FAIL on that item alone. On the ECO-ready synthesis
   equiv proves every point of the sized B0 layout database (run record 39),
-  so the pending row is gone, but the B0 routed-database stage's detailed
-  route had 20 violations left after 27 passes at landing, unchanged over
-  the last five, with its cause not yet found. The final B0
-  database, its views, its sign-off runs, its own checks and its worst paths
-  are still to come, and then release 1.1.
+  so the pending row is gone. The final B0 database of run 40 misses setup
+  by 10.8 ps at SS (TNS -38.6 ps): the stage's repair before the route reads
+  the nets that the sizing step left unrouted as bare pins (+63.8 ps), the
+  routed wires give -34.4 ps, and the SL swap after the route stops at
+  -10.8 ps with nothing more to swap. A timing repair of the routed B0 that
+  sees its wires is still to be built, within the cells left to the changes
+  (91 and 5 once the stage's 7 repeaters count for both). Then the B0 views,
+  sign-off with `--record`, release runs and release 1.1.
+* The B0 stage runs without its hold repair (`HOP_ECO_HOLD=0`), because its
+  first extraction also reads the unrouted nets as bare pins: in a trial it
+  read hold at -46.3 ps where the sizing step reads +3.2 ps, and added 207
+  delay cells (run record 40). Hold is judged on the final extraction (+1.2
+  ps at FF on the B0 of run 40).
 * The ECO-ready A0 netlist has no net for the hit entry's escalated bit
   (`cw_table_escalated`, `ccw_table_escalated`), so change 1 builds it from
   the 32 hits, and the patches of both changes hang on the hit nets (ECO
   review, finding 6). The sizing step spends 75 of change 1's and 86 of
-  change 2's 300 cells on that, and change 2 has 12 left. A hook on those
+  change 2's 300 cells on that, and change 2 has 12 left (5 once the
+  stage's 7 repeaters count for both). A hook on those
   nets in synthesis would remove the cause, but it needs a new A0.
 * A0 on the ECO-ready synthesis (run record 38) has 24.7 ps less setup
   margin than release 1.0's. Its VSS drop at sign-off's load leaves 0.7 mV
