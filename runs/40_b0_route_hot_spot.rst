@@ -184,3 +184,77 @@ met at +1.2 ps at FF with no delay cell added. The gap between the sizing
 step's -12.0 ps and the routed -34.4 ps is the stage's pre-route reading: the
 SL swap and repeaters before the route were chosen on the unrouted nets as
 bare pins (+63.8 ps), so they did not go where the routed wires needed them.
+
+Sign-off and own checks of this B0
+----------------------------------
+
+A full sign-off run of this database, without ``--record`` since it is not
+signed off, with its own ``--out``, beside ``make_views.sh``, which wrote the
+B0 views into the build folder only (``views/b0`` still holds release 1.0's).
+It ends::
+
+    SIGNOFF FAIL tamarisk_hop_b0 (not signed off): 28 passed; failed: slack, rebuilt, record; not applicable: antenna, levels, faults
+
+* slack fails on setup at SS alone (below). Hold is met at +1.2 ps.
+* rebuilt did not run: the view script was rewriting ``build/views/b0`` when
+  the check looked (``there is no file build/views/b0/tamarisk_hop.lef``).
+  Starting the two side by side was our mistake. Run after the views, it
+  would compare release 1.0's committed B0 views with this database's, which
+  are not committed.
+* record fails because this database's figures are not release 1.0's B0
+  figures in ``runs/signoff.csv``: setup -10.8 ps against +14.9 ps, and
+  671,200 um of wire against 619,070 um. They are not recorded, since the
+  database is not signed off.
+
+Every other check passes, equiv among them, on the final B0 database::
+
+    FAIL  slack        35 of 36 items passed, 346 s
+            fail setup/func/SS: -0.010772 ns (at least 0), ccw_lookup_address[5]_reg/QN to u_tracker.g_entry[23].u_payload_gate.u_icg/ENA; 4 of 22983 endpoints miss, by 0.03856 ns in all
+    PASS  equiv        6 of 6 items passed, 433 s
+    PASS  frozen       10 of 10 items passed, 217 s
+    PASS  routing      6 of 6 items passed, 933 s
+    PASS  ir           2 of 2 items passed, 1104 s
+    PASS  gatesim      24 of 24 items passed, 1371 s
+    PASS  drc          3 of 3 items passed, 1400 s
+
+The worst path runs from a CCW lookup address through an entry's address
+compare, whose last gate (``_53276_``, an OR4x1 driving 16.1 fF at 175 ps of
+slew) drives a net that the patches load. It is not in the sizing step's
+list of sized drivers. Its shared load buffer
+(BUFx2, 19.8 fF) then feeds change 1's chain (``eco1_c66`` to ``eco1_c125``)
+into the A0 admission and an entry's payload clock-gate enable. The four
+failing endpoints are clock-gate enables.
+
+``make b0-own-checks`` passed on this database: floorplan targets (SLVT
+14.4%), clock tree (clk insertion 343.1 ps and skew 78.1 ps at SS, rr_clk
+243.4 ps and 30.0 ps), four-state on the patched RTL and the netlist, scan
+shift through eight chains of 1,338 and 1,339 flops, ``make b0-equiv`` (the
+final netlist proved equal to the synthesis of the patched RTL, and the A0
+netlist refused against change 1 with 629 endpoints not proved), and
+``make b0-size-case``.
+
+``make worst-paths WORST_DB=build/b0_db`` ran, but its script lists
+register-to-register paths only, and the four failing endpoints are clock-gate
+enables, so its excerpt does not show them (worst register-to-register setup
+at SS +16.7 ps). That is a weakness of the script, listed in the README. Its
+hold lists, for the record of this unsigned database::
+
+    worst_paths: func fast hold: worst register-to-register slack 1.2 ps
+    u_slice_data_ccw.g_queue[1].slot_q[20]_reg/D (SDFHx1_ASAP7_75t_L)  203.6  204.7    1.2 (MET)
+    u_slice_data_ccw.g_queue[1].slot_q[23]_reg/D (SDFHx1_ASAP7_75t_L)  202.0  203.3    1.3 (MET)
+    u_slice_data_ccw.g_queue[1].slot_q[17]_reg/D (SDFHx1_ASAP7_75t_L)  200.6  202.5    1.9 (MET)
+    worst_paths: shift fast hold: worst register-to-register slack 12.9 ps
+    u_slice_data_cw.shadow_requester_q[5]_reg/SI (SDFHx1_ASAP7_75t_L)  187.1  200.0   12.9 (MET)
+    count_replayed_q_reg/D (SDFHx1_ASAP7_75t_L)  183.4  196.3   12.9 (MET)
+    u_tracker.cw_reserved_txn_q[5]_reg/SI (SDFHx1_ASAP7_75t_L)  181.4  195.1   13.7 (MET)
+
+What is left
+------------
+
+A timing repair of the routed B0 that sees its wires: the sizing step's
+drivers and buffers judged on the routed extraction, then a route. The hit
+driver and the shared buffer on the worst path are two cells, each counted
+for the changes it serves, and change 2 has 5 cells left once the stage's 7
+repeaters count for both. Not run: B0 views into ``views/b0``, sign-off with
+``--record``, the release runs, release 1.1, and a ``make signoff`` from an
+empty folder.

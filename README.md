@@ -44,7 +44,12 @@ into the patch gates, one buffer for each change. With one buffer for both
 changes the route converged in 22 passes to no violation (run record 40),
 and the final B0 database exists. **It misses setup by 10.8 ps** at SS (TNS
 -38.6 ps) after the SL swap on its routed wires, and hold is met at +1.2 ps at
-FF. So B0 is not signed off and release 1.1 is not marked. The figures of
+FF. A full sign-off run of it, without `--record`, ends SIGNOFF FAIL with
+28 checks passing, equiv among them on the final database, and slack,
+rebuilt and record failing: slack on setup alone, rebuilt because the views
+were being written beside it, and record because its figures are not the
+recorded ones of release 1.0's B0. Its own checks (`make b0-own-checks`) all
+pass. So B0 is not signed off and release 1.1 is not marked. The figures of
 that database are from `make b0-db` with the flow of `0e620c8` (run record
 40).
 
@@ -279,8 +284,10 @@ Open (nothing stands in `signoff/pending`, since no B0 final database has been j
   release 1.0 (run records 32 and 34). From `59a14d0` on, `make` builds a new
   synthesis, so the release-1.0 databases come from the flow of `3efe43e`.
 * The worst-path excerpts (`make worst-paths`) exist for the A0 of run
-  record 38 only, not for the release-1.0 databases, which this machine did
-  not hold (ECO review, finding 5).
+  record 38 and the unsigned B0 of run record 40, not for the release-1.0
+  databases, which this machine did not hold (ECO review, finding 5). The
+  script lists register-to-register paths only, so it leaves out clock-gate
+  enables, where all four of that B0's failing setup endpoints are.
 * The B0 stage of release 1.0 sized 13 A0 lookup-address flops that its
   dont-touch list missed (bussed names), and B0 of release 1.0 keeps them
   (run record 31; change 1 counts 154 cells with them). The stage now holds
