@@ -135,7 +135,7 @@ drop of 2.92% leaves only 0.5 mV under the limit.
 
 ### B0
 
-B0 is A0 with both late changes (run record `runs/31_b0_on_signed_off_a0.rst`).
+Release 1.0's B0 is A0 with both late changes (run record `runs/31_b0_on_signed_off_a0.rst`).
 Change 1 meets the A0 admission at one AO21 or OA21 with the escalated bits
 in a force and an allow term, and change 2 places each new flop beside its
 scan successor on that flop's leaf. The B0 routed-database stage sizes gates
@@ -148,8 +148,10 @@ patched RTL. ABC's proof stops at its conflict limit with 1,122 of 10,711
 registers undecided, nearly all on the ECC data path that the patches do not
 touch: the B0 netlist keeps A0's XOR trees there, and the fresh synthesis
 builds them differently. More patience does not help, since the limit is on
-conflicts. The item stands in `signoff/pending` with a `tool:` reason, and
-the own check `make b0-equiv` stands in for it. It proves every endpoint of
+conflicts. For release 1.0 the item stood in `signoff/pending` with a
+`tool:` reason, and the own check `make b0-equiv` stood in for it. On the
+ECO-ready synthesis sign-off's equiv passes (run records 39 and 40), and the
+row is gone. `make b0-equiv` stays as an own check. It proves every endpoint of
 the final B0 netlist equal to the same synthesis (XOR-aware structural keys,
 then ABC `&cec`) and refuses the A0 netlist against the synthesis of change
 1. Sign-off's rtl check, which compares B0 with the patched RTL over random
@@ -247,7 +249,7 @@ Closed at this commit:
 * A clean `make signoff` of `d8e9003` rebuilds A0 and B0 byte for byte and
   gives the verdicts above (run records 32 and 34).
 
-Open (nothing stands in `signoff/pending`, since no B0 final database has been judged):
+Open (nothing stands in `signoff/pending`: sign-off's equiv passes on the final B0 database of run record 40):
 
 * B0: not signed off. On the release-1.0 databases sign-off's equiv leaves
   1,122 registers undecided, and the full run ends SIGNOFF OPEN and the
