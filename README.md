@@ -58,8 +58,8 @@ commit `3efe43e`, the last before this synthesis, and every figure of the two
 tables below comes from runs 30 and 31. The layout picture and the views in
 `views/a0` are of the A0 of run record 38, and `views/b0` still holds the
 release-1.0 B0 views. CI (`.ci/run` with an empty HOME) passed on a clean
-clone of `107ea09`. The later commits change the B0 sizing step, the B0
-rule and documents.
+clone of `9ea6d9e`, which has the new sizing step and B0 rule. The later
+commits change documents only.
 
 **Release 1.0** hands over two databases. **A0 is signed off. B0 is not
 signed off**, because sign-off's equiv cannot decide 1,122 of its registers
