@@ -6,7 +6,7 @@ include eco/eco.mk
 PYTHON := /usr/bin/python3
 
 .PHONY: test ci lock function unit model-tests xcheck model early signoff signoff-run own-checks power-sources \
-	b0-signoff b0-own-checks b0-equiv power-sources-check ir-static ir-static-cases bench-depth24 bench-depth-cases
+	b0-signoff b0-own-checks b0-close-case b0-equiv power-sources-check ir-static ir-static-cases bench-depth24 bench-depth-cases
 
 test: ci
 
@@ -136,6 +136,7 @@ b0-own-checks: $(B0_OUT)/final.odb
 	scripts/scan_shift.sh $(B0_OUT)/final.odb || status=1; \
 	$(MAKE) --no-print-directory b0-equiv || status=1; \
 	$(MAKE) --no-print-directory b0-size-case || status=1; \
+	$(MAKE) --no-print-directory b0-close-case || status=1; \
 	exit $$status
 
 # The final B0 netlist against the synthesis of the patched RTL, by the patch

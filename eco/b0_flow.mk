@@ -77,7 +77,7 @@ $(B0_OUT)/routed.odb: $(B0_WORK)/change1.odb $(B0_WORK)/synth2.v eco/eco_change2
 		run RUN_SCRIPT=$(CURDIR)/eco/eco_change2.tcl RUN_LOG_NAME_STEM=b0_change2
 	cp $(B0_WORK)/synth2.v $(B0_OUT)/synth.v
 
-# Final database, netlist, SPEF and GDS, as the A0 eco and final stages make them. The patch gates hang on A0
+# The B0 routed-database stage, as the A0 eco stage makes it. The patch gates hang on A0
 # nets whose drivers were sized for A0 alone, so eco/eco_b0_size.tcl first sizes the patch gates and those
 # drivers, and puts the patch gates of failing A0 nets behind one buffer at the driver for both changes (each
 # change's cells counted against 300, the sized drivers listed in size_run/sized.txt; every other cell is held).
@@ -88,7 +88,7 @@ $(B0_OUT)/routed.odb: $(B0_WORK)/change1.odb $(B0_WORK)/synth2.v eco/eco_change2
 # In a trial that also moved the patch gates, that reading put hold at -46.3 ps where the sizing step, on the
 # wires of change 2, reads +3.2 ps, and the repair added 207 delay cells (run record 40). Hold is judged on the
 # final extraction.
-$(B0_OUT)/final.odb: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl eco/eco_common.tcl \
+$(B0_RESULTS)/5_4_eco.odb: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl eco/eco_common.tcl \
 		flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_tt.tcl flow/eco_slew.tcl
 	mkdir -p $(B0_RESULTS)
 	cp $(B0_SDC) $(B0_RESULTS)/5_route.sdc
@@ -97,13 +97,34 @@ $(B0_OUT)/final.odb: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl eco/eco
 		ECO_WORK=$(B0_WORK)/size_run run RUN_SCRIPT=$(CURDIR)/eco/eco_b0_size.tcl RUN_LOG_NAME_STEM=5_3_b0_size
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) HOP_ECO_REPAIR=slew HOP_ECO_HOLD=0 HOP_ECO_VT=1 HOP_VT_CLOCK_SLEW=1000 \
 		HOP_VT_KEEP_CLOCK=1 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(B0_RESULTS)/5_4_eco.odb $(B0_RESULTS)/6_1_fill.odb
+
+# On the stage's extraction a few paths through the changes still miss setup. eco/eco_b0_close.tcl sizes the
+# changes' cells and the combinational cells of their cones on those wires, and routes the nets of the cells
+# that it resized (run record 41).
+$(B0_OUT)/final.odb: $(B0_RESULTS)/5_4_eco.odb eco/eco_b0_close.tcl eco/eco_common.tcl
+	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) ECO_IN=$(B0_RESULTS)/5_4_eco.odb ECO_SDC=$(B0_RESULTS)/5_route.sdc \
+		ECO_SPEF=$(B0_RESULTS)/5_4_eco.spef ECO_BASE=$(abspath $(B0_BASE)) ECO_LIMIT=$(B0_LIMIT) \
+		ECO_THREADS=$(B0_THREADS) HOP_VT_KEEP_CLOCK=1 ECO_WORK=$(B0_WORK)/close_run ECO_OUT=$(B0_RESULTS)/5_5_close.odb \
+		run RUN_SCRIPT=$(CURDIR)/eco/eco_b0_close.tcl RUN_LOG_NAME_STEM=5_5_b0_close
+	cp $(B0_RESULTS)/5_5_close.odb $(B0_RESULTS)/6_1_fill.odb
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) do-gds
 	cp $(B0_RESULTS)/6_final.gds $(B0_OUT)/final.gds
 	cp $(B0_RESULTS)/6_final.v $(B0_OUT)/final.v
 	cp $(B0_RESULTS)/6_final.spef $(B0_OUT)/final.spef
 	cp $(B0_RESULTS)/6_final.odb $@
+
+# The closing step's count must refuse a change over its limit: the step at a limit of 295, one under the
+# count that change 2 reaches with it (run record 41)
+.PHONY: b0-close-case
+b0-close-case: $(B0_RESULTS)/5_4_eco.odb $(B0_BASE) eco/eco_b0_close.tcl eco/eco_common.tcl
+	rm -rf $(B0_WORK)/close_case && mkdir -p $(B0_WORK)/close_case/flow/results/asap7/tamarisk_hop/base
+	! $(B0_ORFS) WORK_HOME=$(B0_WORK)/close_case/flow ECO_IN=$(B0_RESULTS)/5_4_eco.odb \
+		ECO_SDC=$(B0_RESULTS)/5_route.sdc ECO_SPEF=$(B0_RESULTS)/5_4_eco.spef ECO_BASE=$(abspath $(B0_BASE)) \
+		ECO_LIMIT=295 HOP_VT_KEEP_CLOCK=1 ECO_WORK=$(B0_WORK)/close_case ECO_OUT=$(B0_WORK)/close_case/flow/results/asap7/tamarisk_hop/base/closed.odb \
+		run RUN_SCRIPT=$(CURDIR)/eco/eco_b0_close.tcl RUN_LOG_NAME_STEM=b0_close_case > $(B0_WORK)/close_case/run.log 2>&1
+	grep -q 'eco_b0_close: change 2 counts .* cells, over 295' $(B0_WORK)/close_case/run.log
+	test ! -e $(B0_WORK)/close_case/flow/results/asap7/tamarisk_hop/base/closed.odb
 
 # The proof must refuse a wrong patch: change 1 with the table's escalated entry beating the CW lookup
 b0-eco-case: $(B0_BASE) $(B0_WORK)/synth1.v $(B0_WORK)/probe_a0.v $(B0_WORK)/probe_b0.v $(B0_SCRIPTS)

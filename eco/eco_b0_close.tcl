@@ -1,0 +1,286 @@
+# Setup closure of the routed B0 database by sizing in the cones of the late changes
+#
+# The sizing step before the B0 stage judges on change 2's wires, where the nets that it changes have none. On
+# the stage's own extraction a few paths through the late changes still miss, so this step sizes again on the
+# routed wires. Only the changes' own cells and the combinational cells of their cones may change, and every
+# older cell whose footprint or place changes counts against ECO_LIMIT for each change whose cone holds it.
+
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_read
+set block [ord::get_db_block]
+set limit [eco_setting ECO_LIMIT 300]
+set margin [eco_setting ECO_SETUP_MARGIN 5]
+
+proc footprint {master_name} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+    return $base
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+proc report_timing_state {label} {
+    puts [format "eco_b0_close: %s: setup %.1f ps (TNS %.1f), hold %.1f ps" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# SL swaps keep every pin and wire, so they come before sizing and again on the new wires. The entry gates'
+# enables take the B0 stage's wider margin.
+source $::env(HOP_FLOW)/eco_vt.tcl
+proc vt_close {label} {
+    vt_setup 5 8
+    vt_setup 60 8 [get_pins u_tracker.g_entry*u_payload_gate*/ENA]
+    vt_hold 2 8
+    vt_report $label
+}
+
+# Routed wires
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [eco_setting ECO_SPEF]
+}
+report_timing_state "routed"
+vt_close "swapped"
+
+# Cells of the A0 database
+set base [odb::dbDatabase_create]
+odb::read_db $base [eco_setting ECO_BASE]
+set a0_cells [dict create]
+foreach inst [[[$base getChip] getBlock] getInsts] {
+    dict set a0_cells [$inst getName] [list [$inst getLocation] [footprint [[$inst getMaster] getName]]]
+}
+odb::dbDatabase_destroy $base
+
+# Changes that a cell belongs to: eco1_, eco2_ and eco12_ by name, and a new cell without a prefix (a flop of
+# change 2 or a repeater of the B0 stage) to both
+proc changes_of {name} {
+    if {[regexp {^eco(1|2|12)_} $name -> digits]} {
+        return [split $digits ""]
+    }
+    if {![dict exists $::a0_cells $name]} {
+        return {1 2}
+    }
+    return {}
+}
+
+# Combinational A0 cells on paths through a change's cells
+# The walk stops at registers, clock gates and every cell on a clock net, so that no clock pin or clock wire
+# changes.
+proc stops_walk {inst} {
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [$inst isDoNotTouch]
+}
+proc change_cone {block change} {
+    set seeds {}
+    foreach inst [$block getInsts] {
+        if {$change in [changes_of [$inst getName]]} {
+            lappend seeds $inst
+        }
+    }
+    set cone [dict create]
+    foreach upstream {1 0} {
+        set queue $seeds
+        set seen [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue inst]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[$iterm isOutputSignal] == $upstream} continue
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] != $upstream} continue
+                    set next [$other getInst]
+                    set name [$next getName]
+                    if {[dict exists $seen $name] || [llength [changes_of $name]]} continue
+                    dict set seen $name 1
+                    if {[stops_walk $next]} continue
+                    dict set cone $name 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return [dict keys $cone]
+}
+set serves [dict create]
+foreach change {1 2} {
+    set cone [change_cone $block $change]
+    puts "eco_b0_close: cone of change $change: [llength $cone] combinational A0 cells"
+    foreach name $cone {
+        dict set serves $name $change 1
+    }
+}
+
+# Count against the limit: every new cell, and every A0 cell with a new footprint or place. A threshold twin
+# keeps the abstract and the place, so the swaps of the B0 stage count for no change.
+proc change_counts {block} {
+    set count [dict create 1 0 2 0]
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller]} continue
+        set name [$inst getName]
+        set changes [changes_of $name]
+        if {![llength $changes]} {
+            if {[dict get $::a0_cells $name] eq [list [$inst getLocation] [footprint [[$inst getMaster] getName]]]} {
+                continue
+            }
+            if {![dict exists $::serves $name]} {
+                lappend outside $name
+                continue
+            }
+            set changes [dict keys [dict get $::serves $name]]
+        }
+        foreach change $changes {
+            dict incr count $change
+        }
+    }
+    if {[llength $outside]} {
+        error "eco_b0_close: [llength $outside] A0 cells outside the changes' cones changed, first [lindex $outside 0]"
+    }
+    return $count
+}
+set count [change_counts $block]
+puts "eco_b0_close: before sizing: change 1 counts [dict get $count 1] cells, change 2 [dict get $count 2]"
+
+# Cells and nets as routed
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets_before [$net getName] [net_pins $net]
+}
+
+# Larger sizes on failing paths, every other cell held
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[llength [changes_of $name]] || [dict exists $serves $name] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+puts "eco_b0_close: [llength $held] cells held"
+repair_timing -setup -setup_margin $margin -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+report_timing_state "sized"
+
+# Sized cells, and each change's count
+set listing [open [eco_setting ECO_WORK]/closed.txt w]
+puts $listing "# Cells sized on the routed B0 wires: name, cell before, cell after, changes counted"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set before [lindex [dict get $cells_before $name] 1]
+    set now [[$inst getMaster] getName]
+    if {$before eq $now} continue
+    set changes [changes_of $name]
+    if {![llength $changes] && [footprint $before] ne [footprint $now]} {
+        set changes [dict keys [dict get $serves $name]]
+    }
+    puts $listing [string trimright "$name $before $now [lsort $changes]"]
+}
+close $listing
+set count [change_counts $block]
+foreach change {1 2} {
+    puts "eco_b0_close: change $change: [dict get $count $change] cells added or with a new footprint or place,\
+        against $limit"
+    if {[dict get $count $change] > $limit} {
+        error "eco_b0_close: change $change counts [dict get $count $change] cells, over $limit"
+    }
+}
+
+# Legalize only resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[footprint [lindex [dict get $cells_before [$inst getName]] 1]] ne [footprint [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of resized or moved cells lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+    lassign [dict get $cells_before [$inst getName]] location master
+    if {$location eq [$inst getLocation] && [footprint $master] eq [footprint [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[dict get $nets_before [$net getName]] ne [net_pins $net]} {
+        error "eco_b0_close: net [$net getName] changed its pins"
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_b0_close: [dict size $touched] nets lose their wires"
+global_route -end_incremental
+
+# Detailed route of those nets
+set_thread_count [eco_setting ECO_THREADS 4]
+set drc_report [eco_setting ECO_WORK]/closed_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set report [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations} {
+    error "eco_b0_close: detailed route ends with $violations violations"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set out [eco_setting ECO_OUT]
+write_db $out
+
+# Extraction in a session of its own, since it drops the router's patches from the database in memory
+if {[file dirname [file normalize $out]] ne [file normalize $::env(RESULTS_DIR)]} {
+    error "eco_b0_close: ECO_OUT must be in $::env(RESULTS_DIR)"
+}
+set spef [file rootname $out].spef
+set ::env(EXTRACT_ODB) [file tail $out]
+set ::env(EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -no_splash -exit -threads [eco_setting ECO_THREADS 4] $::env(HOP_FLOW)/eco_extract.tcl \
+    >@ stdout 2>@ stderr
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+report_timing_state "routed again"
+vt_close "swapped again"
+write_db $out
+report_timing_state "closed"
+set ::env(REPORT_ODB) [file tail $out]
+set ::env(REPORT_SPEF) $spef
+set ::env(REPORT_LABEL) closed
+foreach mode {func shift} {
+    set ::env(REPORT_MODE) $mode
+    exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_report.tcl >@ stdout 2>@ stderr
+}
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    error "eco_b0_close: the routed wires still miss timing"
+}
