@@ -7,13 +7,10 @@ views, and this page gives what the views carry and what they leave out. The
 ports and their behaviour are those of the *Tamarisk-HOP interface*, and the
 floorplan, clocks and power grid those of the *Tamarisk-HOP specification*.
 
-Two databases are handed over. A0 is the routed database of run 30 (run record
-*A0 rebuild with the new power grid and margins for the late changes*). Its
-full sign-off ends SIGNOFF PASS, so A0 is signed off. B0 is A0 with both late
-changes applied (run 31, *B0 on the signed-off A0, with reworked patch
-scripts*). It passes every sign-off check except equivalence, so B0 is not
-signed off. Release 1.0 hands over both databases with B0 in that state (see
-Open items). Sign-off's frozen
+Two databases are handed over in release 1.1, and both are signed off. A0 is
+the routed database of run 38 (run record *A0 rebuilt on the ECO-ready
+synthesis*). B0 is A0 with both late changes applied (runs 39 to 41, the
+last being *B0 setup closure on the routed wires*). Sign-off's frozen
 check keeps B0 to A0's outline, pins, clock tree and M8 and M9 grid.
 
 Views
@@ -197,13 +194,15 @@ over the limit.
 
 Sign-off charges each macro its Liberty power plus 2.5 mW, 6.94 mW a macro
 and 83.3 mW for the twelve (README), more than the 2.5 mW a macro that the
-specification assumes. At that load the IR check of run 30 reads 2.69% on VDD
-(18.8 mV, at ``u_bank_cw.u_sram4``) and 2.92% on VSS (20.5 mV, at
-``u_bank_ccw.u_sram0``) against 3% of 0.7 V, and B0 passes the same check
-(run 31). The drops of the two levels add, so at sign-off's load only 0.31%
-(2.2 mV) on VDD and 0.08% (0.5 mV) on VSS remain for the top between its
-bumps and these straps. The block's drop at 2.5 mW a macro, or at any other
-position on the bump grid, has not been measured on the routed database.
+specification assumes. At that load the IR check of both release databases
+reads 2.68% on VDD (18.8 mV, at ``u_bank_cw.u_sram4``) and 2.90% on VSS
+(20.3 mV, at ``u_bank_ccw.u_sram0``) against 3% of 0.7 V. The drops of the
+two levels add, so at sign-off's load only 0.32% (2.2 mV) on VDD and 0.10%
+(0.7 mV) on VSS remain for the top between its bumps and these straps. At
+the specification's 2.5 mW a macro the project's own check (``make
+ir-static``, run 37) reads 1.83% and 1.39% on the A0 of run 38, which leaves
+the top its 1%. The drop at any other position on the bump grid has not been
+measured.
 
 Clocks and resets
 -----------------
@@ -229,10 +228,10 @@ of skew. The models leave the driving cell out and give the tree as the
    ===============  ================================  ======================
    Clock            Own check, insertion and skew     Model (rise), min to max
    ===============  ================================  ======================
-   A0 ``clk``       331.8 and 62.7 (README)           188.8 to 258.7
-   A0 ``rr_clk``    242.5 and 30.7 (README)           148.3 to 180.8
-   B0 ``clk``       333.7 and 64.5 (run 31)           188.8 to 260.4
-   B0 ``rr_clk``    not recorded                      148.3 to 181.5
+   A0 ``clk``       341.0 and 77.5 (run 38)           184.3 to 266.8
+   A0 ``rr_clk``    not recorded                      148.6 to 179.5
+   B0 ``clk``       343.5 and 78.6 (run 41)           185.3 to 268.9
+   B0 ``rr_clk``    243.3 and 29.6 (run 41)           148.6 to 180.1
    ===============  ================================  ======================
 
 ============  ====================  ==============
@@ -299,13 +298,8 @@ it with 10 fF (``signoff/tamarisk_hop.limits.toml``).
 Open items
 ----------
 
-* B0 is not signed off. Sign-off's equivalence check stops at its conflict
-  limit with 1,122 of 10,711 registers undecided, nearly all on the ECC data
-  path that the patches do not touch. The item stands in ``signoff/pending``
-  with a ``tool:`` reason, and ``make b0-equiv`` stands in for it by proving
-  every endpoint of the final B0 netlist equal to the synthesis of the
-  patched RTL (run 31). B0's full sign-off run ends SIGNOFF OPEN and its
-  release run SIGNOFF FAIL on that item alone (run 32).
+* B0 meets setup by 2.1 ps at SS, on an enable of entry 23's payload clock
+  gate. Both databases meet hold by 1.9 ps at FF.
 * At sign-off's macro load the block leaves the top almost none of the 3%
   drop on VSS (see Power).
 * The abstract keeps fewer M7 band tracks free than the 970 reserved (see

@@ -1056,6 +1056,21 @@ that reading, is off for B0 (``HOP_ECO_HOLD=0``). Hold is judged on the final
 extraction. Its setup repair before the route works on the same reading, and
 only the SL swap after the route sees the new wires.
 
+That swap cannot help a path whose cells are SL already, and on the B0 of
+run 40 four enables of entry 23's payload clock gates still missed by up to
+10.8 ps. A closing step (``eco/eco_b0_close.tcl``) therefore runs on the
+stage's routed wires. It frees the changes' own cells and the combinational
+A0 cells on paths into and out of them, up to registers, clock gates and
+clock nets, and sizes on failing paths. It then legalizes the resized cells
+alone, routes only their nets and swaps again on the new extraction. An A0
+cell whose footprint or place changes counts against the limit of each
+change whose cone holds it, and a threshold swap counts for none. In run 41
+it resized eight cells and routed their 18 nets to no violation in seven
+passes, which ended at +2.1 ps with 212 cells for change 1 and 296 for
+change 2. Routing only those nets worked here, although in run 26 a route
+of the changed nets alone had stopped with DRT-1231 and then stalled at 773
+violations.
+
 Late change 1 edits only the three decision points and the two threshold
 compares of cycle 1. A request is escalated at 4 bounces instead of 8. At
 every decision point an escalated request beats one that is not escalated,
@@ -1119,19 +1134,55 @@ so that make rebuilds the A0 database. They are two patches in ``eco/``
 copy under ``build/b0/``, and ``signoff/tamarisk_hop_b0.toml`` checks that
 copy. The reference model takes ``HopModel(b0=True)`` for the B0 rules.
 
+Release 1.1
+-----------
+
+Release 1.1 hands over two databases built from this repository, and both
+are signed off at the same limits. A0 is the routed database of run 38, on
+the synthesis that maps the SEC-DED units on their own and keeps ECO hooks
+on the three decision nets, so that sign-off's equiv decides B0. B0 is that
+A0 with both late changes, built by the scripts above (runs 39 to 41). The
+main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (run 38)
+     - B0 (run 41)
+   * - Setup, func SS
+     - +24.9 ps
+     - +2.1 ps
+   * - Hold, FF
+     - +1.9 ps
+     - +1.9 ps
+   * - Static drop at sign-off's load, VDD and VSS
+     - 2.68% and 2.90%
+     - 2.68% and 2.90%
+   * - Power at TT under the workload
+     - 101.9 mW
+     - 101.8 mW
+   * - Cells counted for change 1 and change 2
+     -
+     - 212 and 296 of 300
+
+The views of both, and what integration needs beyond them, are in the
+*Tamarisk-HOP integration notes*. No ``make signoff`` of the release commit
+has run from an empty build folder yet.
+
 Release 1.0
 -----------
 
-Release 1.0 hands over two databases built from this repository. A0 is the
-routed database of run 30 and is signed off. B0 is A0 with both late changes,
-built by the scripts above in run 31. Every sign-off check of B0 passes except
-equiv, whose proof stops at its conflict limit with 1,122 registers of the
-ECC data path undecided, so B0 is not signed off. The project's own proof
-(``make b0-equiv``) shows every endpoint of the B0 netlist equal to the
-synthesis of the patched RTL. A clean ``make signoff`` rebuilds both
-databases byte for byte and gives these two verdicts. The views of both, and
-what integration needs beyond them, are in the *Tamarisk-HOP integration
-notes*.
+Release 1.0 handed over two databases built from this repository. A0 was the
+routed database of run 30 and was signed off. B0 was A0 with both late
+changes, built in run 31. Every sign-off check of B0 passed except equiv,
+whose proof stopped at its conflict limit with 1,122 registers of the ECC
+data path undecided, so B0 was not signed off. The project's own proof
+(``make b0-equiv``) showed every endpoint of the B0 netlist equal to the
+synthesis of the patched RTL. A clean ``make signoff`` of ``d8e9003``
+rebuilt both databases byte for byte and gave these two verdicts. Its views
+were described in the *Tamarisk-HOP integration
+notes*. Release 1.1 replaces it.
 
 Hierarchy
 ---------

@@ -344,3 +344,11 @@ and macro area from the LEF outlines.
      - 
      - 0
      - 
+   * - :doc:`41_b0_setup_closure`
+     - B0 closing step on the routed wires: the changes' cones sized (8 cells), their 18 nets routed to no violation in seven passes, the SL swap again; B0 signed off
+     - +2.1
+     - 0.0
+     - +1.8
+     - 
+     - 0
+     - 
