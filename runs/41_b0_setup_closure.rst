@@ -165,6 +165,13 @@ patched RTL and the netlist, scan shift through eight chains of 1,338 and
 1,339 flops, ``make b0-equiv``, ``make b0-size-case`` and ``make
 b0-close-case``.
 
+``signoff run --release`` at ``7366f4b``, each in its own output folder,
+then passed on both databases, with ``record`` equal to the recorded
+figures::
+
+    SIGNOFF PASS tamarisk_hop: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tamarisk_hop_b0: 31 passed; not applicable: antenna, levels, faults
+
 Checks of the step
 ------------------
 

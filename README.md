@@ -28,11 +28,13 @@ signed off at the locked limits.
 
 | Database | Full `signoff` run with `--record` | `signoff run --release` at `7366f4b` |
 |---|---|---|
-| A0 | SIGNOFF PASS, 29 checks (run 38) | running |
-| B0 | SIGNOFF PASS, 30 checks (run 41) | running |
+| A0 | SIGNOFF PASS, 29 checks (run 38) | SIGNOFF PASS, 30 checks |
+| B0 | SIGNOFF PASS, 30 checks (run 41) | SIGNOFF PASS, 31 checks |
 
-Every own check passes on both (`make own-checks` in run 38, `make
-b0-own-checks` in run 41). `runs/signoff.csv` holds the recorded figures of
+A release run allows nothing open, and in both `record` finds the figures
+equal to those in `runs/signoff.csv` and `rebuilt` finds the committed views
+equal to the rebuilt ones. Every own check passes on both (`make own-checks`
+in run 38, `make b0-own-checks` in run 41). `runs/signoff.csv` holds the recorded figures of
 both. The layout picture is of this A0, and `views/a0` and `views/b0` hold
 the views of these two databases.
 
