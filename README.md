@@ -36,7 +36,8 @@ equal to those in `runs/signoff.csv` and `rebuilt` finds the committed views
 equal to the rebuilt ones. Every own check passes on both (`make own-checks`
 in run 38, `make b0-own-checks` in run 41). `runs/signoff.csv` holds the recorded figures of
 both. The layout picture is of this A0, and `views/a0` and `views/b0` hold
-the views of these two databases.
+the views of these two databases. CI (`.ci/run` with an empty HOME) passed
+on a clean clone of `40b1139`, and the later commits change documents only.
 
 | Target | Specification | A0 (run 38) | B0 (run 41) | Source |
 |---|---|---|---|---|
@@ -60,7 +61,7 @@ the views of these two databases.
 | Frozen start | ports, pins, outline, clock tree, grid layers kept | | pass | `signoff` frozen |
 | SLVT share | at most 32% | 13.6% | 14.5% | `check_floorplan` |
 | Outline | frozen at RTL freeze | die 186.136 x 95.228 um, core 181.764 x 90.720 um | same | `check_floorplan` |
-| Final utilization | | | 59.3% of the core | `signoff` placement |
+| Final utilization | | 59.0% of the core | 59.3% | `signoff` placement |
 | Scan | eight chains, flushed | 8 chains of 1337 and 1338 flops | 1338 and 1339 flops | `check_floorplan`, `scripts/scan_shift.sh` |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | 99.8% and 99.1% | `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 | 100% and 100% | 100% and 100% | `signoff` mutants |
@@ -211,13 +212,14 @@ Open (nothing stands in `signoff/pending`):
   enable, hold +1.9 ps at FF on both databases, and the VSS drop at
   sign-off's load 0.7 mV under the limit. A0 has 24.7 ps less setup margin
   than release 1.0's, which is the ECO hooks' cost.
-* A single `make signoff` of the current commit has not run from an empty
-  build folder. A clean build of `28ee18a` in a fresh clone gave the same
-  synthesized netlist but for source paths, a byte-identical placed DEF and
-  the same global-route figures, and was then stopped to free memory for
-  the B0 stage. The clean run was of `d8e9003`, whose flow is the one of
-  release 1.0 (run records 32 and 34). From `59a14d0` on, `make` builds a new
-  synthesis, so the release-1.0 databases come from the flow of `3efe43e`.
+* No single `make signoff` of release 1.1 has finished from an empty build
+  folder. One of `40b1139`, whose build inputs are those of this commit, was
+  started in a fresh clone with an empty build folder. It takes about eight
+  hours, longer than a working session, so it resumes in the same folder,
+  where every finished A0 stage is kept by its content stamp. Until it ends,
+  the release databases are those built step by step in runs 38 and 41. The
+  last clean run to finish was of `d8e9003`, the flow of release 1.0 (run
+  records 32 and 34).
 * The release-1.0 databases have no worst-path excerpt, because this
   machine did not hold them.
 * `make worst-paths` takes the routed database as its prerequisite, so
@@ -243,6 +245,11 @@ Open (nothing stands in `signoff/pending`):
   twelve threads. The closing step of run 41 routed its 18 nets alone to no
   violation in 28 min, so the fault may not be general, but the stage has
   not been tried that way again.
+* `eco/eco_b0_close.tcl` repeats the legalization of resized cells and the
+  step that takes the wires of their nets from `eco/eco_b0_size.tcl` and
+  `flow/eco.tcl`. One proc in `eco/eco_common.tcl` could serve the two B0
+  scripts, but that file is an input of every B0 stage, so the change waits
+  for the next rebuild of B0. `flow/eco.tcl` is an input of A0.
 * Hold cells: 3,427 in the final A0 netlist of run 38, still thousands. Most pad
   functional `clk` paths.
 * Known weaknesses: the A0 stamp order is not transitive, so same-line
