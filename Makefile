@@ -203,9 +203,12 @@ check-eco-hold: $(OUT)/grt.odb
 	done
 
 # Worst setup paths (func, SS) and hold paths (FF, both modes) of a routed database, one corner a session
+# The database is not a prerequisite: started beside make b0-db, a report began a second build of B0, and the
+# two routes did not fit in memory (run record 41).
 WORST_DB ?= $(OUT)
 WORST_OUT ?= build/worst_paths/$(notdir $(WORST_DB))
-worst-paths: $(WORST_DB)/final.odb
+worst-paths:
+	test -e $(WORST_DB)/final.odb -a -e $(WORST_DB)/final.spef
 	mkdir -p $(WORST_OUT)
 	for run in func:slow func:fast shift:fast; do \
 		mode=$${run%%:*}; corner=$${run##*:}; \

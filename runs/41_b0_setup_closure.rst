@@ -191,7 +191,8 @@ sizing had chosen BUFx3 in L for ``place11511`` and
 A ``make worst-paths`` started beside ``make b0-db`` took the B0 database as
 its prerequisite and began a second run of this step. Two routes of 25 GB
 each did not fit, and the kernel ended the first. Both were started again
-one at a time.
+one at a time, and ``make worst-paths`` now only checks that the database
+and its SPEF exist.
 
 Worst paths of both release databases
 --------------------------------------

@@ -222,19 +222,17 @@ Open (nothing stands in `signoff/pending`):
   records 32 and 34).
 * The release-1.0 databases have no worst-path excerpt, because this
   machine did not hold them.
-* `make worst-paths` takes the routed database as its prerequisite, so
-  started beside `make b0-db` it begins a second build of the B0 database.
-  In run 41 that put two 25 GB routes side by side and the kernel ended one.
-  Run it only on a database that is up to date.
 * The B0 stage of release 1.0 sized 13 A0 lookup-address flops that its
   dont-touch list missed (bussed names), and B0 of release 1.0 keeps them
   (run record 31; change 1 counts 154 cells with them). The stage now holds
   cells with the database's own dont-touch flag (`make check-eco-hold`: 0 of
   11,146 bussed cells sized when held, 21 without it). Its option to free
   change 1's whole cone (`HOP_ECO_SIZE_CONE`) sized 303 cone cells on the B0
-  of run 39 and stopped at 430 cells against 300, so the B0 rule no longer
-  uses it, and sizing for B0 is the separate step above. The option stays in
-  `flow/eco.tcl`, an input of the A0 database, until A0 is built again.
+  of run 39 and stopped at 430 cells against 300, so the B0 rule does not
+  use it. The closing step frees the combinational cells of both changes'
+  cones instead, but on the routed wires and after the stage, where only a
+  few paths still miss. The option stays in `flow/eco.tcl`, an input of the
+  A0 database, until A0 is built again.
 * Sign-off charges each macro its Liberty power (4.44 mW) plus the 2.5 mW
   of the power plan, 83.3 mW in all, while the specification's table
   assumes 2.5 mW a macro. The grid was designed for sign-off's load.
