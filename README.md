@@ -37,7 +37,7 @@ equal to the rebuilt ones. Every own check passes on both (`make own-checks`
 in run 38, `make b0-own-checks` in run 41). `runs/signoff.csv` holds the recorded figures of
 both. The layout picture is of this A0, and `views/a0` and `views/b0` hold
 the views of these two databases. CI (`.ci/run` with an empty HOME) passed
-on a clean clone of `40b1139`, and the later commits change documents only.
+on a clean clone of `494ae9d`, and the later commits change documents only.
 
 | Target | Specification | A0 (run 38) | B0 (run 41) | Source |
 |---|---|---|---|---|
