@@ -299,7 +299,12 @@ Open items
 ----------
 
 * B0 meets setup by 2.1 ps at SS, on an enable of entry 23's payload clock
-  gate. Both databases meet hold by 1.9 ps at FF.
+  gate. Both databases meet hold by 1.9 ps at FF, beyond the 8 ps hold
+  uncertainty of the constraints. The sign-off tool's closing notes (section
+  "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps
+  worse in flat timing at a top than in the block alone. The 1.9 ps do not
+  cover that, so a top should time this block flat at FF, not only through
+  the models. No top has been timed this way.
 * At sign-off's macro load the block leaves the top almost none of the 3%
   drop on VSS (see Power).
 * The abstract keeps fewer M7 band tracks free than the 970 reserved (see
