@@ -212,14 +212,22 @@ Open (nothing stands in `signoff/pending`):
   enable, hold +1.9 ps at FF on both databases, and the VSS drop at
   sign-off's load 0.7 mV under the limit. A0 has 24.7 ps less setup margin
   than release 1.0's, which is the ECO hooks' cost.
-* No single `make signoff` of release 1.1 has finished from an empty build
-  folder. One of `40b1139`, whose build inputs are those of this commit, was
-  started in a fresh clone with an empty build folder. It takes about eight
-  hours, longer than a working session, so it resumes in the same folder,
-  where every finished A0 stage is kept by its content stamp. Until it ends,
-  the release databases are those built step by step in runs 38 and 41. The
-  last clean run to finish was of `d8e9003`, the flow of release 1.0 (run
-  records 32 and 34).
+* The clean `make signoff` of release 1.1 has not finished (run record
+  42). A fresh clone of `40b1139` with an empty build folder rebuilt A0 and
+  signed it off, and was ended by the end of a session during the A0 own
+  checks. Brought to `895b1f4`, whose build inputs are those of this commit,
+  its second `make signoff` in the same folder kept every A0 stage by its
+  content stamp, passed A0's sign-off (SIGNOFF PASS, 29 checks) and every A0
+  own check, and rebuilt B0 through the patches, the sizing step and the B0
+  stage and the closing step with the same per-pass route figures and
+  slacks as runs 40 and 41. Its final B0 has the same netlist, extraction
+  and GDS as run 41's. Its database is 1.6 MB smaller, because the B0 stage
+  of run 41 ran with a per-pass violation report set in the environment
+  (`DETAILED_ROUTE_ARGS`), outside the committed files, which stored every
+  pass's violations in the database. When this README was written, B0's
+  views were being written, and B0's sign-off and own checks had not run.
+  Until the run ends, the release databases are those built step by step in
+  runs 38 and 41.
 * The release-1.0 databases have no worst-path excerpt, because this
   machine did not hold them.
 * The B0 stage of release 1.0 sized 13 A0 lookup-address flops that its
