@@ -1167,8 +1167,9 @@ main figures:
      - 212 and 296 of 300
 
 The views of both, and what integration needs beyond them, are in the
-*Tamarisk-HOP integration notes*. No ``make signoff`` of the release commit
-has run from an empty build folder yet.
+*Tamarisk-HOP integration notes*. One ``make signoff`` from an empty build
+folder rebuilt both databases from committed files and signed both off, with
+every own check passing (run 42).
 
 Release 1.0
 -----------

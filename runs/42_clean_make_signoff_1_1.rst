@@ -131,5 +131,30 @@ should run with no ``DETAILED_ROUTE_ARGS`` set, as the clean one did.
 B0 sign-off
 -----------
 
-When this record was written, B0's views were being written, and B0's
-sign-off and own checks had not run.
+B0's views were written, and its full sign-off ended::
+
+    SIGNOFF PASS tamarisk_hop_b0: 30 passed; not applicable: lock, antenna, levels, faults
+
+``rebuilt`` found the committed ``views/b0`` equal to the rebuilt views,
+``frozen`` counted 398 cells added, 4 removed, 406 resized and 12 moved,
+``equiv`` proved every point, and ``record`` passed with 18 of 18 items, so
+the figures equal those of run 41 in ``runs/signoff.csv``.
+
+Every B0 own check passed:
+
+* ``check_floorplan``: all checks pass, SLVT 14.5%, eight chains of 1,338
+  and 1,339 flops.
+* ``check_clock_tree``: clk insertion 343.5 ps and skew 78.6 ps, rr_clk
+  243.3 ps and 29.6 ps at SS.
+* Four-state simulation of the patched RTL and of the final netlist: pass.
+* Scan shift through all eight chains: pass.
+* ``make b0-equiv``: ABC proves the final netlist equal to the synthesis of
+  the patched RTL on 2,256 endpoints, and refuses A0 against change 1.
+* ``make b0-size-case`` and ``make b0-close-case``: the sizing step stops at
+  a limit of 250 and the closing step at 295, each on change 2.
+
+The second ``make signoff`` started at 08:12 and ended at 14:34 UTC with
+``MAKE_EXIT=0``. With the first, which ran from about 03:33 to the end of the
+session, it builds every database of release 1.1 from committed files and an
+empty build folder and signs both off: A0 SIGNOFF PASS with 29 checks, B0
+SIGNOFF PASS with 30, every own check of both passing.

@@ -353,7 +353,7 @@ and macro area from the LEF outlines.
      - 0
      - 
    * - :doc:`42_clean_make_signoff_1_1`
-     - Clean make signoff of release 1.1 from an empty build folder: A0 identical to run 38 but for source paths, SIGNOFF PASS and own checks pass; B0 identical to run 41 through the closing step but for the router's stored per-pass markers; B0 sign-off running
+     - Clean make signoff of release 1.1 from an empty build folder: A0 identical to run 38 but for source paths, SIGNOFF PASS and own checks pass; B0 the same netlist, extraction and GDS as run 41, SIGNOFF PASS (30 checks) and own checks pass; make exit 0
      - as runs 38 and 41
      - 
      - 

@@ -37,7 +37,17 @@ equal to the rebuilt ones. Every own check passes on both (`make own-checks`
 in run 38, `make b0-own-checks` in run 41). `runs/signoff.csv` holds the recorded figures of
 both. The layout picture is of this A0, and `views/a0` and `views/b0` hold
 the views of these two databases. CI (`.ci/run` with an empty HOME) passed
-on a clean clone of `494ae9d`, and the later commits change documents only.
+on a clean clone of `766fa72`, and the later commits change documents only.
+
+One `make signoff` from an empty build folder, in a fresh clone of
+`895b1f4`, whose build inputs are those of this commit, rebuilt both
+databases and signed both off (run record 42): A0 SIGNOFF PASS with 29
+checks and B0 SIGNOFF PASS with 30, `record` equal to the recorded figures
+in both, and every own check of both passing (`MAKE_EXIT=0`). It was begun
+at `40b1139`, ended by the end of a session during the A0 own checks, and
+run again in the same folder, where every A0 stage was kept by its content
+stamp. The rebuilt A0 is identical to run 38's but for source paths, and
+the rebuilt B0 has the netlist, extraction and GDS of run 41.
 
 | Target | Specification | A0 (run 38) | B0 (run 41) | Source |
 |---|---|---|---|---|
@@ -191,8 +201,10 @@ Closed at this commit:
   patched tree, the B0 database, its views, sign-off and own checks).
 * Release 1.1, with both databases signed off, and release 1.0 before it,
   with B0 not signed off (Status).
-* A clean `make signoff` of `d8e9003` rebuilds A0 and B0 byte for byte and
-  gives the verdicts above (run records 32 and 34).
+* A clean `make signoff` of release 1.1 (`895b1f4`, begun at `40b1139`)
+  from an empty build folder: both databases rebuilt and signed off, every
+  own check passing (run record 42). The clean `make signoff` of `d8e9003`
+  did the same for release 1.0 (run records 32 and 34).
 
 Open (nothing stands in `signoff/pending`):
 
@@ -212,22 +224,13 @@ Open (nothing stands in `signoff/pending`):
   enable, hold +1.9 ps at FF on both databases, and the VSS drop at
   sign-off's load 0.7 mV under the limit. A0 has 24.7 ps less setup margin
   than release 1.0's, which is the ECO hooks' cost.
-* The clean `make signoff` of release 1.1 has not finished (run record
-  42). A fresh clone of `40b1139` with an empty build folder rebuilt A0 and
-  signed it off, and was ended by the end of a session during the A0 own
-  checks. Brought to `895b1f4`, whose build inputs are those of this commit,
-  its second `make signoff` in the same folder kept every A0 stage by its
-  content stamp, passed A0's sign-off (SIGNOFF PASS, 29 checks) and every A0
-  own check, and rebuilt B0 through the patches, the sizing step and the B0
-  stage and the closing step with the same per-pass route figures and
-  slacks as runs 40 and 41. Its final B0 has the same netlist, extraction
-  and GDS as run 41's. Its database is 1.6 MB smaller, because the B0 stage
-  of run 41 ran with a per-pass violation report set in the environment
-  (`DETAILED_ROUTE_ARGS`), outside the committed files, which stored every
-  pass's violations in the database. When this README was written, B0's
-  views were being written, and B0's sign-off and own checks had not run.
-  Until the run ends, the release databases are those built step by step in
-  runs 38 and 41.
+* The B0 stage of run 41 ran with a per-pass violation report of the
+  router set in the environment (`DETAILED_ROUTE_ARGS`), outside the
+  committed files, which stored every pass's violations in its database;
+  the clean build of run 42 ran without it and has the same netlist,
+  extraction and GDS in a database 1.6 MB smaller. The flow does not refuse
+  a `DETAILED_ROUTE_ARGS` set in the environment, so a release build must be
+  run without it.
 * The release-1.0 databases have no worst-path excerpt, because this
   machine did not hold them.
 * The B0 stage of release 1.0 sized 13 A0 lookup-address flops that its
