@@ -37,7 +37,7 @@ equal to the rebuilt ones. Every own check passes on both (`make own-checks`
 in run 38, `make b0-own-checks` in run 41). `runs/signoff.csv` holds the recorded figures of
 both. The layout picture is of this A0, and `views/a0` and `views/b0` hold
 the views of these two databases. CI (`.ci/run` with an empty HOME) passed
-on a clean clone of `766fa72`, and the later commits change documents only.
+on a clean clone of `869f3ec`, and the later commits change documents only.
 
 One `make signoff` from an empty build folder, in a fresh clone of
 `895b1f4`, whose build inputs are those of this commit, rebuilt both
