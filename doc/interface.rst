@@ -338,14 +338,33 @@ value of a 10-bit counter in cycle 1. When both stops eject an unstamped request
 in one cycle, the CW request gets the counter's value, the CCW request the next
 value (modulo 1024), and the counter advances by two. A resent request keeps its stamp. The counter is 0 after ``rst_n``.
 
-A request is escalated when its ``bounces`` is 8 or more. Stamps are compared
-modulo 1024: stamp a is older than stamp b when (b - a) mod 1024 lies between 1
-and 511. Two stamps 512 apart, or equal, are of equal age.
+A request is escalated when its ``bounces`` is 8 or more.
 
-Request A beats request B (A0 rule) when A's stamp is older, or both are of
-equal age and only A is escalated. When the stamps are of equal age and both or
-neither are escalated, a waiting entry beats a lookup and the CW lookup beats
-the CCW lookup.
+Requests are ordered by age. In a lookup's cycle 2 the age of a stamp s is
+(c - s) mod 1024, where c is the counter's value in that cycle, the next stamp
+that it will give. An unstamped request ejected in the cycle before therefore
+has age 1 or 2. Of two requests the one with the greater age is older, and two
+requests are of equal age only when their stamps are equal. An entry goes on
+ageing while it is live, and once its age has come round to 1024 (the counter
+has given its stamp again) it is older than every lookup until it leaves the
+tracker. A lookup has no such history, so one whose stamp was given 1024 or
+more stamps ago counts by its age modulo 1024.
+
+Request A beats request B (A0 rule) when A is older, or both are of equal age
+and only A is escalated. When the stamps are of equal age and both or neither
+are escalated, a waiting entry beats a lookup and the CW lookup beats the CCW
+lookup.
+
+All ages in a cycle come from one counter value, so they order every request
+that meets at the three decision points, and an entry's age never wraps. A
+lookup therefore displaces the holder of its line only when it is older, the
+holder cannot become older than its displacer while that one holds the line,
+and one line's requests cannot displace one another round a circle.
+
+Example: six writes of one line carry stamps 0, 171, 342, 513, 684 and 855
+while the counter stands at 0. Their ages are 0, 853, 682, 511, 340 and 169,
+so the write stamped 171 is the oldest. It holds the line until it is served,
+and the others follow in order of age.
 
 Tracker
 -------
@@ -408,19 +427,14 @@ Reservation
 
 When an escalated lookup is bounced at step 4 or 5 because its half had no
 free entry, and that half holds no reservation, the half is reserved for that
-request's requester and txn. While a half is reserved, only a lookup with that
-requester and txn may take an entry of the half, and the reservation ends when
-it does. Any other lookup that needs an entry of a reserved half is bounced.
-``HOP_STATUS`` shows the reservations. A reservation relies on the ring rule
-that a bounced request is sent again. If its requester never returns, the half
-stays reserved until ``rst_n``.
-
-Stamps compared modulo 1024 are not transitive when the stamps of one line's
-requests span more than half the range, so three or more such requests can
-displace one another repeatedly. Each displaced request comes back with one
-more bounce and is escalated from 8 bounces, and an entry leaves this cycle
-once it reaches Issued, but the A0 rule gives no bound on the number of
-rounds.
+request's requester and txn (the owner). While a half is reserved, one of its
+free entries is kept for the owner. A lookup of the owner may take any free
+entry of the half, and any other lookup may take one only while at least two
+entries of the half are free. The reservation ends when the owner takes an
+entry. ``HOP_STATUS`` shows the reservations. The other lookups of the half
+are served at the full rate while the owner is away, so its return does not
+depend on the load. If the owner never returns, the half keeps one entry free
+for it until ``rst_n``.
 
 A write in Data can be displaced until its second beat is stored, so the
 time that a write holds its line, and the rate at which a contended line is
@@ -664,11 +678,9 @@ The B0 database carries two late changes, made as ECOs on the routed A0
 database. Everything above holds for B0 except as follows.
 
 1. A request is escalated when its ``bounces`` is 4 or more. An escalated
-   request beats a non-escalated one whatever their stamps, at all three
+   request beats a non-escalated one whatever their ages, at all three
    decision points. Between two escalated or two non-escalated requests the
-   A0 rule, with its tie rules, still decides. Under heavy contention for one
-   line every request soon reaches 4 bounces, and the A0 rule alone then
-   orders them, so the limits given under Reservation hold for B0 too.
+   A0 rule, with its tie rules, still decides.
 2. Register 0x0C ``ESC_WINS`` (RW) holds in [7:0] the number of lookups in
    which an escalated request beat a non-escalated one only because it was
    escalated (its stamp was not older), saturating at 255, and in [8] a sticky
@@ -694,9 +706,7 @@ database. Everything above holds for B0 except as follows.
      - [7:0] escalated wins, saturating at 255; [8] sticky flag; [31:9] zero.
        A write clears both fields. Cleared by ``rst_n``.
 
-Example: an escalated CW read (``bounces`` 4, stamp 1) and a plain CCW read
-of the same line whose stamp was given 620 lookups later meet in one cycle.
-Stamps compare modulo 1024, so the CCW stamp is the older one and A0 bounces
-the CW read, which can repeat on every retry (the starvation case). B0 accepts
-the CW read, bounces the CCW read, and ``ESC_WINS`` steps from 0x000 to 0x101.
-
+Example: an escalated CW read (``bounces`` 4) and a plain CCW read of the
+same line with an older stamp meet in one cycle. A0 accepts the CCW read and
+bounces the CW read, which can repeat on every retry. B0 accepts the CW read,
+bounces the CCW read, and ``ESC_WINS`` steps from 0x000 to 0x101.
