@@ -325,10 +325,11 @@ bounced or displaced and a retry is on its way. A request is always sent again
 on the ring of its first attempt, because a reservation made for it holds only
 that ring's half. A requester reuses a txn only after every data flit of every
 earlier attempt with that txn has come round and been removed, because the
-block matches data by requester and txn alone. A requester keeps room
-for the response or the two read data flits of each request that it has
-open, so it always takes them off the ring. These rules are the ring's, and the
-block relies on them.
+block matches data by requester and txn alone. This holds for a resend of the
+same request too. A requester keeps room for the response or the two read data
+flits of each request that it has open, so it always takes them off the ring. These rules are the ring's, and the
+block relies on them. Nothing in these rules bounds how long a stop waits for
+an empty request slot.
 
 Stamp and escalation
 --------------------
@@ -449,10 +450,14 @@ Slice arbiter
 Each cycle in which the request output register is empty or is being taken
 (``sl_req_valid`` low or ``sl_req_ready`` high), the arbiter selects one Ready
 entry and moves it to Issued. Escalated entries come first. Among the others,
-and among escalated ones, the two halves alternate when both have a candidate,
-and within a half the choice is round robin from the entry after the last one
-selected. A write is selected only when its direction's write-beat queue has
-room for both beats. Nothing is selected while the slice flush is not complete.
+and among escalated ones, the choice within a half is round robin from the
+entry after the last one selected. When both halves have a candidate, the half
+not chosen at the last selection goes first, whichever class that selection
+was, and each half keeps one pointer for both classes. After a reset CW goes
+first and each half starts at its lowest entry. A write is selected only while
+its direction owes at most six beats of earlier writes. A beat taken from
+``sl_*_wd`` in cycle c is no longer owed from cycle c+2. Nothing is selected
+while the slice flush is not complete.
 
 Slice request, 96 bits:
 
@@ -505,11 +510,12 @@ The slice answers:
 
 Like a read beat, a completion is registered at the port first: the lookups of
 the cycle after it is taken still see the entry Issued, and those of the cycle
-after that see its new state. An entry in Respond can be taken by a lookup in
-the cycle before its response appears on the output port.
+after that see its new state. An entry in Respond is free for the lookups of
+the cycle in which its response appears on the output port.
 
-``sl_*_rd_ready`` is high while the direction's read queue (four flits) has
-room for a beat. ``sl_cpl_ready`` is high whenever the block is out of reset.
+``sl_*_rd_ready`` is high while fewer than four beats taken from the
+direction's port wait to leave on the ring, the beat in the port register
+included. ``sl_cpl_ready`` is high whenever the block is out of reset.
 A completion or read beat is dropped, and counted in ``CNT_STALE``, when its
 tag's epoch is not the current one, or its entry is not Issued, or it does not
 fit the entry (status 0 for a read, a read beat for a write, a beat 1 with no
@@ -523,9 +529,10 @@ Resets
 ``rst_n`` and ``rr_rst_n`` are each synchronized into their own domain by two
 flip-flops, and act synchronously. Each must be held low for at least 40 ns
 (four ``rr_clk`` periods) with both clocks running, so that the other domain
-always sees it. The block is in reset from the second rising edge of its clock
-after the reset input falls until the second rising edge after it rises. No
-port accepts a transfer while the logic behind it is in reset:
+always sees it. Outside a reset, ``rr_clk`` may stop while no register access
+is open, and the ``clk`` domain runs on. The block is in reset from the second
+rising edge of its clock after the reset input falls until the second rising
+edge after it rises. No port accepts a transfer while the logic behind it is in reset:
 ``sl_cpl_ready``, ``sl_*_rd_ready`` and every output valid of the ``clk``
 domain but the ring lanes are low, and the register-ring node drops packets.
 
@@ -534,7 +541,7 @@ registers of the ``clk`` domain (``HOP_CTRL`` too, so both stops are disabled
 and flits pass through until software enables them). Requests, data and slice
 transactions open at that time are lost. Their data flits find no entry and
 pass by, and their requesters get no response. A register access in progress
-ends with status 1.
+ends with status 1 and the request's own data.
 
 ``rr_rst_n`` alone clears the register-ring node. A register access in
 progress is lost with its response; a write may or may not have taken effect.
@@ -555,7 +562,8 @@ discarded or sent every request, write beat, completion and read beat of
 earlier requests, and sends none of them afterwards. Until the flush is
 complete, every ejected request is bounced, completions and read beats are
 taken and dropped (counted in ``CNT_STALE``), and ``sl_req_valid`` and
-``sl_*_wd_valid`` stay low.
+``sl_*_wd_valid`` stay low. If ``sl_flush_ack`` falls in cycle f, lookups
+from cycle f+2 on can be accepted.
 
 Register ring
 -------------
@@ -595,10 +603,11 @@ response (``response`` = 1, ``hops`` = 0, ``write`` and ``address`` copied,
 ``data`` the read data or the written data) is injected later into an empty
 slot. From the time a request is taken until its response has left, any other
 request with ``hops`` = 0 is turned into a busy response in its own slot (the
-request unchanged but for ``response`` = 1 and status 3). While the ``clk``
-domain is seen in reset, a taken request is answered with status 1, without an
-access, in a later empty slot, with the request's own data. Responses pass
-unchanged.
+request unchanged but for ``response`` = 1 and status 3). A request in any
+slot after the one that carries the response is taken. If the node sees the
+``clk`` domain in reset in the ``rr_clk`` cycle after it takes a request, the
+request is answered with status 1, without an access, in a later empty slot,
+with the request's own data. Responses pass unchanged.
 
 The handshake is four-phase: the node holds the packet and raises its request,
 the register file makes the access and raises its acknowledge with the read
@@ -631,7 +640,9 @@ unknown address returns data 0.
    * - 0x01
      - ``HOP_CTRL``
      - RW
-     - [0] CW stop enable, [1] CCW stop enable, [12:8] stop id; other bits read 0; 0 after reset
+     - [0] CW stop enable, [1] CCW stop enable, [12:8] stop id; other bits read 0; 0 after reset.
+       Write a new stop id only while both stops are disabled and no request
+       is open.
    * - 0x02
      - ``HOP_STATUS``
      - R
