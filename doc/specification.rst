@@ -19,7 +19,9 @@ Units
 -----
 
 Every unit is one module in its own file. ``TRACKER_DEPTH`` is the only sizing
-parameter. It takes even values from 24 to 32 and changes no throughput.
+parameter, and it takes even values from 24 to 32. Depth 32 keeps the line
+rate. Depth 24 keeps it only while write data follows its request at the
+minimum distance, as the sizing under Throughput assumes.
 
 .. list-table::
    :header-rows: 1
@@ -59,9 +61,9 @@ parameter. It takes even values from 24 to 32 and changes no throughput.
      - ``hop_slice_data`` with ``hop_secded_enc`` and ``hop_secded_dec``
      - ``u_slice_data_cw``, ``u_slice_data_ccw``
      - Data shadow (requester, txn and beats awaited of each entry of the
-       half), ejection match and bank write, a write-beat queue of four beats
-       behind two decoders, and a read queue of four flits behind two
-       encoders.
+       half), ejection match and bank write, a write-beat queue of four writes
+       (eight beats) behind two decoders, and a read queue of four flits
+       behind two encoders.
    * - Register file
      - ``hop_csr``
      - ``u_csr``
@@ -268,12 +270,13 @@ At 0.5 lines a cycle, a stream of writes alone keeps about 9.5 entries busy.
      - 13 cycles
      - 20 cycles
 
-Both depths meet the target on this assumption. A slice that answers more
-slowly, or a response lane that stays full, uses up the waiting time, and
-depth 24 has the least of it. The sustained workload of the testbench measures
-lookups and lines per cycle with the ring's real lap latency (16 stops of
-three cycles on the request and data lanes) and this slice model, at depth 32
-in sign-off and at depth 24 with ``make bench-depth24``.
+Both depths meet the target on these assumptions. A slice that answers more
+slowly, write data that trails its request further, or a response lane that
+stays full uses up the waiting time, and depth 24 has the least of it. The
+sustained workload of the testbench measures lookups and lines per cycle with
+the ring's real lap latency (16 stops of three cycles on the request and data
+lanes) and this slice model, at depth 32 in sign-off and at depth 24 with
+``make bench-depth24``.
 
 Memories
 --------
