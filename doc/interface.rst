@@ -341,31 +341,30 @@ value (modulo 1024), and the counter advances by two. A resent request keeps its
 
 A request is escalated when its ``bounces`` is 8 or more.
 
-Requests are ordered by age. In a lookup's cycle 2 the age of a stamp s is
+Requests are ordered by age. In a lookup's cycle 2 the age of its stamp s is
 (c - s) mod 1024, where c is the counter's value in that cycle, the next stamp
 that it will give. An unstamped request ejected in the cycle before therefore
-has age 1 or 2. Of two requests the one with the greater age is older, and two
-requests are of equal age only when their stamps are equal. An entry goes on
-ageing while it is live, and once its age has come round to 1024 (the counter
-has given its stamp again) it is older than every lookup until it leaves the
-tracker. A lookup has no such history, so one whose stamp was given 1024 or
-more stamps ago counts by its age modulo 1024.
+has age 1 or 2. An entry takes the age of the lookup that took it and adds the
+number of stamps given in each later cycle, up to 1024, where it stops. Of two
+requests the one with the greater age is older, so an entry of age 1024 is
+older than every lookup. A lookup has no such history, so one whose stamp was
+given 1024 or more stamps ago counts by its age modulo 1024.
 
 Request A beats request B (A0 rule) when A is older, or both are of equal age
-and only A is escalated. When the stamps are of equal age and both or neither
+and only A is escalated. When both are of equal age and both or neither
 are escalated, a waiting entry beats a lookup and the CW lookup beats the CCW
 lookup.
 
 All ages in a cycle come from one counter value, so they order every request
-that meets at the three decision points, and an entry's age never wraps. A
-lookup therefore displaces the holder of its line only when it is older, the
-holder cannot become older than its displacer while that one holds the line,
-and one line's requests cannot displace one another round a circle.
+that meets at the three decision points. An entry's age grows with the
+counter's and never wraps, so a holder that a lookup displaces stays behind
+that lookup for as long as it holds the line, and one line's requests cannot
+displace one another round a circle.
 
 Example: six writes of one line carry stamps 0, 171, 342, 513, 684 and 855
 while the counter stands at 0. Their ages are 0, 853, 682, 511, 340 and 169,
-so the write stamped 171 is the oldest. It holds the line until it is served,
-and the others follow in order of age.
+so the write stamped 171 is the oldest. It takes the line and holds it until
+it is served, and the others then meet with their ages of that time.
 
 Tracker
 -------
@@ -442,7 +441,7 @@ time that a write holds its line, and the rate at which a contended line is
 served, fall as its data trails further behind the request. The ring rules
 put no upper bound on that distance. A write whose data never comes stays in
 Data and holds its line until a request that beats it arrives, or until
-``rst_n``.
+``rst_n``. Once its age has reached 1024 no request beats it in A0.
 
 Slice arbiter
 -------------
