@@ -29,14 +29,30 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Functional operation holds both at 0. Shift holds both at 1, which also
+# Functional operation holds both at 0. Shift holds test_mode at 1, which also
 # makes the reset synchronizers pass the reset ports straight through.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+}
+
+# scan_en is also the test enable of every clock gate, and a constant there
+# stops the gated clock in the timer, which would leave every flop behind a
+# gate unclocked. Shift therefore holds the scan flops' own SE pins at 1 and
+# leaves the port free, so that every scan flop is clocked and timed on SI.
+if {$sdc_mode eq "shift"} {
+    set scan_enable_pins {}
+    foreach register [all_registers -edge_triggered] {
+        if {![string match SDF* [get_property $register ref_name]]} continue
+        foreach pin [get_pins -of_objects $register] {
+            if {[get_property $pin lib_pin_name] eq "SE"} {
+                lappend scan_enable_pins $pin
+            }
+        }
+    }
+    set_case_analysis 1 $scan_enable_pins
 }
 
 # scan_en and test_mode are held at 0 in functional operation and at 1 in
