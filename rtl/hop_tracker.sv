@@ -202,12 +202,16 @@ module hop_tracker #(
     logic [HALF-1:0] ccw_free_pick;
     logic            cw_free_any;
     logic            ccw_free_any;
+    logic            cw_free_two;
+    logic            ccw_free_two;
     logic            cw_reserved_q;
     logic [5:0]      cw_reserved_requester_q;
     logic [5:0]      cw_reserved_txn_q;
     logic            ccw_reserved_q;
     logic [5:0]      ccw_reserved_requester_q;
     logic [5:0]      ccw_reserved_txn_q;
+    logic            cw_owner;
+    logic            ccw_owner;
     logic            cw_reservation_allows;
     logic            ccw_reservation_allows;
 
@@ -215,11 +219,14 @@ module hop_tracker #(
     assign ccw_free_pick = lowest_one(entry_free[TRACKER_DEPTH-1:HALF]);
     assign cw_free_any   = |entry_free[HALF-1:0];
     assign ccw_free_any  = |entry_free[TRACKER_DEPTH-1:HALF];
+    assign cw_free_two   = |(entry_free[HALF-1:0] & ~cw_free_pick);
+    assign ccw_free_two  = |(entry_free[TRACKER_DEPTH-1:HALF] & ~ccw_free_pick);
 
-    assign cw_reservation_allows  = !cw_reserved_q
-                                  || (cw_reserved_requester_q == cw_lookup_requester && cw_reserved_txn_q == cw_lookup_txn);
-    assign ccw_reservation_allows = !ccw_reserved_q
-                                  || (ccw_reserved_requester_q == ccw_lookup_requester && ccw_reserved_txn_q == ccw_lookup_txn);
+    // A reserved half keeps its last free entry for the owner, and serves every other lookup while two are free.
+    assign cw_owner               = cw_reserved_requester_q == cw_lookup_requester && cw_reserved_txn_q == cw_lookup_txn;
+    assign ccw_owner              = ccw_reserved_requester_q == ccw_lookup_requester && ccw_reserved_txn_q == ccw_lookup_txn;
+    assign cw_reservation_allows  = !cw_reserved_q || cw_owner || cw_free_two;
+    assign ccw_reservation_allows = !ccw_reserved_q || ccw_owner || ccw_free_two;
 
     // lookup outcome
     logic cw_contends;
@@ -255,11 +262,11 @@ module hop_tracker #(
         end else begin
             if (cw_reserves)
                 cw_reserved_q <= 1'b1;
-            else if (cw_takes_entry)
+            else if (cw_takes_entry && cw_owner)
                 cw_reserved_q <= 1'b0;
             if (ccw_reserves)
                 ccw_reserved_q <= 1'b1;
-            else if (ccw_takes_entry)
+            else if (ccw_takes_entry && ccw_owner)
                 ccw_reserved_q <= 1'b0;
         end
     end
