@@ -32,11 +32,13 @@ module hop_ring_stop (
     // stamp unit
     output logic         new_request,
     input  logic [9:0]   new_stamp,
+    input  logic [9:0]   next_count,
 
     // tracker lookup
     output logic         lookup_valid,
     output logic [45:0]  lookup_address,
     output logic [9:0]   lookup_stamp,
+    output logic [9:0]   lookup_age,
     output logic [3:0]   lookup_bounces,
     output logic [5:0]   lookup_requester,
     output logic [5:0]   lookup_txn,
@@ -105,11 +107,15 @@ module hop_ring_stop (
     logic       req_eject;
     logic       req_escalated;
     logic [9:0] req_stamp;
+    logic [9:0] req_age;
 
     assign req_eject     = req_entry_valid_q && stop_enable && !req_entry_q.retry && (req_entry_q.dest == stop_id);
     assign req_escalated = req_eject && (req_entry_q.bounces >= 4'd8);
     assign new_request   = req_eject && !req_entry_q.stamped;
     assign req_stamp     = new_request ? new_stamp : req_entry_q.stamp;
+
+    // Age as the tracker sees it in the next cycle, taken here so that its compares start from a register.
+    assign req_age = next_count - req_stamp;
 
     // request lane: lookup register
     logic          req_lookup_valid_q;
@@ -117,6 +123,7 @@ module hop_ring_stop (
     logic          req_lookup_escalated_q;
     request_flit_t req_lookup_q;
     logic [9:0]    req_lookup_stamp_q;
+    logic [9:0]    req_lookup_age_q;
     logic          req_lookup_clk;
     logic          req_looked_up;
 
@@ -136,6 +143,7 @@ module hop_ring_stop (
     always_ff @(posedge req_lookup_clk) begin
         req_lookup_q       <= req_entry_q;
         req_lookup_stamp_q <= req_stamp;
+        req_lookup_age_q   <= req_age;
     end
 
     // A request ejected just before a reset reaches the lookup register in reset and passes unchanged.
@@ -144,6 +152,7 @@ module hop_ring_stop (
     assign lookup_valid     = req_looked_up;
     assign lookup_address   = req_lookup_q.address;
     assign lookup_stamp     = req_lookup_stamp_q;
+    assign lookup_age       = req_lookup_age_q;
     assign lookup_bounces   = req_lookup_q.bounces;
     assign lookup_requester = req_lookup_q.requester;
     assign lookup_txn       = req_lookup_q.txn;

@@ -7,20 +7,20 @@ module hop_stamp (
     input  logic       cw_new,
     input  logic       ccw_new,
     output logic [9:0] cw_stamp,
-    output logic [9:0] ccw_stamp
+    output logic [9:0] ccw_stamp,
+    output logic [9:0] next_count,
+    output logic [1:0] advance
 );
 
     logic [9:0] count_q;
 
-    assign cw_stamp  = count_q;
-    assign ccw_stamp = count_q + 10'(cw_new);
+    assign cw_stamp   = count_q;
+    assign ccw_stamp  = count_q + 10'(cw_new);
+    assign advance    = 2'(cw_new) + 2'(ccw_new);
+    assign next_count = reset ? 10'd0 : count_q + 10'(advance);
 
-    always_ff @(posedge clk) begin
-        if (reset)
-            count_q <= '0;
-        else
-            count_q <= count_q + 10'(cw_new) + 10'(ccw_new);
-    end
+    always_ff @(posedge clk)
+        count_q <= next_count;
 
 endmodule
 

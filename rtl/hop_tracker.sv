@@ -2,7 +2,7 @@
 
 // Tracker of the lines that this slice is ordering, one entry per live line. Each cycle it takes one lookup
 // from each ring stop, orders it against the entry that holds its line and against the other lookup, and
-// either gives it a free entry of its own half or bounces it. Match, stamp compare, decision and entry update
+// either gives it a free entry of its own half or bounces it. Match, age compare, decision and entry update
 // close in one cycle, because a same-line lookup in the next cycle must see the result. The arbiter's pick,
 // completions, read beats, the data shadows and the response lanes move entries through their other states.
 module hop_tracker #(
@@ -13,11 +13,13 @@ module hop_tracker #(
     input  logic                             scan_enable,
     input  logic                             accept_enable,
     input  logic [4:0]                       stop_id,
+    input  logic [1:0]                       stamp_advance,
 
     // CW lookup
     input  logic                             cw_lookup_valid,
     input  logic [45:0]                      cw_lookup_address,
     input  logic [9:0]                       cw_lookup_stamp,
+    input  logic [9:0]                       cw_lookup_age,
     input  logic [3:0]                       cw_lookup_bounces,
     input  logic [5:0]                       cw_lookup_requester,
     input  logic [5:0]                       cw_lookup_txn,
@@ -29,6 +31,7 @@ module hop_tracker #(
     input  logic                             ccw_lookup_valid,
     input  logic [45:0]                      ccw_lookup_address,
     input  logic [9:0]                       ccw_lookup_stamp,
+    input  logic [9:0]                       ccw_lookup_age,
     input  logic [3:0]                       ccw_lookup_bounces,
     input  logic [5:0]                       ccw_lookup_requester,
     input  logic [5:0]                       ccw_lookup_txn,
@@ -111,18 +114,6 @@ module hop_tracker #(
         logic [2:0]  reserved;
     } response_flit_t;
 
-    // a is older than b when (b - a) mod 1024 lies between 1 and 511
-    function automatic logic stamp_older(input logic [9:0] a, input logic [9:0] b);
-        logic [9:0] distance;
-        distance = b - a;
-        return !distance[9] && (distance[8:0] != 9'd0);
-    endfunction
-
-    // equal, or 512 apart, so only the low nine bits count
-    function automatic logic stamp_equal_age(input logic [8:0] a, input logic [8:0] b);
-        return a == b;
-    endfunction
-
     function automatic logic [HALF-1:0] lowest_one(input logic [HALF-1:0] bits);
         return bits & (~bits + 1'b1);
     endfunction
@@ -137,7 +128,11 @@ module hop_tracker #(
     logic [TRACKER_DEPTH-1:0] entry_respond;
     logic [TRACKER_DEPTH-1:0] entry_retry_response;
 
-    // address and stamp compares, every entry against both lookups in parallel
+    // entry ages in this cycle, and whether each has come round past 1023
+    logic [TRACKER_DEPTH-1:0][9:0] entry_age;
+    logic [TRACKER_DEPTH-1:0]      entry_age_wrapped;
+
+    // address and age compares, every entry against both lookups in parallel
     logic [TRACKER_DEPTH-1:0] cw_hit;
     logic [TRACKER_DEPTH-1:0] cw_older_than_entry;
     logic [TRACKER_DEPTH-1:0] cw_equal_age_entry;
@@ -147,11 +142,11 @@ module hop_tracker #(
 
     for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_compare
         assign cw_hit[i]               = entry_live[i] && (entry_address[i] == cw_lookup_address);
-        assign cw_older_than_entry[i]  = stamp_older(cw_lookup_stamp, entry_stamp[i]);
-        assign cw_equal_age_entry[i]   = stamp_equal_age(cw_lookup_stamp[8:0], entry_stamp[i][8:0]);
+        assign cw_older_than_entry[i]  = !entry_age_wrapped[i] && (cw_lookup_age > entry_age[i]);
+        assign cw_equal_age_entry[i]   = !entry_age_wrapped[i] && (cw_lookup_age == entry_age[i]);
         assign ccw_hit[i]              = entry_live[i] && (entry_address[i] == ccw_lookup_address);
-        assign ccw_older_than_entry[i] = stamp_older(ccw_lookup_stamp, entry_stamp[i]);
-        assign ccw_equal_age_entry[i]  = stamp_equal_age(ccw_lookup_stamp[8:0], entry_stamp[i][8:0]);
+        assign ccw_older_than_entry[i] = !entry_age_wrapped[i] && (ccw_lookup_age > entry_age[i]);
+        assign ccw_equal_age_entry[i]  = !entry_age_wrapped[i] && (ccw_lookup_age == entry_age[i]);
     end
 
     // OR trees down to one set of signals per lookup. At most one live entry holds a line, so each
@@ -185,8 +180,8 @@ module hop_tracker #(
     logic cw_ccw_equal_age;
 
     assign cw_ccw_same_line  = cw_lookup_valid && ccw_lookup_valid && (cw_lookup_address == ccw_lookup_address);
-    assign ccw_older_than_cw = stamp_older(ccw_lookup_stamp, cw_lookup_stamp);
-    assign cw_ccw_equal_age  = stamp_equal_age(ccw_lookup_stamp[8:0], cw_lookup_stamp[8:0]);
+    assign ccw_older_than_cw = ccw_lookup_age > cw_lookup_age;
+    assign cw_ccw_equal_age  = ccw_lookup_age == cw_lookup_age;
 
     // decision points
     logic cw_wins_table;
@@ -349,6 +344,29 @@ module hop_tracker #(
     assign cw_response_flit  = cw_response;
     assign ccw_response_flit = ccw_response;
 
+    // age clocks of each half
+    logic cw_age_enable;
+    logic ccw_age_enable;
+    logic cw_age_clk;
+    logic ccw_age_clk;
+
+    assign cw_age_enable  = cw_lookup_valid || (stamp_advance != 2'd0);
+    assign ccw_age_enable = ccw_lookup_valid || (stamp_advance != 2'd0);
+
+    hop_clock_gate u_cw_age_gate (
+        .clk         (clk),
+        .enable      (cw_age_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (cw_age_clk)
+    );
+
+    hop_clock_gate u_ccw_age_gate (
+        .clk         (clk),
+        .enable      (ccw_age_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (ccw_age_clk)
+    );
+
     // entries
     for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_entry
         localparam bit CCW_HALF = i >= HALF;
@@ -367,17 +385,26 @@ module hop_tracker #(
         logic           read_done;
         logic           response_sent;
         logic           lookup_write;
+        logic [9:0]     lookup_age;
+        logic           age_clk;
+        logic [9:0]     age_q;
+        logic           age_wrapped_q;
+        logic [10:0]    age_sum;
 
         if (CCW_HALF) begin : g_ccw
             assign allocate      = ccw_takes_entry && ccw_free_pick[LOCAL];
             assign read_done     = ccw_read_done_valid && (ccw_read_done_entry == 5'(i));
             assign response_sent = ccw_response_taken && ccw_response_pick[LOCAL];
             assign lookup_write  = ccw_lookup_write;
+            assign lookup_age    = ccw_lookup_age;
+            assign age_clk       = ccw_age_clk;
         end else begin : g_cw
             assign allocate      = cw_takes_entry && cw_free_pick[LOCAL];
             assign read_done     = cw_read_done_valid && (cw_read_done_entry == 5'(i));
             assign response_sent = cw_response_taken && cw_response_pick[LOCAL];
             assign lookup_write  = cw_lookup_write;
+            assign lookup_age    = cw_lookup_age;
+            assign age_clk       = cw_age_clk;
         end
 
         assign displaced = (cw_displaces && cw_hit[i]) || (ccw_displaces && ccw_hit[i]);
@@ -448,10 +475,21 @@ module hop_tracker #(
         always_ff @(posedge payload_clk)
             payload_q <= CCW_HALF ? ccw_payload : cw_payload;
 
+        // A free entry loads its half's lookup age whether or not the lookup takes it, so allocation stays off
+        // this path. The wrapped flag then holds until the entry is free again.
+        assign age_sum = 11'(entry_free[i] ? lookup_age : age_q) + 11'(stamp_advance);
+
+        always_ff @(posedge age_clk) begin
+            age_q         <= age_sum[9:0];
+            age_wrapped_q <= age_sum[10] || (age_wrapped_q && !entry_free[i]);
+        end
+
         assign entry_free[i]           = state_q == FREE;
         assign entry_live[i]           = (state_q == DATA) || (state_q == READY) || (state_q == ISSUED);
         assign entry_respond[i]        = state_q == RESPOND;
         assign entry_retry_response[i] = retry_response_q;
+        assign entry_age[i]            = age_q;
+        assign entry_age_wrapped[i]    = age_wrapped_q;
         assign entry_waiting_data[i]   = state_q == DATA;
         assign entry_ready[i]          = state_q == READY;
         assign entry_issued[i]         = state_q == ISSUED;

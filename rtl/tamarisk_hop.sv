@@ -255,20 +255,25 @@ module tamarisk_hop #(
     logic       ccw_new_request;
     logic [9:0] cw_new_stamp;
     logic [9:0] ccw_new_stamp;
+    logic [9:0] stamp_next_count;
+    logic [1:0] stamp_advance;
 
     hop_stamp u_stamp (
-        .clk       (clk),
-        .reset     (reset),
-        .cw_new    (cw_new_request),
-        .ccw_new   (ccw_new_request),
-        .cw_stamp  (cw_new_stamp),
-        .ccw_stamp (ccw_new_stamp)
+        .clk        (clk),
+        .reset      (reset),
+        .cw_new     (cw_new_request),
+        .ccw_new    (ccw_new_request),
+        .cw_stamp   (cw_new_stamp),
+        .ccw_stamp  (ccw_new_stamp),
+        .next_count (stamp_next_count),
+        .advance    (stamp_advance)
     );
 
     // tracker
     logic                           cw_lookup_valid;
     logic [45:0]                    cw_lookup_address;
     logic [9:0]                     cw_lookup_stamp;
+    logic [9:0]                     cw_lookup_age;
     logic [3:0]                     cw_lookup_bounces;
     logic [5:0]                     cw_lookup_requester;
     logic [5:0]                     cw_lookup_txn;
@@ -278,6 +283,7 @@ module tamarisk_hop #(
     logic                           ccw_lookup_valid;
     logic [45:0]                    ccw_lookup_address;
     logic [9:0]                     ccw_lookup_stamp;
+    logic [9:0]                     ccw_lookup_age;
     logic [3:0]                     ccw_lookup_bounces;
     logic [5:0]                     ccw_lookup_requester;
     logic [5:0]                     ccw_lookup_txn;
@@ -323,9 +329,11 @@ module tamarisk_hop #(
         .scan_enable          (scan_en),
         .accept_enable        (accept_enable),
         .stop_id              (stop_id),
+        .stamp_advance        (stamp_advance),
         .cw_lookup_valid      (cw_lookup_valid),
         .cw_lookup_address    (cw_lookup_address),
         .cw_lookup_stamp      (cw_lookup_stamp),
+        .cw_lookup_age        (cw_lookup_age),
         .cw_lookup_bounces    (cw_lookup_bounces),
         .cw_lookup_requester  (cw_lookup_requester),
         .cw_lookup_txn        (cw_lookup_txn),
@@ -335,6 +343,7 @@ module tamarisk_hop #(
         .ccw_lookup_valid     (ccw_lookup_valid),
         .ccw_lookup_address   (ccw_lookup_address),
         .ccw_lookup_stamp     (ccw_lookup_stamp),
+        .ccw_lookup_age       (ccw_lookup_age),
         .ccw_lookup_bounces   (ccw_lookup_bounces),
         .ccw_lookup_requester (ccw_lookup_requester),
         .ccw_lookup_txn       (ccw_lookup_txn),
@@ -470,9 +479,11 @@ module tamarisk_hop #(
         .dat_out_flit     (cw_dat_out_flit),
         .new_request      (cw_new_request),
         .new_stamp        (cw_new_stamp),
+        .next_count       (stamp_next_count),
         .lookup_valid     (cw_lookup_valid),
         .lookup_address   (cw_lookup_address),
         .lookup_stamp     (cw_lookup_stamp),
+        .lookup_age       (cw_lookup_age),
         .lookup_bounces   (cw_lookup_bounces),
         .lookup_requester (cw_lookup_requester),
         .lookup_txn       (cw_lookup_txn),
@@ -514,9 +525,11 @@ module tamarisk_hop #(
         .dat_out_flit     (ccw_dat_out_flit),
         .new_request      (ccw_new_request),
         .new_stamp        (ccw_new_stamp),
+        .next_count       (stamp_next_count),
         .lookup_valid     (ccw_lookup_valid),
         .lookup_address   (ccw_lookup_address),
         .lookup_stamp     (ccw_lookup_stamp),
+        .lookup_age       (ccw_lookup_age),
         .lookup_bounces   (ccw_lookup_bounces),
         .lookup_requester (ccw_lookup_requester),
         .lookup_txn       (ccw_lookup_txn),
