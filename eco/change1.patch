@@ -1,9 +1,9 @@
 diff --git a/rtl/hop_ring_stop.sv b/rtl/hop_ring_stop.sv
-index 54eedaa..8cf85a6 100644
+index df3903e..98fad62 100644
 --- a/rtl/hop_ring_stop.sv
 +++ b/rtl/hop_ring_stop.sv
-@@ -107,7 +107,7 @@ module hop_ring_stop (
-     logic [9:0] req_stamp;
+@@ -110,7 +110,7 @@ module hop_ring_stop (
+     logic [9:0] req_age;
  
      assign req_eject     = req_entry_valid_q && stop_enable && !req_entry_q.retry && (req_entry_q.dest == stop_id);
 -    assign req_escalated = req_eject && (req_entry_q.bounces >= 4'd8);
@@ -12,23 +12,11 @@ index 54eedaa..8cf85a6 100644
      assign req_stamp     = new_request ? new_stamp : req_entry_q.stamp;
  
 diff --git a/rtl/hop_tracker.sv b/rtl/hop_tracker.sv
-index f58dac4..6df75d0 100644
+index 21a9b76..f6cfa8f 100644
 --- a/rtl/hop_tracker.sv
 +++ b/rtl/hop_tracker.sv
-@@ -118,11 +118,6 @@ module hop_tracker #(
-         return !distance[9] && (distance[8:0] != 9'd0);
-     endfunction
- 
--    // equal, or 512 apart, so only the low nine bits count
--    function automatic logic stamp_equal_age(input logic [8:0] a, input logic [8:0] b);
--        return a == b;
--    endfunction
--
-     function automatic logic [HALF-1:0] lowest_one(input logic [HALF-1:0] bits);
-         return bits & (~bits + 1'b1);
-     endfunction
-@@ -140,18 +135,14 @@ module hop_tracker #(
-     // address and stamp compares, every entry against both lookups in parallel
+@@ -135,18 +135,14 @@ module hop_tracker #(
+     // address and age compares, every entry against both lookups in parallel
      logic [TRACKER_DEPTH-1:0] cw_hit;
      logic [TRACKER_DEPTH-1:0] cw_older_than_entry;
 -    logic [TRACKER_DEPTH-1:0] cw_equal_age_entry;
@@ -38,15 +26,15 @@ index f58dac4..6df75d0 100644
  
      for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_compare
          assign cw_hit[i]               = entry_live[i] && (entry_address[i] == cw_lookup_address);
-         assign cw_older_than_entry[i]  = stamp_older(cw_lookup_stamp, entry_stamp[i]);
--        assign cw_equal_age_entry[i]   = stamp_equal_age(cw_lookup_stamp[8:0], entry_stamp[i][8:0]);
+         assign cw_older_than_entry[i]  = !entry_age_wrapped[i] && (cw_lookup_age > entry_age[i]);
+-        assign cw_equal_age_entry[i]   = !entry_age_wrapped[i] && (cw_lookup_age == entry_age[i]);
          assign ccw_hit[i]              = entry_live[i] && (entry_address[i] == ccw_lookup_address);
-         assign ccw_older_than_entry[i] = stamp_older(ccw_lookup_stamp, entry_stamp[i]);
--        assign ccw_equal_age_entry[i]  = stamp_equal_age(ccw_lookup_stamp[8:0], entry_stamp[i][8:0]);
+         assign ccw_older_than_entry[i] = !entry_age_wrapped[i] && (ccw_lookup_age > entry_age[i]);
+-        assign ccw_equal_age_entry[i]  = !entry_age_wrapped[i] && (ccw_lookup_age == entry_age[i]);
      end
  
      // OR trees down to one set of signals per lookup. At most one live entry holds a line, so each
-@@ -159,43 +150,41 @@ module hop_tracker #(
+@@ -154,43 +150,41 @@ module hop_tracker #(
      logic cw_hit_any;
      logic cw_hit_blocked;
      logic cw_older_than_table;
@@ -76,8 +64,8 @@ index f58dac4..6df75d0 100644
 -    logic cw_ccw_equal_age;
  
      assign cw_ccw_same_line  = cw_lookup_valid && ccw_lookup_valid && (cw_lookup_address == ccw_lookup_address);
-     assign ccw_older_than_cw = stamp_older(ccw_lookup_stamp, cw_lookup_stamp);
--    assign cw_ccw_equal_age  = stamp_equal_age(ccw_lookup_stamp[8:0], cw_lookup_stamp[8:0]);
+     assign ccw_older_than_cw = ccw_lookup_age > cw_lookup_age;
+-    assign cw_ccw_equal_age  = ccw_lookup_age == cw_lookup_age;
  
      // decision points
      logic cw_wins_table;
@@ -87,7 +75,7 @@ index f58dac4..6df75d0 100644
 -    assign cw_wins_table  = cw_older_than_table || (cw_equal_age_table && cw_lookup_escalated && !cw_table_escalated);
 -    assign ccw_wins_table = ccw_older_than_table || (ccw_equal_age_table && ccw_lookup_escalated && !ccw_table_escalated);
 -    assign cw_wins_ccw    = !(ccw_older_than_cw || (cw_ccw_equal_age && ccw_lookup_escalated && !cw_lookup_escalated));
-+    // An escalated request beats a plain one whatever the stamps, and otherwise the older stamp wins
++    // An escalated request beats a plain one whatever the ages, and otherwise the older request wins
 +    assign cw_wins_table  = (cw_lookup_escalated && !cw_table_escalated)
 +                          || (cw_lookup_escalated == cw_table_escalated && cw_older_than_table);
 +    assign ccw_wins_table = (ccw_lookup_escalated && !ccw_table_escalated)

@@ -59,10 +59,10 @@ index 5ce8ad4..b8fdb71 100644
          endcase
      end
 diff --git a/rtl/hop_tracker.sv b/rtl/hop_tracker.sv
-index 6df75d0..9695c07 100644
+index f6cfa8f..f6ba84f 100644
 --- a/rtl/hop_tracker.sv
 +++ b/rtl/hop_tracker.sv
-@@ -77,7 +77,9 @@ module hop_tracker #(
+@@ -80,7 +80,9 @@ module hop_tracker #(
      output logic [1:0]                       count_accepted,
      output logic [1:0]                       count_bounced,
      output logic [1:0]                       count_displaced,
@@ -73,23 +73,23 @@ index 6df75d0..9695c07 100644
  );
  
      localparam int HALF = TRACKER_DEPTH / 2;
-@@ -170,8 +172,11 @@ module hop_tracker #(
+@@ -169,9 +171,11 @@ module hop_tracker #(
+     // CW against CCW
      logic cw_ccw_same_line;
      logic ccw_older_than_cw;
- 
 +    logic cw_older_than_ccw;
-+
+ 
      assign cw_ccw_same_line  = cw_lookup_valid && ccw_lookup_valid && (cw_lookup_address == ccw_lookup_address);
-     assign ccw_older_than_cw = stamp_older(ccw_lookup_stamp, cw_lookup_stamp);
-+    assign cw_older_than_ccw = stamp_older(cw_lookup_stamp, ccw_lookup_stamp);
+     assign ccw_older_than_cw = ccw_lookup_age > cw_lookup_age;
++    assign cw_older_than_ccw = cw_lookup_age > ccw_lookup_age;
  
      // decision points
      logic cw_wins_table;
-@@ -446,6 +451,30 @@ module hop_tracker #(
+@@ -496,6 +500,30 @@ module hop_tracker #(
          assign entry_txn[i]            = payload_q.txn;
      end
  
-+    // Escalated wins: an escalated lookup beats a plain request at a decision point that its stamp alone would
++    // Escalated wins: an escalated lookup beats a plain request at a decision point that its age alone would
 +    // not have won. A lookup that wins at both points counts once.
 +    logic cw_escalated_win_next;
 +    logic ccw_escalated_win_next;
@@ -117,7 +117,7 @@ index 6df75d0..9695c07 100644
      always_ff @(posedge clk) begin
          if (reset) begin
 diff --git a/rtl/tamarisk_hop.sv b/rtl/tamarisk_hop.sv
-index a50ed63..c9af62c 100644
+index 0b30fcc..d58f3b5 100644
 --- a/rtl/tamarisk_hop.sv
 +++ b/rtl/tamarisk_hop.sv
 @@ -160,6 +160,8 @@ module tamarisk_hop #(
@@ -140,7 +140,7 @@ index a50ed63..c9af62c 100644
      );
  
      hop_rr_node u_rr_node (
-@@ -373,7 +377,9 @@ module tamarisk_hop #(
+@@ -382,7 +386,9 @@ module tamarisk_hop #(
          .count_accepted       (event_accepted),
          .count_bounced        (event_bounced),
          .count_displaced      (event_displaced),
