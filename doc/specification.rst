@@ -127,17 +127,25 @@ in the interface require the sources to inject it at least that late.
 Tracker loop
 ------------
 
-Both lookups broadcast address, stamp and escalated bit to every entry. Each
-entry compares its address and stamp with both lookups in parallel, OR trees
+Both lookups broadcast address, age and escalated bit to every entry. Each
+entry compares its address and its age with both lookups in parallel, OR trees
 reduce the results to per-lookup signals, and the winner rule is applied after
 the reduction at three decision points. These are CW against CCW when both
 name one line, CW against the table, and CCW against the table. The first is
 decided first, and only its winner goes on to the table, so only the winner
 may displace an entry. The table after the
-cycle is what the next cycle's lookups see, so match, stamp compare,
+cycle is what the next cycle's lookups see, so match, age compare,
 escalation override and entry update form a single-cycle loop. The
 arbiter's pick of the same cycle and the lowest free entry of each half join
 it.
+
+Ages are kept in registers so that each age compare is one 10-bit magnitude
+compare between two flops. Each stop takes its lookup's age in cycle 1, as the
+counter's next value less the stamp, and registers it beside the stamp. Each
+entry holds a 10-bit age and a flag for an age that has reached 1024. The
+entry adds the counter's advance of the cycle (0, 1 or 2) to its age every
+cycle, and while it is free it loads its half's lookup age instead, so that
+allocation stays off the age path.
 
 .. list-table:: Loop budget at SS (0.63 V, 100 C), LVT
    :header-rows: 1
@@ -165,7 +173,7 @@ it.
 
 We keep the tracker as one compact region at the centre, with the two lookup
 registers on its west and east sides, so that the broadcast wires stay short.
-The ABC restructuring flow may be used on the stamp compare.
+The ABC restructuring flow may be used on the age compare.
 
 Two other paths share the cycle with the loop. The bounce decision travels
 from the decision logic to the request output register at the far edge, about
@@ -506,7 +514,10 @@ flow frees ``HB1xp67`` to ``HB4xp67`` for hold repair, and 400 µm² beside
 A crossing flop's D pin is padded only in function, where the crossings'
 hold check is dropped anyway. In shift every scan flop takes SI, because its
 SE is on ``scan_en`` (the floorplan check traces every SE pin on the
-layout), so what a crossing flop captures at D is never used there. The SDC
+layout), so what a crossing flop captures at D is never used there. The shift
+constraints hold those SE pins at 1 rather than the ``scan_en`` port, which
+also enables every clock gate. A constant on a gate's enable stops its clock
+in the timer, so every scan flop is clocked and timed at SI only this way. The SDC
 therefore drops the shift hold check of the ``clk``/``rr_clk`` crossings at
 the D pins of the scan flops and keeps it at SI. Before that exception the
 flow padded ``csr_read_data`` to ``rr_write_data`` with about 1 ns of HB
@@ -1078,7 +1089,7 @@ Late change 1 edits only the three decision points and the two threshold
 compares of cycle 1. A request is escalated at 4 bounces instead of 8. At
 every decision point an escalated request beats one that is not escalated,
 whatever the stamps. Between two escalated or two plain requests the older
-stamp wins, and the tie rules of A0 stand. The reservation, the arbiter's
+request wins, and the tie rules of A0 stand. The reservation, the arbiter's
 priority and ``CNT_ESCALATED`` follow the new threshold through the escalated
 bit.
 
@@ -1094,7 +1105,7 @@ lookups' escalated bits.
 
 Late change 2 counts escalated wins. An escalated win is a lookup whose
 request is escalated and which beats a request that is not escalated at one
-of the decision points, where its stamp alone would not have won (it is not
+of the decision points, where its age alone would not have won (it is not
 the older one). A lookup counts once even if it wins at both of its points,
 and it counts whether or not it then finds a free entry. Two flops beside
 the decision logic register the events of the two lookups, so the loop's last
