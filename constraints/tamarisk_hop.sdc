@@ -29,21 +29,32 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Functional operation holds both at 0. Shift holds both at 1, which also
+# Functional operation holds both at 0. Shift holds test_mode at 1, which also
 # makes the reset synchronizers pass the reset ports straight through.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+    set scan_enable_pins {}
+    foreach register [all_registers -edge_triggered] {
+        if {[string match SDF* [get_property $register ref_name]]} {
+            lappend scan_enable_pins {*}[get_pins -of_objects $register -filter "lib_pin_name == SE"]
+        }
+    }
+    # scan_en is held at 1 on the SE pins of the scan flops rather than on the
+    # port, which also drives the test enable of every clock gate. With SE at 1
+    # the kit's ICG cells keep only a falling CLK to GCLK arc, so OpenSTA would
+    # pass no rising edge to the registers behind the gates.
+    set_case_analysis 1 $scan_enable_pins
 }
 
 # scan_en and test_mode are held at 0 in functional operation and at 1 in
-# shift, and sign-off times each mode with them held. The flow leaves them free
-# for hold repair of both modes, but drops their setup paths. At the
-# main-clock period these would ask the scan-enable tree and the reset bypass
-# to reach every register within half a cycle, which no mode needs.
+# shift (scan_en at the scan flops), and sign-off times each mode with them
+# held. The flow leaves them free for hold repair of both modes, but drops
+# their setup paths. At the main-clock period these would ask the scan-enable
+# tree and the reset bypass to reach every register within half a cycle, which
+# no mode needs.
 if {$sdc_mode eq "flow"} {
     set_false_path -setup -from [get_ports {scan_en test_mode}]
 }

@@ -28,6 +28,9 @@ if {$::env(CHECK_MODE) eq "flow"} {
 } else {
     read_sdc [file join [file dirname $::env(HOP_SDC)] $::env(CHECK_MODE).sdc]
 }
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
 source $::env(LAYER_PARASITICS_FILE)
 
 set failures 0
@@ -37,15 +40,8 @@ foreach query $::unmatched {
 }
 
 # Unconstrained endpoints, unclocked registers, loops and missing delays
-# In shift the clock gates have SE at 1, and OpenSTA then passes no clock edge
-# through them, so their registers look unclocked and their endpoints
-# unconstrained. Shift leaves those two checks out for that reason alone.
-set checks {-multiple_clock -no_input_delay -loops -generated_clocks}
-if {$::env(CHECK_MODE) ne "shift"} {
-    lappend checks -unconstrained_endpoints -no_clock
-}
 sta::redirect_string_begin
-check_setup -verbose {*}$checks
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -loops -generated_clocks
 set findings [sta::redirect_string_end]
 puts -nonewline $findings
 if {[string match *Warning* $findings]} {
