@@ -33,7 +33,7 @@ CTS_INPUTS := flow/config.mk flow/layer_rc.tcl flow/cts.mk flow/pre_cts.tcl flow
 ROUTE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/route.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place cts grt route eco final timing route-estimate ci-flow check-constraints check-floorplan check-clock-tree check-eco-hold worst-paths \
+.PHONY: all synth floorplan global-place place cts grt route eco final timing route-estimate ci-flow check-constraints check-floorplan check-clock-tree check-eco-hold worst-paths scan-hops \
 	check-cases picture picture-final clean-flow FORCE
 
 all: place
@@ -217,3 +217,19 @@ worst-paths:
 			WORST_MODE=$$mode WORST_CORNER=$$corner > $(WORST_OUT)/$${mode}_$${corner}.txt 2>&1 || exit 1; \
 		grep -q '^worst_paths:' $(WORST_OUT)/$${mode}_$${corner}.txt || exit 1; \
 	done
+
+# Shift hold of every scan hop between clk and rr_clk in a routed database, at both corners. With
+# scan_en held at 1 on its port (SCAN_HOPS_CASE), the hops behind clock gates lose their clock and the
+# report must fail.
+SCAN_HOPS_DB ?= $(OUT)
+SCAN_HOPS_CASE ?= tests/cases/constraints/scan_enable_port.tcl
+SCAN_HOPS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_hops.tcl HOPS_ODB=$(abspath $(SCAN_HOPS_DB)/final.odb) \
+	HOPS_SPEF=$(abspath $(SCAN_HOPS_DB)/final.spef)
+scan-hops:
+	test -e $(SCAN_HOPS_DB)/final.odb -a -e $(SCAN_HOPS_DB)/final.spef
+	mkdir -p build/scan_hops
+	$(SCAN_HOPS_RUN) RUN_LOG_NAME_STEM=scan_hops_$(notdir $(SCAN_HOPS_DB))
+	$(if $(SCAN_HOPS_CASE),! $(SCAN_HOPS_RUN) RUN_LOG_NAME_STEM=scan_hops_case HOPS_CASE=$(abspath $(SCAN_HOPS_CASE)) \
+		> build/scan_hops/case.log 2>&1)
+	$(if $(SCAN_HOPS_CASE),grep -m1 '^scan_hops: .* not timed' build/scan_hops/case.log)
+	$(if $(SCAN_HOPS_CASE),grep '^scan_hops: FAIL' build/scan_hops/case.log)

@@ -112,6 +112,7 @@ own-checks: $(OUT)/final.odb
 	scripts/xcheck.sh --netlist $(OUT)/final.v || status=1; \
 	scripts/scan_shift.sh $(OUT)/final.odb || status=1; \
 	tests/run_scan_cases.sh $(OUT)/final.v || status=1; \
+	$(MAKE) --no-print-directory scan-hops || status=1; \
 	exit $$status
 
 # B0: patched RTL and bench, the late changes on the A0 database, its views,
@@ -134,6 +135,7 @@ b0-own-checks: $(B0_OUT)/final.odb
 	scripts/xcheck.sh --rtl $(B0_DIR)/rtl --out build/xcheck/b0_rtl || status=1; \
 	scripts/xcheck.sh --netlist $(B0_OUT)/final.v --out build/xcheck/b0_netlist || status=1; \
 	scripts/scan_shift.sh $(B0_OUT)/final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-hops SCAN_HOPS_DB=$(B0_OUT) SCAN_HOPS_CASE= || status=1; \
 	$(MAKE) --no-print-directory b0-equiv || status=1; \
 	$(MAKE) --no-print-directory b0-size-case || status=1; \
 	$(MAKE) --no-print-directory b0-close-case || status=1; \
