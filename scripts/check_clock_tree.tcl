@@ -224,64 +224,59 @@ proc sink_arrivals {pin clock} {
     return $found
 }
 
-# Arrival, insertion and skew, in the functional mode only
-# In shift OpenSTA passes no clock edge through a gate whose SE is held at 1,
-# so the gated registers have no arrival there. The tree is the same in both
-# modes, and the shift run checks only its slews.
-if {$mode eq "func"} {
-    set insertion_ok 1
-    set skew_ok 1
-    set insertion_figures {}
-    set skew_figures {}
-    foreach clock $clocks {
-        set arrivals [dict create]
-        set missing {}
-        foreach sink [dict get $trees $clock sinks] {
-            set name [pin_name $sink]
-            set found [sink_arrivals [sta::find_pin $name] $clock]
-            foreach corner {slow fast} {
-                if {![dict exists $found $corner]} {
-                    lappend missing [plain $name]
-                    break
-                }
-                dict set arrivals $corner [plain $name] [dict get $found $corner]
-            }
-        }
-        if {[llength $missing] || ![llength [dict get $trees $clock sinks]]} {
-            set insertion_ok 0
-            set skew_ok 0
-            set problem [expr {[llength $missing] ? "[llength $missing] sinks without an arrival, first [lindex $missing 0]" : "no sinks"}]
-            lappend insertion_figures "$clock not measured, $problem"
-            lappend skew_figures "$clock not measured, $problem"
-            continue
-        }
+# Arrival, insertion and skew
+set insertion_ok 1
+set skew_ok 1
+set insertion_figures {}
+set skew_figures {}
+foreach clock $clocks {
+    set arrivals [dict create]
+    set missing {}
+    foreach sink [dict get $trees $clock sinks] {
+        set name [pin_name $sink]
+        set found [sink_arrivals [sta::find_pin $name] $clock]
         foreach corner {slow fast} {
-            set ranked [lsort -real -stride 2 -index 1 [dict get $arrivals $corner]]
-            lassign [lrange $ranked 0 1] earliest minimum
-            lassign [lrange $ranked end-1 end] latest maximum
-            set count [expr {[llength $ranked] / 2}]
-            set total 0.0
-            foreach {name arrival} $ranked {
-                set total [expr {$total + $arrival}]
+            if {![dict exists $found $corner]} {
+                lappend missing [plain $name]
+                break
             }
-            puts [format "check_clock_tree: %s: %s at %s: %d sinks, arrival min %.1f, mean %.1f, max %.1f ps, earliest %s, latest %s" \
-                $mode $clock $corner $count $minimum [expr {$total / $count}] $maximum $earliest $latest]
-            if {$corner eq "slow"} {
-                set spread [expr {$maximum - $minimum}]
-                lappend insertion_figures [format "%s %.1f ps" $clock $maximum]
-                lappend skew_figures [format "%s %.1f ps" $clock $spread]
-                if {$maximum > $insertion_limit} {
-                    set insertion_ok 0
-                }
-                if {$spread > $skew_limit} {
-                    set skew_ok 0
-                }
+            dict set arrivals $corner [plain $name] [dict get $found $corner]
+        }
+    }
+    if {[llength $missing] || ![llength [dict get $trees $clock sinks]]} {
+        set insertion_ok 0
+        set skew_ok 0
+        set problem [expr {[llength $missing] ? "[llength $missing] sinks without an arrival, first [lindex $missing 0]" : "no sinks"}]
+        lappend insertion_figures "$clock not measured, $problem"
+        lappend skew_figures "$clock not measured, $problem"
+        continue
+    }
+    foreach corner {slow fast} {
+        set ranked [lsort -real -stride 2 -index 1 [dict get $arrivals $corner]]
+        lassign [lrange $ranked 0 1] earliest minimum
+        lassign [lrange $ranked end-1 end] latest maximum
+        set count [expr {[llength $ranked] / 2}]
+        set total 0.0
+        foreach {name arrival} $ranked {
+            set total [expr {$total + $arrival}]
+        }
+        puts [format "check_clock_tree: %s: %s at %s: %d sinks, arrival min %.1f, mean %.1f, max %.1f ps, earliest %s, latest %s" \
+            $mode $clock $corner $count $minimum [expr {$total / $count}] $maximum $earliest $latest]
+        if {$corner eq "slow"} {
+            set spread [expr {$maximum - $minimum}]
+            lappend insertion_figures [format "%s %.1f ps" $clock $maximum]
+            lappend skew_figures [format "%s %.1f ps" $clock $spread]
+            if {$maximum > $insertion_limit} {
+                set insertion_ok 0
+            }
+            if {$spread > $skew_limit} {
+                set skew_ok 0
             }
         }
     }
-    report insertion $insertion_ok "[join $insertion_figures {, }] at slow, limit $insertion_limit ps"
-    report skew $skew_ok "[join $skew_figures {, }] at slow, limit $skew_limit ps"
 }
+report insertion $insertion_ok "[join $insertion_figures {, }] at slow, limit $insertion_limit ps"
+report skew $skew_ok "[join $skew_figures {, }] at slow, limit $skew_limit ps"
 
 # Slew at every pin of the tree, at each corner
 set checked 0
