@@ -182,12 +182,3 @@ def decode_beat(data, check_low, check_high):
     high, high_ce, high_ue = secded_decode(data >> 128, check_high)
     return high << 128 | low, int(low_ce) + int(high_ce), int(low_ue) + int(high_ue)
 
-
-# Stamp order
-
-def older(a, b):
-    return 1 <= (b - a) % 1024 <= 511
-
-
-def equal_age(a, b):
-    return not older(a, b) and not older(b, a)

@@ -9,14 +9,14 @@ checker can replay what a design did and ask the model whether it was legal.
 
 from dataclasses import dataclass, field as dc_field
 
-from flits import (Data, Request, Response, RETRY, SliceRequest, WRITE_DONE, decode_beat,
-                   equal_age, older)
+from flits import Data, Request, Response, RETRY, SliceRequest, WRITE_DONE, decode_beat
 
 FREE, DATA, READY, ISSUED, RESPOND = "Free", "Data", "Ready", "Issued", "Respond"
 CW, CCW = 0, 1
 WRITE_QUEUE_BEATS = 4
 READ_QUEUE_FLITS = 4
 HOP_ID = 0x484F5001
+WRAPPED = 1024
 
 COUNTERS = {0x04: "accepted", 0x05: "bounced", 0x06: "displaced", 0x07: "escalated",
             0x08: "replayed", 0x09: "corrected", 0x0A: "uncorrectable", 0x0B: "stale"}
@@ -28,6 +28,7 @@ class Entry:
     serial: int = 0
     request: Request = None
     stamp: int = 0
+    age: int = 0
     escalated: bool = False
     beats: list = dc_field(default_factory=lambda: [None, None])
     response: Response = None
@@ -157,28 +158,30 @@ class HopModel:
 
     # Ordering rules
 
-    def beats(self, a_stamp, a_escalated, b_stamp, b_escalated, a_lookup=None, b_lookup=None):
+    def age(self, stamp):
+        """Age of a lookup's stamp against the counter in the lookup's cycle."""
+        return (self.stamp_counter - stamp) % 1024
+
+    def beats(self, a_age, a_escalated, b_age, b_escalated, a_lookup=None, b_lookup=None):
         """A beats B, or None when the tie rules decide. B0 escalation wins are noted per winning lookup."""
         if self.b0 and a_escalated != b_escalated:
-            winner, winner_stamp, loser_stamp = ((a_lookup, a_stamp, b_stamp) if a_escalated
-                                                 else (b_lookup, b_stamp, a_stamp))
-            if winner is not None and not older(winner_stamp, loser_stamp):
+            winner, winner_age, loser_age = ((a_lookup, a_age, b_age) if a_escalated
+                                             else (b_lookup, b_age, a_age))
+            if winner is not None and winner_age <= loser_age:
                 self.esc_win_lookups.add(id(winner))
             return a_escalated
-        if older(a_stamp, b_stamp):
-            return True
-        if older(b_stamp, a_stamp):
-            return False
+        if a_age != b_age:
+            return a_age > b_age
         if a_escalated != b_escalated:
             return a_escalated
         return None
 
     def lookup_beats_entry(self, lookup, entry):
-        result = self.beats(lookup.stamp, lookup.escalated, entry.stamp, entry.escalated, lookup)
+        result = self.beats(self.age(lookup.stamp), lookup.escalated, entry.age, entry.escalated, lookup)
         return bool(result)
 
     def cw_beats_ccw(self, cw, ccw):
-        result = self.beats(cw.stamp, cw.escalated, ccw.stamp, ccw.escalated, cw, ccw)
+        result = self.beats(self.age(cw.stamp), cw.escalated, self.age(ccw.stamp), ccw.escalated, cw, ccw)
         return True if result is None else result
 
     # Outputs
@@ -354,10 +357,17 @@ class HopModel:
                     slot["stamp"] = request.stamp
                 else:
                     stamped[ring] = slot
+        advance = 0
         for ring in (CW, CCW):
             if stamped[ring] is not None:
                 stamped[ring]["stamp"] = self.stamp_counter
                 self.stamp_counter = (self.stamp_counter + 1) % 1024
+                advance += 1
+
+        # Live entries age with every stamp given, and once past 1023 stay older than any lookup
+        for entry in entries:
+            if entry.state != FREE:
+                entry.age = min(WRAPPED, entry.age + advance)
         for ring in (CW, CCW):
             lane = self.req_lane[ring]
             lane[2] = new_req_out[ring]
@@ -420,14 +430,16 @@ class HopModel:
         return None
 
     def free_entry(self, lookup):
+        """The entry that the lookup takes, and whether the lookup owns the half's reservation. A reserved half
+        keeps its last free entry for the owner."""
         key = (lookup.request.requester, lookup.request.txn)
         reservation = self.reservation[lookup.direction]
-        if reservation is not None and reservation != key:
+        free = [i for i in self.half_range(lookup.direction) if self.entries[i].state == FREE]
+        if reservation is not None and reservation != key and len(free) < 2:
             return None, False
-        for i in self.half_range(lookup.direction):
-            if self.entries[i].state == FREE:
-                return i, reservation is not None
-        return None, False
+        if not free:
+            return None, False
+        return free[0], reservation == key
 
     def lookup(self, lookups, flush_done):
         outcomes = self._lookup(lookups, flush_done)
@@ -495,7 +507,7 @@ class HopModel:
         self.serial += 1
         self.entries[index] = Entry(state=DATA if lookup.request.write else READY, serial=self.serial,
                                     request=lookup.request, stamp=lookup.stamp,
-                                    escalated=lookup.escalated)
+                                    age=self.age(lookup.stamp), escalated=lookup.escalated)
         self.counters["accepted"] += 1
         self.log("accept", direction=lookup.direction, entry=index, request=lookup.request,
                  stamp=lookup.stamp)

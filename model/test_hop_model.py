@@ -2,8 +2,8 @@ import random
 
 import pytest
 
-from flits import (Data, Request, Response, RETRY, WRITE_DONE, DATA_POSITIONS, decode_beat, equal_age, older,
-                   secded_decode, secded_encode)
+from flits import (Data, Request, Response, RETRY, WRITE_DONE, DATA_POSITIONS, decode_beat, secded_decode,
+                   secded_encode)
 from hop_model import CCW, CW, DATA, FREE, HopModel, Inputs, ISSUED, READY, RESPOND
 from scenario import Scenario, line_pattern
 
@@ -66,12 +66,14 @@ def test_beat_halves():
     assert decode_beat(bad, flit.check_low, flit.check_high) == (bad ^ 1 << 200, 1, 1)
 
 
-# Stamps
+# Ages
 
-def test_stamp_order():
-    assert older(0, 1) and older(1023, 0) and older(0, 511)
-    assert not older(0, 512) and equal_age(0, 512) and equal_age(5, 5)
-    assert older(800, 0) and older(400, 800) and older(0, 400)
+def test_age_from_the_counter():
+    model = HopModel()
+    model.stamp_counter = 0
+    assert [model.age(stamp) for stamp in (0, 171, 342, 513, 684, 855)] == [0, 853, 682, 511, 340, 169]
+    model.stamp_counter = 10
+    assert model.age(9) == 1 and model.age(10) == 0 and model.age(11) == 1023
 
 
 # Ring stops
@@ -201,7 +203,7 @@ def test_same_line_tie_cw_wins():
 def test_same_line_escalated_wins_on_equal_age():
     s = Scenario("tie escalated")
     s.request(0, CW, requester=requester(1), txn=0, write=0, address=A, stamped=1, stamp=30)
-    s.request(0, CCW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=542, bounces=8)
+    s.request(0, CCW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=30, bounces=8)
     s.run(6)
     assert s.req_out(3, CW) is not None and s.req_out(3, CCW) is None
 
@@ -211,23 +213,36 @@ def test_waiting_entry_wins_tie():
     s.slice_ready(0, False)
     s.request(0, CW, requester=requester(1), txn=0, write=0, address=B)
     s.request(1, CW, requester=requester(1), txn=1, write=0, address=A, stamped=1, stamp=100)
-    late = s.request(2, CCW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=612)
+    late = s.request(2, CCW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=100)
     s.run(8)
-    assert s.req_out(5, CCW) == late.as_retry(612).pack()
+    assert s.req_out(5, CCW) == late.as_retry(100).pack()
     assert s.model.entries[1].state == READY
 
 
-def test_three_way_wrapped_stamps():
-    s = Scenario("three way")
+def test_six_stamps_round_the_range_follow_age():
+    s = Scenario("six stamps")
     s.slice_ready(0, False)
-    s.request(0, CW, requester=requester(1), txn=0, write=0, address=B)
-    s.request(1, CW, requester=requester(1), txn=1, write=0, address=A, stamped=1, stamp=0)
-    cw = s.request(3, CW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=800)
-    ccw = s.request(3, CCW, requester=requester(3), txn=0, write=0, address=A, stamped=1, stamp=400)
-    s.run(10)
-    assert s.req_out(6, CW) == cw.as_retry(800).pack()
-    assert s.req_out(6, CCW) == ccw.as_retry(400).pack()
-    assert s.model.entries[1].state == READY and s.model.counters["displaced"] == 0
+    writes = [s.request(3 * k, CW, requester=requester(20 + k), txn=12, write=1, address=A, stamped=1,
+                        stamp=171 * k, bounces=15) for k in range(6)]
+    s.run(24)
+    assert s.model.stamp_counter == 0
+    assert [s.req_out(3 * k + 3, CW) is None for k in range(6)] == [True, True, False, False, False, False]
+    assert s.model.counters["displaced"] == 1
+    holder = s.model.holder(A)
+    assert s.model.entries[holder].request == writes[1] and s.model.entries[holder].age == 853
+
+
+def test_entry_age_holds_past_the_wrap():
+    s = Scenario("wrap")
+    s.slice_ready(0, False)
+    s.request(0, CW, requester=requester(1), txn=0, write=1, address=A, stamped=1, stamp=5)
+    for k in range(10):
+        s.request(1 + k, CCW, requester=requester(2), txn=k, write=0, address=B + k)
+    late = s.request(14, CW, requester=requester(3), txn=0, write=0, address=A, stamped=1, stamp=4)
+    s.run(20)
+    assert s.model.entries[0].age == 1024
+    assert s.req_out(17, CW) == late.as_retry(4).pack()
+    assert s.model.counters["displaced"] == 0
 
 
 def test_displacement_sends_retry_response():
@@ -279,24 +294,23 @@ def test_full_half_and_reservation():
     assert s.model.read_register(0x02)[1] & 0b110 == 0b010
 
 
-def test_reservation_is_taken_by_its_request():
+def test_reservation_keeps_one_entry_for_its_owner():
     model = HopModel(depth=4)
     model.write_register(0x01, 0x3 | HOME << 8)
     model.flush = "done"
     model.reservation[CW] = (requester(2), 3)
+    first = Request(dest=HOME, requester=requester(4), txn=0, write=0, address=A)
+    second = Request(dest=HOME, requester=requester(4), txn=1, write=0, address=B)
     hot = Request(dest=HOME, requester=requester(2), txn=3, write=0, address=C, stamped=1, stamp=1, bounces=9)
-    other = Request(dest=HOME, requester=requester(4), txn=0, write=0, address=B)
+    inputs = {0: first, 1: second, 2: hot}
     outputs = []
-    for cycle in range(6):
-        req_in = [None, None]
-        if cycle == 0:
-            req_in = [other.pack(), None]
-        if cycle == 1:
-            req_in = [hot.pack(), None]
+    for cycle in range(7):
+        req_in = [inputs[cycle].pack(), None] if cycle in inputs else [None, None]
         outputs.append(model.step(Inputs(req_in=req_in, sl_req_ready=False)))
-    assert Request.unpack(outputs[3].req_out[CW]).retry == 1
-    assert outputs[4].req_out[CW] is None
-    assert model.reservation[CW] is None
+    assert outputs[3].req_out[CW] is None
+    assert Request.unpack(outputs[4].req_out[CW]).txn == 1
+    assert outputs[5].req_out[CW] is None
+    assert model.reservation[CW] is None and model.counters["accepted"] == 2
 
 
 def test_slice_retry_replays_write_data():
@@ -408,7 +422,7 @@ def test_b0_escalated_beats_older_stamp():
     s.model.write_register(0x01, 0x3 | HOME << 8)
     s.model.flush = "done"
     s.request(0, CW, requester=requester(1), txn=0, write=0, address=A, stamped=1, stamp=600, bounces=4)
-    s.request(0, CCW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=0)
+    s.request(0, CCW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=1)
     s.run(6)
     assert s.req_out(3, CW) is None and s.req_out(3, CCW) is not None
 
@@ -459,11 +473,11 @@ def test_b0_escalates_at_four_bounces():
         assert s.model.counters["escalated"] == escalated
 
 
-def test_b0_escalated_lookup_beats_wrapped_stamp_at_cw_against_ccw():
+def test_b0_escalated_lookup_beats_older_plain_lookup():
     for b0 in (False, True):
-        s = Scenario("wrap", b0=b0)
-        s.request(0, CW, requester=requester(1), txn=0, write=0, address=A, stamped=1, stamp=1, bounces=4 if b0 else 8)
-        s.request(0, CCW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=600)
+        s = Scenario("older plain", b0=b0)
+        s.request(0, CW, requester=requester(1), txn=0, write=0, address=A, stamped=1, stamp=600, bounces=4 if b0 else 8)
+        s.request(0, CCW, requester=requester(2), txn=0, write=0, address=A, stamped=1, stamp=1)
         s.run(6)
         assert (s.req_out(3, CW) is None) == b0
         assert (s.req_out(3, CCW) is None) != b0

@@ -175,13 +175,13 @@ def against_respond(number):
 
 
 def three_way(number):
-    case = Case(number, "entry stamp 0, CW lookup 800, CCW lookup 400 on one line")
+    case = Case(number, "entry stamp 0, CW lookup 800, CCW lookup 400 on one line: the oldest by age wins")
     hold_port(case)
     case.request(1, CW, requester=requester(20), txn=5, write=0, address=0xA5, stamped=1, stamp=0)
     case.request(3, CW, requester=requester(21), txn=5, write=0, address=0xA5, stamped=1, stamp=800)
     case.request(3, CCW, requester=requester(23), txn=5, write=0, address=0xA5, stamped=1, stamp=400)
     case.run()
-    assert case.bounced(2) and case.bounced(3) and case.s.model.counters["displaced"] == 0
+    assert case.bounced(2) and not case.bounced(3) and case.s.model.counters["displaced"] == 1
     return case
 
 
@@ -283,11 +283,12 @@ def conflict_cases():
     cases = [
         tie(1, "tie of equal stamps: CW wins", {"stamped": 1, "stamp": 30}, {"stamped": 1, "stamp": 30}, True),
         tie(2, "equal age, only CCW escalated", {"stamped": 1, "stamp": 30},
-            {"stamped": 1, "stamp": 542, "bounces": 8}, False),
+            {"stamped": 1, "stamp": 30, "bounces": 8}, False),
         tie(3, "equal age, both escalated: CW wins", {"stamped": 1, "stamp": 7, "bounces": 9},
             {"stamped": 1, "stamp": 7, "bounces": 12}, True),
         tie(4, "CCW older", {"stamped": 1, "stamp": 100}, {"stamped": 1, "stamp": 90}, False),
-        tie(5, "CW older across the wrap", {"stamped": 1, "stamp": 1000}, {"stamped": 1, "stamp": 20}, True),
+        tie(5, "a stamp equal to the counter has age 0", {"stamped": 1, "stamp": 0}, {"stamped": 1, "stamp": 1000},
+            False),
         tie(6, "new requests: CW stamped first", {}, {}, True),
         next_cycle_displacement(7),
         against_state(8, "lookups against a Data entry", write=True),
@@ -300,8 +301,8 @@ def conflict_cases():
         read_data_in_emptied_slots(15),
         equal_stamps_against_entries(16, first_free=True),
         equal_stamps_against_entries(17, first_free=False),
-        tie(18, "stamps 512 apart, neither escalated: CW wins", {"stamped": 1, "stamp": 700},
-            {"stamped": 1, "stamp": 188}, True),
+        tie(18, "stamps 512 apart: the one given first is older", {"stamped": 1, "stamp": 700},
+            {"stamped": 1, "stamp": 188}, False),
         tie(19, "equal stamps of 1023, both escalated: CW wins", {"stamped": 1, "stamp": 1023, "bounces": 15},
             {"stamped": 1, "stamp": 1023, "bounces": 8}, True),
     ]
@@ -328,7 +329,7 @@ def escalation(number):
 
 
 def wrapped_stamp(number):
-    case = Case(number, "A0: an escalated request loses to a request stamped past half the range after it")
+    case = Case(number, "A0: a request stamped more than half the range before a fresh one is the older")
     hot = 0xC1
     starving = dict(requester=requester(22), txn=9, write=0, address=hot)
     case.s.slice_ready(0, False)
@@ -341,13 +342,13 @@ def wrapped_stamp(number):
         ring = i % 2
         case.request(cycle, ring, requester=requester(22, 1), txn=i % 64, write=0, address=0x1000 + i)
         cycle += ring
-    fresh = case.request(cycle + 2, CCW, requester=requester(23), txn=9, write=0, address=hot)
-    again = case.request(cycle + 2, CW, **starving, stamped=1, stamp=1, bounces=9)
+    case.s.slice_ready(cycle, True)
+    cycle += 200
+    fresh = case.request(cycle, CCW, requester=requester(23), txn=9, write=0, address=hot)
+    again = case.request(cycle, CW, **starving, stamped=1, stamp=1, bounces=9)
     case.run()
     model = case.s.model
-    assert case.bounced(len(case.lookups) - 1) and case.bounced(len(case.lookups) - 2)
-    retry = Request.unpack(case.s.req_out(cycle + 5, CW))
-    assert retry.stamp == 1 and retry.bounces == 10
+    assert case.bounced(len(case.lookups) - 2) and not case.bounced(len(case.lookups) - 1)
     assert model.stamp_counter > 513
     del fresh, again
     return case
