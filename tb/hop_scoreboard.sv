@@ -136,6 +136,7 @@ module hop_scoreboard
     logic              write;
     logic [3:0]        bounces;
     logic [9:0]        stamp;
+    int                age;
     logic              escalated;
     logic [1:0]        have;
     logic [1:0][291:0] beat;
@@ -236,7 +237,27 @@ module hop_scoreboard
   longint reservation_bounces = 0;
   longint reserved_holder_bounces = 0;
   longint reservations_taken = 0;
+  longint reservations_made = 0;
   longint displaced_seen = 0;
+
+  // Displacements seen at the ports, by line, since that line last went to the slice. Under one total order a
+  // request can hold a line a second time before it is served only after it became escalated, so the same
+  // request, stamp and escalation displaced twice means that the line's requests displace one another in a circle.
+  typedef struct {
+    logic [45:0] address;
+    logic [5:0]  requester;
+    logic [5:0]  txn;
+    logic [9:0]  stamp;
+    logic        escalated;
+    longint      at;
+  } holding_t;
+
+  localparam int HOLDINGS = 4096;
+  holding_t   displaced_holdings[$];
+  logic [45:0] line_of[logic [11:0]];
+  longint     served_at[logic [45:0]];
+  longint     circles_seen = 0;
+  longint     displacements_observed = 0;
 
   lost_t lost[$];
 
@@ -286,11 +307,51 @@ module hop_scoreboard
   logic [1:0]        hold_valid_dat = '0;
   logic [1:0][291:0] hold_dat;
 
+  function automatic void note_lookup_line(logic [79:0] flit);
+    line_of[{rq_requester(flit), rq_txn(flit)}] = rq_address(flit);
+  endfunction
+
+  function automatic void note_line_served(logic [45:0] address, longint at);
+    served_at[address] = at;
+    /*verilator unroll_disable*/
+    for (int k = displaced_holdings.size() - 1; k >= 0; k--)
+      if (displaced_holdings[k].address == address) displaced_holdings.delete(k);
+  endfunction
+
+  // The response can leave long after the displacement, so the displacement's cycle comes from the entry
+  function automatic void note_displacement(logic [39:0] response, longint at);
+    holding_t held;
+    logic [11:0] key;
+    key = response[34:23];
+    if (!line_of.exists(key)) return;
+    held = '{address: line_of[key], requester: response[34:29], txn: response[28:23], stamp: response[21:12],
+             escalated: response[11:8] == 4'd15 || int'(response[11:8]) > ESCALATION_BOUNCES, at: at};
+    if (served_at.exists(held.address) && served_at[held.address] > at) return;
+    foreach (displaced_holdings[k]) begin
+      if (displaced_holdings[k].address == held.address && displaced_holdings[k].requester == held.requester
+          && displaced_holdings[k].txn == held.txn && displaced_holdings[k].stamp == held.stamp
+          && displaced_holdings[k].escalated == held.escalated) begin
+        // The first circles are shown even after many other failures
+        circles_seen++;
+        errors++;
+        if (circles_seen <= 3)
+          $display("BENCH FAIL cycle %0d: line %h: requester %h txn %0d stamp %0d displaced twice before the line was served, so its requests displace one another in a circle",
+                   cycle, held.address, held.requester, held.txn, held.stamp);
+        note_line_served(held.address, at);
+        return;
+      end
+    end
+    if (displaced_holdings.size() >= HOLDINGS) void'(displaced_holdings.pop_front());
+    displaced_holdings.push_back(held);
+  endfunction
+
   function automatic void clear_model();
+    displaced_holdings.delete();
+    served_at.delete();
     /*verilator unroll_disable*/
     for (int i = 0; i < DEPTH; i++) begin
       entry[i] = '{state: ST_FREE, serial: 0, address: '0, requester: '0, txn: '0, write: 1'b0,
-                   bounces: '0, stamp: '0, escalated: 1'b0, have: '0, beat: '0, read_beat0: 1'b0,
+                   bounces: '0, stamp: '0, age: 0, escalated: 1'b0, have: '0, beat: '0, read_beat0: 1'b0,
                    response: '0, since: 0, pend: PEND_NONE, pend_cycle: 0, waited: 0, free_at: 0,
                    measured: 1'b0};
       shadow_previous[i] = '{waiting: 1'b0, serial: 0, requester: '0, txn: '0, have: '0};
@@ -391,6 +452,14 @@ module hop_scoreboard
     return -1;
   endfunction
 
+  function automatic int free_entries(int direction);
+    int n;
+    n = 0;
+    /*verilator unroll_disable*/
+    for (int i = direction * HALF; i < (direction + 1) * HALF; i++) n += int'(entry[i].state == ST_FREE);
+    return n;
+  endfunction
+
   function automatic int lowest_free(int direction);
     /*verilator unroll_disable*/
     for (int i = direction * HALF; i < (direction + 1) * HALF; i++) if (entry[i].state == ST_FREE) return i;
@@ -442,16 +511,19 @@ module hop_scoreboard
     if (h >= 0) begin
       int order;
       if (state == ST_ISSUED) return v;
-      order = a0_beats(stamp, escalated, entry[h].stamp, entry[h].escalated);
+      order = a0_beats(stamp_age(stamp_counter, stamp), escalated, entry[h].age, entry[h].escalated);
       if (order == 0 || (order == 2 && expect_wrong != "entry_tie")) return v;
       v.displace = h;
     end
+    v.take = lowest_free(direction);
+
+    // A reserved half keeps its last free entry for the owner
     if (reserved[direction] && !(reserved_requester[direction] == rq_requester(flit)
-                                 && reserved_txn[direction] == rq_txn(flit))) begin
-      v.blocked = lowest_free(direction) >= 0;
+                                 && reserved_txn[direction] == rq_txn(flit)) && free_entries(direction) < 2) begin
+      v.blocked = v.take >= 0;
+      v.take = -1;
       return v;
     end
-    v.take = lowest_free(direction);
     if (v.take < 0) begin
       v.reserve = escalated && !reserved[direction];
       return v;
@@ -486,6 +558,7 @@ module hop_scoreboard
     entry[i].write = rq_write(flit);
     entry[i].bounces = rq_bounces(flit);
     entry[i].stamp = stamp;
+    entry[i].age = stamp_age(stamp_counter, stamp);
     entry[i].escalated = escalated;
     entry[i].have = '0;
     entry[i].read_beat0 = 1'b0;
@@ -503,6 +576,7 @@ module hop_scoreboard
     if (reserved[direction] && !v.blocked && v.take < 0 && rq_requester(flit) == reserved_requester[direction]
         && rq_txn(flit) == reserved_txn[direction]) reserved_holder_bounces++;
     if (v.reserve) begin
+      reservations_made++;
       reserved[direction] = 1'b1;
       reserved_requester[direction] = rq_requester(flit);
       reserved_txn[direction] = rq_txn(flit);
@@ -647,6 +721,7 @@ module hop_scoreboard
     logic [1:0] slot_free;
     logic [1:0] ejected_data;
     int selected;
+    int advance;
 
     tracker_cycle = t;
     now = history[slot(t)];
@@ -683,6 +758,7 @@ module hop_scoreboard
 
     // Slice request port
     selected = -1;
+    if (now.sreq_v && now.sreq_r) note_line_served(now.sreq_d[45:0], t);
     if (now.sreq_v && !now.sreq_r) begin
       if (!next.sreq_v || next.sreq_d != now.sreq_d) fail("sl_req valid or payload changed before it was taken");
     end else if (next.sreq_v) begin
@@ -716,6 +792,7 @@ module hop_scoreboard
     for (int ring = 0; ring < 2; ring++) check_response_lane(ring, t, before1, next);
 
     // Request lanes: eject decode in cycle 1, lookup in cycle 2
+    advance = 0;
     /*verilator unroll_disable*/
     for (int ring = 0; ring < 2; ring++) begin
       eject[ring] = 1'b0;
@@ -736,14 +813,16 @@ module hop_scoreboard
     /*verilator unroll_disable*/
     for (int ring = 0; ring < 2; ring++) begin
       if (eject[ring]) begin
-        escalated[ring] = rq_bounces(before2.req_in_f[ring]) >= 4'd8;
+        escalated[ring] = int'(rq_bounces(before2.req_in_f[ring])) >= ESCALATION_BOUNCES;
         if (rq_stamped(before2.req_in_f[ring])) stamp[ring] = rq_stamp(before2.req_in_f[ring]);
         else begin
           stamp[ring] = stamp_counter;
           stamp_counter++;
+          advance++;
         end
         count[C_ESCALATED] += escalated[ring];
         lookups++;
+        note_lookup_line(before2.req_in_f[ring]);
       end else if (before2.req_in_v[ring]) begin
         if (!next.req_out_v[ring] || next.req_out_f[ring] != before2.req_in_f[ring])
           fail($sformatf("%s request lane: flit %h not passed through in 3 cycles (got %0d/%h)",
@@ -754,9 +833,15 @@ module hop_scoreboard
                        next.req_out_f[ring]));
       end
     end
+
+    // Entries age with every stamp given
+    /*verilator unroll_disable*/
+    for (int i = 0; i < DEPTH; i++) if (entry[i].state != ST_FREE) entry[i].age = aged(entry[i].age, advance);
+
     if (eject == 2'b11 && rq_address(before2.req_in_f[CW]) == rq_address(before2.req_in_f[CCW])) begin
       int loser;
-      loser = a0_beats(stamp[CW], escalated[CW], stamp[CCW], escalated[CCW]) == 0 ? CW : CCW;
+      loser = a0_beats(stamp_age(stamp_counter, stamp[CW]), escalated[CW], stamp_age(stamp_counter, stamp[CCW]),
+                       escalated[CCW]) == 0 ? CW : CCW;
       settle_lookup(loser, before2.req_in_f[loser], stamp[loser], escalated[loser], next.req_out_v[loser],
                     next.req_out_f[loser], 1'b1, "same line in the other lookup");
       settle_lookup(1 - loser, before2.req_in_f[1 - loser], stamp[1 - loser], escalated[1 - loser],
@@ -1117,6 +1202,7 @@ module hop_scoreboard
       end
       return;
     end
+    displacements_observed += next.rsp_out_f[ring][22];
     found = -1;
     /*verilator unroll_disable*/
     for (int i = direction * HALF; i < (direction + 1) * HALF && found < 0; i++) begin
@@ -1124,6 +1210,7 @@ module hop_scoreboard
           && (entry[i].state == ST_RESPOND || (entry[i].state == ST_ISSUED && entry[i].pend == PEND_RESPOND)))
         found = i;
     end
+    if (next.rsp_out_f[ring][22]) note_displacement(next.rsp_out_f[ring], found >= 0 ? entry[found].since - 1 : t);
     if (found < 0) begin
       fail($sformatf("%s response lane: unexpected response %h", ring == CW ? "CW" : "CCW", next.rsp_out_f[ring]));
       return;

@@ -143,17 +143,23 @@ package hop_tb_pkg;
     return {4{word}};
   endfunction
 
-  // Stamp order
-  function automatic logic older(logic [9:0] a, logic [9:0] b);
-    logic [9:0] difference;
-    difference = b - a;
-    return difference >= 10'd1 && difference <= 10'd511;
+  // Request order. An age is (counter - stamp) mod 1024 for a lookup, and for a live entry the same count
+  // continued past 1023 and held at AGE_WRAPPED, which is older than any lookup.
+  localparam int ESCALATION_BOUNCES = 8;
+  localparam int AGE_WRAPPED = 1024;
+
+  function automatic int stamp_age(logic [9:0] counter, logic [9:0] stamp);
+    return int'(10'(counter - stamp));
+  endfunction
+
+  function automatic int aged(int age, int steps);
+    return age + steps >= AGE_WRAPPED ? AGE_WRAPPED : age + steps;
   endfunction
 
   // 1 when A beats B, 0 when B beats A, 2 when the tie rules decide
-  function automatic int a0_beats(logic [9:0] a_stamp, logic a_escalated, logic [9:0] b_stamp, logic b_escalated);
-    if (older(a_stamp, b_stamp)) return 1;
-    if (older(b_stamp, a_stamp)) return 0;
+  function automatic int a0_beats(int a_age, logic a_escalated, int b_age, logic b_escalated);
+    if (a_age > b_age) return 1;
+    if (b_age > a_age) return 0;
     if (a_escalated != b_escalated) return a_escalated ? 1 : 0;
     return 2;
   endfunction
