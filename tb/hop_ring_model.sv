@@ -46,6 +46,13 @@ module hop_ring_model
   logic       detached;
   logic       powered = 1'b0;
   int         patience = 24;
+  logic       random_rings = 1'b0;
+  logic       resend_first = 1'b0;
+  logic       data_held[STOPS];
+  int         slow_requester = -1;
+  int         slow_delay = 0;
+  int         slow_resends[$];
+  longint     slow_due[$];
 
   // Paced traffic: every second slot of each request lane belongs to one stop in turn, which fills it with a new
   // request, reads and writes alternating. The other slots carry resends.
@@ -183,6 +190,7 @@ module hop_ring_model
       for (int stop = 0; stop < STOPS; stop++) begin
         req_reserving[stop][ring] = 1'b0;
         dat_reserving[stop][ring] = 1'b0;
+        data_held[stop] = 1'b0;
       end
     end
     /*verilator unroll_disable*/
@@ -247,7 +255,11 @@ module hop_ring_model
     txn[r][t].changed = now;
     txn[r][t].tries++;
     if (txn[r][t].tries > most_tries) most_tries = txn[r][t].tries;
-    request_queue[r / 2 + 1][txn[r][t].ring].push_back(r * TXNS + t);
+    if (r == slow_requester) begin
+      slow_resends.push_back(r * TXNS + t);
+      slow_due.push_back(now + longint'(slow_delay));
+    end else if (resend_first) request_queue[r / 2 + 1][txn[r][t].ring].push_front(r * TXNS + t);
+    else request_queue[r / 2 + 1][txn[r][t].ring].push_back(r * TXNS + t);
   endfunction
 
   // A transaction that the block lost in a reset
@@ -458,7 +470,7 @@ module hop_ring_model
     // Every attempt sends its data, bounced or not, but a finished or lost write sends nothing more
     while (data_queue[stop][ring].size() != 0 && !data_wanted(data_queue[stop][ring][0]))
       void'(data_queue[stop][ring].pop_front());
-    if (!dat_v[ring][p] && data_queue[stop][ring].size() != 0 && data_queue[stop][ring][0].earliest <= now
+    if (!dat_v[ring][p] && !data_held[stop] && data_queue[stop][ring].size() != 0 && data_queue[stop][ring][0].earliest <= now
         && (dat_tag[ring][p] == stop || (dat_tag[ring][p] == 0 && roll(inject_percent)))) begin
       if (dat_tag[ring][p] == stop) dat_reserving[stop][ring] = 1'b0;
       dat_tag[ring][p] = 0;
@@ -551,6 +563,12 @@ module hop_ring_model
         if (request_queue[r / 2 + 1][ring].size() < 4) void'(open_transaction(r, ring, roll(write_percent), pick_address(r)));
       end
     end
+    while (slow_due.size() != 0 && slow_due[0] <= now) begin
+      int handle;
+      handle = slow_resends.pop_front();
+      void'(slow_due.pop_front());
+      request_queue[handle / TXNS / 2 + 1][txn[handle / TXNS][handle % TXNS].ring].push_front(handle);
+    end
     /*verilator unroll_disable*/
     for (int stop = 1; stop < STOPS; stop++) begin
       /*verilator unroll_disable*/
@@ -558,7 +576,7 @@ module hop_ring_model
         if (generate_traffic && rings[ring] && keep_full && request_queue[stop][ring].size() == 0) begin
           int r;
           r = (stop - 1) * 2 + int'($urandom_range(1));
-          void'(open_transaction(r, ring, roll(write_percent), pick_address(r)));
+          void'(open_transaction(r, random_rings ? int'($urandom_range(1)) : ring, roll(write_percent), pick_address(r)));
         end
         stop_action(stop, ring);
       end
@@ -651,6 +669,21 @@ module hop_ring_model
   // A chosen request from a chosen requester
   function automatic int issue(int stop, int side, int ring, logic write, logic [45:0] address);
     return open_transaction((stop - 1) * 2 + side, ring, write, address);
+  endfunction
+
+  // A request that arrives as a resend with the stamp and bounce count given
+  function automatic int issue_resend(int stop, int side, int ring, logic write, logic [45:0] address,
+                                      logic [9:0] stamp, logic [3:0] bounces);
+    int r;
+    int t;
+    r = (stop - 1) * 2 + side;
+    t = open_transaction(r, ring, write, address, 1'b0);
+    if (t < 0) return t;
+    txn[r][t].stamped = 1'b1;
+    txn[r][t].stamp = stamp;
+    txn[r][t].bounces = bounces;
+    request_queue[stop][ring].push_back(r * TXNS + t);
+    return t;
   endfunction
 
   function automatic int tries_of(int stop, int side, int t);

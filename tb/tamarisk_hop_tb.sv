@@ -745,12 +745,164 @@ module tamarisk_hop_tb #(
         && rq_requester(req_out_f[direction]) == rq_requester(request);
   endfunction
 
+  // A reserved half must go on serving other requests while its owner cannot get back onto a full lane
+  task automatic reservation_livelock();
+    localparam int READS = 400;
+    localparam int LIMIT = 8000;
+    logic [31:0] status;
+    longint      reads_before;
+    longint      bounces_before;
+    longint      taken_before;
+    longint      start;
+    int          owner;
+    int          opened;
+    longint      served;
+    string       owner_state;
+
+    ring.inject_percent = 100;
+    ring.patience = 1 << 30;
+    ring.resend_first = 1'b1;
+
+    // The CW half fills with writes whose data is held back
+    ring.data_held[1] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < HALF; i++) void'(ring.issue(1, 0, CW, 1'b1, {38'h3B0, 8'(i)}));
+    wait_cycles(200);
+    if (sb.live_entries(CW) != HALF) fail($sformatf("%0d of %0d CW entries hold a write", sb.live_entries(CW), HALF));
+
+    // An escalated read from the stop just before this block finds the half full and reserves it. Its requester
+    // sends it again only 100 cycles after each retry, by which time it needs an empty slot to come by.
+    taken_before = sb.reservations_taken;
+    ring.slow_requester = 2 * (STOPS - 2);
+    ring.slow_delay = 100;
+    owner = ring.issue_resend(STOPS - 1, 0, CW, 1'b0, 46'h3B100, 10'd1, 4'(ESCALATION_BOUNCES));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200 && !sb.reserved[CW]; i++) wait_cycles(1);
+    reg_read(6'h02, status);
+    if (!status[1]) fail("the escalated read did not reserve the full CW half");
+
+    // Reads of new lines from the other stops keep the lane full while the writes complete
+    reads_before = ring.completed_reads;
+    bounces_before = sb.reservation_bounces;
+    opened = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < READS; i++)
+      opened += int'(ring.issue(1 + i % (STOPS - 3), i / (STOPS - 3) % 2, CW, 1'b0, {30'h3B2, 8'(i / 256), 8'(i)}) >= 0);
+    if (opened != READS) fail($sformatf("only %0d of %0d reads opened", opened, READS));
+    ring.data_held[1] = 1'b0;
+    start = tb_cycle;
+    while (tb_cycle < start + LIMIT
+           && (ring.completed_reads - reads_before < READS + 1 || ring.is_open(STOPS - 1, 0, owner)))
+      wait_cycles(16);
+    owner_state = ring.is_open(STOPS - 1, 0, owner) ? "still open" : "served";
+    served = ring.completed_reads - reads_before - longint'(!ring.is_open(STOPS - 1, 0, owner));
+    $display("reservation livelock: %0d of %0d reads served in %0d cycles, owner %s, %0d lookups refused by the reservation",
+             served, READS, tb_cycle - start, owner_state, sb.reservation_bounces - bounces_before);
+    if (ring.is_open(STOPS - 1, 0, owner) || served < READS)
+      fail($sformatf("reads are not served while the CW half is reserved (%0d of %0d, owner %s) after %0d cycles",
+                     served, READS, owner_state, LIMIT));
+    if (sb.reservations_taken == taken_before) fail("the owner never took its reserved entry");
+    ring.resend_first = 1'b0;
+    ring.inject_percent = 60;
+    ring.patience = 24;
+    ring.slow_requester = -1;
+    drain(200);
+  endtask
+
+  // Six writes of one line whose stamps span the whole range, each sent again soon after every retry
+  task automatic same_line_stamps();
+    localparam int WRITERS = 6;
+    localparam int LIMIT = 4000;
+    localparam logic [45:0] LINE = 46'h3B7C0;
+    logic [79:0]  write[WRITERS];
+    logic [255:0] data[WRITERS][2];
+    logic         done[WRITERS];
+    longint       start;
+    longint       displaced_before;
+    int           completed;
+
+    reset_main(MIN_RESET_NS);
+    wait_cycles(8);
+    configure();
+    use_direct = 1'b1;
+    lane_busy.delete();
+    displaced_before = sb.displacements_observed;
+    start = tb_cycle + 4;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < WRITERS; k++) begin
+      write[k] = make_request(HOME, {5'(20 + k), 1'b0}, 6'd12, 1'b1, 1'b0, 4'd15, 1'b1, 10'(171 * k), LINE);
+      data[k][0] = {8{$urandom}};
+      data[k][1] = {8{$urandom}};
+      done[k] = 1'b0;
+      send_same_line_write(start + 3 * k, write[k], data[k]);
+    end
+
+    // A retry on the request lane or a displacement on the response lane sends the write again
+    completed = 0;
+    while (tb_cycle < start + LIMIT && completed < WRITERS) begin
+      @(negedge clk);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < WRITERS; k++) begin
+        logic [39:0] response;
+        response = rsp_out_f[CCW];
+        if (is_retry_of(CW, write[k])) begin
+          write[k][60:46] = req_out_f[CW][60:46];
+          send_same_line_write(tb_cycle + 1 + $urandom_range(6), write[k], data[k]);
+        end
+        if (rsp_out_v[CCW] && response[34:23] == {rq_requester(write[k]), rq_txn(write[k])}) begin
+          if (response[22]) begin
+            write[k][60:57] = response[11:8];
+            write[k][55:46] = response[21:12];
+            send_same_line_write(tb_cycle + 1 + $urandom_range(6), write[k], data[k]);
+          end else if (!done[k]) begin
+            done[k] = 1'b1;
+            completed++;
+          end
+        end
+      end
+    end
+    $display("same-line writes: %0d of %0d completed in %0d cycles, %0d displacements, %0d circles", completed, WRITERS,
+             tb_cycle - start, sb.displacements_observed - displaced_before, sb.circles_seen);
+    if (completed != WRITERS)
+      fail($sformatf("%0d of %0d writes of line %h with stamps 0 to 855 completed in %0d cycles", completed, WRITERS, LINE,
+                     LIMIT));
+
+    // Every writer is escalated, so a holder is displaced only by an older writer and each serving allows one
+    // fewer displacement than writers left
+    if (sb.displacements_observed - displaced_before > WRITERS * (WRITERS - 1) / 2)
+      fail($sformatf("%0d displacements among %0d same-line writes, at most %0d under one order", sb.displacements_observed
+                     - displaced_before, WRITERS, WRITERS * (WRITERS - 1) / 2));
+    wait_cycles(300);
+    use_direct = 1'b0;
+  endtask
+
+  // Request and data planned into free slots of the CW lanes, the data ten cycles behind
+  logic [1:0] lane_busy[longint];
+
+  function automatic void send_same_line_write(longint at, logic [79:0] request, logic [255:0] data[2]);
+    while (lane_busy.exists(at) && lane_busy[at][0]) at++;
+    lane_busy[at] = lane_busy.exists(at) ? lane_busy[at] | 2'b01 : 2'b01;
+    plan_request(at, CW, request);
+    at += 10;
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < 2; beat++) begin
+      while (lane_busy.exists(at) && lane_busy[at][1]) at++;
+      lane_busy[at] = lane_busy.exists(at) ? lane_busy[at] | 2'b10 : 2'b10;
+      plan_data(at, CW, encode_data(HOME, rq_requester(request), rq_txn(request), 1'(beat), data[beat]));
+      at++;
+    end
+  endfunction
+
   task automatic test_starvation();
     play_cases({cases, "/starvation.hex"});
     configure();
     reservation_race(CW, HALF);
     reservation_race(CCW, HALF);
     drain(100);
+    check_counters();
+    reservation_livelock();
+    check_counters();
+    same_line_stamps();
     check_counters();
 
     // A hot line: one requester keeps it busy with writes while another's read waits
@@ -948,6 +1100,11 @@ module tamarisk_hop_tb #(
     check_counters();
   endtask
 
+  // A stamp of the given age while only stamped requests arrive, so the counter stands still
+  function automatic logic [9:0] stamp_of_age(int age);
+    return sb.stamp_counter - 10'(age);
+  endfunction
+
   // Each of the eight counter events at least once, with no ring traffic
   task automatic counter_events(int round);
     logic [5:0]   writer;
@@ -969,10 +1126,11 @@ module tamarisk_hop_tb #(
 
     // Older read displaces a waiting write, newer read bounces
     contested = {38'h3D1, 8'(round)};
-    plan_request(at, CCW, make_request(HOME, {5'd24, 1'b1}, 6'(round), 1'b1, 1'b0, 4'd0, 1'b1, 10'd500, contested));
-    plan_request(at + 2, CCW, make_request(HOME, {5'd23, 1'b1}, 6'(round), 1'b0, 1'b0, 4'd0, 1'b1, 10'd400,
+    plan_request(at, CCW, make_request(HOME, {5'd24, 1'b1}, 6'(round), 1'b1, 1'b0, 4'd0, 1'b1, stamp_of_age(300),
+                                       contested));
+    plan_request(at + 2, CCW, make_request(HOME, {5'd23, 1'b1}, 6'(round), 1'b0, 1'b0, 4'd0, 1'b1, stamp_of_age(400),
                                            contested));
-    plan_request(at + 3, CW, make_request(HOME, {5'd23, 1'b0}, 6'(round), 1'b0, 1'b0, 4'd0, 1'b1, 10'd600,
+    plan_request(at + 3, CW, make_request(HOME, {5'd23, 1'b0}, 6'(round), 1'b0, 1'b0, 4'd0, 1'b1, stamp_of_age(200),
                                           contested));
 
     // Stale completion from the other epoch
@@ -1215,6 +1373,57 @@ module tamarisk_hop_tb #(
     check_counters();
   endtask
 
+  // Line rate with a read request in every slot of both rings, bounced reads sent again at once
+  task automatic full_rate_reads();
+    localparam int WARM_UP = 1500;
+    localparam int WINDOW = 4000;
+    longint reservations_before;
+    longint blocked_before;
+    longint lookups_before;
+    real    rate[2];
+
+    ring.generate_traffic = 1'b1;
+    ring.keep_full = 1'b1;
+    ring.random_rings = 1'b1;
+    ring.write_percent = 0;
+    ring.shared_percent = 0;
+    ring.max_open = 20;
+    ring.inject_percent = 100;
+    ring.patience = 1 << 30;
+    ring.resend_first = 1'b1;
+    wait_cycles(WARM_UP);
+    reservations_before = sb.reservations_made;
+    blocked_before = sb.reservation_bounces;
+    lookups_before = sb.lookups;
+    sb.watch_slice_port(1'b1);
+    wait_cycles(WINDOW);
+    sb.watch_slice_port(1'b0);
+    $display("full-rate reads: %0.4f lookups a cycle, %0d reservations made, %0d lookups refused by a reservation",
+             real'(sb.lookups - lookups_before) / real'(WINDOW), sb.reservations_made - reservations_before,
+             sb.reservation_bounces - blocked_before);
+    ring.generate_traffic = 1'b0;
+    wait_cycles(200);
+
+    // A line counts for the cycle in which its request was accepted, so the window's edges can cut off at most the
+    // lines of one half's entries
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 2; d++) begin
+      rate[d] = real'(sb.measured_lines[d]) / real'(WINDOW);
+      $display("full-rate reads: %s %0d lines in %0d cycles, %0.4f a cycle", sb.half_name(d), sb.measured_lines[d],
+               WINDOW, rate[d]);
+      if (sb.measured_lines[d] < WINDOW / 2 - HALF)
+        fail($sformatf("%s line rate %0.4f with a read in every slot, below %0.4f", sb.half_name(d), rate[d],
+                       real'(WINDOW / 2 - HALF) / real'(WINDOW)));
+    end
+    ring.keep_full = 1'b0;
+    ring.random_rings = 1'b0;
+    ring.max_open = 64;
+    ring.inject_percent = 60;
+    ring.patience = 24;
+    ring.resend_first = 1'b0;
+    drain(400);
+  endtask
+
   task automatic test_full();
     // Halves fill while the slice port is blocked
     ring.generate_traffic = 1'b1;
@@ -1237,6 +1446,9 @@ module tamarisk_hop_tb #(
     reservation_race(CCW, HALF);
     if (sb.reservation_bounces == 0) fail("no lookup found its half reserved");
     drain(200);
+    check_counters();
+
+    full_rate_reads();
     check_counters();
   endtask
 
