@@ -98,55 +98,55 @@ index f58dac4..6df75d0 100644
      // free entries and reservations of each half
      logic [HALF-1:0] cw_free_pick;
 diff --git a/tb/hop_scoreboard.sv b/tb/hop_scoreboard.sv
-index 58fa348..ba941b8 100644
+index 1e95bb2..f60a631 100644
 --- a/tb/hop_scoreboard.sv
 +++ b/tb/hop_scoreboard.sv
-@@ -442,7 +442,7 @@ module hop_scoreboard
+@@ -511,7 +511,7 @@ module hop_scoreboard
      if (h >= 0) begin
        int order;
        if (state == ST_ISSUED) return v;
--      order = a0_beats(stamp, escalated, entry[h].stamp, entry[h].escalated);
-+      order = b0_beats(stamp, escalated, entry[h].stamp, entry[h].escalated);
+-      order = a0_beats(stamp_age(stamp_counter, stamp), escalated, entry[h].age, entry[h].escalated);
++      order = b0_beats(stamp_age(stamp_counter, stamp), escalated, entry[h].age, entry[h].escalated);
        if (order == 0 || (order == 2 && expect_wrong != "entry_tie")) return v;
        v.displace = h;
      end
-@@ -736,7 +736,7 @@ module hop_scoreboard
-     /*verilator unroll_disable*/
-     for (int ring = 0; ring < 2; ring++) begin
-       if (eject[ring]) begin
--        escalated[ring] = rq_bounces(before2.req_in_f[ring]) >= 4'd8;
-+        escalated[ring] = rq_bounces(before2.req_in_f[ring]) >= 4'd4;
-         if (rq_stamped(before2.req_in_f[ring])) stamp[ring] = rq_stamp(before2.req_in_f[ring]);
-         else begin
-           stamp[ring] = stamp_counter;
-@@ -756,7 +756,7 @@ module hop_scoreboard
-     end
+@@ -840,7 +840,7 @@ module hop_scoreboard
+ 
      if (eject == 2'b11 && rq_address(before2.req_in_f[CW]) == rq_address(before2.req_in_f[CCW])) begin
        int loser;
--      loser = a0_beats(stamp[CW], escalated[CW], stamp[CCW], escalated[CCW]) == 0 ? CW : CCW;
-+      loser = b0_beats(stamp[CW], escalated[CW], stamp[CCW], escalated[CCW]) == 0 ? CW : CCW;
+-      loser = a0_beats(stamp_age(stamp_counter, stamp[CW]), escalated[CW], stamp_age(stamp_counter, stamp[CCW]),
++      loser = b0_beats(stamp_age(stamp_counter, stamp[CW]), escalated[CW], stamp_age(stamp_counter, stamp[CCW]),
+                        escalated[CCW]) == 0 ? CW : CCW;
        settle_lookup(loser, before2.req_in_f[loser], stamp[loser], escalated[loser], next.req_out_v[loser],
                      next.req_out_f[loser], 1'b1, "same line in the other lookup");
-       settle_lookup(1 - loser, before2.req_in_f[1 - loser], stamp[1 - loser], escalated[1 - loser],
 diff --git a/tb/hop_tb_pkg.sv b/tb/hop_tb_pkg.sv
-index 5bb7cb9..75ce629 100644
+index 813f419..9b637fd 100644
 --- a/tb/hop_tb_pkg.sv
 +++ b/tb/hop_tb_pkg.sv
-@@ -158,6 +158,12 @@ package hop_tb_pkg;
+@@ -145,7 +145,7 @@ package hop_tb_pkg;
+ 
+   // Request order. An age is (counter - stamp) mod 1024 for a lookup, and for a live entry the same count
+   // continued past 1023 and held at AGE_WRAPPED, which is older than any lookup.
+-  localparam int ESCALATION_BOUNCES = 8;
++  localparam int ESCALATION_BOUNCES = 4;
+   localparam int AGE_WRAPPED = 1024;
+ 
+   function automatic int stamp_age(logic [9:0] counter, logic [9:0] stamp);
+@@ -164,6 +164,12 @@ package hop_tb_pkg;
      return 2;
    endfunction
  
-+  // B0: an escalated request beats a plain one whatever the stamps
-+  function automatic int b0_beats(logic [9:0] a_stamp, logic a_escalated, logic [9:0] b_stamp, logic b_escalated);
++  // B0: an escalated request beats a plain one whatever the ages
++  function automatic int b0_beats(int a_age, logic a_escalated, int b_age, logic b_escalated);
 +    if (a_escalated != b_escalated) return a_escalated ? 1 : 0;
-+    return a0_beats(a_stamp, a_escalated, b_stamp, b_escalated);
++    return a0_beats(a_age, a_escalated, b_age, b_escalated);
 +  endfunction
 +
    // Register ring packet
    function automatic logic [46:0] make_packet(logic [4:0] hops, logic response, logic write, logic [1:0] status,
                                                logic [5:0] address, logic [31:0] data);
 diff --git a/tb/tamarisk_hop_tb.sv b/tb/tamarisk_hop_tb.sv
-index 839646d..8bda9f8 100644
+index eb46307..9014ded 100644
 --- a/tb/tamarisk_hop_tb.sv
 +++ b/tb/tamarisk_hop_tb.sv
 @@ -14,7 +14,7 @@ module tamarisk_hop_tb #(
@@ -159,7 +159,7 @@ index 839646d..8bda9f8 100644
    real   rr_phase_ns = 3.37;
  
 diff --git a/tests/cases/gen_bench_cases.py b/tests/cases/gen_bench_cases.py
-index 8f80569..598c1b5 100644
+index 058c3f0..3ec9f71 100644
 --- a/tests/cases/gen_bench_cases.py
 +++ b/tests/cases/gen_bench_cases.py
 @@ -16,6 +16,8 @@ HOME = 9
@@ -180,7 +180,7 @@ index 8f80569..598c1b5 100644
          self.lookups = []
          self.last = 0
  
-@@ -311,7 +313,7 @@ def conflict_cases():
+@@ -312,7 +314,7 @@ def conflict_cases():
  # Starvation
  
  def escalation(number):
@@ -189,7 +189,7 @@ index 8f80569..598c1b5 100644
      case.s.slice_ready(0, False)
      case.request(0, CW, requester=requester(20), txn=8, write=0, address=0xC0)
      probe = dict(requester=requester(21), txn=8, write=0, address=0xC0)
-@@ -323,7 +325,7 @@ def escalation(number):
+@@ -324,7 +326,7 @@ def escalation(number):
      case.run()
      assert all(case.bounced(i) for i in range(1, 19))
      assert Request.unpack(case.s.req_out(case.lookups[-1][0] + 3, CCW)).bounces == 15
@@ -198,12 +198,12 @@ index 8f80569..598c1b5 100644
      return case
  
  
-@@ -364,7 +366,36 @@ def reserved_half(number):
+@@ -365,7 +367,31 @@ def reserved_half(number):
      return case
  
  
-+def escalated_beats_wrapped_stamp(number):
-+    case = Case(number, "B0: an escalated request beats a request stamped past half the range after it")
++def escalated_beats_older_plain(number):
++    case = Case(number, "B0: an escalated read beats a plain read of its line that is older by age")
 +    hot = 0xC1
 +    starving = dict(requester=requester(22), txn=9, write=0, address=hot)
 +    case.s.slice_ready(0, False)
@@ -211,27 +211,22 @@ index 8f80569..598c1b5 100644
 +    case.request(2, CW, **starving)
 +    for bounce in range(1, 4):
 +        case.request(2 + 4 * bounce, CW, **starving, stamped=1, stamp=1, bounces=bounce)
-+    cycle = 40
-+    for i in range(620):
-+        ring = i % 2
-+        case.request(cycle, ring, requester=requester(22, 1), txn=i % 64, write=0, address=0x1000 + i)
-+        cycle += ring
-+    case.s.slice_ready(cycle, True)
-+    cycle += 200
-+    fresh = case.request(cycle, CCW, requester=requester(23), txn=9, write=0, address=hot)
-+    again = case.request(cycle, CW, **starving, stamped=1, stamp=1, bounces=4)
++    case.s.slice_ready(40, True)
++    older = (2 - 500) % 1024
++    plain = case.request(80, CCW, requester=requester(23), txn=9, write=0, address=hot, stamped=1, stamp=older)
++    again = case.request(80, CW, **starving, stamped=1, stamp=1, bounces=4)
 +    case.run()
 +    model = case.s.model
++    assert model.stamp_counter == 2
 +    assert case.bounced(len(case.lookups) - 2) and not case.bounced(len(case.lookups) - 1)
-+    assert model.stamp_counter > 513
 +    assert model.read_register(0x0C) == (0, 0x101)
-+    del fresh, again
++    del plain, again
 +    return case
 +
 +
  def starvation_cases():
 +    if B0:
-+        return [escalation(1), escalated_beats_wrapped_stamp(2), reserved_half(3)]
++        return [escalation(1), escalated_beats_older_plain(2), reserved_half(3)]
      return [escalation(1), wrapped_stamp(2), reserved_half(3)]
  
  

@@ -152,12 +152,12 @@ index a50ed63..c9af62c 100644
  
      // slice arbiter
 diff --git a/tb/hop_scoreboard.sv b/tb/hop_scoreboard.sv
-index ba941b8..8b06fc6 100644
+index f60a631..4bf890f 100644
 --- a/tb/hop_scoreboard.sv
 +++ b/tb/hop_scoreboard.sv
-@@ -238,6 +238,19 @@ module hop_scoreboard
-   longint reservations_taken = 0;
-   longint displaced_seen = 0;
+@@ -259,6 +259,19 @@ module hop_scoreboard
+   longint     circles_seen = 0;
+   longint     displacements_observed = 0;
  
 +  // Escalated wins since rst_n, as a least and a most count. The ports do not always show whether a completion
 +  // had landed or the flush had ended when an escalated lookup met the table. A write to ESC_WINS clears what was
@@ -175,7 +175,7 @@ index ba941b8..8b06fc6 100644
    lost_t lost[$];
  
    // Events that a directed case looks for
-@@ -303,6 +316,10 @@ module hop_scoreboard
+@@ -364,6 +377,10 @@ module hop_scoreboard
      end
      /*verilator unroll_disable*/
      for (int i = 0; i < 8; i++) count[i] = 0;
@@ -186,11 +186,11 @@ index ba941b8..8b06fc6 100644
      enable = '0;
      stop_id = '0;
      stamp_counter = '0;
-@@ -546,6 +563,30 @@ module hop_scoreboard
+@@ -620,6 +637,30 @@ module hop_scoreboard
        alternative[direction] = 1'b0;
    endfunction
  
-+  // An escalated lookup that beats a plain Data or Ready entry without the older stamp
++  // An escalated lookup that beats a plain Data or Ready entry without being older
 +  function automatic logic table_win(logic [79:0] flit, logic [9:0] stamp, logic escalated, logic early);
 +    int h;
 +    entry_state_t state;
@@ -200,7 +200,7 @@ index ba941b8..8b06fc6 100644
 +    state = entry[h].state;
 +    if (early && entry[h].pend == PEND_RESPOND) return 1'b0;
 +    if (early && entry[h].pend == PEND_READY) state = ST_READY;
-+    return state != ST_ISSUED && !entry[h].escalated && !older(stamp, entry[h].stamp);
++    return state != ST_ISSUED && !entry[h].escalated && stamp_age(stamp_counter, stamp) <= entry[h].age;
 +  endfunction
 +
 +  // Both readings of a pending completion, taken before the lookup changes the table
@@ -217,7 +217,7 @@ index ba941b8..8b06fc6 100644
    // Checks one lookup against the slot that left in the next cycle
    function automatic void settle_lookup(int ring, logic [79:0] flit, logic [9:0] stamp, logic escalated,
                                          logic out_valid, logic [79:0] out_flit, logic must_bounce,
-@@ -574,6 +615,8 @@ module hop_scoreboard
+@@ -648,6 +689,8 @@ module hop_scoreboard
        if (flush_state != FLUSH_FALLING || !observed_accept) begin
          if (observed_accept) fail($sformatf("%s lookup %h accepted before the slice flush completed",
                                              ring == CW ? "CW" : "CCW", flit));
@@ -226,7 +226,7 @@ index ba941b8..8b06fc6 100644
          count[C_BOUNCED]++;
          bounces_seen++;
          return;
-@@ -597,6 +640,7 @@ module hop_scoreboard
+@@ -671,6 +714,7 @@ module hop_scoreboard
                          ring == CW ? "CW" : "CCW", flit, stamp, observed_accept ? "accept" : "bounce", late.take,
                          late.displace, holder(rq_address(flit)));
      if (late.accept == observed_accept) begin
@@ -234,7 +234,7 @@ index ba941b8..8b06fc6 100644
        if (!observed_accept && late.pend_entry >= 0 && !alternative[ring]) begin
          early = judge(flit, ring, stamp, escalated, 1'b1);
          if (!early.accept && early.reserve != late.reserve) begin
-@@ -618,11 +662,13 @@ module hop_scoreboard
+@@ -692,11 +736,13 @@ module hop_scoreboard
      early = judge(flit, ring, stamp, escalated, 1'b1);
      if (late.pend_entry >= 0 && early.accept == observed_accept) begin
        apply_pending(late.pend_entry);
@@ -248,7 +248,7 @@ index ba941b8..8b06fc6 100644
      if (observed_accept) begin
        fail($sformatf("%s lookup %h (stamp %0d) accepted, expected a bounce", ring == CW ? "CW" : "CCW",
                       flit, stamp));
-@@ -644,6 +690,7 @@ module hop_scoreboard
+@@ -718,6 +764,7 @@ module hop_scoreboard
      logic [1:0] eject;
      logic [1:0][9:0] stamp;
      logic [1:0] escalated;
@@ -256,25 +256,26 @@ index ba941b8..8b06fc6 100644
      logic [1:0] slot_free;
      logic [1:0] ejected_data;
      int selected;
-@@ -754,6 +801,9 @@ module hop_scoreboard
-                        next.req_out_f[ring]));
-       end
-     end
+@@ -838,6 +885,9 @@ module hop_scoreboard
+     /*verilator unroll_disable*/
+     for (int i = 0; i < DEPTH; i++) if (entry[i].state != ST_FREE) entry[i].age = aged(entry[i].age, advance);
+ 
 +    line_win = '0;
 +    table_win_sure = '0;
 +    table_win_maybe = '0;
      if (eject == 2'b11 && rq_address(before2.req_in_f[CW]) == rq_address(before2.req_in_f[CCW])) begin
        int loser;
-       loser = b0_beats(stamp[CW], escalated[CW], stamp[CCW], escalated[CCW]) == 0 ? CW : CCW;
-@@ -761,6 +811,7 @@ module hop_scoreboard
+       loser = b0_beats(stamp_age(stamp_counter, stamp[CW]), escalated[CW], stamp_age(stamp_counter, stamp[CCW]),
+@@ -846,6 +896,8 @@ module hop_scoreboard
                      next.req_out_f[loser], 1'b1, "same line in the other lookup");
        settle_lookup(1 - loser, before2.req_in_f[1 - loser], stamp[1 - loser], escalated[1 - loser],
                      next.req_out_v[1 - loser], next.req_out_f[1 - loser], 1'b0, "");
-+      line_win[1 - loser] = escalated[1 - loser] && !escalated[loser] && !older(stamp[1 - loser], stamp[loser]);
++      line_win[1 - loser] = escalated[1 - loser] && !escalated[loser]
++                            && stamp_age(stamp_counter, stamp[1 - loser]) <= stamp_age(stamp_counter, stamp[loser]);
      end else begin
        /*verilator unroll_disable*/
        for (int ring = 0; ring < 2; ring++) begin
-@@ -768,6 +819,7 @@ module hop_scoreboard
+@@ -853,6 +905,7 @@ module hop_scoreboard
                                         next.req_out_v[ring], next.req_out_f[ring], 1'b0, "");
        end
      end
@@ -282,7 +283,7 @@ index ba941b8..8b06fc6 100644
  
      // A write whose second beat was stored in this cycle moves to Ready in the next, so the arbiter may take it in
      // the one after. Lookups treat Data and Ready alike, so the state changes here already.
-@@ -830,6 +882,36 @@ module hop_scoreboard
+@@ -915,6 +968,36 @@ module hop_scoreboard
      end
    endtask
  
@@ -320,7 +321,7 @@ index ba941b8..8b06fc6 100644
      logic [95:0] expected;
      if (!flush_complete()) begin
 diff --git a/tb/tamarisk_hop_tb.sv b/tb/tamarisk_hop_tb.sv
-index 8bda9f8..a97cf78 100644
+index 9014ded..d6a6820 100644
 --- a/tb/tamarisk_hop_tb.sv
 +++ b/tb/tamarisk_hop_tb.sv
 @@ -429,12 +429,20 @@ module tamarisk_hop_tb #(
@@ -404,7 +405,7 @@ index 8bda9f8..a97cf78 100644
      lookups_per_cycle = real'(sb.lookups - lookups_start) / real'(LOOKUP_WINDOW);
      $display("FIGURE lookups_per_cycle %0.4f", lookups_per_cycle);
      if (sb.lookups - lookups_start < 2 * LOOKUP_WINDOW) fail($sformatf("lookup rate %0.4f, below 2", lookups_per_cycle));
-@@ -1024,7 +1067,7 @@ module tamarisk_hop_tb #(
+@@ -1182,7 +1225,7 @@ module tamarisk_hop_tb #(
      /*verilator unroll_disable*/
      for (int i = 0; i < 5; i++) begin
        logic [5:0] address;
@@ -413,7 +414,7 @@ index 8bda9f8..a97cf78 100644
        access(1'b0, address, '0, status, value, answered);
        if (!answered || status != 2'd2) fail($sformatf("read of %h: status %0d, expected 2", address, status));
        access(1'b1, address, 32'hFFFF_FFFF, status, value, answered);
-@@ -1058,6 +1101,73 @@ module tamarisk_hop_tb #(
+@@ -1216,6 +1259,75 @@ module tamarisk_hop_tb #(
      reg_expect(6'h01, 32'd0, "HOP_CTRL after rst_n");
      configure();
      reg_expect(6'h02, {28'd0, sb.epoch, 3'b001}, "HOP_STATUS after rst_n");
@@ -426,9 +427,9 @@ index 8bda9f8..a97cf78 100644
 +    at = tb_cycle + 4;
 +    /*verilator unroll_disable*/
 +    for (int i = first; i < first + pairs; i++) begin
-+      plan_request(at, CW, make_request(HOME, {5'd25, 1'b0}, 6'(i % 64), 1'b0, 1'b0, 4'd4, 1'b1, 10'd300,
++      plan_request(at, CW, make_request(HOME, {5'd25, 1'b0}, 6'(i % 64), 1'b0, 1'b0, 4'd4, 1'b1, stamp_of_age(100),
 +                                        {30'h3B, 16'(i)}));
-+      plan_request(at, CCW, make_request(HOME, {5'd25, 1'b1}, 6'(i % 64), 1'b0, 1'b0, 4'd0, 1'b1, 10'd100,
++      plan_request(at, CCW, make_request(HOME, {5'd25, 1'b1}, 6'(i % 64), 1'b0, 1'b0, 4'd0, 1'b1, stamp_of_age(300),
 +                                         {30'h3B, 16'(i)}));
 +      at += 4;
 +    end
@@ -444,10 +445,12 @@ index 8bda9f8..a97cf78 100644
 +
 +    // Both lookups win in one cycle: each displaces an older plain write that waits for its data
 +    at = tb_cycle + 4;
-+    plan_request(at, CW, make_request(HOME, {5'd26, 1'b0}, 6'd1, 1'b1, 1'b0, 4'd0, 1'b1, 10'd100, 46'h3A0));
-+    plan_request(at, CCW, make_request(HOME, {5'd26, 1'b1}, 6'd1, 1'b1, 1'b0, 4'd0, 1'b1, 10'd100, 46'h3A1));
-+    plan_request(at + 4, CW, make_request(HOME, {5'd27, 1'b0}, 6'd1, 1'b0, 1'b0, 4'd4, 1'b1, 10'd300, 46'h3A0));
-+    plan_request(at + 4, CCW, make_request(HOME, {5'd27, 1'b1}, 6'd1, 1'b0, 1'b0, 4'd4, 1'b1, 10'd300, 46'h3A1));
++    plan_request(at, CW, make_request(HOME, {5'd26, 1'b0}, 6'd1, 1'b1, 1'b0, 4'd0, 1'b1, stamp_of_age(300), 46'h3A0));
++    plan_request(at, CCW, make_request(HOME, {5'd26, 1'b1}, 6'd1, 1'b1, 1'b0, 4'd0, 1'b1, stamp_of_age(300), 46'h3A1));
++    plan_request(at + 4, CW, make_request(HOME, {5'd27, 1'b0}, 6'd1, 1'b0, 1'b0, 4'd4, 1'b1, stamp_of_age(100),
++                                          46'h3A0));
++    plan_request(at + 4, CCW, make_request(HOME, {5'd27, 1'b1}, 6'd1, 1'b0, 1'b0, 4'd4, 1'b1, stamp_of_age(100),
++                                           46'h3A1));
 +    wait_cycles(120);
 +    reg_expect(6'h0C, 32'h102, "ESC_WINS after two wins in one cycle");
 +
@@ -487,7 +490,7 @@ index 8bda9f8..a97cf78 100644
    endtask
  
    task automatic test_reset_main();
-@@ -1209,10 +1319,53 @@ module tamarisk_hop_tb #(
+@@ -1367,10 +1479,53 @@ module tamarisk_hop_tb #(
        ring.request_percent = 5 + int'($urandom_range(45));
        ring.shared_lines = 4 + int'($urandom_range(40));
        ring.write_percent = int'($urandom_range(100));
@@ -541,8 +544,8 @@ index 8bda9f8..a97cf78 100644
 +                     sb.esc_wins_seen, sb.esc_win_pairs));
    endtask
  
-   task automatic test_full();
-@@ -1266,6 +1419,8 @@ module tamarisk_hop_tb #(
+   // Line rate with a read request in every slot of both rings, bounced reads sent again at once
+@@ -1478,6 +1633,8 @@ module tamarisk_hop_tb #(
               sb.bounces_seen, sb.displaced_seen, ring.completed_reads, ring.completed_writes);
      $display("arbiter order checked in %0d selections against escalation, %0d against the halves, %0d in round robin",
               sb.order_checks[0], sb.order_checks[1], sb.order_checks[2]);
