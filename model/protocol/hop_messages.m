@@ -12,8 +12,8 @@ const
   DATA_SLOTS      : 4;
   RESETS          : 0;
 
-  -- Stamps and bounce counts are cut to two bits. With four stamp values a
-  -- stamp two apart is already of equal age, so wrap cases come early.
+  -- Stamps and bounce counts are cut to two bits. With four stamp values the
+  -- counter comes round after four new requests, so wrap cases come early.
   STAMP_MOD       : 4;
   BOUNCE_MAX      : 2;
   ESCALATE_AT     : 1;
@@ -35,6 +35,7 @@ type
   slot_t      : 0 .. SLICE_SLOTS - 1;
   beat_t      : 0 .. 1;
   stamp_t     : 0 .. STAMP_MOD - 1;
+  age_t       : 0 .. STAMP_MOD;
   bounce_t    : 0 .. BOUNCE_MAX;
   write_id_t  : 0 .. REQUESTERS * REQUESTS - 1;
   made_t      : 0 .. REQUESTS;
@@ -98,6 +99,7 @@ type
     phase     : entry_phase_t;
     line      : line_t;
     stamp     : stamp_t;
+    age       : age_t;
     bounces   : bounce_t;
     requester : requester_t;
     txn       : txn_t;
@@ -184,11 +186,11 @@ begin
   return e / HALF_ENTRIES;
 end;
 
-function Older(a : stamp_t; b : stamp_t) : boolean;
-var distance : 0 .. STAMP_MOD - 1;
+-- A lookup's age counts from the stamp counter's next value. An entry keeps
+-- its own age, which stops at STAMP_MOD once the counter has come round.
+function LookupAge(stamp : stamp_t) : age_t;
 begin
-  distance := (b + STAMP_MOD - a) % STAMP_MOD;
-  return distance >= 1 & distance < STAMP_MOD / 2;
+  return (stamp_next + STAMP_MOD - stamp) % STAMP_MOD;
 end;
 
 function Escalated(bounces : bounce_t) : boolean;
@@ -197,11 +199,11 @@ begin
 end;
 
 -- A0 rule without the tie-breaks
-function Beats(a_stamp : stamp_t; a_bounces : bounce_t;
-               b_stamp : stamp_t; b_bounces : bounce_t) : boolean;
+function Beats(a_age : age_t; a_bounces : bounce_t;
+               b_age : age_t; b_bounces : bounce_t) : boolean;
 begin
-  if Older(a_stamp, b_stamp) then return true; end;
-  if Older(b_stamp, a_stamp) then return false; end;
+  if a_age > b_age then return true; end;
+  if a_age < b_age then return false; end;
   return Escalated(a_bounces) & !Escalated(b_bounces);
 end;
 
@@ -315,11 +317,23 @@ begin
   return exists e : entry_t do HalfOf(e) = half & tracker[e].phase = Free end;
 end;
 
+function FreeCount(half : ring_t) : 0 .. HALF_ENTRIES;
+var count : 0 .. HALF_ENTRIES;
+begin
+  count := 0;
+  for e : entry_t do
+    if HalfOf(e) = half & tracker[e].phase = Free then count := count + 1; end;
+  end;
+  return count;
+end;
+
+-- A reserved half keeps its last free entry for the owner
 function MayTake(half : ring_t; flit : flit_t) : boolean;
 begin
   if !FreeIn(half) then return false; end;
   if !reservation[half].valid then return true; end;
-  return reservation[half].requester = flit.requester & reservation[half].txn = flit.txn;
+  if reservation[half].requester = flit.requester & reservation[half].txn = flit.txn then return true; end;
+  return FreeCount(half) >= 2;
 end;
 
 procedure Allocate(half : ring_t; flit : flit_t);
@@ -336,6 +350,7 @@ begin
   undefine tracker[chosen];
   tracker[chosen].line := flit.line;
   tracker[chosen].stamp := flit.stamp;
+  tracker[chosen].age := LookupAge(flit.stamp);
   tracker[chosen].bounces := flit.bounces;
   tracker[chosen].requester := flit.requester;
   tracker[chosen].txn := flit.txn;
@@ -382,6 +397,7 @@ begin
   tracker[e].bounces := Bump(tracker[e].bounces);
   undefine tracker[e].stored;
   undefine tracker[e].write_id;
+  undefine tracker[e].age;
 end;
 
 -- Steps 2 to 5 for a lookup that is not beaten by the other lookup
@@ -414,7 +430,7 @@ begin
   end;
 
   -- equal age goes to the waiting entry
-  if !Beats(flit.stamp, flit.bounces, tracker[hit].stamp, tracker[hit].bounces) then
+  if !Beats(LookupAge(flit.stamp), flit.bounces, tracker[hit].age, tracker[hit].bounces) then
     Bounce(flit);
     return;
   end;
@@ -427,12 +443,18 @@ begin
   end;
 end;
 
+-- Every live entry ages with each stamp given
 procedure StampFlit(var flit : flit_t);
 begin
   if !flit.stamped then
     flit.stamped := true;
     flit.stamp := stamp_next;
     stamp_next := (stamp_next + 1) % STAMP_MOD;
+    for e : entry_t do
+      if Live(e) & tracker[e].age < STAMP_MOD then
+        tracker[e].age := tracker[e].age + 1;
+      end;
+    end;
   end;
 end;
 
@@ -679,7 +701,7 @@ begin
   StampFlit(ccw);
   cover "two lookups for one line" true;
 
-  if Beats(ccw.stamp, ccw.bounces, cw.stamp, cw.bounces) then
+  if Beats(LookupAge(ccw.stamp), ccw.bounces, LookupAge(cw.stamp), cw.bounces) then
     Bounce(cw);
     Lookup(1, ccw);
   else
@@ -847,6 +869,7 @@ ruleset s : slot_t do
           tracker[e].phase := Ready;
         elsif tracker[e].write then
           tracker[e].phase := Respond;
+          undefine tracker[e].age;
           tracker[e].response := ResponseDone;
           undefine tracker[e].write_id;
           undefine bank[e];

@@ -11,16 +11,16 @@ const
   WRITE_QUEUE     : 2;
   READ_QUEUE      : 2;
 
-  -- Stamps keep the half-range compare on three bits, so a stamp four
-  -- apart is of equal age and wraps need only a few requests. The bounce
-  -- count is one bit and saturates at the escalation threshold.
+  -- Stamps are three bits, so the counter comes round after eight stamps
+  -- and an entry reaches the wrap after a few requests. The bounce count is
+  -- one bit and saturates at the escalation threshold.
   STAMP_MOD       : 8;
   BOUNCE_MAX      : 1;
   ESCALATE_AT     : 1;
 
   -- The counter may skip this many values just before it stamps a request.
   -- A skip stands for stamps given to requests for other lines, and lets
-  -- three live stamps of one line wrap into a cycle (0, 3, 6).
+  -- three live stamps of one line span the whole range (0, 3, 6).
   SKIP            : 2;
 
   CHECK_PROGRESS  : true;
@@ -37,6 +37,7 @@ type
   slot_t     : 0 .. SLICE_SLOTS - 1;
   beat_t     : 0 .. 1;
   stamp_t    : 0 .. STAMP_MOD - 1;
+  age_t      : 0 .. STAMP_MOD;
   bounce_t   : 0 .. BOUNCE_MAX;
   write_id_t : 0 .. CW_REQUESTS - 1;
   send_t     : 0 .. TXNS + 2 * LINES + 1;
@@ -76,6 +77,7 @@ type
     phase    : entry_phase_t;
     line     : line_t;
     stamp    : stamp_t;
+    age      : age_t;
     bounces  : bounce_t;
     txn      : txn_t;
     write    : boolean;
@@ -196,11 +198,12 @@ var
 
 -- Ordering
 
-function Older(a : stamp_t; b : stamp_t) : boolean;
-var distance : 0 .. STAMP_MOD - 1;
+-- Stamps are kept relative to the counter, so a lookup's age is the
+-- distance from its stamp up to 0. An entry keeps its own age, which stops
+-- at STAMP_MOD once the counter has come round.
+function LookupAge(stamp : stamp_t) : age_t;
 begin
-  distance := (b + STAMP_MOD - a) % STAMP_MOD;
-  return distance >= 1 & distance < STAMP_MOD / 2;
+  return (STAMP_MOD - stamp) % STAMP_MOD;
 end;
 
 function Escalated(bounces : bounce_t) : boolean;
@@ -208,11 +211,11 @@ begin
   return bounces >= ESCALATE_AT;
 end;
 
-function Beats(a_stamp : stamp_t; a_bounces : bounce_t;
-               b_stamp : stamp_t; b_bounces : bounce_t) : boolean;
+function Beats(a_age : age_t; a_bounces : bounce_t;
+               b_age : age_t; b_bounces : bounce_t) : boolean;
 begin
-  if Older(a_stamp, b_stamp) then return true; end;
-  if Older(b_stamp, a_stamp) then return false; end;
+  if a_age > b_age then return true; end;
+  if a_age < b_age then return false; end;
   return Escalated(a_bounces) & !Escalated(b_bounces);
 end;
 
@@ -235,6 +238,18 @@ end;
 function Live(phase : entry_phase_t) : boolean;
 begin
   return phase = Data | phase = Ready | phase = Issued;
+end;
+
+-- A reserved half keeps its last free entry for the owner
+function MayTake(before : tracker_t; half : ring_t; txn : txn_t) : boolean;
+var free : 0 .. HALF_ENTRIES;
+begin
+  free := 0;
+  for e : entry_t do
+    if HalfOf(e) = half & before[e].phase = Free then free := free + 1; end;
+  end;
+  if free = 0 then return false; end;
+  return !reservation[half].valid | reservation[half].txn = txn | free >= 2;
 end;
 
 
@@ -288,12 +303,12 @@ begin
   -- step 1
   if other.valid & other.line = lookup.line then
     if half = 0 then
-      if Beats(other.stamp, other.bounces, lookup.stamp, lookup.bounces) then
+      if Beats(LookupAge(other.stamp), other.bounces, LookupAge(lookup.stamp), lookup.bounces) then
         outcome.bounce := true;
         return;
       end;
     else
-      if !Beats(lookup.stamp, lookup.bounces, other.stamp, other.bounces) then
+      if !Beats(LookupAge(lookup.stamp), lookup.bounces, LookupAge(other.stamp), other.bounces) then
         outcome.bounce := true;
         return;
       end;
@@ -311,7 +326,7 @@ begin
   end;
 
   free := exists e : entry_t do HalfOf(e) = half & before[e].phase = Free end;
-  may := free & (!reservation[half].valid | reservation[half].txn = lookup.txn);
+  may := MayTake(before, half, lookup.txn);
 
   if found then
     issued := before[hit].phase = Issued;
@@ -326,7 +341,7 @@ begin
     end;
 
     -- step 3, with equal age going to the entry
-    if !Beats(lookup.stamp, lookup.bounces, before[hit].stamp, before[hit].bounces) then
+    if !Beats(LookupAge(lookup.stamp), lookup.bounces, before[hit].age, before[hit].bounces) then
       outcome.bounce := true;
       return;
     end;
@@ -366,7 +381,7 @@ begin
         else
           hit_waiting := true;
           victim := e;
-          if !Beats(lookup.stamp, lookup.bounces, before[e].stamp, before[e].bounces) then
+          if !Beats(LookupAge(lookup.stamp), lookup.bounces, before[e].age, before[e].bounces) then
             entry_wins := true;
           end;
         end;
@@ -375,14 +390,14 @@ begin
   end;
 
   free := exists e : entry_t do HalfOf(e) = half & before[e].phase = Free end;
-  may := free & (!reservation[half].valid | reservation[half].txn = lookup.txn);
+  may := MayTake(before, half, lookup.txn);
 
   lost_pair := false;
   if other.valid & other.line = lookup.line then
     if half = 0 then
-      lost_pair := Beats(other.stamp, other.bounces, lookup.stamp, lookup.bounces);
+      lost_pair := Beats(LookupAge(other.stamp), other.bounces, LookupAge(lookup.stamp), lookup.bounces);
     else
-      lost_pair := !Beats(lookup.stamp, lookup.bounces, other.stamp, other.bounces);
+      lost_pair := !Beats(LookupAge(lookup.stamp), lookup.bounces, LookupAge(other.stamp), other.bounces);
     end;
   end;
 
@@ -712,27 +727,6 @@ begin
     end;
   end;
 
-  -- Three requests for one line whose stamps wrap into a cycle
-  if lane_lookup[0].valid & lane_lookup[1].valid then
-    if lane_lookup[0].line = lane_lookup[1].line then
-      for x : entry_t do
-        if Waiting(before[x].phase) & before[x].line = lane_lookup[0].line
-           & !(selected & chosen = x) then
-          if (Older(before[x].stamp, lane_lookup[0].stamp)
-              & Older(lane_lookup[0].stamp, lane_lookup[1].stamp)
-              & Older(lane_lookup[1].stamp, before[x].stamp))
-           | (Older(before[x].stamp, lane_lookup[1].stamp)
-              & Older(lane_lookup[1].stamp, lane_lookup[0].stamp)
-              & Older(lane_lookup[0].stamp, before[x].stamp)) then
-            cover "three stamps in a wrapped cycle" true;
-            assert outcome[0].bounce & outcome[1].bounce
-                   "wrapped three-way case accepted a lookup";
-          end;
-        end;
-      end;
-    end;
-  end;
-
   -- Apply the lookups
   for x : entry_t do taken[x] := false; end;
   for g : ring_t do
@@ -758,6 +752,7 @@ begin
           undefine tracker[free_entry];
           tracker[free_entry].line := lookup.line;
           tracker[free_entry].stamp := lookup.stamp;
+          tracker[free_entry].age := LookupAge(lookup.stamp);
           tracker[free_entry].bounces := lookup.bounces;
           tracker[free_entry].txn := lookup.txn;
           tracker[free_entry].write := lookup.write;
@@ -791,6 +786,7 @@ begin
               victim.bounces := Bump(victim.bounces);
               undefine victim.stored;
               undefine victim.write_id;
+              undefine victim.age;
             end;
           end;
         end;
@@ -839,6 +835,7 @@ begin
       tracker[e].phase := Respond;
       tracker[e].response := ResponseDone;
       undefine tracker[e].write_id;
+      undefine tracker[e].age;
     elsif answer.kind = 1 then
       cover "slice retry" true;
       tracker[e].phase := Ready;
@@ -1016,12 +1013,19 @@ begin
     end;
     lane_lookup[g] := next_lookup;
   end;
-  -- The compare only sees stamp differences, so every stored stamp is
-  -- kept relative to the counter. This folds the eight rotations of a
-  -- state into one.
+  -- The compare only sees ages, so every stored stamp is kept relative to
+  -- the counter. This folds the eight rotations of a state into one. Live
+  -- entries age by the counter's advance.
   for x : entry_t do
     if tracker[x].phase != Free then
       tracker[x].stamp := (tracker[x].stamp + STAMP_MOD - stamp_next) % STAMP_MOD;
+    end;
+    if Live(tracker[x].phase) then
+      if tracker[x].age + stamp_next >= STAMP_MOD then
+        tracker[x].age := STAMP_MOD;
+      else
+        tracker[x].age := tracker[x].age + stamp_next;
+      end;
     end;
   end;
   for g : ring_t do
