@@ -630,7 +630,7 @@ module hop_ring_model
     return n;
   endfunction
 
-  // Requests still being bounced, as by a cycle of same-line stamps, are given up so the rings can settle
+  // Requests still being bounced, as in a livelock, are given up so the rings can settle
   function automatic int give_up_active(longint window);
     int n;
     n = 0;
