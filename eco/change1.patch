@@ -146,7 +146,7 @@ index 813f419..9b637fd 100644
    function automatic logic [46:0] make_packet(logic [4:0] hops, logic response, logic write, logic [1:0] status,
                                                logic [5:0] address, logic [31:0] data);
 diff --git a/tb/tamarisk_hop_tb.sv b/tb/tamarisk_hop_tb.sv
-index eb46307..9014ded 100644
+index 4c6334b..168b607 100644
 --- a/tb/tamarisk_hop_tb.sv
 +++ b/tb/tamarisk_hop_tb.sv
 @@ -14,7 +14,7 @@ module tamarisk_hop_tb #(

@@ -321,7 +321,7 @@ index f60a631..4bf890f 100644
      logic [95:0] expected;
      if (!flush_complete()) begin
 diff --git a/tb/tamarisk_hop_tb.sv b/tb/tamarisk_hop_tb.sv
-index 9014ded..d6a6820 100644
+index 168b607..27757d1 100644
 --- a/tb/tamarisk_hop_tb.sv
 +++ b/tb/tamarisk_hop_tb.sv
 @@ -429,12 +429,20 @@ module tamarisk_hop_tb #(
@@ -545,7 +545,7 @@ index 9014ded..d6a6820 100644
    endtask
  
    // Line rate with a read request in every slot of both rings, bounced reads sent again at once
-@@ -1478,6 +1633,8 @@ module tamarisk_hop_tb #(
+@@ -1483,6 +1638,8 @@ module tamarisk_hop_tb #(
               sb.bounces_seen, sb.displaced_seen, ring.completed_reads, ring.completed_writes);
      $display("arbiter order checked in %0d selections against escalation, %0d against the halves, %0d in round robin",
               sb.order_checks[0], sb.order_checks[1], sb.order_checks[2]);

@@ -1380,6 +1380,7 @@ module tamarisk_hop_tb #(
     longint reservations_before;
     longint blocked_before;
     longint lookups_before;
+    longint port_lines[2];
     real    rate[2];
 
     ring.generate_traffic = 1'b1;
@@ -1395,12 +1396,16 @@ module tamarisk_hop_tb #(
     reservations_before = sb.reservations_made;
     blocked_before = sb.reservation_bounces;
     lookups_before = sb.lookups;
+    port_lines[CW] = sb.lines[CW];
+    port_lines[CCW] = sb.lines[CCW];
     sb.watch_slice_port(1'b1);
     wait_cycles(WINDOW);
     sb.watch_slice_port(1'b0);
     $display("full-rate reads: %0.4f lookups a cycle, %0d reservations made, %0d lookups refused by a reservation",
              real'(sb.lookups - lookups_before) / real'(WINDOW), sb.reservations_made - reservations_before,
              sb.reservation_bounces - blocked_before);
+    $display("full-rate reads: %0d and %0d lines at the slice ports during the window", sb.lines[CW] - port_lines[CW],
+             sb.lines[CCW] - port_lines[CCW]);
     ring.generate_traffic = 1'b0;
     wait_cycles(200);
 
