@@ -540,7 +540,8 @@ registers of the ``clk`` domain (``HOP_CTRL`` too, so both stops are disabled
 and flits pass through until software enables them). Requests, data and slice
 transactions open at that time are lost. Their data flits find no entry and
 pass by, and their requesters get no response. A register access in progress
-ends with status 1 and the request's own data.
+ends with status 1 and the request's own data, unless the register file had
+answered it before the reset, in which case that answer is sent.
 
 ``rr_rst_n`` alone clears the register-ring node. A register access in
 progress is lost with its response; a write may or may not have taken effect.
