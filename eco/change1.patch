@@ -1,9 +1,9 @@
 diff --git a/rtl/hop_ring_stop.sv b/rtl/hop_ring_stop.sv
-index df3903e..98fad62 100644
+index d0a20bb..1f4915c 100644
 --- a/rtl/hop_ring_stop.sv
 +++ b/rtl/hop_ring_stop.sv
-@@ -110,7 +110,7 @@ module hop_ring_stop (
-     logic [9:0] req_age;
+@@ -109,7 +109,7 @@ module hop_ring_stop (
+     logic [10:0] req_extended_stamp;
  
      assign req_eject     = req_entry_valid_q && stop_enable && !req_entry_q.retry && (req_entry_q.dest == stop_id);
 -    assign req_escalated = req_eject && (req_entry_q.bounces >= 4'd8);
@@ -12,10 +12,10 @@ index df3903e..98fad62 100644
      assign req_stamp     = new_request ? new_stamp : req_entry_q.stamp;
  
 diff --git a/rtl/hop_tracker.sv b/rtl/hop_tracker.sv
-index 21a9b76..f6cfa8f 100644
+index 64090c6..4a29daf 100644
 --- a/rtl/hop_tracker.sv
 +++ b/rtl/hop_tracker.sv
-@@ -135,18 +135,14 @@ module hop_tracker #(
+@@ -154,20 +154,16 @@ module hop_tracker #(
      // address and age compares, every entry against both lookups in parallel
      logic [TRACKER_DEPTH-1:0] cw_hit;
      logic [TRACKER_DEPTH-1:0] cw_older_than_entry;
@@ -26,15 +26,17 @@ index 21a9b76..f6cfa8f 100644
  
      for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_compare
          assign cw_hit[i]               = entry_live[i] && (entry_address[i] == cw_lookup_address);
-         assign cw_older_than_entry[i]  = !entry_age_wrapped[i] && (cw_lookup_age > entry_age[i]);
--        assign cw_equal_age_entry[i]   = !entry_age_wrapped[i] && (cw_lookup_age == entry_age[i]);
+         assign cw_older_than_entry[i]  = !entry_age_stopped[i]
+                                       && stamp_older(cw_lookup_extended_stamp, entry_extended_stamp[i]);
+-        assign cw_equal_age_entry[i]   = !entry_age_stopped[i] && (cw_lookup_extended_stamp == entry_extended_stamp[i]);
          assign ccw_hit[i]              = entry_live[i] && (entry_address[i] == ccw_lookup_address);
-         assign ccw_older_than_entry[i] = !entry_age_wrapped[i] && (ccw_lookup_age > entry_age[i]);
--        assign ccw_equal_age_entry[i]  = !entry_age_wrapped[i] && (ccw_lookup_age == entry_age[i]);
+         assign ccw_older_than_entry[i] = !entry_age_stopped[i]
+                                       && stamp_older(ccw_lookup_extended_stamp, entry_extended_stamp[i]);
+-        assign ccw_equal_age_entry[i]  = !entry_age_stopped[i] && (ccw_lookup_extended_stamp == entry_extended_stamp[i]);
      end
  
      // OR trees down to one set of signals per lookup. At most one live entry holds a line, so each
-@@ -154,43 +150,41 @@ module hop_tracker #(
+@@ -175,43 +171,41 @@ module hop_tracker #(
      logic cw_hit_any;
      logic cw_hit_blocked;
      logic cw_older_than_table;
@@ -64,8 +66,8 @@ index 21a9b76..f6cfa8f 100644
 -    logic cw_ccw_equal_age;
  
      assign cw_ccw_same_line  = cw_lookup_valid && ccw_lookup_valid && (cw_lookup_address == ccw_lookup_address);
-     assign ccw_older_than_cw = ccw_lookup_age > cw_lookup_age;
--    assign cw_ccw_equal_age  = ccw_lookup_age == cw_lookup_age;
+     assign ccw_older_than_cw = stamp_older(ccw_lookup_extended_stamp, cw_lookup_extended_stamp);
+-    assign cw_ccw_equal_age  = ccw_lookup_extended_stamp == cw_lookup_extended_stamp;
  
      // decision points
      logic cw_wins_table;

@@ -59,10 +59,10 @@ index 5ce8ad4..b8fdb71 100644
          endcase
      end
 diff --git a/rtl/hop_tracker.sv b/rtl/hop_tracker.sv
-index f6cfa8f..f6ba84f 100644
+index 4a29daf..9a1b95b 100644
 --- a/rtl/hop_tracker.sv
 +++ b/rtl/hop_tracker.sv
-@@ -80,7 +80,9 @@ module hop_tracker #(
+@@ -79,7 +79,9 @@ module hop_tracker #(
      output logic [1:0]                       count_accepted,
      output logic [1:0]                       count_bounced,
      output logic [1:0]                       count_displaced,
@@ -73,19 +73,19 @@ index f6cfa8f..f6ba84f 100644
  );
  
      localparam int HALF = TRACKER_DEPTH / 2;
-@@ -169,9 +171,11 @@ module hop_tracker #(
+@@ -190,9 +192,11 @@ module hop_tracker #(
      // CW against CCW
      logic cw_ccw_same_line;
      logic ccw_older_than_cw;
 +    logic cw_older_than_ccw;
  
      assign cw_ccw_same_line  = cw_lookup_valid && ccw_lookup_valid && (cw_lookup_address == ccw_lookup_address);
-     assign ccw_older_than_cw = ccw_lookup_age > cw_lookup_age;
-+    assign cw_older_than_ccw = cw_lookup_age > ccw_lookup_age;
+     assign ccw_older_than_cw = stamp_older(ccw_lookup_extended_stamp, cw_lookup_extended_stamp);
++    assign cw_older_than_ccw = stamp_older(cw_lookup_extended_stamp, ccw_lookup_extended_stamp);
  
      // decision points
      logic cw_wins_table;
-@@ -496,6 +500,30 @@ module hop_tracker #(
+@@ -528,6 +532,30 @@ module hop_tracker #(
          assign entry_txn[i]            = payload_q.txn;
      end
  
@@ -117,7 +117,7 @@ index f6cfa8f..f6ba84f 100644
      always_ff @(posedge clk) begin
          if (reset) begin
 diff --git a/rtl/tamarisk_hop.sv b/rtl/tamarisk_hop.sv
-index 0b30fcc..d58f3b5 100644
+index 5497683..ee397cf 100644
 --- a/rtl/tamarisk_hop.sv
 +++ b/rtl/tamarisk_hop.sv
 @@ -160,6 +160,8 @@ module tamarisk_hop #(
@@ -140,14 +140,14 @@ index 0b30fcc..d58f3b5 100644
      );
  
      hop_rr_node u_rr_node (
-@@ -382,7 +386,9 @@ module tamarisk_hop #(
-         .count_accepted       (event_accepted),
-         .count_bounced        (event_bounced),
-         .count_displaced      (event_displaced),
--        .count_escalated      (event_escalated)
-+        .count_escalated      (event_escalated),
-+        .cw_escalated_win     (event_cw_escalated_win),
-+        .ccw_escalated_win    (event_ccw_escalated_win)
+@@ -381,7 +385,9 @@ module tamarisk_hop #(
+         .count_accepted            (event_accepted),
+         .count_bounced             (event_bounced),
+         .count_displaced           (event_displaced),
+-        .count_escalated           (event_escalated)
++        .count_escalated           (event_escalated),
++        .cw_escalated_win          (event_cw_escalated_win),
++        .ccw_escalated_win         (event_ccw_escalated_win)
      );
  
      // slice arbiter

@@ -32,13 +32,12 @@ module hop_ring_stop (
     // stamp unit
     output logic         new_request,
     input  logic [9:0]   new_stamp,
-    input  logic [9:0]   next_count,
+    input  logic [10:0]  next_count,
 
     // tracker lookup
     output logic         lookup_valid,
     output logic [45:0]  lookup_address,
-    output logic [9:0]   lookup_stamp,
-    output logic [9:0]   lookup_age,
+    output logic [10:0]  lookup_extended_stamp,
     output logic [3:0]   lookup_bounces,
     output logic [5:0]   lookup_requester,
     output logic [5:0]   lookup_txn,
@@ -104,26 +103,26 @@ module hop_ring_stop (
         req_entry_q <= req_in_flit;
 
     // eject decode, stamp and threshold compare
-    logic       req_eject;
-    logic       req_escalated;
-    logic [9:0] req_stamp;
-    logic [9:0] req_age;
+    logic        req_eject;
+    logic        req_escalated;
+    logic [9:0]  req_stamp;
+    logic [10:0] req_extended_stamp;
 
     assign req_eject     = req_entry_valid_q && stop_enable && !req_entry_q.retry && (req_entry_q.dest == stop_id);
     assign req_escalated = req_eject && (req_entry_q.bounces >= 4'd8);
     assign new_request   = req_eject && !req_entry_q.stamped;
     assign req_stamp     = new_request ? new_stamp : req_entry_q.stamp;
 
-    // Age as the tracker sees it in the next cycle, taken here so that its compares start from a register.
-    assign req_age = next_count - req_stamp;
+    // We extend the stamp by one bit to the value within 1023 below the counter's next value, whose difference
+    // is the age, so that the tracker orders requests with one subtract and keeps no ages.
+    assign req_extended_stamp = {next_count[10] ^ (req_stamp > next_count[9:0]), req_stamp};
 
     // request lane: lookup register
     logic          req_lookup_valid_q;
     logic          req_lookup_eject_q;
     logic          req_lookup_escalated_q;
     request_flit_t req_lookup_q;
-    logic [9:0]    req_lookup_stamp_q;
-    logic [9:0]    req_lookup_age_q;
+    logic [10:0]   req_lookup_extended_stamp_q;
     logic          req_lookup_clk;
     logic          req_looked_up;
 
@@ -141,23 +140,21 @@ module hop_ring_stop (
     );
 
     always_ff @(posedge req_lookup_clk) begin
-        req_lookup_q       <= req_entry_q;
-        req_lookup_stamp_q <= req_stamp;
-        req_lookup_age_q   <= req_age;
+        req_lookup_q                <= req_entry_q;
+        req_lookup_extended_stamp_q <= req_extended_stamp;
     end
 
     // A request ejected just before a reset reaches the lookup register in reset and passes unchanged.
     assign req_looked_up = req_lookup_valid_q && req_lookup_eject_q && !reset;
 
-    assign lookup_valid     = req_looked_up;
-    assign lookup_address   = req_lookup_q.address;
-    assign lookup_stamp     = req_lookup_stamp_q;
-    assign lookup_age       = req_lookup_age_q;
-    assign lookup_bounces   = req_lookup_q.bounces;
-    assign lookup_requester = req_lookup_q.requester;
-    assign lookup_txn       = req_lookup_q.txn;
-    assign lookup_write     = req_lookup_q.write;
-    assign lookup_escalated = req_lookup_escalated_q;
+    assign lookup_valid          = req_looked_up;
+    assign lookup_address        = req_lookup_q.address;
+    assign lookup_extended_stamp = req_lookup_extended_stamp_q;
+    assign lookup_bounces        = req_lookup_q.bounces;
+    assign lookup_requester      = req_lookup_q.requester;
+    assign lookup_txn            = req_lookup_q.txn;
+    assign lookup_write          = req_lookup_q.write;
+    assign lookup_escalated      = req_lookup_escalated_q;
 
     // retry in the request's own slot
     request_flit_t req_retry;
@@ -167,7 +164,7 @@ module hop_ring_stop (
         req_retry.dest    = req_lookup_q.requester[5:1];
         req_retry.retry   = 1'b1;
         req_retry.stamped = 1'b1;
-        req_retry.stamp   = req_lookup_stamp_q;
+        req_retry.stamp   = req_lookup_extended_stamp_q[9:0];
         if (req_lookup_q.bounces != 4'd15)
             req_retry.bounces = req_lookup_q.bounces + 4'd1;
     end

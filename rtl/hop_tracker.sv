@@ -13,13 +13,13 @@ module hop_tracker #(
     input  logic                             scan_enable,
     input  logic                             accept_enable,
     input  logic [4:0]                       stop_id,
+    input  logic [10:0]                      stamp_count,
     input  logic [1:0]                       stamp_advance,
 
     // CW lookup
     input  logic                             cw_lookup_valid,
     input  logic [45:0]                      cw_lookup_address,
-    input  logic [9:0]                       cw_lookup_stamp,
-    input  logic [9:0]                       cw_lookup_age,
+    input  logic [10:0]                      cw_lookup_extended_stamp,
     input  logic [3:0]                       cw_lookup_bounces,
     input  logic [5:0]                       cw_lookup_requester,
     input  logic [5:0]                       cw_lookup_txn,
@@ -30,8 +30,7 @@ module hop_tracker #(
     // CCW lookup
     input  logic                             ccw_lookup_valid,
     input  logic [45:0]                      ccw_lookup_address,
-    input  logic [9:0]                       ccw_lookup_stamp,
-    input  logic [9:0]                       ccw_lookup_age,
+    input  logic [10:0]                      ccw_lookup_extended_stamp,
     input  logic [3:0]                       ccw_lookup_bounces,
     input  logic [5:0]                       ccw_lookup_requester,
     input  logic [5:0]                       ccw_lookup_txn,
@@ -95,7 +94,7 @@ module hop_tracker #(
 
     typedef struct packed {
         logic [45:0] address;
-        logic [9:0]  stamp;
+        logic [10:0] extended_stamp;
         logic [3:0]  bounces;
         logic        escalated;
         logic [5:0]  requester;
@@ -114,6 +113,26 @@ module hop_tracker #(
         logic [2:0]  reserved;
     } response_flit_t;
 
+    // a is older than b when (b - a) mod 2048 lies between 1 and 1023. We compare the low bits instead of
+    // subtracting, because synthesis builds each subtract as a full carry-lookahead adder, which made the
+    // tracker alone about 3,000 cells larger.
+    function automatic logic stamp_older(input logic [10:0] a, input logic [10:0] b);
+        logic below;
+        logic same;
+        below = a[9:0] < b[9:0];
+        same  = a[9:0] == b[9:0];
+        return (a[10] ^ b[10]) ? !(below || same) : below;
+    endfunction
+
+    // An age reaches 1024 when the counter comes to the extended stamp with its top bit inverted. The counter
+    // can step two at once, so the counter's next two values are both compared, qualified by the advance.
+    function automatic logic age_stops(input logic [10:0] extended_stamp, input logic [10:0] count_one,
+                                       input logic [10:0] count_two, input logic [1:0] advance);
+        logic [10:0] limit;
+        limit = {~extended_stamp[10], extended_stamp[9:0]};
+        return (advance != 2'd0 && limit == count_one) || (advance == 2'd2 && limit == count_two);
+    endfunction
+
     function automatic logic [HALF-1:0] lowest_one(input logic [HALF-1:0] bits);
         return bits & (~bits + 1'b1);
     endfunction
@@ -128,9 +147,9 @@ module hop_tracker #(
     logic [TRACKER_DEPTH-1:0] entry_respond;
     logic [TRACKER_DEPTH-1:0] entry_retry_response;
 
-    // entry ages in this cycle, and whether each has come round past 1023
-    logic [TRACKER_DEPTH-1:0][9:0] entry_age;
-    logic [TRACKER_DEPTH-1:0]      entry_age_wrapped;
+    // extended stamps of the entries, and whether each has reached the age of 1024
+    logic [TRACKER_DEPTH-1:0][10:0] entry_extended_stamp;
+    logic [TRACKER_DEPTH-1:0]       entry_age_stopped;
 
     // address and age compares, every entry against both lookups in parallel
     logic [TRACKER_DEPTH-1:0] cw_hit;
@@ -142,11 +161,13 @@ module hop_tracker #(
 
     for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_compare
         assign cw_hit[i]               = entry_live[i] && (entry_address[i] == cw_lookup_address);
-        assign cw_older_than_entry[i]  = !entry_age_wrapped[i] && (cw_lookup_age > entry_age[i]);
-        assign cw_equal_age_entry[i]   = !entry_age_wrapped[i] && (cw_lookup_age == entry_age[i]);
+        assign cw_older_than_entry[i]  = !entry_age_stopped[i]
+                                      && stamp_older(cw_lookup_extended_stamp, entry_extended_stamp[i]);
+        assign cw_equal_age_entry[i]   = !entry_age_stopped[i] && (cw_lookup_extended_stamp == entry_extended_stamp[i]);
         assign ccw_hit[i]              = entry_live[i] && (entry_address[i] == ccw_lookup_address);
-        assign ccw_older_than_entry[i] = !entry_age_wrapped[i] && (ccw_lookup_age > entry_age[i]);
-        assign ccw_equal_age_entry[i]  = !entry_age_wrapped[i] && (ccw_lookup_age == entry_age[i]);
+        assign ccw_older_than_entry[i] = !entry_age_stopped[i]
+                                      && stamp_older(ccw_lookup_extended_stamp, entry_extended_stamp[i]);
+        assign ccw_equal_age_entry[i]  = !entry_age_stopped[i] && (ccw_lookup_extended_stamp == entry_extended_stamp[i]);
     end
 
     // OR trees down to one set of signals per lookup. At most one live entry holds a line, so each
@@ -180,8 +201,8 @@ module hop_tracker #(
     logic cw_ccw_equal_age;
 
     assign cw_ccw_same_line  = cw_lookup_valid && ccw_lookup_valid && (cw_lookup_address == ccw_lookup_address);
-    assign ccw_older_than_cw = ccw_lookup_age > cw_lookup_age;
-    assign cw_ccw_equal_age  = ccw_lookup_age == cw_lookup_age;
+    assign ccw_older_than_cw = stamp_older(ccw_lookup_extended_stamp, cw_lookup_extended_stamp);
+    assign cw_ccw_equal_age  = ccw_lookup_extended_stamp == cw_lookup_extended_stamp;
 
     // decision points
     logic cw_wins_table;
@@ -284,21 +305,21 @@ module hop_tracker #(
     entry_payload_t cw_payload;
     entry_payload_t ccw_payload;
 
-    assign cw_payload.address    = cw_lookup_address;
-    assign cw_payload.stamp      = cw_lookup_stamp;
-    assign cw_payload.bounces    = cw_lookup_bounces;
-    assign cw_payload.escalated  = cw_lookup_escalated;
-    assign cw_payload.requester  = cw_lookup_requester;
-    assign cw_payload.txn        = cw_lookup_txn;
-    assign cw_payload.write      = cw_lookup_write;
+    assign cw_payload.address        = cw_lookup_address;
+    assign cw_payload.extended_stamp = cw_lookup_extended_stamp;
+    assign cw_payload.bounces        = cw_lookup_bounces;
+    assign cw_payload.escalated      = cw_lookup_escalated;
+    assign cw_payload.requester      = cw_lookup_requester;
+    assign cw_payload.txn            = cw_lookup_txn;
+    assign cw_payload.write          = cw_lookup_write;
 
-    assign ccw_payload.address   = ccw_lookup_address;
-    assign ccw_payload.stamp     = ccw_lookup_stamp;
-    assign ccw_payload.bounces   = ccw_lookup_bounces;
-    assign ccw_payload.escalated = ccw_lookup_escalated;
-    assign ccw_payload.requester = ccw_lookup_requester;
-    assign ccw_payload.txn       = ccw_lookup_txn;
-    assign ccw_payload.write     = ccw_lookup_write;
+    assign ccw_payload.address        = ccw_lookup_address;
+    assign ccw_payload.extended_stamp = ccw_lookup_extended_stamp;
+    assign ccw_payload.bounces        = ccw_lookup_bounces;
+    assign ccw_payload.escalated      = ccw_lookup_escalated;
+    assign ccw_payload.requester      = ccw_lookup_requester;
+    assign ccw_payload.txn            = ccw_lookup_txn;
+    assign ccw_payload.write          = ccw_lookup_write;
 
     // responses: lowest-numbered entry in Respond of each half
     logic [HALF-1:0] cw_response_pick;
@@ -344,12 +365,25 @@ module hop_tracker #(
     assign cw_response_flit  = cw_response;
     assign ccw_response_flit = ccw_response;
 
-    // age clocks of each half
+    // age flag steps, shared by every entry
+    logic [10:0] count_one;
+    logic [10:0] count_two;
+    logic        cw_lookup_age_stops;
+    logic        ccw_lookup_age_stops;
+
+    assign count_one            = stamp_count + 11'd1;
+    assign count_two            = stamp_count + 11'd2;
+    assign cw_lookup_age_stops  = age_stops(cw_lookup_extended_stamp, count_one, count_two, stamp_advance);
+    assign ccw_lookup_age_stops = age_stops(ccw_lookup_extended_stamp, count_one, count_two, stamp_advance);
+
+    // age flag clocks of each half
     logic cw_age_enable;
     logic ccw_age_enable;
     logic cw_age_clk;
     logic ccw_age_clk;
 
+    // The lookup's valid opens the gate too, because an entry allocated in a cycle with no advance must still
+    // clear the flag that it kept while free.
     assign cw_age_enable  = cw_lookup_valid || (stamp_advance != 2'd0);
     assign ccw_age_enable = ccw_lookup_valid || (stamp_advance != 2'd0);
 
@@ -385,26 +419,25 @@ module hop_tracker #(
         logic           read_done;
         logic           response_sent;
         logic           lookup_write;
-        logic [9:0]     lookup_age;
+        logic           lookup_age_stops;
         logic           age_clk;
-        logic [9:0]     age_q;
-        logic           age_wrapped_q;
-        logic [10:0]    age_sum;
+        logic           age_stops_now;
+        logic           age_stopped_q;
 
         if (CCW_HALF) begin : g_ccw
-            assign allocate      = ccw_takes_entry && ccw_free_pick[LOCAL];
-            assign read_done     = ccw_read_done_valid && (ccw_read_done_entry == 5'(i));
-            assign response_sent = ccw_response_taken && ccw_response_pick[LOCAL];
-            assign lookup_write  = ccw_lookup_write;
-            assign lookup_age    = ccw_lookup_age;
-            assign age_clk       = ccw_age_clk;
+            assign allocate         = ccw_takes_entry && ccw_free_pick[LOCAL];
+            assign read_done        = ccw_read_done_valid && (ccw_read_done_entry == 5'(i));
+            assign response_sent    = ccw_response_taken && ccw_response_pick[LOCAL];
+            assign lookup_write     = ccw_lookup_write;
+            assign lookup_age_stops = ccw_lookup_age_stops;
+            assign age_clk          = ccw_age_clk;
         end else begin : g_cw
-            assign allocate      = cw_takes_entry && cw_free_pick[LOCAL];
-            assign read_done     = cw_read_done_valid && (cw_read_done_entry == 5'(i));
-            assign response_sent = cw_response_taken && cw_response_pick[LOCAL];
-            assign lookup_write  = cw_lookup_write;
-            assign lookup_age    = cw_lookup_age;
-            assign age_clk       = cw_age_clk;
+            assign allocate         = cw_takes_entry && cw_free_pick[LOCAL];
+            assign read_done        = cw_read_done_valid && (cw_read_done_entry == 5'(i));
+            assign response_sent    = cw_response_taken && cw_response_pick[LOCAL];
+            assign lookup_write     = cw_lookup_write;
+            assign lookup_age_stops = cw_lookup_age_stops;
+            assign age_clk          = cw_age_clk;
         end
 
         assign displaced = (cw_displaces && cw_hit[i]) || (ccw_displaces && ccw_hit[i]);
@@ -475,28 +508,27 @@ module hop_tracker #(
         always_ff @(posedge payload_clk)
             payload_q <= CCW_HALF ? ccw_payload : cw_payload;
 
-        // A free entry loads its half's lookup age whether or not the lookup takes it, so allocation stays off
-        // this path. The wrapped flag then holds until the entry is free again.
-        assign age_sum = 11'(entry_free[i] ? lookup_age : age_q) + 11'(stamp_advance);
+        // A free entry takes its half's lookup test whether or not the lookup takes it, so allocation stays off
+        // this path. The flag then holds until the entry is free again.
+        assign age_stops_now = entry_free[i] ? lookup_age_stops
+                                             : age_stops(payload_q.extended_stamp, count_one, count_two, stamp_advance);
 
-        always_ff @(posedge age_clk) begin
-            age_q         <= age_sum[9:0];
-            age_wrapped_q <= age_sum[10] || (age_wrapped_q && !entry_free[i]);
-        end
+        always_ff @(posedge age_clk)
+            age_stopped_q <= age_stops_now || (age_stopped_q && !entry_free[i]);
 
         assign entry_free[i]           = state_q == FREE;
         assign entry_live[i]           = (state_q == DATA) || (state_q == READY) || (state_q == ISSUED);
         assign entry_respond[i]        = state_q == RESPOND;
         assign entry_retry_response[i] = retry_response_q;
-        assign entry_age[i]            = age_q;
-        assign entry_age_wrapped[i]    = age_wrapped_q;
+        assign entry_extended_stamp[i] = payload_q.extended_stamp;
+        assign entry_age_stopped[i]    = age_stopped_q;
         assign entry_waiting_data[i]   = state_q == DATA;
         assign entry_ready[i]          = state_q == READY;
         assign entry_issued[i]         = state_q == ISSUED;
         assign entry_write[i]          = payload_q.write;
         assign entry_escalated[i]      = payload_q.escalated;
         assign entry_address[i]        = payload_q.address;
-        assign entry_stamp[i]          = payload_q.stamp;
+        assign entry_stamp[i]          = payload_q.extended_stamp[9:0];
         assign entry_bounces[i]        = payload_q.bounces;
         assign entry_requester[i]      = payload_q.requester;
         assign entry_txn[i]            = payload_q.txn;
