@@ -139,13 +139,17 @@ escalation override and entry update form a single-cycle loop. The
 arbiter's pick of the same cycle and the lowest free entry of each half join
 it.
 
-Ages are kept in registers so that each age compare is one 10-bit magnitude
-compare between two flops. Each stop takes its lookup's age in cycle 1, as the
-counter's next value less the stamp, and registers it beside the stamp. Each
-entry holds a 10-bit age and a flag for an age that has reached 1024. The
-entry adds the counter's advance of the cycle (0, 1 or 2) to its age every
-cycle, and while it is free it loads its half's lookup age instead, so that
-allocation stays off the age path.
+Ages are compared as extended stamps, so that no entry keeps an age that
+changes every cycle. The stamp counter has an eleventh bit that counts its
+laps. In cycle 1 each stop extends its lookup's stamp to the 11-bit value
+that lies within 1,023 below the counter's next value, and registers it with
+the lookup. The difference between the counter and that value is the age. An
+entry stores its lookup's extended stamp and a flag for an age of 1,024,
+which is set when the counter reaches the stamp with its top bit inverted.
+Each compare is then a 10-bit magnitude compare of the low bits, which the
+top bits steer, and an 11-bit equality. For example, with the counter at
+1,030 the stamps 900 and 5 extend to 900 and 1,029, so the request stamped
+900 is the older.
 
 .. list-table:: Loop budget at SS (0.63 V, 100 C), LVT
    :header-rows: 1
