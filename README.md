@@ -17,11 +17,39 @@ and the tracker, lookup and register regions (orange outlines).
 
 ## Status
 
-**Release 1.1 (this commit)** hands over two databases, and both are
-signed off at the locked limits.
+**This commit is not signed off, and no database of it exists yet.** Its
+RTL and constraints mend three faults of release 1.1 (run record 43, design
+review, Ordering review):
+
+* A reservation closed its whole half while its owner was away. With a read
+  in every request slot of both rings, release 1.1 carries 0.413 lines a
+  cycle per direction, and a full reserved half with 400 waiting reads
+  serves none of them. A reserved half now keeps one free entry for its owner
+  and serves every other lookup from the rest: 0.500 a cycle, and all 400
+  reads and the owner served.
+* Stamps compared modulo 1024 are not an order, so same-line requests whose
+  stamps span more than 512 displace one another. Requests are now ordered
+  by age from the stamp counter, and an entry's age stops at 1024.
+* Shift timing held `scan_en` on its port, which stopped every gated clock
+  in the timer, so 17,809 endpoints were unconstrained in shift. The scan
+  flops' SE pins are held instead, and the shift constraint check keeps its
+  unconstrained-endpoint and unclocked-register checks.
+
+The bench, the reference models, the Murphi models and the constraint checks
+test all three and fail on release 1.1. The first A0 of the new order, with
+an age register in every entry, read -175.0 ps at global routing against
++25.8 ps for release 1.1, and its detailed route was stopped. The A0 of this
+commit stores extended stamps instead (43,787 synthesized cells against
+44,517 and release 1.1's 41,959), and its flow had reached the clock tree
+when this was written. A new A0, both late changes on it and the sign-off
+of both are open, and so are the run record's scan-hop figures of A0 and B0.
+
+**Release 1.1** stays the hand-off until then. Its databases carry the three
+faults above. They are built by the flow of `661a282` and were signed off
+at the locked limits:
 
 * A0 is the routed database of run record 38, on the ECO-ready synthesis of
-  run record 36. Its flow inputs have not changed since `3292f02`.
+  run record 36.
 * B0 is A0 with both late changes (run records 39 to 41), built by `make
   b0-db`: the two patch scripts, the sizing step, the A0 routed-database
   stage and the closing step `eco/eco_b0_close.tcl`.
@@ -36,11 +64,10 @@ equal to those in `runs/signoff.csv` and `rebuilt` finds the committed views
 equal to the rebuilt ones. Every own check passes on both (`make own-checks`
 in run 38, `make b0-own-checks` in run 41). `runs/signoff.csv` holds the recorded figures of
 both. The layout picture is of this A0, and `views/a0` and `views/b0` hold
-the views of these two databases. CI (`.ci/run` with an empty HOME) passed
-on a clean clone of `869f3ec`, and the later commits change documents only.
+the views of these two databases, not of the present RTL.
 
 One `make signoff` from an empty build folder, in a fresh clone of
-`895b1f4`, whose build inputs are those of this commit, rebuilt both
+`895b1f4`, whose build inputs are those of release 1.1, rebuilt both
 databases and signed both off (run record 42): A0 SIGNOFF PASS with 29
 checks and B0 SIGNOFF PASS with 30, `record` equal to the recorded figures
 in both, and every own check of both passing (`MAKE_EXIT=0`). It was begun
@@ -48,6 +75,8 @@ at `40b1139`, ended by the end of a session during the A0 own checks, and
 run again in the same folder, where every A0 stage was kept by its content
 stamp. The rebuilt A0 is identical to run 38's but for source paths, and
 the rebuilt B0 has the netlist, extraction and GDS of run 41.
+
+Release 1.1 against the targets:
 
 | Target | Specification | A0 (run 38) | B0 (run 41) | Source |
 |---|---|---|---|---|
@@ -120,6 +149,15 @@ Closed at this commit:
 * Specification (`doc/specification.rst`), interface (`doc/interface.rst`) and
   design review (`doc/design_review.rst`, with the closure review's findings
   and the run or test that covers each).
+* The ordering review's three faults of release 1.1 are mended in the RTL and
+  the shift constraints, and each has a test that fails on release 1.1 and
+  passes now: the line rate with a read in every slot of both rings and the
+  reserved full half (`+test=full`, `+test=starvation`), the six same-line
+  writes and a scoreboard check against displacement in a circle
+  (`+test=starvation`, every run), and the shift constraint check with its
+  bad input (`tests/run_constraint_cases.sh`, in `make check-cases`). `make
+  scan-hops` reports the shift hold of every scan hop between `clk` and
+  `rr_clk` and fails on a bad input (run record 43).
 * Reference model (`model/`, with a B0 switch), full RTL (`rtl/`), testbench
   (`tb/`) whose runs pass on the RTL and on the synthesized and final
   netlists (`signoff` bench and gatesim), coverage and mutants over the bar,
@@ -208,6 +246,18 @@ Closed at this commit:
 
 Open (nothing stands in `signoff/pending`):
 
+* A0 and B0 of this commit. The A0 flow of the extended stamps was running
+  when this was written (run record 43 gives the first attempt's figures).
+  After it: the late changes on that A0 (`make b0-equiv-trial` proved both
+  patches on the entry-age synthesis, 144 and 96 cells), the views of both
+  databases into `views/`, sign-off with `--record` (whose `rebuilt` and
+  `record` items compare with release 1.1 until then), the release runs, the
+  shift hold of every scan hop of both databases (`make scan-hops`, part of
+  the own checks), and one `make signoff` from an empty build folder.
+* The flow's timing on the larger tracker: release 1.1's A0 had 24.9 ps of
+  setup margin, and the tracker of this commit has 5,058 cells of its own
+  before placement against 3,756.
+
 * The B0 stage runs without its hold repair (`HOP_ECO_HOLD=0`), because its
   first extraction reads the nets that the sizing step left unrouted as bare
   pins: in a trial it read hold at -46.3 ps where the sizing step reads +3.2
@@ -261,10 +311,20 @@ Open (nothing stands in `signoff/pending`):
   for the next rebuild of B0. `flow/eco.tcl` is an input of A0.
 * Hold cells: 3,427 in the final A0 netlist of run 38, still thousands. Most pad
   functional `clk` paths.
-* Known weaknesses: the A0 stamp order is not transitive, so same-line
-  requests whose stamps span more than half the range can displace one
-  another repeatedly (`doc/interface.rst`, Reservation); a reservation whose
-  requester never returns holds its half until `rst_n`; at
+* Known weaknesses: a reservation whose owner never returns keeps one entry
+  of its half and bars any other reservation there until `rst_n`, so an
+  escalated request of that half can be bounced for as long as the half has
+  fewer than two free entries (design review, Ordering review, finding 5); a
+  write in Data whose data never comes holds its line for good once its age
+  reaches 1024 (finding 6); no run is known to meet an escalated win at equal
+  age, which `ESC_WINS` counts (finding 7); one line is always served, but a
+  single request can wait long, since a request not served within 1024
+  stamps counts as the youngest (a model of the rules with 32 requesters of
+  one line, run for the ordering review, saw waits of about 12,000 cycles);
+  the mutant that holds the test enable of the tracker's CW age clock gate at
+  1 survives, because it only clocks flops whose next value equals their
+  present one or is written again before use, which sign-off's proof did not
+  finish; at
   `TRACKER_DEPTH` 24 the workload's busiest half holds up to 11 of its 12
   entries, so a slice slower than the bench's model would bounce requests at
   the line rate (run record 35); the depth-24 runs are in CI but outside
@@ -279,9 +339,7 @@ Open (nothing stands in `signoff/pending`):
   carries that check; the bench's requester model queues the data of every
   earlier attempt of an open write, so a heavier hot-line trial stalled on
   both steppings at its drain (run record 33; the drain now fails a run that
-  gives any request up, which no committed run does); a contended line has no
-  bound on its service time, and once all its requests are escalated B0
-  orders them by the A0 rule (`doc/interface.rst`, Reservation); on the A0 of run 30 one new flop of change 2
+  gives any request up, which no committed run does); on the A0 of run 30 one new flop of change 2
   (`u_csr.esc_wins_count[1]_reg`) found no free-running leaf in the
   shortest chains, so its scan hop crosses leaves (it met hold as routed in
   run 31); the routed-database stage's TT clock-slew session counts
@@ -300,7 +358,8 @@ Open (nothing stands in `signoff/pending`):
 | `make test` | The CI suite: lock, bench with coverage and mutants, the bench at `TRACKER_DEPTH` 24 and its depth check's bad inputs, unit and model tests, the four-state reset check with its bad input, the flow to global placement, its floorplan and constraint checks with their bad inputs, and the early sign-off |
 | `make signoff` | Everything from a clean checkout to GDS for A0, then B0 from it, the views of both, the full `signoff` run of each and the project's own checks; fails if any part fails |
 | `make final` | Synthesis to the final database, netlist, SPEF and GDS in `build/tamarisk_hop/` (stages: `synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
-| `make own-checks` | The project's own checks on the final database: the feed points against the floorplan, floorplan targets, clock-tree targets, four-state simulation of the RTL and of the final netlist, scan shift through every chain, and each check's bad inputs |
+| `make own-checks` | The project's own checks on the final database: the feed points against the floorplan, floorplan targets, clock-tree targets, four-state simulation of the RTL and of the final netlist, scan shift through every chain, the scan hops' shift hold, and each check's bad inputs |
+| `make scan-hops` | The shift hold of every scan hop between `clk` and `rr_clk` in the final A0 database at both corners, and its bad input (`SCAN_HOPS_DB=build/b0_db SCAN_HOPS_CASE=` for B0); part of the own checks |
 | `make views` | Hand-off views of the routed A0 database in `build/views/a0/` (`VIEWS_DB=build/b0_db` for B0) |
 | `make b0-eco-case` | The B0 patch script's bad input: a wrong change-1 patch that its proof must refuse |
 | `make b0-size-case` | The B0 sizing step at a limit of 250 cells, which must stop on change 2 (part of the B0 own checks) |
