@@ -81,7 +81,7 @@ index 4a29daf..9a1b95b 100644
  
      assign cw_ccw_same_line  = cw_lookup_valid && ccw_lookup_valid && (cw_lookup_address == ccw_lookup_address);
      assign ccw_older_than_cw = stamp_older(ccw_lookup_extended_stamp, cw_lookup_extended_stamp);
-+    assign cw_older_than_ccw = stamp_older(cw_lookup_extended_stamp, ccw_lookup_extended_stamp);
++    assign cw_older_than_ccw = !ccw_older_than_cw && (cw_lookup_extended_stamp != ccw_lookup_extended_stamp);
  
      // decision points
      logic cw_wins_table;
