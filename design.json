@@ -1,6 +1,7 @@
 {
  "top": "tamarisk_hop",
  "files": [
+  "rtl/hop_age_compare.sv",
   "rtl/hop_clock_gate.sv",
   "rtl/hop_csr.sv",
   "rtl/hop_rb_sram.sv",

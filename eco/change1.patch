@@ -12,10 +12,10 @@ index d0a20bb..1f4915c 100644
      assign req_stamp     = new_request ? new_stamp : req_entry_q.stamp;
  
 diff --git a/rtl/hop_tracker.sv b/rtl/hop_tracker.sv
-index 64090c6..4a29daf 100644
+index 1301499..f4a2d20 100644
 --- a/rtl/hop_tracker.sv
 +++ b/rtl/hop_tracker.sv
-@@ -154,20 +154,16 @@ module hop_tracker #(
+@@ -154,37 +154,31 @@ module hop_tracker #(
      // address and age compares, every entry against both lookups in parallel
      logic [TRACKER_DEPTH-1:0] cw_hit;
      logic [TRACKER_DEPTH-1:0] cw_older_than_entry;
@@ -25,18 +25,37 @@ index 64090c6..4a29daf 100644
 -    logic [TRACKER_DEPTH-1:0] ccw_equal_age_entry;
  
      for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_compare
+         logic cw_entry_older;
+-        logic cw_entry_equal;
+         logic ccw_entry_older;
+-        logic ccw_entry_equal;
+ 
+         hop_age_compare u_cw_age (
+             .a     (cw_lookup_extended_stamp),
+             .b     (entry_extended_stamp[i]),
+             .older (cw_entry_older),
+-            .equal (cw_entry_equal)
++            .equal ()
+         );
+ 
+         hop_age_compare u_ccw_age (
+             .a     (ccw_lookup_extended_stamp),
+             .b     (entry_extended_stamp[i]),
+             .older (ccw_entry_older),
+-            .equal (ccw_entry_equal)
++            .equal ()
+         );
+ 
          assign cw_hit[i]               = entry_live[i] && (entry_address[i] == cw_lookup_address);
-         assign cw_older_than_entry[i]  = !entry_age_stopped[i]
-                                       && stamp_older(cw_lookup_extended_stamp, entry_extended_stamp[i]);
--        assign cw_equal_age_entry[i]   = !entry_age_stopped[i] && (cw_lookup_extended_stamp == entry_extended_stamp[i]);
+         assign cw_older_than_entry[i]  = !entry_age_stopped[i] && cw_entry_older;
+-        assign cw_equal_age_entry[i]   = !entry_age_stopped[i] && cw_entry_equal;
          assign ccw_hit[i]              = entry_live[i] && (entry_address[i] == ccw_lookup_address);
-         assign ccw_older_than_entry[i] = !entry_age_stopped[i]
-                                       && stamp_older(ccw_lookup_extended_stamp, entry_extended_stamp[i]);
--        assign ccw_equal_age_entry[i]  = !entry_age_stopped[i] && (ccw_lookup_extended_stamp == entry_extended_stamp[i]);
+         assign ccw_older_than_entry[i] = !entry_age_stopped[i] && ccw_entry_older;
+-        assign ccw_equal_age_entry[i]  = !entry_age_stopped[i] && ccw_entry_equal;
      end
  
      // OR trees down to one set of signals per lookup. At most one live entry holds a line, so each
-@@ -175,43 +171,41 @@ module hop_tracker #(
+@@ -192,43 +186,41 @@ module hop_tracker #(
      logic cw_hit_any;
      logic cw_hit_blocked;
      logic cw_older_than_table;

@@ -59,7 +59,7 @@ index 5ce8ad4..b8fdb71 100644
          endcase
      end
 diff --git a/rtl/hop_tracker.sv b/rtl/hop_tracker.sv
-index 4a29daf..9a1b95b 100644
+index f4a2d20..a1c757e 100644
 --- a/rtl/hop_tracker.sv
 +++ b/rtl/hop_tracker.sv
 @@ -79,7 +79,9 @@ module hop_tracker #(
@@ -73,7 +73,7 @@ index 4a29daf..9a1b95b 100644
  );
  
      localparam int HALF = TRACKER_DEPTH / 2;
-@@ -190,9 +192,11 @@ module hop_tracker #(
+@@ -205,9 +207,11 @@ module hop_tracker #(
      // CW against CCW
      logic cw_ccw_same_line;
      logic ccw_older_than_cw;
@@ -85,7 +85,7 @@ index 4a29daf..9a1b95b 100644
  
      // decision points
      logic cw_wins_table;
-@@ -528,6 +532,30 @@ module hop_tracker #(
+@@ -543,6 +547,30 @@ module hop_tracker #(
          assign entry_txn[i]            = payload_q.txn;
      end
  

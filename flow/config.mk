@@ -29,7 +29,7 @@ export LAYER_PARASITICS_FILE = $(HOP_FLOW)/layer_rc.tcl
 export SYNTH_SCRIPT = $(HOP_FLOW)/synth.tcl
 # Units that neither late change touches, mapped each on its own (flow/synth.tcl): the SEC-DED
 # encoders and decoders, whose parity trees a flat mapping rebuilds differently after any change
-export HOP_SYNTH_KEEP ?= hop_secded_enc hop_secded_dec
+export HOP_SYNTH_KEEP ?= hop_secded_enc hop_secded_dec hop_age_compare
 # ECO hooks (flow/synth.tcl): the three decision nets that late change 1 rewires
 export HOP_SYNTH_HOOKS ?= hop_tracker:cw_wins_table hop_tracker:ccw_wins_table hop_tracker:cw_wins_ccw
 export ADDER_MAP_FILE =

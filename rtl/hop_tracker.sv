@@ -160,14 +160,31 @@ module hop_tracker #(
     logic [TRACKER_DEPTH-1:0] ccw_equal_age_entry;
 
     for (genvar i = 0; i < TRACKER_DEPTH; i++) begin : g_compare
+        logic cw_entry_older;
+        logic cw_entry_equal;
+        logic ccw_entry_older;
+        logic ccw_entry_equal;
+
+        hop_age_compare u_cw_age (
+            .a     (cw_lookup_extended_stamp),
+            .b     (entry_extended_stamp[i]),
+            .older (cw_entry_older),
+            .equal (cw_entry_equal)
+        );
+
+        hop_age_compare u_ccw_age (
+            .a     (ccw_lookup_extended_stamp),
+            .b     (entry_extended_stamp[i]),
+            .older (ccw_entry_older),
+            .equal (ccw_entry_equal)
+        );
+
         assign cw_hit[i]               = entry_live[i] && (entry_address[i] == cw_lookup_address);
-        assign cw_older_than_entry[i]  = !entry_age_stopped[i]
-                                      && stamp_older(cw_lookup_extended_stamp, entry_extended_stamp[i]);
-        assign cw_equal_age_entry[i]   = !entry_age_stopped[i] && (cw_lookup_extended_stamp == entry_extended_stamp[i]);
+        assign cw_older_than_entry[i]  = !entry_age_stopped[i] && cw_entry_older;
+        assign cw_equal_age_entry[i]   = !entry_age_stopped[i] && cw_entry_equal;
         assign ccw_hit[i]              = entry_live[i] && (entry_address[i] == ccw_lookup_address);
-        assign ccw_older_than_entry[i] = !entry_age_stopped[i]
-                                      && stamp_older(ccw_lookup_extended_stamp, entry_extended_stamp[i]);
-        assign ccw_equal_age_entry[i]  = !entry_age_stopped[i] && (ccw_lookup_extended_stamp == entry_extended_stamp[i]);
+        assign ccw_older_than_entry[i] = !entry_age_stopped[i] && ccw_entry_older;
+        assign ccw_equal_age_entry[i]  = !entry_age_stopped[i] && ccw_entry_equal;
     end
 
     // OR trees down to one set of signals per lookup. At most one live entry holds a line, so each
