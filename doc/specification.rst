@@ -147,7 +147,10 @@ the lookup. The difference between the counter and that value is the age. An
 entry stores its lookup's extended stamp and a flag for an age of 1,024,
 which is set when the counter reaches the stamp with its top bit inverted.
 Each compare is then a 10-bit magnitude compare of the low bits, which the
-top bits steer, and an 11-bit equality. For example, with the counter at
+top bits steer, and an 11-bit equality. The compares of the entries are a
+unit of their own (``hop_age_compare``), which synthesis maps apart from the
+rest, like the SEC-DED units, so that ABC builds each one for its own depth.
+Mapped with the rest, it had made them ten-stage carry chains. For example, with the counter at
 1,030 the stamps 900 and 5 extend to 900 and 1,029, so the request stamped
 900 is the older.
 

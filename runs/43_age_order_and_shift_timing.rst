@@ -154,29 +154,77 @@ on A0, at depth 24 and on the B0 tree.
      - Release 1.1
      - Entry age registers
      - Extended stamps
+     - Extended stamps, kept compare
    * - Cells
      - 41,959
      - 44,517
      - 43,787
+     - 44,590
    * - Flops
      - 10,699
      - 11,071
+     - 10,766
      - 10,766
    * - Area (um2, cells)
      - 7,364.6
      - 7,686.4
      - 7,579.4
+     - 7,660.7
    * - Tracker's own cells before placement
      - 3,756 (44.1 um square)
      - 6,175 (50.5 um)
      - 5,058 (47.6 um)
+     - 5,148 (47.9 um)
+   * - Setup at detailed placement
+     - no violation
+     - -27.8 ps
+     - -50.5 ps
+     - +14.9 ps, no violation
+
+At placement this RTL read -50.5 ps (TNS -2,884), worse than the entry
+age registers. ABC had mapped each entry's low-bit compare as a chain of ten
+MAJ cells (about 450 ps), because the cut of the ECO hooks leaves the
+decision cone short in its view and it recovers area there::
+
+    ccw_lookup_extended_stamp[1]_reg -> place10750 -> place10749 -> place10748
+      -> _62279_ (MAJx2) ... _62287_ (MAJx2)    260.7 to 697.2 ps
+      -> _62291_ (AO21) -> _62292_ (AO32) -> _62388_ (OR4) -> _62558_ (OR4) ...
+
+The compare was therefore made a unit of its own (``hop_age_compare``, one
+per entry and lookup), kept through synthesis and mapped in a Yosys process
+of its own like the SEC-DED units, so that its own depth is its critical
+path. With it, synthesis gives 44,590 cells and 7,660.7 um2, and placement
+reads +14.9 ps with no violating endpoint. The A0 flow of that commit was
+started from synthesis and had not reached global routing when this record
+was written.
 
 In the frozen outline the netlist with its macros starts above the frozen
 netlist's 46.1%, so the floorplan check's utilization item now holds the core
 to the frozen outline and reports the present netlist beside it.
 
-Both late-change patches apply to the new RTL. On the entry-age RTL, ``make
-b0-equiv-trial`` patched the synthesized A0 with 144 cells for change 1 and
-96 for change 2 (85 gates and 11 flops), and sign-off's equiv proved 11,082 of
-11,082 registers, 1,509 outputs and 1,272 macro inputs against the synthesis
-of the patched RTL in 50 s.
+Both late-change patches apply to each form of the RTL, and ``make
+b0-equiv-trial`` patched each synthesized A0 and ran sign-off's equiv against
+the synthesis of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - A0
+     - Change 1
+     - Change 2
+     - Equiv
+   * - Entry age registers
+     - 144 cells
+     - 96 cells (85 gates, 11 flops)
+     - 11,082 of 11,082 registers, 1,509 outputs, 1,272 macro inputs
+   * - Extended stamps
+     - 144 cells
+     - 211 cells (200 gates, 11 flops)
+     - 10,777 of 10,777 registers, 1,509 outputs, 1,272 macro inputs
+
+On the extended stamps change 2's proof first failed on
+``event_cw_escalated_win_reg``. Its RTL took the CW lookup as older than the
+CCW lookup with a direct compare, while its netlist patch reads that from
+the A0 hook as "the CCW lookup is not older and the stamps differ". The two
+differ only for extended stamps exactly 1024 apart, which no two lookups
+carry, and the RTL now uses the hook's form.
