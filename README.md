@@ -38,11 +38,12 @@ review, Ordering review):
 The bench, the reference models, the Murphi models and the constraint checks
 test all three and fail on release 1.1. The first A0 of the new order, with
 an age register in every entry, read -175.0 ps at global routing against
-+25.8 ps for release 1.1, and its detailed route was stopped. The A0 of this
-commit stores extended stamps instead (43,787 synthesized cells against
-44,517 and release 1.1's 41,959), and its flow had reached the clock tree
-when this was written. A new A0, both late changes on it and the sign-off
-of both are open, and so are the run record's scan-hop figures of A0 and B0.
++25.8 ps for release 1.1, and its detailed route was stopped. This commit
+stores extended stamps instead and maps each entry's age compare as a unit of
+its own (44,590 synthesized cells against release 1.1's 41,959), which reads
++14.9 ps at placement (run record 43). Its A0 flow was running when this was
+written. A new A0, both late changes on it and the sign-off of both are
+open, and so are the scan-hop figures of A0 and B0.
 
 **Release 1.1** stays the hand-off until then. Its databases carry the three
 faults above. They are built by the flow of `661a282` and were signed off
@@ -246,17 +247,19 @@ Closed at this commit:
 
 Open (nothing stands in `signoff/pending`):
 
-* A0 and B0 of this commit. The A0 flow of the extended stamps was running
-  when this was written (run record 43 gives the first attempt's figures).
-  After it: the late changes on that A0 (`make b0-equiv-trial` proved both
-  patches on the entry-age synthesis, 144 and 96 cells), the views of both
+* A0 and B0 of this commit. Its A0 flow was running when this was written
+  (run record 43 gives the earlier forms' figures). After it: the late
+  changes on that A0 (`make b0-equiv-trial` proves both patches on the
+  synthesized A0 of each form), the views of both
   databases into `views/`, sign-off with `--record` (whose `rebuilt` and
   `record` items compare with release 1.1 until then), the release runs, the
   shift hold of every scan hop of both databases (`make scan-hops`, part of
   the own checks), and one `make signoff` from an empty build folder.
 * The flow's timing on the larger tracker: release 1.1's A0 had 24.9 ps of
-  setup margin, and the tracker of this commit has 5,058 cells of its own
-  before placement against 3,756.
+  setup margin, and the tracker of this commit has 5,148 cells of its own
+  before placement against 3,756. Placement reads +14.9 ps, but the first
+  form lost about 115 ps more than release 1.1 between placement and global
+  routing on its longer broadcast wires.
 
 * The B0 stage runs without its hold repair (`HOP_ECO_HOLD=0`), because its
   first extraction reads the nets that the sizing step left unrouted as bare
