@@ -258,8 +258,8 @@ Open (nothing stands in `signoff/pending`):
 * The flow's timing on the larger tracker: release 1.1's A0 had 24.9 ps of
   setup margin, and the tracker of this commit has 5,148 cells of its own
   before placement against 3,756. Placement reads +14.9 ps, but the first
-  form lost about 115 ps more than release 1.1 between placement and global
-  routing on its longer broadcast wires.
+  form of the order read -206.5 ps at global routing before repair against
+  -89.7 ps for release 1.1, much of it on the longer broadcast wires.
 
 * The B0 stage runs without its hold repair (`HOP_ECO_HOLD=0`), because its
   first extraction reads the nets that the sizing step left unrouted as bare
