@@ -194,9 +194,8 @@ The compare was therefore made a unit of its own (``hop_age_compare``, one
 per entry and lookup), kept through synthesis and mapped in a Yosys process
 of its own like the SEC-DED units, so that its own depth is its critical
 path. With it, synthesis gives 44,590 cells and 7,660.7 um2, and placement
-reads +14.9 ps with no violating endpoint. The A0 flow of that commit was
-started from synthesis and had not reached global routing when this record
-was written.
+reads +14.9 ps with no violating endpoint, the same in the flow of the
+commit itself. The bench passes on it at both depths and on the B0 tree.
 
 In the frozen outline the netlist with its macros starts above the frozen
 netlist's 46.1%, so the floorplan check's utilization item now holds the core
@@ -220,6 +219,10 @@ the synthesis of the patched RTL:
    * - Extended stamps
      - 144 cells
      - 211 cells (200 gates, 11 flops)
+     - 10,777 of 10,777 registers, 1,509 outputs, 1,272 macro inputs
+   * - Extended stamps, kept compare
+     - 128 cells
+     - 144 cells (133 gates, 11 flops)
      - 10,777 of 10,777 registers, 1,509 outputs, 1,272 macro inputs
 
 On the extended stamps change 2's proof first failed on
