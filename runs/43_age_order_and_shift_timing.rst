@@ -197,6 +197,27 @@ path. With it, synthesis gives 44,590 cells and 7,660.7 um2, and placement
 reads +14.9 ps with no violating endpoint, the same in the flow of the
 commit itself. The bench passes on it at both depths and on the B0 tree.
 
+The A0 flow of that commit (``make final``) went on through the clock tree,
+whose repair ended at +56.1 ps setup and +10.0 ps hold, where release 1.1
+read +50.3 ps and +10.0 ps. Global routing then failed: after its 30 extra
+iterations four edges still had one track too many (two on M4, two on M6),
+and the stage stopped with GRT-0116::
+
+    M4   437646   267100   61.03%   1 / 0 / 2
+    M6   286913   129153   45.01%   1 / 0 / 2
+    Total wirelength: 774009 um
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All four lie at x = 72.4 to 73.0 um and y = 50.7 to 53.0 um, the west edge
+of the tracker where the CW lookup region meets it. The nets there include
+the CW lookup's extended stamp, ``stamp_next_count``, which now runs from
+the stamp unit to both stops, the lookup addresses and the allocation
+enables. The release's global route had cleared its overflow in 18 extra
+iterations. No setting was changed after this, so the next run has to bring
+these wires down at that edge (the lookup region's height or the route of
+the counter's next value) before it routes.
+
+
 In the frozen outline the netlist with its macros starts above the frozen
 netlist's 46.1%, so the floorplan check's utilization item now holds the core
 to the frozen outline and reports the present netlist beside it.

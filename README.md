@@ -40,10 +40,11 @@ test all three and fail on release 1.1. The first A0 of the new order, with
 an age register in every entry, read -175.0 ps at global routing against
 +25.8 ps for release 1.1, and its detailed route was stopped. This commit
 stores extended stamps instead and maps each entry's age compare as a unit of
-its own (44,590 synthesized cells against release 1.1's 41,959), which reads
-+14.9 ps at placement (run record 43). Its A0 flow was running when this was
-written. A new A0, both late changes on it and the sign-off of both are
-open, and so are the scan-hop figures of A0 and B0.
+its own (44,590 synthesized cells against release 1.1's 41,959). Its A0 reads
++14.9 ps at placement and +56.1 ps after the clock tree, but its global route
+ended with four edges one track over capacity at the tracker's west edge
+(GRT-0116, run record 43). A new A0, both late changes on it and the
+sign-off of both are open, and so are the scan-hop figures of A0 and B0.
 
 **Release 1.1** stays the hand-off until then. Its databases carry the three
 faults above. They are built by the flow of `661a282` and were signed off
@@ -247,8 +248,10 @@ Closed at this commit:
 
 Open (nothing stands in `signoff/pending`):
 
-* A0 and B0 of this commit. Its A0 flow was running when this was written
-  (run record 43 gives the earlier forms' figures). After it: the late
+* A0 and B0 of this commit. Its A0 flow stops at global routing with four
+  edges over capacity at the tracker's west edge, where the CW lookup's
+  extended stamp and the counter's next value now enter (run record 43).
+  After a route: the late
   changes on that A0 (`make b0-equiv-trial` proves both patches on the
   synthesized A0 of each form), the views of both
   databases into `views/`, sign-off with `--record` (whose `rebuilt` and
@@ -257,9 +260,11 @@ Open (nothing stands in `signoff/pending`):
   the own checks), and one `make signoff` from an empty build folder.
 * The flow's timing on the larger tracker: release 1.1's A0 had 24.9 ps of
   setup margin, and the tracker of this commit has 5,148 cells of its own
-  before placement against 3,756. Placement reads +14.9 ps, but the first
-  form of the order read -206.5 ps at global routing before repair against
-  -89.7 ps for release 1.1, much of it on the longer broadcast wires.
+  before placement against 3,756. Placement reads +14.9 ps and the clock
+  tree +56.1 ps, but the first form of the order read -206.5 ps at global
+  routing before repair against -89.7 ps for release 1.1, much of it on the
+  longer broadcast wires, so the global-route timing of this form is not
+  known yet.
 
 * The B0 stage runs without its hold repair (`HOP_ECO_HOLD=0`), because its
   first extraction reads the nets that the sizing step left unrouted as bare
