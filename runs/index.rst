@@ -362,7 +362,7 @@ and macro area from the LEF outlines.
      - 
      - 
    * - :doc:`43_age_order_and_shift_timing`
-     - Age order, kept reservation entry and shift timing: the first A0 of the new order (an age register in every entry) to global route, stopped there; the extended-stamp RTL synthesized
+     - Age order, kept reservation entry and shift timing: the first A0 of the new order (an age register in every entry) to global route, stopped there (figures in this row); the A0 of the extended stamps with a kept compare to global route, which ended with four edges over capacity
      - -175.0
      - -28,021
      - +10.0

@@ -45,6 +45,8 @@ its own (44,590 synthesized cells against release 1.1's 41,959). Its A0 reads
 ended with four edges one track over capacity at the tracker's west edge
 (GRT-0116, run record 43). A new A0, both late changes on it and the
 sign-off of both are open, and so are the scan-hop figures of A0 and B0.
+CI (`.ci/run` with an empty HOME) passed on a clean clone of `e9277cd`, and
+the later commits change documents only.
 
 **Release 1.1** stays the hand-off until then. Its databases carry the three
 faults above. They are built by the flow of `661a282` and were signed off
