@@ -136,11 +136,14 @@ under Release 1.0. Release 1.1 replaces it.
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit `56e20b9`. It changed once since, at commit
-`2f07263`, because the closure review found that the lane valid bits were not
-reset (every lane stage now clears under a reset of both domains; see
-`doc/design_review.rst`, Closure review). The change adds about 21 gates and
-no flops, and the synthesized area stays 7,603 um2. The outline stays the one
+The RTL was frozen at commit `56e20b9`. It changed at commit `2f07263`,
+because the closure review found that the lane valid bits were not reset
+(every lane stage now clears under a reset of both domains; see
+`doc/design_review.rst`, Closure review). That change adds about 21 gates and
+no flops, and the synthesized area stays 7,603 um2. It changed again for the
+ordering review's age order and reservation (run record 43), which adds 67
+flops and about 2,600 cells, so the present netlist fills the core at about
+47% before placement (the floorplan check prints both). The outline stays the one
 fixed at freeze: die 186.136 x 95.228 um (17,725 um2) and core 181.764 x
 90.720 um (16,490 um2), 46.1% and 2.004:1, as the specification states under
 Outline. The flow now sets this die and core directly (`flow/floorplan.mk`),
