@@ -675,8 +675,8 @@ cells) gives the outline below, which is the block's outline from now on. The
 RTL changed at ``2f07263``, to clear the lane valid bits under a reset of
 both domains, which adds about 21 gates (42,323 cells in run 30) and no
 flops. It changed again for the age order and the reservation that keeps one
-entry (run 43), which adds 372 flops and about 2,500 cells (44,517 cells).
-The outline stays, and the present netlist fills it at 48.0% before
+entry (run 43), which adds 67 flops and about 2,600 cells (44,590 cells).
+The outline stays, and the present netlist fills it at 47.9% before
 placement.
 
 .. list-table:: Outline at RTL freeze

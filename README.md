@@ -142,8 +142,7 @@ because the closure review found that the lane valid bits were not reset
 `doc/design_review.rst`, Closure review). That change adds about 21 gates and
 no flops, and the synthesized area stays 7,603 um2. It changed again for the
 ordering review's age order and reservation (run record 43), which adds 67
-flops and about 2,600 cells, so the present netlist fills the core at about
-47% before placement (the floorplan check prints both). The outline stays the one
+flops and about 2,600 cells, so the present netlist fills the core at 47.9% before placement (the floorplan check prints both). The outline stays the one
 fixed at freeze: die 186.136 x 95.228 um (17,725 um2) and core 181.764 x
 90.720 um (16,490 um2), 46.1% and 2.004:1, as the specification states under
 Outline. The flow now sets this die and core directly (`flow/floorplan.mk`),
