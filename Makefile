@@ -30,7 +30,7 @@ PLACE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/place.mk flow/regions.tcl 
 	flow/connect_supplies.tcl
 CTS_INPUTS := flow/config.mk flow/layer_rc.tcl flow/cts.mk flow/pre_cts.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/scan_restitch.tcl \
 	$(SDC)
-ROUTE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/route.mk
+ROUTE_INPUTS := flow/config.mk flow/layer_rc.tcl flow/route.mk flow/pre_grt.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global-place place cts grt route eco final timing route-estimate ci-flow check-constraints check-floorplan check-clock-tree check-eco-hold worst-paths scan-hops \
