@@ -369,3 +369,11 @@ and macro area from the LEF outlines.
      - 0
      - 
      - 10,165
+   * - :doc:`44_a0_of_the_age_order`
+     - A0 of the age order: the overflow traced to an M5 strap pair's gcell column on the tracker's west edge, M4 and M6 derated 22% for global routing, overflow cleared in 12 extra iterations; routed to no violation; routed-database stage; A0 signed off with --record
+     - +15.3
+     - 0.0
+     - +0.8
+     - 0
+     - 0
+     - 

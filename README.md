@@ -10,14 +10,14 @@ in ASAP7 at 800 MHz.
 
 ![Routed layout](doc/layout_final.png)
 
-The routed A0 block (run record 38), 186.1 x 95.2 um: the twelve retry-buffer macros along the
+The routed A0 block of this commit (run record 44), 186.1 x 95.2 um: the twelve retry-buffer macros along the
 south edge (dark grey), the twelve M7 bands kept free for the top's bridge
 buses (light blue), the block's own M7 wires (orange) and M6 wires (grey),
 and the tracker, lookup and register regions (orange outlines).
 
 ## Status
 
-**This commit is not signed off, and no database of it exists yet.** Its
+**The A0 of this commit is signed off; its B0 is not built yet.** Its
 RTL and constraints mend three faults of release 1.1 (run record 43, design
 review, Ordering review):
 
@@ -36,17 +36,25 @@ review, Ordering review):
   unconstrained-endpoint and unclocked-register checks.
 
 The bench, the reference models, the Murphi models and the constraint checks
-test all three and fail on release 1.1. The first A0 of the new order, with
-an age register in every entry, read -175.0 ps at global routing against
-+25.8 ps for release 1.1, and its detailed route was stopped. This commit
-stores extended stamps instead and maps each entry's age compare as a unit of
-its own (44,590 synthesized cells against release 1.1's 41,959). Its A0 reads
-+14.9 ps at placement and +56.1 ps after the clock tree, but its global route
-ended with four edges one track over capacity at the tracker's west edge
-(GRT-0116, run record 43). A new A0, both late changes on it and the
-sign-off of both are open, and so are the scan-hop figures of A0 and B0.
-CI (`.ci/run` with an empty HOME) passed on a clean clone of `e9277cd`, and
-the later commits change documents only.
+test all three and fail on release 1.1. The RTL stores extended stamps and
+maps each entry's age compare as a unit of its own (44,590 synthesized cells
+against release 1.1's 41,959; the first form, an age register in every entry,
+read -175.0 ps at global routing and was stopped, run record 43). Its global
+route first ended four gcells over capacity in the column of an M5 strap pair
+on the tracker's west edge; the flow now derates M4 and M6 by 22% instead of
+25% for global routing (`flow/pre_grt.tcl`, run record 44). The A0 of commit
+`93ebf82` then routed to no violation and ended at +15.3 ps setup and +0.8 ps
+hold after its routed-database stage. Its full sign-off with `--record`
+(`make signoff-run`, run record 44) ended SIGNOFF PASS with 29 checks, and
+every own check passed (`make own-checks`, with `make scan-hops`: four hops,
+worst shift hold 118.5 ps at FF). `views/a0` holds its views and
+`runs/signoff.csv` its figures. Both late changes on this A0, B0's database,
+views and sign-off, the release runs, and one `make signoff` from an empty
+build folder are open.
+
+CI (`.ci/run` with an empty HOME) passed on a clean clone of `93ebf82`, and
+the later commits change the A0 views, the recorded figures, the layout
+picture and documents only.
 
 **Release 1.1** stays the hand-off until then. Its databases carry the three
 faults above. They are built by the flow of `661a282` and were signed off
@@ -66,9 +74,10 @@ at the locked limits:
 A release run allows nothing open, and in both `record` finds the figures
 equal to those in `runs/signoff.csv` and `rebuilt` finds the committed views
 equal to the rebuilt ones. Every own check passes on both (`make own-checks`
-in run 38, `make b0-own-checks` in run 41). `runs/signoff.csv` holds the recorded figures of
-both. The layout picture is of this A0, and `views/a0` and `views/b0` hold
-the views of these two databases, not of the present RTL.
+in run 38, `make b0-own-checks` in run 41). `views/b0` and the B0 rows of
+`runs/signoff.csv` still hold release 1.1's B0. `views/a0` and the A0 rows
+now hold the A0 of this commit (run record 44), so a release run of release
+1.1's A0 must be made at `7366f4b`, where the files are its own.
 
 One `make signoff` from an empty build folder, in a fresh clone of
 `895b1f4`, whose build inputs are those of release 1.1, rebuilt both
@@ -164,6 +173,10 @@ Closed at this commit:
   bad input (`tests/run_constraint_cases.sh`, in `make check-cases`). `make
   scan-hops` reports the shift hold of every scan hop between `clk` and
   `rr_clk` and fails on a bad input (run record 43).
+* The A0 of this commit (flow of `93ebf82`): routed to no violation,
+  SIGNOFF PASS with 29 checks and `--record`, every own check passing,
+  among them the first `make scan-hops` on a routed database, and its views
+  in `views/a0` (run record 44).
 * Reference model (`model/`, with a B0 switch), full RTL (`rtl/`), testbench
   (`tb/`) whose runs pass on the RTL and on the synthesized and final
   netlists (`signoff` bench and gatesim), coverage and mutants over the bar,
@@ -252,23 +265,21 @@ Closed at this commit:
 
 Open (nothing stands in `signoff/pending`):
 
-* A0 and B0 of this commit. Its A0 flow stops at global routing with four
-  edges over capacity at the tracker's west edge, where the CW lookup's
-  extended stamp and the counter's next value now enter (run record 43).
-  After a route: the late
-  changes on that A0 (`make b0-equiv-trial` proves both patches on the
-  synthesized A0 of each form), the views of both
-  databases into `views/`, sign-off with `--record` (whose `rebuilt` and
-  `record` items compare with release 1.1 until then), the release runs, the
-  shift hold of every scan hop of both databases (`make scan-hops`, part of
-  the own checks), and one `make signoff` from an empty build folder.
-* The flow's timing on the larger tracker: release 1.1's A0 had 24.9 ps of
-  setup margin, and the tracker of this commit has 5,148 cells of its own
-  before placement against 3,756. Placement reads +14.9 ps and the clock
-  tree +56.1 ps, but the first form of the order read -206.5 ps at global
-  routing before repair against -89.7 ps for release 1.1, much of it on the
-  longer broadcast wires, so the global-route timing of this form is not
-  known yet.
+* B0 of this commit. The A0 of `93ebf82` is signed off (run record 44).
+  Open on it: the late changes (`make b0-equiv-trial` proves both patches on
+  the synthesized A0), the B0 database, its views into `views/b0`, its
+  sign-off with `--record` (`runs/signoff.csv` holds release 1.1's B0
+  figures until then), the release runs of both, the scan-hop figures of B0
+  (`make scan-hops`, part of the B0 own checks), and one `make signoff` from
+  an empty build folder.
+* Margins of this commit's A0: setup +15.3 ps after the routed-database
+  stage, 9.6 ps less than release 1.1's A0, and hold +0.8 ps there (run
+  record 44); in the stage's last swap rounds 98 endpoints stayed under its
+  50 ps margin with no cell left to swap. B0's patches add gates to the
+  tracker's decision paths, so B0 setup on this A0 is not known yet.
+* Makes run side by side in one checkout can fail in `scripts/stamp.sh`,
+  because the content stamps share one temporary file name (run record 44).
+  Run one make at a time in a checkout.
 
 * The B0 stage runs without its hold repair (`HOP_ECO_HOLD=0`), because its
   first extraction reads the nets that the sizing step left unrouted as bare
