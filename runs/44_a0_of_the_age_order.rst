@@ -170,9 +170,14 @@ until the stamps take a temporary name of their own.
 Not done in this run
 --------------------
 
-* B0 on this A0: both late changes, the sizing, the B0 routed-database
-  stage, the closing step, its views and sign-off. ``make b0-db`` was
-  started while the sign-off's last check ran, and had not finished when
-  this record was written.
+* B0 on this A0. ``make b0-db`` was started while the sign-off's last check
+  ran. Its first step, late change 1 on this final database, patched 128
+  cells as on the synthesized A0 of run 43, and its proof passed::
+
+    eco: 128 cells added, 0 moved, 4 removed: 128 against the limit of 300
+
+  Change 2 (with its route of every wire), the sizing step, the B0
+  routed-database stage, the closing step, B0's views and its sign-off had
+  not run when this record was written.
 * The release runs of this A0 and B0, and one ``make signoff`` from an empty
   build folder.
