@@ -377,3 +377,11 @@ and macro area from the LEF outlines.
      - 0
      - 0
      - 
+   * - :doc:`45_b0_change2_route_and_a0_release_run`
+     - A0 of run 44: signoff run --release SIGNOFF PASS (30 checks); B0: late change 2 proved (149 cells) but its route stood at 3 violations from pass 20 to 47 and was stopped (figures in this row); clean make signoff to global route, its detailed route killed for want of memory
+     - 
+     - 
+     - 
+     - 
+     - 3
+     - 

@@ -48,9 +48,13 @@ hold after its routed-database stage. Its full sign-off with `--record`
 (`make signoff-run`, run record 44) ended SIGNOFF PASS with 29 checks, and
 every own check passed (`make own-checks`, with `make scan-hops`: four hops,
 worst shift hold 118.5 ps at FF). `views/a0` holds its views and
-`runs/signoff.csv` its figures. Both late changes on this A0, B0's database,
-views and sign-off, the release runs, and one `make signoff` from an empty
-build folder are open.
+`runs/signoff.csv` its figures. `signoff run --release` on it at `daebd94`
+ended SIGNOFF PASS with 30 checks, `record` equal to the recorded figures
+(run record 45). B0 on this A0 is not built: late change 2's patch is
+proved (149 cells against 300), but its route of every wire stood at three
+violations from pass 20 to 47 and was stopped (run record 45). B0's
+database, views and sign-off, its release run, and one `make signoff` from
+an empty build folder are open.
 
 CI (`.ci/run` with an empty HOME) passed on a clean clone of `93ebf82`, and
 the later commits change the A0 views, the recorded figures, the layout
@@ -265,13 +269,20 @@ Closed at this commit:
 
 Open (nothing stands in `signoff/pending`):
 
-* B0 of this commit. The A0 of `93ebf82` is signed off (run record 44).
-  Open on it: the late changes (`make b0-equiv-trial` proves both patches on
-  the synthesized A0), the B0 database, its views into `views/b0`, its
-  sign-off with `--record` (`runs/signoff.csv` holds release 1.1's B0
-  figures until then), the release runs of both, the scan-hop figures of B0
+* B0 of this commit. The A0 of `93ebf82` is signed off (run record 44)
+  and passed its release run at `daebd94` (run record 45). On it, late
+  change 1 patches 128 cells and late change 2 149, both proved, but change
+  2's route of every wire did not converge: three violations from pass 20 to
+  47, where release 1.1's change 2 reached none in 17 passes. The script
+  writes its violation report only at the end of the route, so where the
+  three lie is not known; reading them is the next step. Open after that:
+  the sizing step, the B0 stage, the closing step, B0's views into
+  `views/b0`, its sign-off with `--record` (`runs/signoff.csv` holds release
+  1.1's B0 figures until then), its release run, the scan-hop figures of B0
   (`make scan-hops`, part of the B0 own checks), and one `make signoff` from
-  an empty build folder.
+  an empty build folder. One was started at `daebd94` and reached the A0
+  detailed route, which the kernel ended for want of memory beside change
+  2's route (run record 45); two detailed routes do not fit in 48 GB.
 * Margins of this commit's A0: setup +15.3 ps after the routed-database
   stage, 9.6 ps less than release 1.1's A0, and hold +0.8 ps there (run
   record 44); in the stage's last swap rounds 98 endpoints stayed under its
