@@ -514,7 +514,8 @@ the cycle in which its response appears on the output port.
 
 ``sl_*_rd_ready`` is high while fewer than four beats taken from the
 direction's port wait to leave on the ring, the beat in the port register
-included. ``sl_cpl_ready`` is high whenever the block is out of reset.
+included, even one that is then dropped as stale. ``sl_cpl_ready`` is high
+whenever the block is out of reset.
 A completion or read beat is dropped, and counted in ``CNT_STALE``, when its
 tag's epoch is not the current one, or its entry is not Issued, or it does not
 fit the entry (status 0 for a read, a read beat for a write, a beat 1 with no
@@ -694,7 +695,7 @@ database. Everything above holds for B0 except as follows.
    A0 rule, with its tie rules, still decides.
 2. Register 0x0C ``ESC_WINS`` (RW) holds in [7:0] the number of lookups in
    which an escalated request beat a non-escalated one only because it was
-   escalated (its stamp was not older), saturating at 255, and in [8] a sticky
+   escalated (it was not the older by age), saturating at 255, and in [8] a sticky
    flag set by the first such win. A lookup that wins this way at both of its
    decision points counts once, and both lookups of a cycle can count, so the
    count can step by two. A win counts whether or not the lookup then finds a
@@ -718,6 +719,6 @@ database. Everything above holds for B0 except as follows.
        A write clears both fields. Cleared by ``rst_n``.
 
 Example: an escalated CW read (``bounces`` 4) and a plain CCW read of the
-same line with an older stamp meet in one cycle. A0 accepts the CCW read and
+same line that is older meet in one cycle. A0 accepts the CCW read and
 bounces the CW read, which can repeat on every retry. B0 accepts the CW read,
 bounces the CCW read, and ``ESC_WINS`` steps from 0x000 to 0x101.
