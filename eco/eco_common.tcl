@@ -273,12 +273,20 @@ proc eco_route {} {
         puts "eco: every signal wire routed again ($destroyed more nets)"
     }
     set_thread_count [eco_setting ECO_THREADS 4]
-    detailed_route -output_drc $::eco_work/${::eco_name}drc.rpt -droute_end_iter 64 -verbose 1
+    # ECO_DRC_STEP=1 writes the violation report after every pass (no wire changes); ECO_ROUTE_PASSES ends
+    # a diagnosis trial early. A route that ends with violations leaves its database for reading.
+    set route_args [list -output_drc $::eco_work/${::eco_name}drc.rpt \
+        -droute_end_iter [eco_setting ECO_ROUTE_PASSES 64] -verbose 1]
+    if {[eco_setting ECO_DRC_STEP 0] > 0} {
+        lappend route_args -drc_report_iter_step [eco_setting ECO_DRC_STEP]
+    }
+    detailed_route {*}$route_args
     set report [open $::eco_work/${::eco_name}drc.rpt]
     set violations [regexp -all -line {^violation type:} [read $report]]
     close $report
     if {$violations} {
-        error "eco: detailed route ends with $violations violations"
+        write_db $::eco_work/${::eco_name}unrouted.odb
+        error "eco: detailed route ends with $violations violations (database in $::eco_work/${::eco_name}unrouted.odb)"
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
