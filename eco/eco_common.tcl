@@ -262,7 +262,13 @@ proc eco_route {} {
         return
     }
     # Routing only the changed nets stops with DRT-1231 on untouched scan-enable pins of the A0 database, so
-    # with ECO_REROUTE=all (the default) every signal wire is routed again along the guides that it keeps.
+    # with ECO_REROUTE=all (the default) every signal wire is routed again. The incremental route above sees
+    # the other nets' detailed wires, not their guides, so the changed nets' guides are laid over the
+    # guides that the other nets keep: with both late changes on the A0 of the age order, 405 gcell edges
+    # of M6 held more guides than the layer's capacity (14 where 7 fit, along the patch gates' row), and the
+    # detailed route stood at three M6 spacing violations. So once every wire is gone, every net is
+    # routed again globally, with the congestion iterations of the flow's global route, and the detailed
+    # route follows those guides.
     if {[eco_setting ECO_REROUTE all] eq "all"} {
         set destroyed 0
         foreach net [[ord::get_db_block] getNets] {
@@ -271,6 +277,8 @@ proc eco_route {} {
             incr destroyed
         }
         puts "eco: every signal wire routed again ($destroyed more nets)"
+        global_route -congestion_report_file $::eco_work/${::eco_name}congestion.rpt \
+            -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
     }
     set_thread_count [eco_setting ECO_THREADS 4]
     # ECO_DRC_STEP=1 writes the violation report after every pass (no wire changes); ECO_ROUTE_PASSES ends
