@@ -1056,8 +1056,11 @@ database, each proved equivalent to patched RTL. Each adds or moves at most
 300 cells. Macros, clock tree and power grid stay where they are, and new
 flops join existing clock leaves and scan chains. Routing only the changed
 nets stops with DRT-1231 on untouched scan-enable pins of the A0 database, so
-the B0 route keeps every cell and guide of A0 and routes every signal wire
-again. The A0 routed-database stage then runs on the B0 wires (swap,
+the B0 route keeps every cell of A0, routes every net globally again (the
+clock nets too) and then every signal wire in detail. An incremental global route of the changed
+nets alone lays their guides over those of the other nets, and on the A0 of
+the age order that left late change 2's route at three violations (run
+record 46). The A0 routed-database stage then runs on the B0 wires (swap,
 repeaters and a second route), with the clock tree left as A0 has it.
 
 The patch gates load A0 nets whose drivers were sized for A0 alone, and the

@@ -50,15 +50,19 @@ every own check passed (`make own-checks`, with `make scan-hops`: four hops,
 worst shift hold 118.5 ps at FF). `views/a0` holds its views and
 `runs/signoff.csv` its figures. `signoff run --release` on it at `daebd94`
 ended SIGNOFF PASS with 30 checks, `record` equal to the recorded figures
-(run record 45). B0 on this A0 is not built: late change 2's patch is
-proved (149 cells against 300), but its route of every wire stood at three
-violations from pass 20 to 47 and was stopped (run record 45). B0's
-database, views and sign-off, its release run, and one `make signoff` from
-an empty build folder are open.
+(run record 45). B0 on this A0 is not built. Late change 2's route of
+every wire first stood at three violations, because the incremental global
+route of the changed nets laid their guides over those of the other nets
+(405 M6 gcell edges over capacity). The late-change scripts now route every
+net globally again before the detailed route, and change 2 (149 cells,
+proved) then routed to no violation in 9 passes, and the sizing step ended
+at -78.2 ps with 202 and 226 cells against 300 (run record 46). That global
+route also reroutes the clock nets, and hold after change 2 reads -15.6 ps at
+FF, where the A0 reads +0.8 ps. B0's stage, closing step, database, views
+and sign-off, its release run, and one `make signoff` from an empty build
+folder are open.
 
-CI (`.ci/run` with an empty HOME) passed on a clean clone of `93ebf82`, and
-the later commits change the A0 views, the recorded figures, the layout
-picture and documents only.
+CI (`.ci/run` with an empty HOME) passed on a clean clone of `fe04528`.
 
 **Release 1.1** stays the hand-off until then. Its databases carry the three
 faults above. They are built by the flow of `661a282` and were signed off
@@ -271,12 +275,16 @@ Open (nothing stands in `signoff/pending`):
 
 * B0 of this commit. The A0 of `93ebf82` is signed off (run record 44)
   and passed its release run at `daebd94` (run record 45). On it, late
-  change 1 patches 128 cells and late change 2 149, both proved, but change
-  2's route of every wire did not converge: three violations from pass 20 to
-  47, where release 1.1's change 2 reached none in 17 passes. The script
-  writes its violation report only at the end of the route, so where the
-  three lie is not known; reading them is the next step. Open after that:
-  the sizing step, the B0 stage, the closing step, B0's views into
+  change 1 patches 128 cells and late change 2 149, both proved. With the
+  global route of every net before the detailed route (`2a19d8b`), change
+  2 routes to no violation in 9 passes (run record 46), but that route
+  also changes the clock nets' wires: one capture flop's clock arrives 24.6
+  ps later, and hold after change 2 is -15.6 ps at FF on scan paths, which
+  the B0 stage (run without hold repair) would carry into B0. A global route
+  with the clock nets' A0 wires kept also ends with no overflow; its
+  detailed route is the next trial. The sizing step then ends at -78.2 ps
+  (release 1.1: -12.0 ps) with 202 and 226 cells against 300. Open after
+  that: the B0 stage, the closing step, B0's views into
   `views/b0`, its sign-off with `--record` (`runs/signoff.csv` holds release
   1.1's B0 figures until then), its release run, the scan-hop figures of B0
   (`make scan-hops`, part of the B0 own checks), and one `make signoff` from
@@ -288,6 +296,10 @@ Open (nothing stands in `signoff/pending`):
   record 44); in the stage's last swap rounds 98 endpoints stayed under its
   50 ps margin with no cell left to swap. B0's patches add gates to the
   tracker's decision paths, so B0 setup on this A0 is not known yet.
+* The late changes' global route of every net cleared its last overflow
+  (one track in the M5 strap pair's column at x 72.4 um) only in the 29th of
+  its 30 extra iterations (run record 46), so a few more wires there could
+  make it fail.
 * Makes run side by side in one checkout can fail in `scripts/stamp.sh`,
   because the content stamps share one temporary file name (run record 44).
   Run one make at a time in a checkout.
@@ -404,6 +416,7 @@ Open (nothing stands in `signoff/pending`):
 | `make b0-db`, `make b0-signoff` | The B0 database in `build/b0_db/` from the A0 final database, and its views, sign-off and own checks |
 | `make power-sources` | Writes the IR-drop feed points at the bump sites (`signoff/power_sources.toml`) from the floorplan |
 | `make model` | The Murphi protocol models (needs the Debian package `rumur`) |
+| `scripts/guide_edges.tcl` | Counts a database's global-route guides across the gcell edges of one horizontal layer and lists the edges over a capacity (run by `openroad` with `GUIDES_ODB`, `GUIDES_LAYER`, `GUIDES_CAP`; run record 46) |
 | `tb/run_bench.sh` | The twelve bench runs under Verilator (`BENCH_DEPTH=24` runs them with the design and bench at that depth, `BENCH_TREE=build/b0` on the B0 tree) |
 | `make bench-depth24`, `make b0-bench-depth24` | The twelve runs of the A0 and the B0 bench at `TRACKER_DEPTH` 24, with cases made for that depth |
 | `make bench-depth-cases` | The scoreboard's depth check on two copies where the bench and the design differ in depth, which must fail |
