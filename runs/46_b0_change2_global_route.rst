@@ -40,6 +40,9 @@ tracks of a 0.57 um gcell after the 22% derating)::
     guide_edges: M4: 47576 edges used by 46552 guides, 490 over 9, largest 17
     guide_edges: M4 edge x 84.93 um, row y 59.28-59.85 um: 17
 
+Given a vertical layer (M5), the script stops with ``guide_edges: M5 is not
+a horizontal routing layer``; a layer with no guide also stops it.
+
 The most loaded edges all lie in one gcell row, y 59.28 to 59.85 um, from x
 78 to 97 um, across the square where the route's violations stayed, where the A0 has 5 to 8 guides an edge and change 2 gives 10 to
 17. That row holds the densest group of patch gates (change 2's OR4 and OAI22
