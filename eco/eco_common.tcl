@@ -270,9 +270,15 @@ proc eco_route {} {
     # routed again globally, with the congestion iterations of the flow's global route, and the detailed
     # route follows those guides.
     if {[eco_setting ECO_REROUTE all] eq "all"} {
+        # ECO_KEEP_CLOCK_WIRES=1 (a trial) keeps the clock nets' A0 wires, which the global route then
+        # sees as used tracks, so that the clock arrivals stay as A0 has them
+        set kept {POWER GROUND}
+        if {[eco_setting ECO_KEEP_CLOCK_WIRES 0]} {
+            lappend kept CLOCK
+        }
         set destroyed 0
         foreach net [[ord::get_db_block] getNets] {
-            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            if {[$net getSigType] in $kept || [$net getWire] eq "NULL"} continue
             odb::dbWire_destroy [$net getWire]
             incr destroyed
         }
