@@ -4,7 +4,7 @@ B0 change 2: a global route of every net
 Run 45 left late change 2 on the A0 of run 44 at three violations from pass
 20 to 47 of its route of every wire. This run finds why, changes the route
 of the late changes, and takes B0 through change 2 and the sizing step. The
-B0 stage was started and stopped at landing; nothing after it ran.
+B0 stage was started and stopped; nothing after it ran.
 
 Where the violations came from
 ------------------------------
@@ -105,9 +105,11 @@ leaves B0 a larger setup gap.
 
 The B0 stage then read ``routed: slow setup -34.0 ps, fast hold -15.4 ps``,
 swapped cells to SL, added 60 cells, and estimated ``repaired: setup 53.7
-ps, hold -1.5 ps`` before its route of every wire. That route was stopped at
-landing (see the runs index for the last pass count), so no B0 database,
-views or sign-off exist.
+ps, hold -1.5 ps`` before its route of every wire. That route was stopped in
+its first pass to make room for the trial below, so no B0 database, views or
+sign-off exist. The sizing step's database stays in the build folder, but
+``make b0-db`` runs the sizing step and the stage as one rule, so it redoes
+both.
 
 Hold after change 2
 -------------------
@@ -133,13 +135,30 @@ kept (every other signal wire removed, 55,712 nets routed) also ended with
 no overflow, after 19 extra iterations. Whether the detailed route accepts
 the kept clock wires, and what hold it then gives, was not run.
 
+Trial: change 2 with the clock wires kept
+-----------------------------------------
+
+Change 2 again, in a scratch folder, with ``ECO_KEEP_CLOCK_WIRES=1``
+(commit ``17452de``: the clock nets keep their A0 wires; the leaves that gain
+a new flop lose theirs as changed nets and are routed again) and a
+violation report after every pass::
+
+    eco: every signal wire routed again (55178 more nets)
+    [INFO GRT-0096] Final congestion report: ... Total overflow 0 (18 extra iterations, 10 min 52 s)
+    violations after pass 0: 29555 (29602 with the clock nets rerouted)
+    pass 1 at 90%: 9607 (7324 after pass 1 with the clock nets rerouted)
+
+The detailed router took the kept clock wires without a DRT-1231 stop. The
+trial was stopped at landing in pass 1, so whether it converges and what
+hold it gives are not known.
+
 Open after this run
 -------------------
 
-* Change 2's route with the clock nets' A0 wires kept, then hold read again
-  after change 2. If the detailed route does not accept them, another way to
-  keep the A0 clock wiring is needed, or hold repair in the B0 stage on a
-  reading that sees real wires.
+* Change 2's route with the clock nets' A0 wires kept to its end, then hold
+  read again after change 2; the trial above reached pass 1. If that route
+  does not converge, another way to keep the A0 clock wiring is needed, or
+  hold repair in the B0 stage on a reading that sees real wires.
 * The B0 stage, the closing step, views, sign-off with ``--record``, release
   run and B0 scan hops, then one ``make signoff`` from an empty build folder.
 * The B0 setup gap: -78.2 ps after the sizing step against -12.0 ps on

@@ -386,7 +386,7 @@ and macro area from the LEF outlines.
      - 3
      - 
    * - :doc:`46_b0_change2_global_route`
-     - B0: change 2's stall traced to the incremental global route laying the changed nets' guides over the others' (405 M6 edges over capacity); every net routed globally again, change 2 routed to no violation in 9 passes (figures in this row, change 2's extraction); hold lost on rerouted clock wires; sizing step -78.2 ps; B0 stage stopped at landing
+     - B0: change 2's stall traced to the incremental global route laying the changed nets' guides over the others' (405 M6 edges over capacity); every net routed globally again, change 2 routed to no violation in 9 passes (figures in this row, change 2's extraction); hold lost on rerouted clock wires; sizing step -78.2 ps; B0 stage stopped in its first route pass; change 2 with the clock wires kept (trial)
      - -145.2
      - -24,148
      - -15.6

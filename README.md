@@ -62,7 +62,8 @@ FF, where the A0 reads +0.8 ps. B0's stage, closing step, database, views
 and sign-off, its release run, and one `make signoff` from an empty build
 folder are open.
 
-CI (`.ci/run` with an empty HOME) passed on a clean clone of `fe04528`.
+CI (`.ci/run` with an empty HOME) passed on a clean clone of `e2353ad`; the
+later commits add a trial setting that is off by default, and documents.
 
 **Release 1.1** stays the hand-off until then. Its databases carry the three
 faults above. They are built by the flow of `661a282` and were signed off
@@ -281,8 +282,10 @@ Open (nothing stands in `signoff/pending`):
   also changes the clock nets' wires: one capture flop's clock arrives 24.6
   ps later, and hold after change 2 is -15.6 ps at FF on scan paths, which
   the B0 stage (run without hold repair) would carry into B0. A global route
-  with the clock nets' A0 wires kept also ends with no overflow; its
-  detailed route is the next trial. The sizing step then ends at -78.2 ps
+  with the clock nets' A0 wires kept (`ECO_KEEP_CLOCK_WIRES=1`, a trial
+  setting) also ends with no overflow, and its detailed route was stopped
+  in pass 1; running it to its end and reading hold is the next step. The
+  sizing step then ends at -78.2 ps
   (release 1.1: -12.0 ps) with 202 and 226 cells against 300. Open after
   that: the B0 stage, the closing step, B0's views into
   `views/b0`, its sign-off with `--record` (`runs/signoff.csv` holds release
