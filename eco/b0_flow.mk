@@ -58,7 +58,8 @@ $(B0_WORK)/probe_%.v: $(B0_STAMPS)/probe_%
 b0-synth: $(B0_WORK)/synth1.v $(B0_WORK)/synth2.v $(B0_WORK)/probe_a0.v $(B0_WORK)/probe_b0.v
 
 # One script a change, each on the database of the one before. Change 1 leaves its nets with global routes
-# only, and the detailed route after change 2 routes both.
+# only, and the detailed route after change 2 routes both. Change 2 routes every signal net again, but the
+# clock nets that neither change touched keep their A0 wires and guides (ECO_KEEP_CLOCK_WIRES=1).
 B0_SCRIPT_VARS = ECO_SDC=$(abspath $(B0_SDC)) ECO_LIBERTY="$(B0_LIBERTY)" ECO_THREADS=$(B0_THREADS) \
 	ECO_LIMIT=$(B0_LIMIT) ECO_PROBES="a0=$(B0_WORK)/probe_a0.v b0=$(B0_WORK)/probe_b0.v" \
 	ECO_PATCH_LIBERTY="$(B0_PATCH_LIBERTY)"
@@ -73,7 +74,7 @@ $(B0_WORK)/change1.odb: $(B0_BASE) $(B0_WORK)/synth1.v $(B0_WORK)/probe_a0.v $(B
 $(B0_OUT)/routed.odb: $(B0_WORK)/change1.odb $(B0_WORK)/synth2.v eco/eco_change2.tcl $(B0_SCRIPTS)
 	@mkdir -p $(@D)
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) $(B0_SCRIPT_VARS) ECO_IN=$(B0_WORK)/change1.odb ECO_OUT=$(abspath $@) \
-		ECO_NETLIST=$(B0_WORK)/synth2.v ECO_WORK=$(B0_WORK)/change2_run \
+		ECO_NETLIST=$(B0_WORK)/synth2.v ECO_WORK=$(B0_WORK)/change2_run ECO_KEEP_CLOCK_WIRES=1 \
 		run RUN_SCRIPT=$(CURDIR)/eco/eco_change2.tcl RUN_LOG_NAME_STEM=b0_change2
 	cp $(B0_WORK)/synth2.v $(B0_OUT)/synth.v
 

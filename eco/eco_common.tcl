@@ -270,11 +270,28 @@ proc eco_route {} {
     # routed again globally, with the congestion iterations of the flow's global route, and the detailed
     # route follows those guides.
     if {[eco_setting ECO_REROUTE all] eq "all"} {
-        # ECO_KEEP_CLOCK_WIRES=1 (a trial) keeps the clock nets' A0 wires, which the global route then
-        # sees as used tracks, so that the clock arrivals stay as A0 has them
+        # ECO_KEEP_CLOCK_WIRES=1 keeps the A0 wires of every clock net that the change left alone, so that
+        # the clock arrivals stay as A0 has them. The global route below lays new guides for every net, the
+        # clock nets too (with the A0 of the age order a rerouted clock arrived 24.6 ps later at a scan
+        # capture flop), so those clock nets get their A0 guides back afterwards: the detailed route then
+        # finds each kept wire inside its guides, and a later stage that routes every wire again along the
+        # database's guides routes the clock nets as A0 did.
         set kept {POWER GROUND}
+        set clock_guides {}
         if {[eco_setting ECO_KEEP_CLOCK_WIRES 0]} {
             lappend kept CLOCK
+            foreach net [[ord::get_db_block] getNets] {
+                if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+                set guides {}
+                foreach guide [$net getGuides] {
+                    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+                }
+                if {![llength $guides]} {
+                    error "eco: clock net [$net getName] has a wire but no guide to keep"
+                }
+                lappend clock_guides $net $guides
+            }
         }
         set destroyed 0
         foreach net [[ord::get_db_block] getNets] {
@@ -285,6 +302,20 @@ proc eco_route {} {
         puts "eco: every signal wire routed again ($destroyed more nets)"
         global_route -congestion_report_file $::eco_work/${::eco_name}congestion.rpt \
             -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+        set restored 0
+        foreach {net guides} $clock_guides {
+            $net clearGuides
+            foreach guide $guides {
+                lassign $guide layer via_layer box congested to_term jumper
+                set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+                $copy setIsConnectedToTerm $to_term
+                $copy setIsJumper $jumper
+                incr restored
+            }
+        }
+        if {[llength $clock_guides]} {
+            puts "eco: [expr {[llength $clock_guides] / 2}] clock nets keep their A0 wires and $restored A0 guides"
+        }
     }
     set_thread_count [eco_setting ECO_THREADS 4]
     # ECO_DRC_STEP=1 writes the violation report after every pass (no wire changes); ECO_ROUTE_PASSES ends
