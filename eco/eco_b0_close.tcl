@@ -245,7 +245,33 @@ global_route -end_incremental
 # Detailed route of those nets
 set_thread_count [eco_setting ECO_THREADS 4]
 set drc_report [eco_setting ECO_WORK]/closed_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+# As in the routed-database stage, the route can stop with DRT-1231 on a scan-enable pin of a cell that
+# this step did not touch (on the B0 of run record 47: two flops' SE pins). The signal nets of that pin's
+# cell, clock nets apart, then lose their wires too and the route runs again, up to five times.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output]
+    if {$attempt >= 5 || ![llength $pins]} {
+        error $message
+    }
+    foreach {-> inst_name} $pins {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco_b0_close: no cell $inst_name after DRT-1231"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco_b0_close: DRT-1231 on $inst_name, its nets routed again (attempt [expr {$attempt + 1}])"
+    }
+}
 set report [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
