@@ -1056,11 +1056,14 @@ database, each proved equivalent to patched RTL. Each adds or moves at most
 300 cells. Macros, clock tree and power grid stay where they are, and new
 flops join existing clock leaves and scan chains. Routing only the changed
 nets stops with DRT-1231 on untouched scan-enable pins of the A0 database, so
-the B0 route keeps every cell of A0, routes every net globally again (the
-clock nets too) and then every signal wire in detail. An incremental global route of the changed
+the B0 route keeps every cell of A0, routes every net globally again and
+then every signal wire in detail. An incremental global route of the changed
 nets alone lays their guides over those of the other nets, and on the A0 of
 the age order that left late change 2's route at three violations (run
-record 46). The A0 routed-database stage then runs on the B0 wires (swap,
+record 46). The clock nets that neither change touches keep their A0 wires,
+and their A0 guides are written back after that global route: routed again,
+they delayed a scan capture clock by 24.6 ps and took hold after change 2 to
+-15.6 ps at FF, where with their A0 wiring it reads +2.3 ps (run record 47). The A0 routed-database stage then runs on the B0 wires (swap,
 repeaters and a second route), with the clock tree left as A0 has it.
 
 The patch gates load A0 nets whose drivers were sized for A0 alone, and the
@@ -1096,7 +1099,9 @@ it resized eight cells and routed their 18 nets to no violation in seven
 passes, which ended at +2.1 ps with 212 cells for change 1 and 296 for
 change 2. Routing only those nets worked here, although in run 26 a route
 of the changed nets alone had stopped with DRT-1231 and then stalled at 773
-violations.
+violations. On the B0 of run 47 its route stopped with DRT-1231 on the SE
+pins of two flops that it had not touched, so the step, as the stage does,
+then routes the signal nets of such a cell again, up to five times.
 
 Late change 1 edits only the three decision points and the two threshold
 compares of cycle 1. A request is escalated at 4 bounces instead of 8. At

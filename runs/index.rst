@@ -393,3 +393,11 @@ and macro area from the LEF outlines.
      - 0
      - 0
      - 
+   * - :doc:`47_b0_clock_wires_kept`
+     - B0: change 2 keeps the untouched clock nets' A0 wires and guides, routes to no violation in 8 passes with hold +2.3 ps (figures in this row, change 2's extraction); sizing step -74.8 ps; B0 stage routed in 9 passes, -32.0 ps; closing step stopped by DRT-1231 on two untouched SE pins, given a retry and started again
+     - -139.0
+     - -11,450
+     - +2.3
+     - 0
+     - 0
+     - 

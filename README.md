@@ -50,20 +50,26 @@ every own check passed (`make own-checks`, with `make scan-hops`: four hops,
 worst shift hold 118.5 ps at FF). `views/a0` holds its views and
 `runs/signoff.csv` its figures. `signoff run --release` on it at `daebd94`
 ended SIGNOFF PASS with 30 checks, `record` equal to the recorded figures
-(run record 45). B0 on this A0 is not built. Late change 2's route of
+(run record 45). B0 on this A0 is not built yet. Late change 2's route of
 every wire first stood at three violations, because the incremental global
 route of the changed nets laid their guides over those of the other nets
 (405 M6 gcell edges over capacity). The late-change scripts now route every
-net globally again before the detailed route, and change 2 (149 cells,
-proved) then routed to no violation in 9 passes, and the sizing step ended
-at -78.2 ps with 202 and 226 cells against 300 (run record 46). That global
-route also reroutes the clock nets, and hold after change 2 reads -15.6 ps at
-FF, where the A0 reads +0.8 ps. B0's stage, closing step, database, views
-and sign-off, its release run, and one `make signoff` from an empty build
-folder are open.
+net globally again before the detailed route (run record 46), and change 2
+keeps the A0 wires and guides of the clock nets that neither change touched
+(run record 47): change 2 (149 cells, proved) routed to no violation in 8
+passes with hold +2.3 ps at FF (-15.6 ps when its clock nets were routed
+again), the sizing step ended at -74.8 ps with 189 and 219 cells against 300,
+and the B0 stage routed to no violation in 9 passes and ended at -32.0 ps
+setup and +1.5 ps hold. The closing step's sizing reached an estimated +5.2
+ps (245 and 272 cells against 300), but its route stopped with DRT-1231 on
+the SE pins of two flops that it had not touched; it now routes such a
+cell's nets again, as the B0 stage does, and was started again at `f2e2bde`;
+its second route passed the point of the first stop without DRT-1231, and
+the step had not ended at this commit. B0's database, views and sign-off, its release run, and one
+`make signoff` from an empty build folder are open.
 
-CI (`.ci/run` with an empty HOME) passed on a clean clone of `e2353ad`; the
-later commits add a trial setting that is off by default, and documents.
+CI (`.ci/run` with an empty HOME) passed on a clean clone of `269a65f`; the
+later commits change the B0 closing step and documents.
 
 **Release 1.1** stays the hand-off until then. Its databases carry the three
 faults above. They are built by the flow of `661a282` and were signed off
@@ -276,24 +282,25 @@ Open (nothing stands in `signoff/pending`):
 
 * B0 of this commit. The A0 of `93ebf82` is signed off (run record 44)
   and passed its release run at `daebd94` (run record 45). On it, late
-  change 1 patches 128 cells and late change 2 149, both proved. With the
-  global route of every net before the detailed route (`2a19d8b`), change
-  2 routes to no violation in 9 passes (run record 46), but that route
-  also changes the clock nets' wires: one capture flop's clock arrives 24.6
-  ps later, and hold after change 2 is -15.6 ps at FF on scan paths, which
-  the B0 stage (run without hold repair) would carry into B0. A global route
-  with the clock nets' A0 wires kept (`ECO_KEEP_CLOCK_WIRES=1`, a trial
-  setting) also ends with no overflow, and its detailed route was stopped
-  in pass 1; running it to its end and reading hold is the next step. The
-  sizing step then ends at -78.2 ps
-  (release 1.1: -12.0 ps) with 202 and 226 cells against 300. Open after
-  that: the B0 stage, the closing step, B0's views into
-  `views/b0`, its sign-off with `--record` (`runs/signoff.csv` holds release
-  1.1's B0 figures until then), its release run, the scan-hop figures of B0
-  (`make scan-hops`, part of the B0 own checks), and one `make signoff` from
-  an empty build folder. One was started at `daebd94` and reached the A0
-  detailed route, which the kernel ended for want of memory beside change
-  2's route (run record 45); two detailed routes do not fit in 48 GB.
+  change 1 patches 128 cells and late change 2 149, both proved. Change 2
+  routes every net globally again and keeps the untouched clock nets' A0
+  wires and guides (run records 46 and 47); it routes to no violation in 8
+  passes with hold +2.3 ps at FF. The sizing step ends at -74.8 ps (release
+  1.1: -12.0 ps) with 189 and 219 cells against 300, and the B0 stage at
+  -32.0 ps setup (release 1.1: -10.8 ps) and +1.5 ps hold, with 23
+  endpoints under its margin and no cell left to swap. The closing step's
+  sizing reaches an estimated +5.2 ps with 245 and 272 cells against 300;
+  its route first stopped with DRT-1231 on two untouched flops' SE pins,
+  and with the retry of `f2e2bde` it was running again, not ended, at this
+  commit, so its result and B0's final database are open. Open after that: B0's views into `views/b0`, its sign-off
+  with `--record` (`runs/signoff.csv` holds release 1.1's B0 figures until
+  then), its release run, the scan-hop figures of B0 (`make scan-hops`,
+  part of the B0 own checks), and one `make signoff` from an empty build
+  folder. One was started at `daebd94` and reached the A0 detailed route,
+  which the kernel ended for want of memory beside change 2's route (run
+  record 45); two detailed routes do not fit in 48 GB.
+* The closing step now takes up to 272 of change 2's 300 cells, so little
+  room is left for a further change on this A0 (run record 47).
 * Margins of this commit's A0: setup +15.3 ps after the routed-database
   stage, 9.6 ps less than release 1.1's A0, and hold +0.8 ps there (run
   record 44); in the stage's last swap rounds 98 endpoints stayed under its
@@ -301,8 +308,9 @@ Open (nothing stands in `signoff/pending`):
   tracker's decision paths, so B0 setup on this A0 is not known yet.
 * The late changes' global route of every net cleared its last overflow
   (one track in the M5 strap pair's column at x 72.4 um) only in the 29th of
-  its 30 extra iterations (run record 46), so a few more wires there could
-  make it fail.
+  its 30 extra iterations (run record 46), and in the 18th with the clock
+  nets' wires kept (run record 47), so a few more wires there could make it
+  fail.
 * Makes run side by side in one checkout can fail in `scripts/stamp.sh`,
   because the content stamps share one temporary file name (run record 44).
   Run one make at a time in a checkout.
