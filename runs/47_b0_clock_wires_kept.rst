@@ -116,9 +116,9 @@ step and what follows it:
 
     eco_b0_close: DRT-1231 on entry_address\[865\]_reg, its nets routed again (attempt 2)
     eco_b0_close: DRT-1231 on u_slice_data_cw.shadow_txn_q\[29\]_reg, its nets routed again (attempt 2)
-    second route, pass 0: 50% done with 790 violations and no DRT-1231
+    second route: no DRT-1231; violations after pass 0: 1386; pass 1 at 40%: 1153
 
-That route was still in its first pass when this record was written, so the
+That route was still in its second pass when this record was written, so the
 closing step's result, B0's final database, views and sign-off are not
 known.
 

@@ -64,8 +64,8 @@ setup and +1.5 ps hold. The closing step's sizing reached an estimated +5.2
 ps (245 and 272 cells against 300), but its route stopped with DRT-1231 on
 the SE pins of two flops that it had not touched; it now routes such a
 cell's nets again, as the B0 stage does, and was started again at `f2e2bde`;
-its second route passed the point of the first stop without DRT-1231, and
-the step had not ended at this commit. B0's database, views and sign-off, its release run, and one
+its second route ended its first pass with 1386 violations and no
+DRT-1231, and the step had not ended at this commit. B0's database, views and sign-off, its release run, and one
 `make signoff` from an empty build folder are open.
 
 CI (`.ci/run` with an empty HOME) passed on a clean clone of `269a65f`; the
@@ -291,8 +291,8 @@ Open (nothing stands in `signoff/pending`):
   endpoints under its margin and no cell left to swap. The closing step's
   sizing reaches an estimated +5.2 ps with 245 and 272 cells against 300;
   its route first stopped with DRT-1231 on two untouched flops' SE pins,
-  and with the retry of `f2e2bde` it was running again, not ended, at this
-  commit, so its result and B0's final database are open. Open after that: B0's views into `views/b0`, its sign-off
+  and with the retry of `f2e2bde` it was in its second route pass, not
+  ended, at this commit, so its result and B0's final database are open. Open after that: B0's views into `views/b0`, its sign-off
   with `--record` (`runs/signoff.csv` holds release 1.1's B0 figures until
   then), its release run, the scan-hop figures of B0 (`make scan-hops`,
   part of the B0 own checks), and one `make signoff` from an empty build
