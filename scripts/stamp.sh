@@ -9,12 +9,15 @@ stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
 sums=$(sha256sum "$@")
+# A temporary name of this process's own, so that makes run side by side in one
+# checkout do not write the same file
+new="$stamp.new.$$"
 {
     cat
     printf '%s\n' "$sums" | sed "s|  $(pwd)/|  |"
-} >"$stamp.new"
-if cmp -s "$stamp.new" "$stamp"; then
-    rm -f "$stamp.new"
+} >"$new"
+if cmp -s "$new" "$stamp"; then
+    rm -f "$new"
 else
-    mv "$stamp.new" "$stamp"
+    mv "$new" "$stamp"
 fi
