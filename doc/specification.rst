@@ -143,16 +143,16 @@ Ages are compared as extended stamps, so that no entry keeps an age that
 changes every cycle. The stamp counter has an eleventh bit that counts its
 laps. In cycle 1 each stop extends its lookup's stamp to the 11-bit value
 that lies within 1,023 below the counter's next value, and registers it with
-the lookup. The difference between the counter and that value is the age. An
-entry stores its lookup's extended stamp and a flag for an age of 1,024,
-which is set when the counter reaches the stamp with its top bit inverted.
-Each compare is then a 10-bit magnitude compare of the low bits, which the
-top bits steer, and an 11-bit equality. The compares of the entries are a
-unit of their own (``hop_age_compare``), which synthesis maps apart from the
-rest, like the SEC-DED units, so that ABC builds each one for its own depth.
-Mapped with the rest, it had made them ten-stage carry chains. For example, with the counter at
-1,030 the stamps 900 and 5 extend to 900 and 1,029, so the request stamped
-900 is the older.
+the lookup. The difference between the counter and that value is the age.
+For example, with the counter at 1,030 the stamps 900 and 5 extend to 900
+and 1,029, so the request stamped 900 is the older. An entry stores its
+lookup's extended stamp and a flag for an age of 1,024, which is set when the
+counter reaches the stamp with its top bit inverted. Each compare is then a
+10-bit magnitude compare of the low bits, which the top bits steer, and an
+11-bit equality. The compares of the entries are a unit of their own
+(``hop_age_compare``), which synthesis maps apart from the rest, like the
+SEC-DED units, so that ABC builds each one for its own depth. Mapped with the
+rest of the tracker, they become ten-stage carry chains.
 
 .. list-table:: Loop budget at SS (0.63 V, 100 C), LVT
    :header-rows: 1
@@ -368,19 +368,23 @@ Clocks, resets and modes
 The block has full scan in eight balanced chains of about 1,300 flops. In
 shift both clocks are timed together at 10 ns. Chains are cut by location, so
 the ``rr_clk`` flops fall into the chains that cross the node's corner (two in
-the present layout). Such a chain starts on one ``clk`` flop, then runs
-through its ``rr_clk`` flops, and where it passes back to ``clk`` a lockup
-latch (``DLLx1``) on ``rr_clk`` stands between them. No chain ends, and none
-starts, on the first stage of a synchronizer. Once the clock tree is built,
-the ``clk`` flops of each chain after its ``rr_clk`` part are ordered again by
-the clock leaf that drives them, so that most hops stay under one leaf and
-need no hold padding (8,761 hold cells became 4,775 in run 21). Clock gates are ``hop_clock_gate`` cells (``ICGx1`` in the
-netlist, split and upsized in the layout as the clock tree section states) whose test
-enable is ``scan_en``, so every gate is open during shift. Capture with
-``test_mode`` high is not one of the signed-off modes. The macros' clock pins
-hang on the tree builder's macro tree, which it balances with the register
-tree, so that their clock arrives with that of the flops that feed and read
-them (see Clock tree).
+the present layout). Every chain starts on a ``clk`` flop, so a chain that
+holds ``rr_clk`` flops starts on one ``clk`` flop and then runs through them,
+and where it passes back to ``clk`` a lockup latch (``DLLx1``) on ``rr_clk``
+stands between them. A chain that started on an ``rr_clk`` flop would take
+``scan_in`` straight to it, and the port's 625 ps test budget leaves no setup
+room under the 1.25 ns crossing bound for 200 ps of padding. Each scan port
+has a buffer of its own. No chain ends, and none starts, on the first stage
+of a synchronizer. Once the clock tree is built, the ``clk`` flops of each
+chain after its ``rr_clk`` part are ordered again by the clock leaf that
+drives them, so that most hops stay under one leaf and need no hold padding
+(4,775 hold cells against 8,761 for chains cut by location alone, run record
+21).
+
+Clock gates are ``hop_clock_gate`` cells (``ICGx1`` in the netlist, split and
+upsized in the layout as described under Clock tree) whose test enable is
+``scan_en``, so every gate is open during shift. Capture with ``test_mode``
+high is not one of the signed-off modes.
 
 ASAP7 scan flops have no asynchronous reset. ``rst_n`` and ``rr_rst_n`` are
 therefore synchronized into their own domains by ``u_reset_sync`` and
@@ -476,14 +480,10 @@ in ``func`` no hold check. A held bus has therefore settled at least one
 ``clk`` period before the receiver samples it behind its synchronized
 qualifier.
 
-In ``shift`` both clocks come from one tester edge, and sign-off times the same
-D pins for hold with the 300 ps ``rr_clk`` uncertainty. The flow therefore
-keeps the crossings' hold checks and pads them, inside the 1.25 ns bound.
-Every chain starts on a ``clk`` flop, and in the two chains that hold the
-node's ``rr_clk`` flops one ``clk`` flop leads them. ``scan_in`` would
-otherwise meet an ``rr_clk`` flop directly, and its 625 ps test budget leaves
-no setup room under the 1.25 ns bound for 200 ps of padding. Each scan port has
-a buffer of its own.
+In ``shift`` both clocks come from one tester edge, so the crossings keep a
+hold check there, with the 300 ps ``rr_clk`` uncertainty, at every pin but
+the D pins of the scan flops (see Hold padding on rr_clk). Their padding must
+stay inside the 1.25 ns functional bound.
 
 Hold padding on rr_clk
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -524,19 +524,19 @@ SE is on ``scan_en`` (the floorplan check traces every SE pin on the
 layout), so what a crossing flop captures at D is never used there. The shift
 constraints hold those SE pins at 1 rather than the ``scan_en`` port, which
 also enables every clock gate. A constant on a gate's enable stops its clock
-in the timer, so every scan flop is clocked and timed at SI only this way. The SDC
-therefore drops the shift hold check of the ``clk``/``rr_clk`` crossings at
-the D pins of the scan flops and keeps it at SI. Before that exception the
-flow padded ``csr_read_data`` to ``rr_write_data`` with about 1 ns of HB
-cells for shift, and those paths then missed their 1.25 ns functional bound
-by up to 27 ps in sign-off (run 26).
+in the timer, so every scan flop is clocked and timed at SI only this way.
+The SDC therefore drops the shift hold check of the ``clk``/``rr_clk``
+crossings at the D pins of the scan flops and keeps it at SI. Padded for
+shift, ``csr_read_data`` to ``rr_write_data`` would take about 1 ns of HB
+cells and miss its 1.25 ns functional bound (by up to 27 ps in run record
+26).
 
 Size
 ----
 
 The table counts flops from the registers that the pipeline and the interface
 call for, and cells from a per-bit allowance for the logic around them. Both
-are estimates at ``TRACKER_DEPTH`` = 32 until the first synthesis.
+are estimates at ``TRACKER_DEPTH`` = 32, made before the first synthesis.
 
 .. list-table:: Synthesized netlist, estimate
    :header-rows: 1
@@ -590,16 +590,16 @@ are estimates at ``TRACKER_DEPTH`` = 32 until the first synthesis.
 A tracker entry costs about 430 cells, so each pair of entries (one a half)
 moves the count by about 860. ``TRACKER_DEPTH`` is fixed at the first
 synthesis. We take the even value from 24 to 32 whose synthesized netlist
-comes nearest 50,000 standard cells (macros excluded). On this estimate that
-is 32, but ASAP7 counts move by a third or more with the synthesis script, so
-the rule is applied to the real count.
+comes nearest 50,000 standard cells (macros excluded). ASAP7 counts move by a
+third or more with the synthesis script, so the rule is applied to the real
+count and not to this estimate.
 
-The first synthesis of the full RTL at depth 32 gave 42,283 cells (10,699
-flops, 31,495 logic cells, 77 clock gates and the 12 macros) and detailed
+At depth 32 the first synthesis of the full RTL has 42,283 cells (10,699
+flops, 31,495 logic cells, 77 clock gates and the 12 macros), and detailed
 placement 47,334 movable cells besides taps. Depth 32 is the largest allowed,
-so it stays, and the planned size is corrected to about 47,000 placed cells
-before clock tree and hold repair, which will add the ``rr_clk`` padding on
-top. The cell limit of the specification (100,000) is unaffected.
+so the block uses it. The planned size is therefore about 47,000 placed cells
+before clock tree and hold repair, which add the ``rr_clk`` padding on top.
+The cell limit of the specification (100,000) is unaffected.
 
 Pins
 ----
@@ -670,14 +670,13 @@ Here ``A_cells`` is the cell area of the synthesized netlist with every flop
 counted as its scan flop (``SDFHx1``, 0.3645 µm²). H is rounded up to whole
 rows of 0.27 µm and W to whole sites of 0.054 µm.
 
-The RTL was frozen at commit ``56e20b9``. Its synthesized netlist (42,283
-cells) gives the outline below, which is the block's outline from now on. The
-RTL changed at ``2f07263``, to clear the lane valid bits under a reset of
-both domains, which adds about 21 gates (42,323 cells in run 30) and no
-flops. It changed again for the age order and the reservation that keeps one
-entry (run 43), which adds 67 flops and about 2,600 cells (44,590 cells).
-The outline stays, and the present netlist fills it at 47.9% before
-placement.
+The outline below comes from the synthesized netlist of the RTL frozen at
+commit ``56e20b9`` (42,283 cells), and it stays fixed. Two RTL changes since
+freeze fit inside it. Clearing the lane valid bits under a reset of both
+domains adds about 21 gates and no flops, and the age order with the
+reservation that keeps one entry adds 67 flops and about 2,600 cells (run
+record 43). The present netlist has 44,590 cells and fills the core at 47.9%
+before placement.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -848,20 +847,19 @@ macro more (next section).
    * - Block's budget from its M9 pins
      - 2% (14 mV)
 
-At the specification's load the block keeps this split. The own check
-``make ir-static`` (``scripts/ir_static.tcl``, run 37) feeds the routed A0 of
-run 38 at the committed points with each macro at 2.5 mW and 70 mW of cells
-spread by area, and reads 1.83% (12.8 mV) on VDD and 1.39% (9.7 mV) on VSS,
-inside the block's 2%. It fails over 3% on either rail. The heavier load that
-sign-off charges (next section) takes 2.68% (18.8 mV) on VDD and 2.90%
+The own check ``make ir-static`` (``scripts/ir_static.tcl``, run record 37)
+feeds the routed database at the committed points with each macro at 2.5 mW
+and 70 mW of cells spread by area, and fails over 3% on either rail. At the
+specification's load the block keeps this split, with 1.83% (12.8 mV) on VDD
+and 1.39% (9.7 mV) on VSS on the routed A0 of run record 38. The heavier load
+that sign-off charges (next section) takes 2.68% (18.8 mV) on VDD and 2.90%
 (20.3 mV) on VSS on the same database, which leaves the top 0.32% and 0.10%.
 That load is not the specification's, and the locked limit of 3% for the
-block alone passes at it. The own check reads 2.68% and 2.90% at sign-off's
-load too, so the two methods agree. Both rest on an abstract of the macro
-with typical-only data and on cell power spread by area, so they are
-estimates. The drop also depends on where the block sits on the bump grid,
-which is why that position is part of its integration, and at any other
-position it has not been measured.
+block alone passes at it. The own check and sign-off's ir agree at that load.
+Both rest on an abstract of the macro with typical-only data and on cell
+power spread by area, so they are estimates. The drop also depends on where
+the block sits on the bump grid, which is why that position is part of its
+integration, and at any other position it has not been measured.
 
 Macro feed and via stacks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -870,7 +868,8 @@ Each macro draws 2.5 mW / 0.7 V = 3.6 mA per rail, and the twelve together
 43 mA. The rows take the rest of the 100 mW at TT, about 70 mW or 100 mA per
 rail, 6.5 µA per µm² of row area. Sign-off charges each macro its Liberty
 power (4.44 mW) on top of the 2.5 mW, 6.94 mW or 9.9 mA per rail, and the
-cells then draw about 18 mW (run 30). The grid was sized for sign-off's load.
+cells then draw about 18 mW (run record 30). The grid is sized for sign-off's
+load.
 
 A macro's VDD and VSS pins are eleven M4 bars each (0.096 µm wide, 5.9 µm
 long, 1.536 µm apart). The macro grid covers each macro with sixteen 0.12 µm
@@ -904,14 +903,15 @@ connection floats.
      - about 0.3 Ω, 1.1 mV at 3.6 mA, 3 mV at 9.9 mA
 
 The cut rows follow from the strap and stack counts of ``flow/pdn.tcl``. The
-M5 row was not worked out again. It is the 0.1 Ω of the earlier ten-strap
-grid scaled to eight straps with stacks 6 µm apart, and the two V4 cuts a
-crossing are carried over from that grid, whose straps and bars had the same
-widths. With one core strap per rail the same path was about 2 Ω (run 23).
+M5 row is not worked out for this grid. It is the 0.1 Ω of an earlier
+ten-strap grid scaled to eight straps with stacks 6 µm apart, and the two V4
+cuts a crossing are taken from that grid, whose straps and bars had the same
+widths. With one core strap per rail the same path is about 2 Ω (run record
+23).
 
 Above the macros the current spreads in M8 and M9 to the bump sites, and this
-part of the drop dominates. On the two grids that run 27 split by level, M8,
-V8 and M9 took 70 to 76% of the drop at the worst macro. M8 has 2 µm straps,
+part of the drop dominates. M8, V8 and M9 take 70 to 76% of the drop at the
+worst macro (run record 27, on two grids split by level). M8 has 2 µm straps,
 one of each rail every 6 µm in the gaps of the M6 pattern, and M9 has 2 µm
 straps, two of each rail every 12 µm. Each layer then carries a third of its
 area per rail (1.2 Ω per square), the densest pattern at the deck's 2 µm
@@ -953,7 +953,7 @@ drops a stack whose M6 pad would cut an M6 strap.
      - 1.91%
 
 The first five rows are the built grid. The last row is the nearest grid
-that run 27 estimated at the specification's load.
+that run record 27 estimates at the specification's load.
 
 An M5-to-M8 stack lands on an M6 pad and an M7 pad. pdngen draws the M6 pad as
 tall as the stack's cut array, and an M6 shape may be at most 0.64 µm wide
@@ -968,7 +968,7 @@ drawn after the grid, because pdngen drops every stack under a band that is
 already there, and the macros under it then lose their feed. V7 must also be
 enclosed by M7 by 11 nm on two opposite sides (V7.M7.EN.1). The grid alone
 does not break that rule, so it is judged on the routed layout, where
-sign-off's drc of run 30 reports no judged class.
+sign-off's drc reports no judged class (run record 30).
 
 Clock tree
 ----------
@@ -977,8 +977,8 @@ Each clock has its own tree of LVT buffers on M5, built after detailed
 placement. The tree builder puts the macros' clock pins and the clock gates
 on one tree and the free registers on another, and balances the two, so the
 macros are clocked with the registers that feed and read them (273 to 286 ps
-against a register mean of 303 ps in run 25) although they are not on the
-register tree itself. The targets below hold at the slow corner with
+against a register mean of 303 ps, run record 25) although they are not on
+the register tree itself. The targets below hold at the slow corner with
 propagated clocks.
 
 .. list-table::
@@ -998,10 +998,10 @@ propagated clocks.
 Every path into a clock gate's enable is shorter by the delay from the
 gate's clock pin to its registers, because the tree balances the registers
 and not the gate. In the netlist one gate drives each enable group, up to 297
-registers spread over as much as 80 x 60 um, and the builder put two or
-three buffer levels under each, so the gates were clocked 110 to 150 ps
-ahead of their registers and the tracker's allocation enables were the worst
-setup paths of the block. Before the tree is built the flow therefore splits
+registers spread over as much as 80 x 60 um. With two or three buffer levels
+under it, such a gate is clocked 110 to 150 ps ahead of its registers, and
+the tracker's allocation enables become the worst setup paths of the block
+(run record 25). Before the tree is built the flow therefore splits
 every ``clk`` gate into one copy for each cluster of at most 20 registers
 within 30 um of half-perimeter, places each copy at the centre of its
 cluster, and upsizes all of them to ``ICGx4``. Each copy drives its
@@ -1020,10 +1020,10 @@ between the gated branches and the free ones. Skew costs setup only where it
 adds to a critical path, and sign-off times every path with the real
 arrivals, so the target mainly bounds the hold padding. The arrival at a sink
 is counted from the clock port, with the SDC's driving cell, and the clock
-pins of the clock gates are not sinks. Registers on port paths must also lie within 5% of the period
-(62.5 ps) of the mean arrival, which sign-off checks. The SDC sets no slew
-limit on clock paths, so clock slew is held to the Liberty limits and to
-sign-off's own clock-pin limit.
+pins of the clock gates are not sinks. Registers on port paths must also lie
+within 5% of the period (62.5 ps) of the mean arrival, which sign-off checks.
+The SDC sets no slew limit on clock paths, so clock slew is held to the
+Liberty limits and to sign-off's own clock-pin limit.
 
 Threshold voltages
 ------------------
@@ -1039,10 +1039,8 @@ cells on each path that misses setup by less than 5 ps at SS, and the driver
 of each pin over its slew limit or of each clock pin over 58 ps at TT. The
 paths to the tracker's entry gate enables are worked to 60 ps instead of
 5 ps, because late change 1 adds a gate to them after the database is frozen.
-A swapped cell on a path with less than 2 ps of hold at FF is put back. On the
-build of ``1447b11`` this took 205 cells (0.4%) from -50.0 ps to +5.0 ps, and
-on the signed-off A0 of run 30, with the gate enables worked to 60 ps, it
-took 625 cells.
+A swapped cell on a path with less than 2 ps of hold at FF is put back.
+
 A net that still misses a 290 ps slew target with an SL driver gets a
 repeater halfway to its failing loads, and the stage then routes every signal
 wire again along the stored guides. The target leaves 30 ps under the 320 ps
@@ -1054,54 +1052,7 @@ Late changes
 Both changes come after netlist freeze and are scripts on the routed A0
 database, each proved equivalent to patched RTL. Each adds or moves at most
 300 cells. Macros, clock tree and power grid stay where they are, and new
-flops join existing clock leaves and scan chains. Routing only the changed
-nets stops with DRT-1231 on untouched scan-enable pins of the A0 database, so
-the B0 route keeps every cell of A0, routes every net globally again and
-then every signal wire in detail. An incremental global route of the changed
-nets alone lays their guides over those of the other nets, and on the A0 of
-the age order that left late change 2's route at three violations (run
-record 46). The clock nets that neither change touches keep their A0 wires,
-and their A0 guides are written back after that global route: routed again,
-they delayed a scan capture clock by 24.6 ps and took hold after change 2 to
--15.6 ps at FF, where with their A0 wiring it reads +2.3 ps (run record 47). The A0 routed-database stage then runs on the B0 wires (swap,
-repeaters and a second route), with the clock tree left as A0 has it.
-
-The patch gates load A0 nets whose drivers were sized for A0 alone, and the
-hits, which are late, are among them. Ahead of the stage, a sizing step
-(``eco/eco_b0_size.tcl``) therefore frees the patch gates and the A0 drivers
-of the nets that they load, and holds every other cell. It sizes them on
-failing paths, then moves the patch gates of each A0 net that still fails
-behind one buffer at the driver, so that the A0 path sees one small pin, and
-sizes again. The buffer takes the patch gates of both changes: with a buffer
-for each change, most such nets gained two new wires into the middle of the
-tracker, where both changes' gates sit, and the stage's route did not
-converge there (run record 40). A sized driver or a buffer counts against the
-limit of each change that it serves, and a new flop against both. On the B0
-of run 40 this took the routed -235.0 ps to -12.0 ps with 202 cells for
-change 1 and 288 for change 2.
-
-The stage's first extraction sees no wire on the nets that the sizing step
-left unrouted and times them as bare pins, so its hold repair, which acts on
-that reading, is off for B0 (``HOP_ECO_HOLD=0``). Hold is judged on the final
-extraction. Its setup repair before the route works on the same reading, and
-only the SL swap after the route sees the new wires.
-
-That swap cannot help a path whose cells are SL already, and on the B0 of
-run 40 four enables of entry 23's payload clock gates still missed by up to
-10.8 ps. A closing step (``eco/eco_b0_close.tcl``) therefore runs on the
-stage's routed wires. It frees the changes' own cells and the combinational
-A0 cells on paths into and out of them, up to registers, clock gates and
-clock nets, and sizes on failing paths. It then legalizes the resized cells
-alone, routes only their nets and swaps again on the new extraction. An A0
-cell whose footprint or place changes counts against the limit of each
-change whose cone holds it, and a threshold swap counts for none. In run 41
-it resized eight cells and routed their 18 nets to no violation in seven
-passes, which ended at +2.1 ps with 212 cells for change 1 and 296 for
-change 2. Routing only those nets worked here, although in run 26 a route
-of the changed nets alone had stopped with DRT-1231 and then stalled at 773
-violations. On the B0 of run 47 its route stopped with DRT-1231 on the SE
-pins of two flops that it had not touched, so the step, as the stage does,
-then routes the signal nets of such a cell again, up to five times.
+flops join existing clock leaves and scan chains.
 
 Late change 1 edits only the three decision points and the two threshold
 compares of cycle 1. A request is escalated at 4 bounces instead of 8. At
@@ -1127,18 +1078,16 @@ of the decision points, where its age alone would not have won (it is not
 the older one). A lookup counts once even if it wins at both of its points,
 and it counts whether or not it then finds a free entry. Two flops beside
 the decision logic register the events of the two lookups, so the loop's last
-gates only gain a flop load.
-``u_csr`` adds 0, 1 or 2 a cycle from them into an 8-bit count that saturates
-at 255, and sets a sticky flag at the first event. That is eleven flops in all
-(two event flops, eight count bits and the flag). Each is placed beside the
-nearest flop of a shortest scan chain, goes ahead of it in the chain and
-takes its clock leaf, so the scan hop into it keeps the skew and the hold
-cells of the hop into that flop, and no leaf takes more than two of them.
-Where the shortest chains offer no free-running leaf nearby, the flop takes
-the leaf of its nearest flop elsewhere, and its scan hop crosses leaves. On
-the A0 of run 30 that happened to ``u_csr.esc_wins_count[1]_reg``, and the
-hop met hold in the B0 sign-off of run 31 with no delay cell added. The
-register file answers at one more address.
+gates only gain a flop load. ``u_csr`` adds 0, 1 or 2 a cycle from them into
+an 8-bit count that saturates at 255, and sets a sticky flag at the first
+event. That is eleven flops in all (two event flops, eight count bits and the
+flag). Each is placed beside the nearest flop of a shortest scan chain, goes
+ahead of it in the chain and takes its clock leaf, so the scan hop into it
+keeps the skew and the hold cells of the hop into that flop, and no leaf
+takes more than two of them. Where the shortest chains offer no free-running
+leaf nearby, the flop takes the leaf of its nearest flop elsewhere, and its
+scan hop crosses leaves (run record 31 has one such hop, which meets hold
+with no delay cell added). The register file answers at one more address.
 
 .. list-table::
    :header-rows: 1
@@ -1157,8 +1106,8 @@ register file answers at one more address.
 
 A write takes precedence over a win in the same cycle, as it does for the
 event counters. The count and flag are in the ``clk`` domain and are cleared
-by ``rst_n``; a reset of ``rr_rst_n`` alone keeps them. Nothing else in B0
-resets differently from A0.
+by ``rst_n``, and a reset of ``rr_rst_n`` alone keeps them. Nothing else in
+B0 resets differently from A0.
 
 The B0 RTL and bench are not kept in ``rtl/`` and ``tb/``, which stay as A0
 so that make rebuilds the A0 database. They are two patches in ``eco/``
@@ -1166,15 +1115,59 @@ so that make rebuilds the A0 database. They are two patches in ``eco/``
 copy under ``build/b0/``, and ``signoff/tamarisk_hop_b0.toml`` checks that
 copy. The reference model takes ``HopModel(b0=True)`` for the B0 rules.
 
+B0 layout
+~~~~~~~~~
+
+The B0 route keeps every cell of A0, routes every net globally again and
+then every signal wire in detail. Routing only the changed nets stops with
+DRT-1231 on untouched scan-enable pins of the A0 database, and an
+incremental global route of the changed nets alone lays their guides over
+those of the other nets, where the detailed route does not converge (run
+record 46). The clock nets that neither change touches keep their A0 wires,
+and their A0 guides are written back after the global route, because
+rerouted clock wires move scan capture clocks and cost hold at FF (run
+record 47). The A0 routed-database stage then runs on the B0 wires (swap,
+repeaters and a second route), with the clock tree left as A0 has it.
+
+The patch gates load A0 nets whose drivers were sized for A0 alone, and the
+hits, which are late, are among them. Ahead of the stage, a sizing step
+(``eco/eco_b0_size.tcl``) therefore frees the patch gates and the A0 drivers
+of the nets that they load, and holds every other cell. It sizes them on
+failing paths, then moves the patch gates of each A0 net that still fails
+behind one buffer at the driver, so that the A0 path sees one small pin, and
+sizes again. One buffer takes the patch gates of both changes, because a
+buffer for each change gives such a net two new wires into the middle of the
+tracker, where both changes' gates sit, and the stage's route does not
+converge there (run record 40). A sized driver or a buffer counts against
+the limit of each change that it serves, and a new flop against both.
+
+The stage's first extraction sees no wire on the nets that the sizing step
+left unrouted and times them as bare pins, so its hold repair, which acts on
+that reading, is off for B0 (``HOP_ECO_HOLD=0``), and hold is judged on the
+final extraction. The stage's setup repair before the route works on the same
+reading, and only the SL swap after the route sees the new wires.
+
+That swap cannot help a path whose cells are SL already, so a closing step
+(``eco/eco_b0_close.tcl``) runs on the stage's routed wires. It frees the
+changes' own cells and the combinational A0 cells on paths into and out of
+them, up to registers, clock gates and clock nets, and sizes on failing
+paths. It then legalizes the resized cells alone, routes only their nets and
+swaps again on the new extraction. Where that route stops with DRT-1231 on a
+pin of a cell that the step did not touch, the signal nets of that cell,
+clock nets apart, also lose their wires and the route runs again, up to five
+times, as in the routed-database stage. An A0 cell whose footprint or place
+changes counts against the limit of each change whose cone holds it, and a
+threshold swap counts for none.
+
 Release 1.1
 -----------
 
-Release 1.1 hands over two databases built from this repository, and both
-are signed off at the same limits. A0 is the routed database of run 38, on
-the synthesis that maps the SEC-DED units on their own and keeps ECO hooks
-on the three decision nets, so that sign-off's equiv decides B0. B0 is that
-A0 with both late changes, built by the scripts above (runs 39 to 41). The
-main figures:
+Release 1.1 hands over two databases built from this repository by the flow
+of ``661a282``, and both are signed off at the same limits. A0 is the routed
+database of run record 38, on the synthesis that maps the SEC-DED units on
+their own and keeps ECO hooks on the three decision nets, so that sign-off's
+equiv decides B0. B0 is that A0 with both late changes (run records 39 to
+41). The main figures:
 
 .. list-table::
    :header-rows: 1
@@ -1201,21 +1194,18 @@ main figures:
 The views of both, and what integration needs beyond them, are in the
 *Tamarisk-HOP integration notes*. One ``make signoff`` from an empty build
 folder rebuilt both databases from committed files and signed both off, with
-every own check passing (run 42).
+every own check passing (run record 42).
 
 Release 1.0
 -----------
 
-Release 1.0 handed over two databases built from this repository. A0 was the
-routed database of run 30 and was signed off. B0 was A0 with both late
-changes, built in run 31. Every sign-off check of B0 passed except equiv,
-whose proof stopped at its conflict limit with 1,122 registers of the ECC
-data path undecided, so B0 was not signed off. The project's own proof
-(``make b0-equiv``) showed every endpoint of the B0 netlist equal to the
-synthesis of the patched RTL. A clean ``make signoff`` of ``d8e9003``
-rebuilt both databases byte for byte and gave these two verdicts. Its views
-were described in the *Tamarisk-HOP integration
-notes*. Release 1.1 replaces it.
+Release 1.0 handed over the A0 of run record 30, signed off, and the B0 of
+run record 31, which was not. Every sign-off check of that B0 passed except
+equiv, whose proof stopped at its conflict limit with 1,122 registers of the
+ECC data path undecided. The project's own proof (``make b0-equiv``) showed
+every endpoint of the B0 netlist equal to the synthesis of the patched RTL. A
+clean ``make signoff`` of ``d8e9003`` rebuilt both databases byte for byte
+and gave the same two verdicts (run record 34). Release 1.1 replaces it.
 
 Hierarchy
 ---------
