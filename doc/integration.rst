@@ -86,9 +86,7 @@ A few things in the models need care at the top:
   ``sl_*_rd_ready``. They exist only with ``test_mode`` at 1, where the reset
   synchronizers pass ``rst_n`` through, and are false in functional operation.
 * Input pin capacitances are those of the block's own pins and wires, with a
-  median of 1.4 fF and a maximum of 12.3 fF (``scan_in[1]``). Models written
-  before the port loads were left out carried 10 fF more on every input and
-  about 28 ps more on every output arc at SS.
+  median of 1.4 fF and a maximum of 12.3 fF (``scan_in[1]``).
 * The block's constraints derate cells and wires by 5% and the macro by 10%,
   but ``write_timing_model`` leaves every derate out. A model of the A0
   database written at SS with the derates removed from the constraints is
@@ -187,10 +185,9 @@ overlap, our own modelling choice, because the bump's pad meets the strap over
 the whole overlap. ``signoff/power_sources.toml`` lists the resulting 176 VDD
 and 124 VSS points, and ``make power-sources`` writes it from the floorplan.
 The top must place the block so that its bumps fall on these sites and meet
-each strap along the whole overlap. With one point in the middle of each
-overlap instead, run 27 (*Power grid: where the drop is spent, full macro
-straps and wider M9*) estimated this grid at 3.01% on VDD and 3.40% on VSS,
-over the limit.
+each strap along the whole overlap. Fed at one point in the middle of each
+overlap instead, this grid reads 3.01% on VDD and 3.40% on VSS, over the
+limit (estimate, run record 27).
 
 Sign-off charges each macro its Liberty power plus 2.5 mW, 6.94 mW a macro
 and 83.3 mW for the twelve (README), more than the 2.5 mW a macro that the
@@ -200,9 +197,9 @@ reads 2.68% on VDD (18.8 mV, at ``u_bank_cw.u_sram4``) and 2.90% on VSS
 two levels add, so at sign-off's load only 0.32% (2.2 mV) on VDD and 0.10%
 (0.7 mV) on VSS remain for the top between its bumps and these straps. At
 the specification's 2.5 mW a macro the project's own check (``make
-ir-static``, run 37) reads 1.83% and 1.39% on the A0 of run 38, which leaves
-the top its 1%. The drop at any other position on the bump grid has not been
-measured.
+ir-static``, run record 37) reads 1.83% and 1.39% on the A0 of run 38, which
+leaves the top its 1%. The drop at any other position on the bump grid has
+not been measured.
 
 Clocks and resets
 -----------------
@@ -309,7 +306,7 @@ Open items
   drop on VSS (see Power).
 * The abstract keeps fewer M7 band tracks free than the 970 reserved (see
   Routing over the block). Whether the layout itself has room between the
-  stack pads was not checked against the GDS.
+  stack pads has not been checked against the GDS.
 * The views' constraints need ``/opt/signoff/sdc.tcl``, and no SDC resolved to
   plain numbers is written.
 * The retry-buffer macro ``fakeregfile_32x46`` has only a typical view (0.7 V,
