@@ -976,9 +976,8 @@ Clock tree
 Each clock has its own tree of LVT buffers on M5, built after detailed
 placement. The tree builder puts the macros' clock pins and the clock gates
 on one tree and the free registers on another, and balances the two, so the
-macros are clocked with the registers that feed and read them (273 to 286 ps
-against a register mean of 303 ps, run record 25) although they are not on
-the register tree itself. The targets below hold at the slow corner with
+macros are clocked with the registers that feed and read them although they
+are not on the register tree itself. The targets below hold at the slow corner with
 propagated clocks.
 
 .. list-table::
