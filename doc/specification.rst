@@ -518,18 +518,18 @@ estimate). The platform's list of cells not to use bars the HB cells, so the
 flow frees ``HB1xp67`` to ``HB4xp67`` for hold repair, and 400 µm² beside
 ``u_rr_node`` are kept free for them.
 
-A crossing flop's D pin is padded only in function, where the crossings'
-hold check is dropped anyway. In shift every scan flop takes SI, because its
-SE is on ``scan_en`` (the floorplan check traces every SE pin on the
-layout), so what a crossing flop captures at D is never used there. The shift
-constraints hold those SE pins at 1 rather than the ``scan_en`` port, which
-also enables every clock gate. A constant on a gate's enable stops its clock
-in the timer, so every scan flop is clocked and timed at SI only this way.
-The SDC therefore drops the shift hold check of the ``clk``/``rr_clk``
-crossings at the D pins of the scan flops and keeps it at SI. Padded for
-shift, ``csr_read_data`` to ``rr_write_data`` would take about 1 ns of HB
-cells and miss its 1.25 ns functional bound (by up to 27 ps in run record
-26).
+A crossing scan flop's D pin is not padded for hold: what it captures is used
+only in function, where the crossings' hold check has no meaning. In shift
+every scan flop takes SI, because its SE is on ``scan_en`` (the floorplan
+check traces every SE pin on the layout), so what a crossing flop captures at
+D is never used there. The shift constraints hold those SE pins at 1 rather
+than the ``scan_en`` port, which also enables every clock gate. A constant on
+a gate's enable stops its clock in the timer, so every scan flop is clocked
+and timed at SI only this way. The SDC therefore drops the shift hold check of
+the ``clk``/``rr_clk`` crossings at the D pins of the scan flops and keeps it
+at SI. Padded for shift, ``csr_read_data`` to ``rr_write_data`` would take
+about 1 ns of HB cells and miss its 1.25 ns functional bound (by up to 27 ps
+in run record 26).
 
 Size
 ----
