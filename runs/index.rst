@@ -401,3 +401,11 @@ and macro area from the LEF outlines.
      - 0
      - 0
      - 
+   * - :doc:`48_b0_from_an_empty_build_folder`
+     - A0 rebuilt from an empty build folder on a new machine, equal to run 44 at every stage (figures in this row); views identical, sign-off PASS with record equal, own checks pass; B0 on it through change 2 and the sizing step as in run 47
+     - +15.3
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 

@@ -17,63 +17,47 @@ and the tracker, lookup and register regions (orange outlines).
 
 ## Status
 
-**The A0 of this commit is signed off; its B0 is not built yet.** Its
-RTL and constraints mend three faults of release 1.1 (run record 43, design
-review, Ordering review):
+**Release 1.1 is the hand-off, and it carries three faults that this
+commit mends.** The present RTL and constraints are signed off as A0, but
+their B0 database is not finished, so no release of them exists yet.
 
-* A reservation closed its whole half while its owner was away. With a read
-  in every request slot of both rings, release 1.1 carries 0.413 lines a
-  cycle per direction, and a full reserved half with 400 waiting reads
-  serves none of them. A reserved half now keeps one free entry for its owner
-  and serves every other lookup from the rest: 0.500 a cycle, and all 400
-  reads and the owner served.
+The three faults of release 1.1, each with a test in the bench, the
+reference models or the constraint checks that fails on release 1.1 and
+passes now (run record 43; design review, Ordering review):
+
+* A reservation bars every other lookup from its whole half while its owner
+  is away. With a read in every request slot of both rings, release 1.1
+  carries 0.413 lines a cycle per direction, and a full reserved half with
+  400 waiting reads serves none of them. A reserved half now keeps one free
+  entry for its owner and serves every other lookup from the rest (0.500 a
+  cycle, and all 400 reads and the owner served).
 * Stamps compared modulo 1024 are not an order, so same-line requests whose
-  stamps span more than 512 displace one another. Requests are now ordered
-  by age from the stamp counter, and an entry's age stops at 1024.
-* Shift timing held `scan_en` on its port, which stopped every gated clock
-  in the timer, so 17,809 endpoints were unconstrained in shift. The scan
-  flops' SE pins are held instead, and the shift constraint check keeps its
-  unconstrained-endpoint and unclocked-register checks.
+  stamps span more than 512 displace one another for ever. Requests are now
+  ordered by age from the stamp counter, and an entry's age stops at 1024.
+* Shift timing held `scan_en` on its port, which stops every gated clock in
+  the timer, so 17,809 endpoints were unconstrained in shift and no
+  cross-clock scan hop behind a clock gate was timed for hold. The scan
+  flops' SE pins are held instead, the shift constraint check keeps its
+  unconstrained-endpoint and unclocked-register checks, and `make
+  scan-hops` reports the shift hold of every `clk`/`rr_clk` scan hop.
 
-The bench, the reference models, the Murphi models and the constraint checks
-test all three and fail on release 1.1. The RTL stores extended stamps and
-maps each entry's age compare as a unit of its own (44,590 synthesized cells
-against release 1.1's 41,959; the first form, an age register in every entry,
-read -175.0 ps at global routing and was stopped, run record 43). Its global
-route first ended four gcells over capacity in the column of an M5 strap pair
-on the tracker's west edge; the flow now derates M4 and M6 by 22% instead of
-25% for global routing (`flow/pre_grt.tcl`, run record 44). The A0 of commit
-`93ebf82` then routed to no violation and ended at +15.3 ps setup and +0.8 ps
-hold after its routed-database stage. Its full sign-off with `--record`
-(`make signoff-run`, run record 44) ended SIGNOFF PASS with 29 checks, and
-every own check passed (`make own-checks`, with `make scan-hops`: four hops,
-worst shift hold 118.5 ps at FF). `views/a0` holds its views and
-`runs/signoff.csv` its figures. `signoff run --release` on it at `daebd94`
-ended SIGNOFF PASS with 30 checks, `record` equal to the recorded figures
-(run record 45). B0 on this A0 is not built yet. Late change 2's route of
-every wire first stood at three violations, because the incremental global
-route of the changed nets laid their guides over those of the other nets
-(405 M6 gcell edges over capacity). The late-change scripts now route every
-net globally again before the detailed route (run record 46), and change 2
-keeps the A0 wires and guides of the clock nets that neither change touched
-(run record 47): change 2 (149 cells, proved) routed to no violation in 8
-passes with hold +2.3 ps at FF (-15.6 ps when its clock nets were routed
-again), the sizing step ended at -74.8 ps with 189 and 219 cells against 300,
-and the B0 stage routed to no violation in 9 passes and ended at -32.0 ps
-setup and +1.5 ps hold. The closing step's sizing reached an estimated +5.2
-ps (245 and 272 cells against 300), but its route stopped with DRT-1231 on
-the SE pins of two flops that it had not touched; it now routes such a
-cell's nets again, as the B0 stage does, and was started again at `f2e2bde`;
-its second route ended its first pass with 1386 violations and no
-DRT-1231, and the step had not ended at this commit. B0's database, views and sign-off, its release run, and one
-`make signoff` from an empty build folder are open.
+| Database of the present design | Last finished at | State |
+|---|---|---|
+| A0 | flow of `93ebf82` (run record 44) | SIGNOFF PASS with `--record` (29 checks), every own check passing (four scan hops, worst shift hold 118.5 ps at FF), release run at `daebd94` SIGNOFF PASS (run record 45); rebuilt from an empty build folder at `9fc456b` with the same figures, identical views and every own check passing (run record 48); `views/a0` and the A0 rows of `runs/signoff.csv` |
+| B0 | none | The B0 stage of run record 47 (`2fc82c9`) ended at -32.0 ps setup and +1.5 ps hold; the closing step's route had not ended, so there is no final B0 database, view or sign-off of the present design |
 
-CI (`.ci/run` with an empty HOME) passed on a clean clone of `269a65f`; the
-later commits change the B0 closing step and documents.
+The build folder of run record 47 was lost with its machine. Run record 48
+builds both databases again from an empty build folder: the A0 (synthesis
+to final database, 2 h 22 min) repeated run 44 at every stage, and B0 on it
+repeated run 47 through change 2 and the sizing step; its B0 stage was
+running at this commit.
 
-**Release 1.1** stays the hand-off until then. Its databases carry the three
-faults above. They are built by the flow of `661a282` and were signed off
-at the locked limits:
+CI (`.ci/run` with an empty HOME) passed on a clean clone of `8ff225d`; the
+later commits change documents only.
+
+**Release 1.1**, the hand-off, carries the three faults above. Its
+databases are built by the flow of `661a282` and were signed off at the
+locked limits:
 
 * A0 is the routed database of run record 38, on the ECO-ready synthesis of
   run record 36.
@@ -280,25 +264,23 @@ Closed at this commit:
 
 Open (nothing stands in `signoff/pending`):
 
-* B0 of this commit. The A0 of `93ebf82` is signed off (run record 44)
-  and passed its release run at `daebd94` (run record 45). On it, late
-  change 1 patches 128 cells and late change 2 149, both proved. Change 2
-  routes every net globally again and keeps the untouched clock nets' A0
-  wires and guides (run records 46 and 47); it routes to no violation in 8
-  passes with hold +2.3 ps at FF. The sizing step ends at -74.8 ps (release
-  1.1: -12.0 ps) with 189 and 219 cells against 300, and the B0 stage at
-  -32.0 ps setup (release 1.1: -10.8 ps) and +1.5 ps hold, with 23
-  endpoints under its margin and no cell left to swap. The closing step's
-  sizing reaches an estimated +5.2 ps with 245 and 272 cells against 300;
-  its route first stopped with DRT-1231 on two untouched flops' SE pins,
-  and with the retry of `f2e2bde` it was in its second route pass, not
-  ended, at this commit, so its result and B0's final database are open. Open after that: B0's views into `views/b0`, its sign-off
-  with `--record` (`runs/signoff.csv` holds release 1.1's B0 figures until
-  then), its release run, the scan-hop figures of B0 (`make scan-hops`,
-  part of the B0 own checks), and one `make signoff` from an empty build
-  folder. One was started at `daebd94` and reached the A0 detailed route,
-  which the kernel ended for want of memory beside change 2's route (run
-  record 45); two detailed routes do not fit in 48 GB.
+* B0 of the present design, and with it a new release. On the A0 of
+  `93ebf82`, late change 1 patches 128 cells and late change 2 149, both
+  proved. Change 2 routes to no violation with hold +2.3 ps at FF, the
+  sizing step ends at -74.8 ps with 189 and 219 cells against 300, and the
+  B0 stage at -32.0 ps setup and +1.5 ps hold. The closing step's sizing
+  reaches an estimated +5.2 ps with 245 and 272 cells against 300, but its
+  route has not yet run to its end (run record 47). Open after it: B0's
+  views into `views/b0`, its sign-off with `--record` (`views/b0` and the B0
+  rows of `runs/signoff.csv` hold release 1.1's B0 until then), `make
+  b0-own-checks` with the shift hold of B0's cross-clock scan hops, its
+  release run, and one `make signoff` from an empty build folder, which
+  must not run beside another detailed route (two do not fit in 48 GB, run
+  record 45).
+* `doc/integration.rst` quotes the timing models of release 1.1's views
+  (for example `ccw_req_out_valid` and the clock-tree model's range), while
+  `views/a0` holds the A0 of `93ebf82`. Its figures are brought to the new
+  release's views when that release is made.
 * The closing step now takes up to 272 of change 2's 300 cells, so little
   room is left for a further change on this A0 (run record 47).
 * Margins of this commit's A0: setup +15.3 ps after the routed-database
@@ -311,10 +293,6 @@ Open (nothing stands in `signoff/pending`):
   its 30 extra iterations (run record 46), and in the 18th with the clock
   nets' wires kept (run record 47), so a few more wires there could make it
   fail.
-* Makes run side by side in one checkout can fail in `scripts/stamp.sh`,
-  because the content stamps share one temporary file name (run record 44).
-  Run one make at a time in a checkout.
-
 * The B0 stage runs without its hold repair (`HOP_ECO_HOLD=0`), because its
   first extraction reads the nets that the sizing step left unrouted as bare
   pins: in a trial it read hold at -46.3 ps where the sizing step reads +3.2
