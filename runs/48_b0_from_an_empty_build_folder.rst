@@ -52,7 +52,16 @@ identical, byte for byte, to those in ``views/a0``.
              hold_slack_ns=0.000825 timed_endpoints=49863 ...
     SIGNOFF PASS tamarisk_hop: 30 passed; not applicable: frozen, antenna, levels, faults
 
-so the rebuilt A0 has the recorded figures of run 44.
+so the rebuilt A0 has the recorded figures of run 44. ``signoff run
+signoff/tamarisk_hop.toml --release --out build/signoff/a0_release48 -j 3``
+at ``6a58d38``, beside the B0 stage, ended the same way, ``lock``,
+``rebuilt`` and ``record`` passing::
+
+    PASS  mutants      2 of 2 items passed, 2093 s
+            note: survivor 10 (all): rtl/hop_clock_gate.sv:10: u_csr.g_counter[0].u_gate.test_enable stuck at 1 at pin SE of u_tracker.u_cw_age_gate.u_icg
+    SIGNOFF PASS tamarisk_hop: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The survivor is the one that the README lists.
 ``make own-checks`` then passed (``OWN_EXIT=0``), every bad input failing as
 it should: static drop 1.74% on VDD and 1.53% on VSS at 2.5 mW a macro;
 every floorplan check, with SLVT at 13.7% and eight complete chains; the

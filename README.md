@@ -43,7 +43,7 @@ passes now (run record 43; design review, Ordering review):
 
 | Database of the present design | Last finished at | State |
 |---|---|---|
-| A0 | flow of `93ebf82` (run record 44) | SIGNOFF PASS with `--record` (29 checks), every own check passing (four scan hops, worst shift hold 118.5 ps at FF), release run at `daebd94` SIGNOFF PASS (run record 45); rebuilt from an empty build folder at `9fc456b` with the same figures, identical views and every own check passing (run record 48); `views/a0` and the A0 rows of `runs/signoff.csv` |
+| A0 | flow of `93ebf82` (run record 44) | SIGNOFF PASS with `--record` (29 checks), every own check passing (four scan hops, worst shift hold 118.5 ps at FF), release run at `daebd94` SIGNOFF PASS (run record 45); rebuilt from an empty build folder at `9fc456b` with the same figures, identical views and every own check passing, and its release run at `6a58d38` SIGNOFF PASS with 30 checks (run record 48); `views/a0` and the A0 rows of `runs/signoff.csv` |
 | B0 | none | The B0 stage of run record 47 (`2fc82c9`) ended at -32.0 ps setup and +1.5 ps hold; the closing step's route had not ended, so there is no final B0 database, view or sign-off of the present design |
 
 The build folder of run record 47 was lost with its machine. Run record 48
