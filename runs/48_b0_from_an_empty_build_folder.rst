@@ -74,11 +74,50 @@ worst shift hold 118.5 ps at FF on ``rr_out_packet[19]_reg/SI``, as in run
 B0
 --
 
-``make b0-db`` at twelve threads, started when the A0 was written (03:17).
+``make b0-db`` at twelve threads, started when the A0 was written (03:17);
+``make b0-synth`` had run beside the A0 build.
 Change 1 patched 128 cells (0 moved, 4 removed), as in run 44. Change 2
 patched 149 cells with its proof passing, kept the A0 wires of 1,123 clock
 nets with 46,133 A0 guides, and routed to no violation in 8 passes
 (29555, 4104, 2773, 326, 59, 40, 40, 0) in about an hour; its extraction
 reads -139.0 ps setup and +2.3 ps hold. The sizing step ended at -74.8 ps
-with 189 and 219 cells against 300. Each figure is that of run 47. The B0
-stage was running at this commit.
+with 189 and 219 cells against 300. Each figure is that of run 47.
+
+The B0 stage routed every wire to no violation in 9 passes (28895, 6912,
+5829, 471, 104, 39, 24, 24, 0) and ended, after its SL swap (226 cells), at
+-32.0 ps setup (TNS -192.9 ps) and +1.5 ps hold, as in run 47.
+
+The closing step sized as in run 47::
+
+    eco_b0_close: sized: setup 5.2 ps (TNS 0.0), hold 1.5 ps
+    eco_b0_close: change 1: 245 cells added or with a new footprint or place, against 300
+    eco_b0_close: change 2: 272 cells added or with a new footprint or place, against 300
+    eco_b0_close: 28 nets lose their wires
+
+Its first route stopped with DRT-1231 on the SE pins of
+``entry_address[865]_reg`` and ``u_slice_data_cw.shadow_txn_q[29]_reg``,
+with 382 violations counted at that point. The retry removed the signal
+wires of those two flops and routed again. This second route did not
+converge. Its violations after each pass were 1386, 556, 472, 393, 385, and
+then 382 in each of the remaining 59 passes up to pass 64. The step then
+stopped, as it should::
+
+    eco_b0_close: detailed route ends with 382 violations
+
+The step's report holds 141 shorts, 157 end-of-line keep-out, 47 metal
+spacing, 24 end-of-line spacing and 13 cut-spacing violations, mostly on M2
+to M4 (117 on M2, 127 on M3, 89 on M4). The second route ends with the same
+count that the first route had reached before its DRT-1231. So the
+violations most likely come from the first attempt's route and not from the
+retry's nets: the router keeps what it routed in that attempt. This run
+does not prove it. So no B0 database of the present design was written, and
+there are no B0 views, sign-off or B0 scan-hop figures. The B0 stage's
+database (``5_4_eco.odb``) is kept in this build folder for the next step.
+
+What the next run needs: read where the 382 violations lie against the 28
+nets and the two flops, and make the closing step route in one attempt. One
+way is to give the two flops' signal nets up before the first route, or to
+run the retry in a fresh session on the database written before the route.
+Then run the final database, views, sign-off with ``--record``, ``make
+b0-own-checks`` and the release run.
+

@@ -402,7 +402,7 @@ and macro area from the LEF outlines.
      - 0
      - 
    * - :doc:`48_b0_from_an_empty_build_folder`
-     - A0 rebuilt from an empty build folder on a new machine, equal to run 44 at every stage (figures in this row); views identical, sign-off PASS with record equal, own checks pass; B0 on it through change 2 and the sizing step as in run 47
+     - A0 rebuilt from an empty build folder on a new machine, equal to run 44 at every stage (figures in this row); views identical, sign-off PASS with record equal, own checks pass; B0 on it through change 2, the sizing step and the B0 stage as in run 47; A0 release run PASS; the closing step's route after its DRT-1231 retry stood at 382 violations for 60 passes, and the step stopped
      - +15.3
      - 0
      - +0.8

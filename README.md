@@ -44,13 +44,16 @@ passes now (run record 43; design review, Ordering review):
 | Database of the present design | Last finished at | State |
 |---|---|---|
 | A0 | flow of `93ebf82` (run record 44) | SIGNOFF PASS with `--record` (29 checks), every own check passing (four scan hops, worst shift hold 118.5 ps at FF), release run at `daebd94` SIGNOFF PASS (run record 45); rebuilt from an empty build folder at `9fc456b` with the same figures, identical views and every own check passing, and its release run at `6a58d38` SIGNOFF PASS with 30 checks (run record 48); `views/a0` and the A0 rows of `runs/signoff.csv` |
-| B0 | none | The B0 stage of run record 47 (`2fc82c9`) ended at -32.0 ps setup and +1.5 ps hold; the closing step's route had not ended, so there is no final B0 database, view or sign-off of the present design |
+| B0 | none | The B0 stage of run records 47 and 48 ends at -32.0 ps setup and +1.5 ps hold; the closing step's route after its DRT-1231 retry ends with 382 violations (run record 48), so there is no final B0 database, view or sign-off of the present design |
 
 The build folder of run record 47 was lost with its machine. Run record 48
-builds both databases again from an empty build folder: the A0 (synthesis
-to final database, 2 h 22 min) repeated run 44 at every stage, and B0 on it
-repeated run 47 through change 2 and the sizing step; its B0 stage was
-running at this commit.
+builds both databases again from an empty build folder. The A0 (synthesis
+to final database, 2 h 22 min) repeated run 44 at every stage. B0 on it
+repeated run 47 through change 2, the sizing step and the B0 stage. The
+closing step sized to an estimated +5.2 ps (245 and 272 cells against 300).
+Its route stopped with DRT-1231 on two untouched flops' SE pins, and the
+retry's route then stood at 382 violations from pass 10 to 64, so the step
+stopped and wrote no database.
 
 CI (`.ci/run` with an empty HOME) passed on a clean clone of `8ff225d`; the
 later commits change documents only.
@@ -269,8 +272,12 @@ Open (nothing stands in `signoff/pending`):
   proved. Change 2 routes to no violation with hold +2.3 ps at FF, the
   sizing step ends at -74.8 ps with 189 and 219 cells against 300, and the
   B0 stage at -32.0 ps setup and +1.5 ps hold. The closing step's sizing
-  reaches an estimated +5.2 ps with 245 and 272 cells against 300, but its
-  route has not yet run to its end (run record 47). Open after it: B0's
+  reaches an estimated +5.2 ps with 245 and 272 cells against 300. Its route
+  first stops with DRT-1231 on two untouched flops' SE pins. The retry's
+  route then ends with 382 violations after 64 passes (141 shorts, most on
+  M2 to M4), the count that the first route had reached before it stopped.
+  So the closing step fails, and it needs to route in one attempt (run
+  record 48). Open after it: B0's
   views into `views/b0`, its sign-off with `--record` (`views/b0` and the B0
   rows of `runs/signoff.csv` hold release 1.1's B0 until then), `make
   b0-own-checks` with the shift hold of B0's cross-clock scan hops, its
