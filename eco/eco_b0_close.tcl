@@ -4,6 +4,7 @@
 # the stage's own extraction a few paths through the late changes still miss, so this step sizes again on the
 # routed wires. Only the changes' own cells and the combinational cells of their cones may change, and every
 # older cell whose footprint or place changes counts against ECO_LIMIT for each change whose cone holds it.
+# The route of the changed nets and the swap on its extraction run in sessions of their own (below).
 
 source [file join [file dirname [info script]] eco_common.tcl]
 eco_read
@@ -32,6 +33,153 @@ proc vt_close {label} {
     vt_setup 60 8 [get_pins u_tracker.g_entry*u_payload_gate*/ENA]
     vt_hold 2 8
     vt_report $label
+}
+
+# The step's sessions. This one (ECO_CLOSE_PHASE=size, the default) sizes and writes the sized database
+# without the wires of the nets that it changed. Each route attempt is then a new session on that database
+# (route), because a second detailed_route in one session goes on from the router's own design of the first
+# (OpenROAD's TritonRoute::initDesign updates that design from the database and does not read it again).
+# A last session (finish) swaps thresholds on the extracted wires and reports.
+set ::close_script [file normalize [info script]]
+set ::close_drt1231 [eco_setting ECO_WORK]/close_drt1231.txt
+set ::close_drc [eco_setting ECO_WORK]/closed_drc.rpt
+# The first masters of the cells that this session swapped and the cells held from swapping, for the finish
+set ::close_vt [eco_setting ECO_WORK]/close_vt.tcl
+proc close_lines {path} {
+    set file [open $path]
+    set lines [lsearch -all -inline -not [split [read $file] "\n"] {}]
+    close $file
+    return $lines
+}
+proc close_violations {path} {
+    set file [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+# One session on a database; the names of cells and nets whose signal wires it destroys go one to a line,
+# since a name keeps its backslashes. Returns 1 if the session failed.
+proc close_session {phase database cells nets} {
+    set saved $::env(ECO_IN)
+    set ::env(ECO_IN) $database
+    set ::env(ECO_CLOSE_PHASE) $phase
+    set ::env(ECO_CLOSE_CELLS) [join $cells "\n"]
+    set ::env(ECO_CLOSE_NETS) [join $nets "\n"]
+    set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads [eco_setting ECO_THREADS 4] \
+        $::close_script >@ stdout 2>@ stderr}]
+    set ::env(ECO_IN) $saved
+    foreach name {ECO_CLOSE_PHASE ECO_CLOSE_CELLS ECO_CLOSE_NETS} {
+        unset ::env($name)
+    }
+    return $failed
+}
+proc close_names {name} {
+    if {![info exists ::env($name)]} {
+        return {}
+    }
+    return [lsearch -all -inline -not [split $::env($name) "\n"] {}]
+}
+
+# Route session: the signal nets of the cells named (clock nets apart) and the nets named lose their wires,
+# then one detailed route. The route can stop with DRT-1231 on a pin of a cell that this step did not touch
+# (on the B0 of run records 47 and 48, the SE pins of two flops); the cells that it names go to
+# close_drt1231.txt, and the next attempt routes their signal nets too. A route that ends with violations
+# leaves them in closed_drc.rpt, and the next attempt routes the signal nets that they name.
+proc close_route {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [close_names ECO_CLOSE_CELLS] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_b0_close: no cell $name"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                lappend nets $net
+            }
+        }
+    }
+    foreach name [close_names ECO_CLOSE_NETS] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_b0_close: no net $name"
+        }
+        lappend nets $net
+    }
+    set destroyed 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco_b0_close: $destroyed more nets lose their wires in this attempt"
+    set_thread_count [eco_setting ECO_THREADS 4]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::close_drc -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set names {}
+        foreach {-> name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output] {
+            if {$name ni $names} {
+                lappend names $name
+            }
+        }
+        if {[llength $names]} {
+            set file [open $::close_drt1231 w]
+            puts $file [join $names "\n"]
+            close $file
+        }
+        error $message
+    }
+    set violations [close_violations $::close_drc]
+    if {$violations} {
+        error "eco_b0_close: detailed route ends with $violations violations"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    write_db [eco_setting ECO_OUT]
+}
+
+# Finish session on the routed database and its extraction
+proc close_finish {} {
+    set out [eco_setting ECO_OUT]
+    set spef [file rootname $out].spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    source $::close_vt
+    report_timing_state "routed again"
+    vt_close "swapped again"
+    write_db $out
+    report_timing_state "closed"
+    set ::env(REPORT_ODB) [file tail $out]
+    set ::env(REPORT_SPEF) $spef
+    set ::env(REPORT_LABEL) closed
+    foreach mode {func shift} {
+        set ::env(REPORT_MODE) $mode
+        exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_report.tcl >@ stdout 2>@ stderr
+    }
+    if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+        error "eco_b0_close: the routed wires still miss timing"
+    }
+}
+
+switch [eco_setting ECO_CLOSE_PHASE size] {
+    size {}
+    route {
+        close_route
+        exit
+    }
+    finish {
+        close_finish
+        exit
+    }
+    default {
+        error "eco_b0_close: no phase $::env(ECO_CLOSE_PHASE)"
+    }
 }
 
 # Routed wires
@@ -242,71 +390,77 @@ foreach net [dict values $touched] {
 puts "eco_b0_close: [dict size $touched] nets lose their wires"
 global_route -end_incremental
 
-# Detailed route of those nets
-set_thread_count [eco_setting ECO_THREADS 4]
-set drc_report [eco_setting ECO_WORK]/closed_drc.rpt
-# As in the routed-database stage, the route can stop with DRT-1231 on a scan-enable pin of a cell that
-# this step did not touch (on the B0 of run record 47: two flops' SE pins). The signal nets of that pin's
-# cell, clock nets apart, then lose their wires too and the route runs again, up to five times.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output]
-    if {$attempt >= 5 || ![llength $pins]} {
-        error $message
-    }
-    foreach {-> inst_name} $pins {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "eco_b0_close: no cell $inst_name after DRT-1231"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco_b0_close: DRT-1231 on $inst_name, its nets routed again (attempt [expr {$attempt + 1}])"
-    }
-}
-set report [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-if {$violations} {
-    error "eco_b0_close: detailed route ends with $violations violations"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# Detailed route of those nets, each attempt in a session of its own on the sized database (see above)
 set out [eco_setting ECO_OUT]
-write_db $out
-
-# Extraction in a session of its own, since it drops the router's patches from the database in memory
 if {[file dirname [file normalize $out]] ne [file normalize $::env(RESULTS_DIR)]} {
     error "eco_b0_close: ECO_OUT must be in $::env(RESULTS_DIR)"
 }
+set sized [eco_setting ECO_WORK]/close_sized.odb
+write_db $sized
+set file [open $::close_vt w]
+puts $file [list set ::vt_first $::vt_first]
+puts $file [list set ::vt_held $::vt_held]
+close $file
+set strip_cells {}
+set strip_nets {}
+for {set attempt 1} {1} {incr attempt} {
+    file delete -force $out $::close_drt1231 $::close_drc
+    puts "eco_b0_close: route attempt $attempt, in a new session on the sized database"
+    if {![close_session route $sized $strip_cells $strip_nets]} {
+        break
+    }
+    if {[file exists $::close_drt1231]} {
+        set names [close_lines $::close_drt1231]
+        set fresh {}
+        foreach name $names {
+            if {$name ni $strip_cells} {
+                lappend fresh $name
+            }
+        }
+        set reason "DRT-1231 on [join $names {, }]"
+        set more "the signal nets of [llength $fresh] more cells lose their wires"
+        set strip_cells [concat $strip_cells $fresh]
+    } elseif {[file exists $::close_drc] && [close_violations $::close_drc]} {
+        set names {}
+        set report [open $::close_drc]
+        foreach line [split [read $report] "\n"] {
+            if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {![regexp {^net:(.+)$} $source -> name]} continue
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {$name ni $names} {
+                    lappend names $name
+                }
+            }
+        }
+        close $report
+        set fresh {}
+        foreach name $names {
+            if {$name ni $strip_nets} {
+                lappend fresh $name
+            }
+        }
+        set reason "[close_violations $::close_drc] violations left on [llength $names] signal nets"
+        set more "[llength $fresh] more nets lose their wires"
+        set strip_nets [concat $strip_nets $fresh]
+    } else {
+        error "eco_b0_close: route attempt $attempt failed without DRT-1231 or a violation report"
+    }
+    if {$attempt >= 5 || ![llength $fresh]} {
+        error "eco_b0_close: route attempt $attempt ends with $reason, and no attempt is left"
+    }
+    puts "eco_b0_close: route attempt $attempt ends with $reason; in the next, $more\
+        ([llength $strip_cells] cells and [llength $strip_nets] nets in all)"
+}
+
+# Extraction in a session of its own, since it drops the router's patches from the database in memory, then
+# the swap and the reports on the extracted wires
 set spef [file rootname $out].spef
 set ::env(EXTRACT_ODB) [file tail $out]
 set ::env(EXTRACT_SPEF) $spef
 exec $::env(OPENROAD_EXE) -no_splash -exit -threads [eco_setting ECO_THREADS 4] $::env(HOP_FLOW)/eco_extract.tcl \
     >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-report_timing_state "routed again"
-vt_close "swapped again"
-write_db $out
-report_timing_state "closed"
-set ::env(REPORT_ODB) [file tail $out]
-set ::env(REPORT_SPEF) $spef
-set ::env(REPORT_LABEL) closed
-foreach mode {func shift} {
-    set ::env(REPORT_MODE) $mode
-    exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_report.tcl >@ stdout 2>@ stderr
-}
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-    error "eco_b0_close: the routed wires still miss timing"
+if {[close_session finish $out {} {}]} {
+    error "eco_b0_close: the session on the routed database failed"
 }
