@@ -1151,12 +1151,17 @@ That swap cannot help a path whose cells are SL already, so a closing step
 changes' own cells and the combinational A0 cells on paths into and out of
 them, up to registers, clock gates and clock nets, and sizes on failing
 paths. It then legalizes the resized cells alone, routes only their nets and
-swaps again on the new extraction. Where that route stops with DRT-1231 on a
-pin of a cell that the step did not touch, the signal nets of that cell,
-clock nets apart, also lose their wires and the route runs again, up to five
-times, as in the routed-database stage. An A0 cell whose footprint or place
-changes counts against the limit of each change whose cone holds it, and a
-threshold swap counts for none.
+swaps again on the new extraction. Each route attempt is an OpenROAD session
+of its own on the sized database, since a second detailed route in one
+session goes on from the router's own copy of the first. Where an attempt
+stops with DRT-1231 on a pin of a cell that the step did not touch, the
+signal nets of that cell, clock nets apart, also lose their wires in the
+next; where it ends with violations, so do the signal nets that they name; up
+to five attempts. The new wires move the slack of the paths that they carry,
+so where the routed database still misses, the step sizes again on its
+extraction and routes again, up to three rounds. An A0 cell whose footprint
+or place changes counts against the limit of each change whose cone holds
+it, and a threshold swap counts for none.
 
 Release 1.1
 -----------

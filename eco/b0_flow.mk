@@ -101,7 +101,8 @@ $(B0_RESULTS)/5_4_eco.odb: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl e
 
 # On the stage's extraction a few paths through the changes still miss setup. eco/eco_b0_close.tcl sizes the
 # changes' cells and the combinational cells of their cones on those wires, and routes the nets of the cells
-# that it resized (run record 41).
+# that it resized (run record 41), each route attempt in a session of its own; where the routed wires still
+# miss, it sizes again on their extraction, up to three rounds (run record 49).
 $(B0_OUT)/final.odb: $(B0_RESULTS)/5_4_eco.odb eco/eco_b0_close.tcl eco/eco_common.tcl
 	$(B0_ORFS) WORK_HOME=$(B0_FLOW_WORK) ECO_IN=$(B0_RESULTS)/5_4_eco.odb ECO_SDC=$(B0_RESULTS)/5_route.sdc \
 		ECO_SPEF=$(B0_RESULTS)/5_4_eco.spef ECO_BASE=$(abspath $(B0_BASE)) ECO_LIMIT=$(B0_LIMIT) \

@@ -4,13 +4,16 @@
 # the stage's own extraction a few paths through the late changes still miss, so this step sizes again on the
 # routed wires. Only the changes' own cells and the combinational cells of their cones may change, and every
 # older cell whose footprint or place changes counts against ECO_LIMIT for each change whose cone holds it.
-# The route of the changed nets and the swap on its extraction run in sessions of their own (below).
+# The route of the changed nets and the swap on its extraction run in sessions of their own (below). Where the
+# routed wires still miss, a further round sizes again on their extraction, up to ECO_CLOSE_ROUNDS rounds.
 
 source [file join [file dirname [info script]] eco_common.tcl]
 eco_read
 set block [ord::get_db_block]
 set limit [eco_setting ECO_LIMIT 300]
 set margin [eco_setting ECO_SETUP_MARGIN 5]
+set ::close_round [eco_setting ECO_CLOSE_ROUND 1]
+set rounds [eco_setting ECO_CLOSE_ROUNDS 3]
 
 proc footprint {master_name} {
     regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
@@ -20,7 +23,7 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 proc report_timing_state {label} {
-    puts [format "eco_b0_close: %s: setup %.1f ps (TNS %.1f), hold %.1f ps" $label \
+    puts [format "eco_b0_close: round %d, %s: setup %.1f ps (TNS %.1f), hold %.1f ps" $::close_round $label \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
@@ -39,12 +42,16 @@ proc vt_close {label} {
 # without the wires of the nets that it changed. Each route attempt is then a new session on that database
 # (route), because a second detailed_route in one session goes on from the router's own design of the first
 # (OpenROAD's TritonRoute::initDesign updates that design from the database and does not read it again).
-# A last session (finish) swaps thresholds on the extracted wires and reports.
+# A last session (finish) swaps thresholds on the extracted wires, reports, and writes close_timing.txt: met,
+# or missed. On a miss, a new session of this script (ECO_CLOSE_ROUND one higher) takes the routed database and
+# its extraction as the next round's input; the route moves the slack of the paths that it touches (on the B0
+# of run record 49, from +5.2 ps as sized to -0.2 ps as routed).
 set ::close_script [file normalize [info script]]
 set ::close_drt1231 [eco_setting ECO_WORK]/close_drt1231.txt
 set ::close_drc [eco_setting ECO_WORK]/closed_drc.rpt
 # The first masters of the cells that this session swapped and the cells held from swapping, for the finish
 set ::close_vt [eco_setting ECO_WORK]/close_vt.tcl
+set ::close_timing [eco_setting ECO_WORK]/close_timing.txt
 proc close_lines {path} {
     set file [open $path]
     set lines [lsearch -all -inline -not [split [read $file] "\n"] {}]
@@ -162,9 +169,13 @@ proc close_finish {} {
         set ::env(REPORT_MODE) $mode
         exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(HOP_FLOW)/eco_report.tcl >@ stdout 2>@ stderr
     }
+    set file [open $::close_timing w]
     if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-        error "eco_b0_close: the routed wires still miss timing"
+        puts $file missed
+    } else {
+        puts $file met
     }
+    close $file
 }
 
 switch [eco_setting ECO_CLOSE_PHASE size] {
@@ -328,8 +339,14 @@ foreach inst $held {
 report_timing_state "sized"
 
 # Sized cells, and each change's count
-set listing [open [eco_setting ECO_WORK]/closed.txt w]
-puts $listing "# Cells sized on the routed B0 wires: name, cell before, cell after, changes counted"
+# Round 1 starts the listing, and each further round adds its own part
+if {$::close_round == 1} {
+    set listing [open [eco_setting ECO_WORK]/closed.txt w]
+    puts $listing "# Cells sized on the routed B0 wires: name, cell before, cell after, changes counted"
+} else {
+    set listing [open [eco_setting ECO_WORK]/closed.txt a]
+}
+puts $listing "# round $::close_round"
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set before [lindex [dict get $cells_before $name] 1]
@@ -344,8 +361,8 @@ foreach inst [$block getInsts] {
 close $listing
 set count [change_counts $block]
 foreach change {1 2} {
-    puts "eco_b0_close: change $change: [dict get $count $change] cells added or with a new footprint or place,\
-        against $limit"
+    puts "eco_b0_close: round $::close_round, change $change: [dict get $count $change] cells added or with a new\
+        footprint or place, against $limit"
     if {[dict get $count $change] > $limit} {
         error "eco_b0_close: change $change counts [dict get $count $change] cells, over $limit"
     }
@@ -461,6 +478,32 @@ set ::env(EXTRACT_ODB) [file tail $out]
 set ::env(EXTRACT_SPEF) $spef
 exec $::env(OPENROAD_EXE) -no_splash -exit -threads [eco_setting ECO_THREADS 4] $::env(HOP_FLOW)/eco_extract.tcl \
     >@ stdout 2>@ stderr
+file delete -force $::close_timing
 if {[close_session finish $out {} {}]} {
     error "eco_b0_close: the session on the routed database failed"
+}
+if {![file exists $::close_timing]} {
+    error "eco_b0_close: the session on the routed database wrote no close_timing.txt"
+}
+set timing [close_lines $::close_timing]
+if {$timing eq "met"} {
+    puts "eco_b0_close: round $::close_round meets timing on the routed wires"
+    exit
+}
+if {$timing ne "missed"} {
+    error "eco_b0_close: close_timing.txt reads '$timing'"
+}
+if {$::close_round >= $rounds} {
+    error "eco_b0_close: the routed wires still miss timing after round $::close_round of $rounds"
+}
+# Next round in a new session: its input is this round's routed database and extraction, which it reads before
+# its own route writes them again
+puts "eco_b0_close: round $::close_round misses timing on the routed wires; round [expr {$::close_round + 1}]\
+    sizes again on their extraction"
+set ::env(ECO_IN) $out
+set ::env(ECO_SPEF) $spef
+set ::env(ECO_CLOSE_ROUND) [expr {$::close_round + 1}]
+if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads [eco_setting ECO_THREADS 4] \
+        $::close_script >@ stdout 2>@ stderr}]} {
+    error "eco_b0_close: round $::env(ECO_CLOSE_ROUND) failed"
 }
