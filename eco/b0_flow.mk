@@ -116,16 +116,16 @@ $(B0_OUT)/final.odb: $(B0_RESULTS)/5_4_eco.odb eco/eco_b0_close.tcl eco/eco_comm
 	cp $(B0_RESULTS)/6_final.spef $(B0_OUT)/final.spef
 	cp $(B0_RESULTS)/6_final.odb $@
 
-# The closing step's count must refuse a change over its limit: the step at a limit of 295, one under the
-# count that change 2 reaches with it (run record 41)
+# The closing step's count must refuse a change over its limit: the step at a limit of 271, one under the
+# count that change 2 reaches in its first round (run record 50)
 .PHONY: b0-close-case
 b0-close-case: $(B0_RESULTS)/5_4_eco.odb $(B0_BASE) eco/eco_b0_close.tcl eco/eco_common.tcl
 	rm -rf $(B0_WORK)/close_case && mkdir -p $(B0_WORK)/close_case/flow/results/asap7/tamarisk_hop/base
 	! $(B0_ORFS) WORK_HOME=$(B0_WORK)/close_case/flow ECO_IN=$(B0_RESULTS)/5_4_eco.odb \
 		ECO_SDC=$(B0_RESULTS)/5_route.sdc ECO_SPEF=$(B0_RESULTS)/5_4_eco.spef ECO_BASE=$(abspath $(B0_BASE)) \
-		ECO_LIMIT=295 HOP_VT_KEEP_CLOCK=1 ECO_WORK=$(B0_WORK)/close_case ECO_OUT=$(B0_WORK)/close_case/flow/results/asap7/tamarisk_hop/base/closed.odb \
+		ECO_LIMIT=271 HOP_VT_KEEP_CLOCK=1 ECO_WORK=$(B0_WORK)/close_case ECO_OUT=$(B0_WORK)/close_case/flow/results/asap7/tamarisk_hop/base/closed.odb \
 		run RUN_SCRIPT=$(CURDIR)/eco/eco_b0_close.tcl RUN_LOG_NAME_STEM=b0_close_case > $(B0_WORK)/close_case/run.log 2>&1
-	grep -q 'eco_b0_close: change 2 counts .* cells, over 295' $(B0_WORK)/close_case/run.log
+	grep -q 'eco_b0_close: change 2 counts .* cells, over 271' $(B0_WORK)/close_case/run.log
 	test ! -e $(B0_WORK)/close_case/flow/results/asap7/tamarisk_hop/base/closed.odb
 
 # The proof must refuse a wrong patch: change 1 with the table's escalated entry beating the CW lookup
@@ -143,15 +143,16 @@ b0-eco-case: $(B0_BASE) $(B0_WORK)/synth1.v $(B0_WORK)/probe_a0.v $(B0_WORK)/pro
 		| tee $(B0_WORK)/case/eco_patch.log
 	grep -q 'ABC does not prove' $(B0_WORK)/case/eco_patch.log
 
-# The sizing step's count must refuse a change over its limit: the same step at a limit of 250
+# The sizing step's count must refuse a change over its limit: the same step at a limit of 218, one under the
+# count that change 2 reaches with it (run record 50)
 .PHONY: b0-size-case
 b0-size-case: $(B0_OUT)/routed.odb $(B0_BASE) eco/eco_b0_size.tcl eco/eco_common.tcl
 	mkdir -p $(B0_WORK)/size_case
-	! $(B0_ORFS) WORK_HOME=$(B0_WORK)/size_case/flow $(B0_SCRIPT_VARS) ECO_LIMIT=250 \
+	! $(B0_ORFS) WORK_HOME=$(B0_WORK)/size_case/flow $(B0_SCRIPT_VARS) ECO_LIMIT=218 \
 		ECO_IN=$(abspath $(B0_OUT)/routed.odb) ECO_OUT=$(B0_WORK)/size_case/sized.odb ECO_BASE=$(abspath $(B0_BASE)) \
 		ECO_SPEF=$(B0_WORK)/change2_run/eco2_after.spef ECO_WORK=$(B0_WORK)/size_case \
 		run RUN_SCRIPT=$(CURDIR)/eco/eco_b0_size.tcl RUN_LOG_NAME_STEM=b0_size_case > $(B0_WORK)/size_case/run.log 2>&1
-	grep -q 'eco_b0_size: change 2 counts .* cells, over 250' $(B0_WORK)/size_case/run.log
+	grep -q 'eco_b0_size: change 2 counts .* cells, over 218' $(B0_WORK)/size_case/run.log
 	test ! -e $(B0_WORK)/size_case/sized.odb
 
 # Trial of sign-off's equiv on netlists alone, before any layout: both changes patched into the synthesized A0

@@ -409,3 +409,11 @@ and macro area from the LEF outlines.
      - 0
      - 0
      - 
+   * - :doc:`49_b0_close_in_new_sessions`
+     - A0 rebuilt from an empty build folder again, equal to run 48 (sign-off PASS, own checks pass); B0 through the B0 stage as in run 48; the closing step's route attempts in sessions of their own: the second, after DRT-1231 in the first, routed to no violation in 6 passes, but the routed wires read -0.2 ps setup (figures in this row, the closing step's extraction) and the step stopped
+     - -0.2
+     - -0.2
+     - +1.3
+     - 0
+     - 0
+     - 

@@ -44,7 +44,7 @@ passes now (run record 43; design review, Ordering review):
 | Database of the present design | Last finished at | State |
 |---|---|---|
 | A0 | flow of `93ebf82` (run record 44) | SIGNOFF PASS with `--record` (29 checks), every own check passing (four scan hops, worst shift hold 118.5 ps at FF), release run at `daebd94` SIGNOFF PASS (run record 45); rebuilt from an empty build folder at `9fc456b` with the same figures, identical views and every own check passing, and its release run at `6a58d38` SIGNOFF PASS with 30 checks (run record 48); `views/a0` and the A0 rows of `runs/signoff.csv` |
-| B0 | none | The B0 stage of run records 47 and 48 ends at -32.0 ps setup and +1.5 ps hold; the closing step's route after its DRT-1231 retry ends with 382 violations (run record 48), so there is no final B0 database, view or sign-off of the present design |
+| B0 | none yet | The B0 stage of run records 47 to 49 ends at -32.0 ps setup and +1.5 ps hold. The closing step with its route attempts in sessions of their own routes to no violation but reads -0.2 ps setup on the new wires (run record 49); with a second sizing round on those wires it ends at +5.8 ps setup and +1.5 ps hold with 246 and 273 cells against 300 (run record 50, in progress: final database, views, sign-off and own checks not yet read) |
 
 The build folder of run record 47 was lost with its machine. Run record 48
 builds both databases again from an empty build folder. The A0 (synthesis
@@ -240,7 +240,7 @@ Closed at this commit:
   both changes; each change's cells are counted against 300 and a held cell
   that changes stops it. On the routed B0 of the run-38 A0 it gives -12.0 ps
   from -235.0 ps, and a second run writes the same database. `make
-  b0-size-case` sees it stop at a limit of 250.
+  b0-size-case` sees it stop at a limit of 218.
 * The B0 routed-database stage's route converges: 22 passes to no violation
   on the B0 of run 40, where run 39's stood at 12 after 34 passes. The cause
   was found with a report after every pass (run record 40).
@@ -250,7 +250,7 @@ Closed at this commit:
   takes the final B0 from -10.8 ps to +2.1 ps with eight cells resized, and
   fails if a cell outside the cones changes, a net changes its pins, the
   route ends with violations or the slack misses. `make b0-close-case` sees
-  its count stop at a limit of 295.
+  its count stop at a limit of 271.
 * Worst paths (`make worst-paths`) of both release databases, with the
   clock-gate enables among the endpoints (run record 41).
 * Sign-off's equiv on B0 with the ECO-ready synthesis: every point proved on
@@ -404,8 +404,8 @@ Open (nothing stands in `signoff/pending`):
 | `make scan-hops` | The shift hold of every scan hop between `clk` and `rr_clk` in the final A0 database at both corners, and its bad input (`SCAN_HOPS_DB=build/b0_db SCAN_HOPS_CASE=` for B0); part of the own checks |
 | `make views` | Hand-off views of the routed A0 database in `build/views/a0/` (`VIEWS_DB=build/b0_db` for B0) |
 | `make b0-eco-case` | The B0 patch script's bad input: a wrong change-1 patch that its proof must refuse |
-| `make b0-size-case` | The B0 sizing step at a limit of 250 cells, which must stop on change 2 (part of the B0 own checks) |
-| `make b0-close-case` | The B0 closing step at a limit of 295 cells, which must stop on change 2 before its route (part of the B0 own checks) |
+| `make b0-size-case` | The B0 sizing step at a limit of 218 cells, which must stop on change 2 (part of the B0 own checks) |
+| `make b0-close-case` | The B0 closing step at a limit of 271 cells, which must stop on change 2 before its route (part of the B0 own checks) |
 | `make b0-equiv` | The final B0 netlist against the synthesis of the patched RTL by the patch script's proof, and the A0 netlist against change 1's synthesis, which must fail (part of the B0 own checks) |
 | `make power-sources-check` | The committed feed points against those generated from the floorplan, and a moved point, which must differ (part of `make own-checks`) |
 | `make b0-rtl`, `make b0-function` | The B0 tree (both late changes applied to a copy in `build/b0/`) and its bench, coverage and mutants |
