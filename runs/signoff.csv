@@ -18,16 +18,16 @@ tamarisk_hop,wire_length_um,642940
 tamarisk_hop_b0,bench_ccw_lines_per_cycle,0.5
 tamarisk_hop_b0,bench_cw_lines_per_cycle,0.5
 tamarisk_hop_b0,bench_lookups_per_cycle,2
-tamarisk_hop_b0,cell_area_um2,8476.91
+tamarisk_hop_b0,cell_area_um2,8736.77
 tamarisk_hop_b0,core_area_um2,16489.6
 tamarisk_hop_b0,die_area_um2,17725.4
 tamarisk_hop_b0,excepted_endpoints,1078
 tamarisk_hop_b0,exceptions,12
-tamarisk_hop_b0,hold_slack_ns,0.001938
+tamarisk_hop_b0,hold_slack_ns,0.00151
 tamarisk_hop_b0,max_delays_ns,1.25
 tamarisk_hop_b0,period_ns,1.25
-tamarisk_hop_b0,power_mw,101.829
-tamarisk_hop_b0,setup_slack_ns,0.002132
-tamarisk_hop_b0,synth_cells,42591
-tamarisk_hop_b0,timed_endpoints,48961
-tamarisk_hop_b0,wire_length_um,671210
+tamarisk_hop_b0,power_mw,101.848
+tamarisk_hop_b0,setup_slack_ns,0.005759
+tamarisk_hop_b0,synth_cells,44658
+tamarisk_hop_b0,timed_endpoints,49907
+tamarisk_hop_b0,wire_length_um,654728
