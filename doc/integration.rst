@@ -7,11 +7,13 @@ views, and this page gives what the views carry and what they leave out. The
 ports and their behaviour are those of the *Tamarisk-HOP interface*, and the
 floorplan, clocks and power grid those of the *Tamarisk-HOP specification*.
 
-Two databases are handed over in release 1.1, and both are signed off. A0 is
-the routed database of run 38 (run record *A0 rebuilt on the ECO-ready
-synthesis*). B0 is A0 with both late changes applied (runs 39 to 41, the
-last being *B0 setup closure on the routed wires*). Sign-off's frozen
-check keeps B0 to A0's outline, pins, clock tree and M8 and M9 grid.
+Release 1.2 hands over two databases, and both are signed off. It replaces
+release 1.1. A0 is the routed database of run 44 (run record *A0 of the age
+order*), which runs 48 and 49 rebuilt identically. B0 is A0 with both late
+changes applied (run 50, run record *B0 closed by a second sizing round on
+the routed wires*). Sign-off's frozen check keeps B0 to A0's outline, pins,
+clock tree and M8 and M9 grid, except for the eleven flops that change 2 adds
+on existing clock leaves.
 
 Views
 -----
@@ -66,9 +68,9 @@ include the propagated clock tree.
    ======  =============  =======  =======  =======  =======
    Corner  Libraries      A0 rise  A0 fall  B0 rise  B0 fall
    ======  =============  =======  =======  =======  =======
-   SS      0.63 V, 100 C  454.2    449.5    451.8    447.1
-   TT      0.7 V, 25 C    336.2    335.7    333.6    333.0
-   FF      0.77 V, 0 C    268.6    269.7    266.0    267.1
+   SS      0.63 V, 100 C  488.6    500.6    498.7    511.5
+   TT      0.7 V, 25 C    365.9    369.6    370.9    375.2
+   FF      0.77 V, 0 C    293.4    294.7    295.6    297.3
    ======  =============  =======  =======  =======  =======
 
 The figures are the ``cell_rise`` and ``cell_fall`` tables of the
@@ -85,13 +87,15 @@ A few things in the models need care at the top:
   ``sl_cpl_ready``, ``sl_flush_req``, ``sl_*_wd_valid`` and
   ``sl_*_rd_ready``. They exist only with ``test_mode`` at 1, where the reset
   synchronizers pass ``rst_n`` through, and are false in functional operation.
-* Input pin capacitances are those of the block's own pins and wires, with a
-  median of 1.4 fF and a maximum of 12.3 fF (``scan_in[1]``).
+* Input pin capacitances are those of the block's own pins and wires. At SS
+  their median is 1.3 fF in both databases, and the largest is 11.8 fF in A0
+  (``sl_ccw_rd_valid``) and 12.0 fF in B0 (``scan_in[5]``).
 * The block's constraints derate cells and wires by 5% and the macro by 10%,
-  but ``write_timing_model`` leaves every derate out. A model of the A0
-  database written at SS with the derates removed from the constraints is
-  identical to ``views/a0/tamarisk_hop_ss.lib``. The top must apply its own
-  derate to the block's arcs.
+  but ``write_timing_model`` leaves every derate out, as the header of each
+  model says. We checked this on release 1.0's A0, where a model written at
+  SS with the derates removed from the constraints was identical to the
+  committed one apart from its library name (run record 32). The top must
+  apply its own derate to the block's arcs.
 
 Pins
 ----
@@ -149,13 +153,13 @@ The block routes signals on M1 to M7 and keeps twelve bands of M7, 970 of the
 The bands are routing blockages in the block's database. The abstract leaves
 them open except where the power grid's via stacks pass through M7, and over
 the macro rows it draws the stacks of each macro pair as M7 bars 0.52 µm tall
-across the whole pair, one every 3 µm. In ``views/a0/tamarisk_hop.lef``, and
-alike in the B0 abstract, 615 of the 970 band tracks are clear over the full
-height and 881 above y = 21 µm, taking a track as blocked where an obstruction
-comes within 48 nm of its centre line (half the 32 nm wire plus the 32 nm
-spacing). Bands 3 and 10 lie over macro pairs and have no clear track below
-y = 21 µm. M8 and M9 carry the block's power grid, and the abstract closes
-both to the top's signals.
+across the whole pair, one every 3 µm. We take a track as blocked where an
+obstruction comes within 48 nm of its centre line (half the 32 nm wire plus
+the 32 nm spacing). In ``views/a0/tamarisk_hop.lef`` 615 of the 970 band
+tracks are then clear over the full height and 893 above y = 21 µm, and in
+the B0 abstract 615 and 880. Bands 3 and 10 lie over macro pairs and have no
+clear track below y = 21 µm. M8 and M9 carry the block's power grid, and the
+abstract closes both to the top's signals.
 
 Power
 -----
@@ -185,21 +189,22 @@ overlap, our own modelling choice, because the bump's pad meets the strap over
 the whole overlap. ``signoff/power_sources.toml`` lists the resulting 176 VDD
 and 124 VSS points, and ``make power-sources`` writes it from the floorplan.
 The top must place the block so that its bumps fall on these sites and meet
-each strap along the whole overlap. Fed at one point in the middle of each
-overlap instead, this grid reads 3.01% on VDD and 3.40% on VSS, over the
-limit (estimate, run record 27).
+each strap along the whole overlap. With one feed point in the middle of
+each overlap instead, run record 27 estimated this grid at 3.01% on VDD and
+3.40% on VSS, over the limit. That estimate was made on an earlier placed
+database, before the grid was first routed, and has not been repeated.
 
-Sign-off charges each macro its Liberty power plus 2.5 mW, 6.94 mW a macro
-and 83.3 mW for the twelve (README), more than the 2.5 mW a macro that the
-specification assumes. At that load the IR check of both release databases
-reads 2.68% on VDD (18.8 mV, at ``u_bank_cw.u_sram4``) and 2.90% on VSS
-(20.3 mV, at ``u_bank_ccw.u_sram0``) against 3% of 0.7 V. The drops of the
-two levels add, so at sign-off's load only 0.32% (2.2 mV) on VDD and 0.10%
-(0.7 mV) on VSS remain for the top between its bumps and these straps. At
-the specification's 2.5 mW a macro the project's own check (``make
-ir-static``, run record 37) reads 1.83% and 1.39% on the A0 of run 38, which
-leaves the top its 1%. The drop at any other position on the bump grid has
-not been measured.
+Sign-off charges each macro its Liberty power plus 2.5 mW, about 6.9 mW a
+macro and 83.3 mW for the twelve, more than the 2.5 mW a macro that the
+specification assumes. At that load the IR check reads the same on both
+release databases, 2.68% on VDD (18.8 mV, at ``u_bank_cw.u_sram4``) and
+2.92% on VSS (20.4 mV, at ``u_bank_ccw.u_sram0``) against 3% of 0.7 V. The
+drops of the two levels add, so at sign-off's load only 0.32% (2.2 mV) on VDD
+and 0.08% (0.6 mV) on VSS remain for the top between its bumps and these
+straps. At the specification's 2.5 mW a macro the project's own check
+(``make ir-static``, runs 48 and 49) reads 1.74% and 1.53% on the A0 of run
+44, which leaves the top its 1%. The drop at any other position on the bump
+grid has not been measured.
 
 Clocks and resets
 -----------------
@@ -218,17 +223,18 @@ through the driving cell and derates of the block's constraints, to the latest
 register or macro clock pin, against targets of 450 ps of insertion and 150 ps
 of skew. The models leave the driving cell out and give the tree as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each
-``tamarisk_hop_ss.lib``.
+``tamarisk_hop_ss.lib``. The own check reads the same in the functional and
+the shift mode.
 
 .. table:: Clock tree at SS, ps
 
    ===============  ================================  ======================
    Clock            Own check, insertion and skew     Model (rise), min to max
    ===============  ================================  ======================
-   A0 ``clk``       341.0 and 77.5 (run 38)           184.3 to 266.8
-   A0 ``rr_clk``    not recorded                      148.6 to 179.5
-   B0 ``clk``       343.5 and 78.6 (run 41)           185.3 to 268.9
-   B0 ``rr_clk``    243.3 and 29.6 (run 41)           148.6 to 180.1
+   A0 ``clk``       334.7 and 67.7 (run 44)           187.2 to 260.6
+   A0 ``rr_clk``    244.3 and 35.9 (run 44)           145.5 to 182.7
+   B0 ``clk``       338.6 and 72.3 (run 50)           185.9 to 263.6
+   B0 ``rr_clk``    244.8 and 36.4 (run 50)           145.5 to 183.1
    ===============  ================================  ======================
 
 ============  ====================  ==============
@@ -250,8 +256,8 @@ also empties the ring lanes. The interface gives the details under Resets.
 
 The mode ports are held by the top, ``scan_en`` and ``test_mode`` at 0 in
 functional operation and at 1 in shift. The eight scan chains start at
-``scan_in`` and end at ``scan_out``, with 1,337 or 1,338 flops each in A0 and
-1,338 or 1,339 in B0 (README).
+``scan_in`` and end at ``scan_out``, with 1,345 or 1,346 flops each in A0
+(run 44) and 1,347 or 1,348 in B0 (run 50).
 
 Slice flush
 -----------
@@ -295,13 +301,14 @@ it with 10 fF (``signoff/tamarisk_hop.limits.toml``).
 Open items
 ----------
 
-* B0 meets setup by 2.1 ps at SS, on an enable of entry 23's payload clock
-  gate. Both databases meet hold by 1.9 ps at FF, beyond the 8 ps hold
-  uncertainty of the constraints. The sign-off tool's closing notes (section
-  "asap7, at 20,000 cells and more") report hold inside a block 4 to 6 ps
-  worse in flat timing at a top than in the block alone. The 1.9 ps do not
-  cover that, so a top should time this block flat at FF, not only through
-  the models. No top has been timed this way.
+* B0 meets setup at SS by 5.8 ps, on the enable of a clone of entry 6's
+  payload clock gate, and A0 by 15.3 ps. A0 meets hold at FF by 0.8 ps and B0
+  by 1.5 ps, beyond the 8 ps hold uncertainty of the constraints. The
+  sign-off tool's closing notes (section "asap7, at 20,000 cells and more")
+  report hold inside a block 4 to 6 ps worse in flat timing at a top than in
+  the block alone. These margins do not cover that, so a top should time this
+  block flat at FF, not only through the models. No top has been timed this
+  way.
 * At sign-off's macro load the block leaves the top almost none of the 3%
   drop on VSS (see Power).
 * The abstract keeps fewer M7 band tracks free than the 970 reserved (see

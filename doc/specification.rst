@@ -1163,11 +1163,49 @@ extraction and routes again, up to three rounds. An A0 cell whose footprint
 or place changes counts against the limit of each change whose cone holds
 it, and a threshold swap counts for none.
 
+Release 1.2
+-----------
+
+Release 1.2 hands over two databases of the present RTL and constraints, and
+both are signed off at the same limits. A0 is the routed database of run
+record 44, built by the flow of ``93ebf82``. B0 is that A0 with both late
+changes, built at ``a92de6e`` (run records 49 and 50). Both release runs
+pass at ``9e720a5``. The main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (run 44)
+     - B0 (run 50)
+   * - Setup, func SS
+     - +15.3 ps
+     - +5.8 ps
+   * - Hold, FF
+     - +0.8 ps
+     - +1.5 ps
+   * - Static drop at sign-off's load, VDD and VSS
+     - 2.68% and 2.92%
+     - 2.68% and 2.92%
+   * - Power at TT under the workload
+     - 101.8 mW
+     - 101.8 mW
+   * - Worst shift hold of a ``clk``/``rr_clk`` scan hop, FF
+     - 118.5 ps
+     - 115.0 ps
+   * - Cells counted for change 1 and change 2
+     -
+     - 246 and 273 of 300
+
+The views of both, and what integration needs beyond them, are in the
+*Tamarisk-HOP integration notes*. Release 1.2 replaces release 1.1, whose
+reservation, stamp order and shift constraints it mends.
+
 Release 1.1
 -----------
 
-Release 1.1 hands over two databases built from this repository by the flow
-of ``661a282``, and both are signed off at the same limits. A0 is the routed
+Release 1.1 handed over two databases built from this repository by the flow
+of ``661a282``, and both were signed off at the same limits. A0 is the routed
 database of run record 38, on the synthesis that maps the SEC-DED units on
 their own and keeps ECO hooks on the three decision nets, so that sign-off's
 equiv decides B0. B0 is that A0 with both late changes (run records 39 to
@@ -1198,7 +1236,10 @@ equiv decides B0. B0 is that A0 with both late changes (run records 39 to
 The views of both, and what integration needs beyond them, are in the
 *Tamarisk-HOP integration notes*. One ``make signoff`` from an empty build
 folder rebuilt both databases from committed files and signed both off, with
-every own check passing (run record 42).
+every own check passing (run record 42). Both of its databases bar every
+other lookup from a reserved half while the owner is away and order
+same-line requests by a modulo stamp compare that is not an order, and its
+shift constraints leave gated flops unclocked, so release 1.2 replaces it.
 
 Release 1.0
 -----------

@@ -417,3 +417,11 @@ and macro area from the LEF outlines.
      - 0
      - 0
      - 
+   * - :doc:`50_b0_close_in_rounds`
+     - B0 on the mended A0 closed: the closing step sizes again on its routed wires (round 2: 2 cells, 3 nets) and ends at +5.8 ps setup and +1.5 ps hold with 246 and 273 cells against 300 (figures in this row, sign-off); SIGNOFF PASS with record, 30 checks; own checks pass, four scan hops, worst shift hold 115.0 ps at FF
+     - +5.8
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 8,737

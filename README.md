@@ -17,23 +17,41 @@ and the tracker, lookup and register regions (orange outlines).
 
 ## Status
 
-**Release 1.1 is the hand-off, and it carries three faults that this
-commit mends.** The present RTL and constraints are signed off as A0, but
-their B0 database is not finished, so no release of them exists yet.
+**Release 1.2 is the hand-off.** Both of its databases carry the present RTL
+and constraints, and both are signed off at the locked limits:
 
-The three faults of release 1.1, each with a test in the bench, the
-reference models or the constraint checks that fails on release 1.1 and
-passes now (run record 43; design review, Ordering review):
+* A0 is the routed database of run record 44, built by the flow of
+  `93ebf82` and rebuilt identically from empty build folders in run records
+  48 and 49.
+* B0 is that A0 with both late changes (run records 49 and 50), built by
+  `make b0-db` at `a92de6e`: the two patch scripts, the sizing step, the A0
+  routed-database stage and the closing step `eco/eco_b0_close.tcl`, which
+  sized again on its own routed wires in a second round.
 
-* A reservation bars every other lookup from its whole half while its owner
-  is away. With a read in every request slot of both rings, release 1.1
-  carries 0.413 lines a cycle per direction, and a full reserved half with
-  400 waiting reads serves none of them. A reserved half now keeps one free
-  entry for its owner and serves every other lookup from the rest (0.500 a
-  cycle, and all 400 reads and the owner served).
+| Database | Full `signoff` run with `--record` | `signoff run --release` at `9e720a5` | Own checks |
+|---|---|---|---|
+| A0 | SIGNOFF PASS, 29 checks (run 44); 30 checks with record equal in runs 48 and 49 | SIGNOFF PASS, 30 checks (run 50) | `make own-checks` passes (run 49): four scan hops, worst shift hold 118.5 ps at FF |
+| B0 | SIGNOFF PASS, 30 checks (run 50) | SIGNOFF PASS, 31 checks (run 50) | `make b0-own-checks` passes (run 50): four scan hops, worst shift hold 115.0 ps at FF |
+
+A release run allows nothing open, and in both `record` finds the figures
+equal to those in `runs/signoff.csv` and `rebuilt` finds the committed views
+in `views/a0` and `views/b0` equal to the rebuilt ones.
+
+Release 1.2 mends three faults of release 1.1, each with a test in the
+bench, the reference models or the constraint checks that fails on release
+1.1 and passes on both databases now (run record 43; design review,
+Ordering review):
+
+* A reservation barred every other lookup from its whole half while its
+  owner was away. With a read in every request slot of both rings, release
+  1.1 carries 0.413 lines a cycle per direction, and a full reserved half
+  with 400 waiting reads serves none of them. A reserved half now keeps one
+  free entry for its owner and serves every other lookup from the rest
+  (0.500 a cycle, and all 400 reads and the owner served).
 * Stamps compared modulo 1024 are not an order, so same-line requests whose
-  stamps span more than 512 displace one another for ever. Requests are now
-  ordered by age from the stamp counter, and an entry's age stops at 1024.
+  stamps spanned more than 512 displaced one another for ever. Requests are
+  now ordered by age from the stamp counter, and an entry's age stops at
+  1024.
 * Shift timing held `scan_en` on its port, which stops every gated clock in
   the timer, so 17,809 endpoints were unconstrained in shift and no
   cross-clock scan hop behind a clock gate was timed for hold. The scan
@@ -41,109 +59,78 @@ passes now (run record 43; design review, Ordering review):
   unconstrained-endpoint and unclocked-register checks, and `make
   scan-hops` reports the shift hold of every `clk`/`rr_clk` scan hop.
 
-| Database of the present design | Last finished at | State |
-|---|---|---|
-| A0 | flow of `93ebf82` (run record 44) | SIGNOFF PASS with `--record` (29 checks), every own check passing (four scan hops, worst shift hold 118.5 ps at FF), release run at `daebd94` SIGNOFF PASS (run record 45); rebuilt from an empty build folder at `9fc456b` with the same figures, identical views and every own check passing, and its release run at `6a58d38` SIGNOFF PASS with 30 checks (run record 48); `views/a0` and the A0 rows of `runs/signoff.csv` |
-| B0 | none yet | The B0 stage of run records 47 to 49 ends at -32.0 ps setup and +1.5 ps hold. The closing step with its route attempts in sessions of their own routes to no violation but reads -0.2 ps setup on the new wires (run record 49); with a second sizing round on those wires it ends at +5.8 ps setup and +1.5 ps hold with 246 and 273 cells against 300 (run record 50, in progress: final database, views, sign-off and own checks not yet read) |
+Not yet done: one `make signoff` from an empty build folder in a clean
+checkout of this release. A0 was last built that way in run record 49 (at
+`0e39128`, same A0 inputs), and B0 through the B0 stage in the same run, but
+the closing step's second round exists only since `a92de6e` and ran in the
+build folder of run 49 (run record 50). Such a run takes about seven and a
+half hours here, since its parts run one after another, and only one
+detailed route may run at a time (two do not fit in 48 GB, run record 45).
 
-The build folder of run record 47 was lost with its machine. Run record 48
-builds both databases again from an empty build folder. The A0 (synthesis
-to final database, 2 h 22 min) repeated run 44 at every stage. B0 on it
-repeated run 47 through change 2, the sizing step and the B0 stage. The
-closing step sized to an estimated +5.2 ps (245 and 272 cells against 300).
-Its route stopped with DRT-1231 on two untouched flops' SE pins, and the
-retry's route then stood at 382 violations from pass 10 to 64, so the step
-stopped and wrote no database.
+CI (`.ci/run` with an empty HOME) passed on a clean clone of `a92de6e`. The
+later commits change documents, the committed views and figures, and the
+limits of the two B0 count cases, which CI does not run.
 
-CI (`.ci/run` with an empty HOME) passed on a clean clone of `8ff225d`; the
-later commits change documents only.
+Release 1.2 against the targets:
 
-**Release 1.1**, the hand-off, carries the three faults above. Its
-databases are built by the flow of `661a282` and were signed off at the
-locked limits:
-
-* A0 is the routed database of run record 38, on the ECO-ready synthesis of
-  run record 36.
-* B0 is A0 with both late changes (run records 39 to 41), built by `make
-  b0-db`: the two patch scripts, the sizing step, the A0 routed-database
-  stage and the closing step `eco/eco_b0_close.tcl`.
-
-| Database | Full `signoff` run with `--record` | `signoff run --release` at `7366f4b` |
-|---|---|---|
-| A0 | SIGNOFF PASS, 29 checks (run 38) | SIGNOFF PASS, 30 checks |
-| B0 | SIGNOFF PASS, 30 checks (run 41) | SIGNOFF PASS, 31 checks |
-
-A release run allows nothing open, and in both `record` finds the figures
-equal to those in `runs/signoff.csv` and `rebuilt` finds the committed views
-equal to the rebuilt ones. Every own check passes on both (`make own-checks`
-in run 38, `make b0-own-checks` in run 41). `views/b0` and the B0 rows of
-`runs/signoff.csv` still hold release 1.1's B0. `views/a0` and the A0 rows
-now hold the A0 of this commit (run record 44), so a release run of release
-1.1's A0 must be made at `7366f4b`, where the files are its own.
-
-One `make signoff` from an empty build folder, in a fresh clone of
-`895b1f4`, whose build inputs are those of release 1.1, rebuilt both
-databases and signed both off (run record 42): A0 SIGNOFF PASS with 29
-checks and B0 SIGNOFF PASS with 30, `record` equal to the recorded figures
-in both, and every own check of both passing (`MAKE_EXIT=0`). It was begun
-at `40b1139`, ended by the end of a session during the A0 own checks, and
-run again in the same folder, where every A0 stage was kept by its content
-stamp. The rebuilt A0 is identical to run 38's but for source paths, and
-the rebuilt B0 has the netlist, extraction and GDS of run 41.
-
-Release 1.1 against the targets:
-
-| Target | Specification | A0 (run 38) | B0 (run 41) | Source |
+| Target | Specification | A0 (run 44) | B0 (run 50) | Source |
 |---|---|---|---|---|
 | Lookups per cycle | >= 2.0 | 2.000 | 2.000 | `signoff` goals, bench `+test=workload` |
 | Lines per cycle, CW and CCW ring | >= 0.5 each | 0.500 and 0.500 | 0.500 and 0.500 | `signoff` goals |
-| Main clock, setup | 1.25 ns at SS, 5% OCV, 40 ps uncertainty | +24.9 ps (func, SS); shift met | +2.1 ps (func, SS); shift met | `signoff` slack |
-| Hold | met at SS, TT and FF | +1.9 ps (FF) | +1.9 ps (FF) | `signoff` slack |
-| Port budgets and port-register skew | 62.5 ps of the mean arrival | 36.4 ps | 37.3 ps | `signoff` clocks |
-| Clock-pin slew at TT | 60 ps | 53.6 ps | 55.0 ps | `signoff` clocks |
-| Clock insertion and skew at SS (own check) | 450 ps and 150 ps | clk 341.0 ps and 77.5 ps | clk 343.5 ps and 78.6 ps, rr_clk 243.3 ps and 29.6 ps | `scripts/check_clock_tree.tcl` |
-| Slew, capacitance | Liberty limits | met; worst slew 298.7 ps against 320 | met; worst slew 309.2 ps | `signoff` electrical |
-| Static IR drop, sign-off's load | 3% per rail, fed at the bumps | 2.68% VDD, 2.90% VSS | 2.68% VDD, 2.90% VSS | `signoff` ir |
-| Static IR drop at 2.5 mW a macro (own check) | block's 2% of the 3% | 1.83% VDD, 1.39% VSS | | `make ir-static` (run record 37) |
-| Power | | 101.9 mW at TT under the workload | 101.8 mW | `signoff` power |
-| Routing | M1 to M7, no violation | 0 violations, 658,592 um of wire | 0 violations, 671,210 um | `signoff` routing |
+| Main clock, setup | 1.25 ns at SS, 5% OCV, 40 ps uncertainty | +15.3 ps (func, SS); shift met | +5.8 ps (func, SS); shift met | `signoff` slack |
+| Hold | met at SS, TT and FF | +0.8 ps (FF) | +1.5 ps (FF) | `signoff` slack |
+| Port budgets and port-register skew | 62.5 ps of the mean arrival | 32.6 ps | 34.8 ps | `signoff` clocks |
+| Clock-pin slew at TT | 60 ps | 51.2 ps | 48.5 ps | `signoff` clocks |
+| Clock insertion and skew at SS (own check) | 450 ps and 150 ps | clk 334.7 ps and 67.7 ps, rr_clk 244.3 ps and 35.9 ps | clk 338.6 ps and 72.3 ps, rr_clk 244.8 ps and 36.4 ps | `scripts/check_clock_tree.tcl` |
+| Shift hold of the `clk`/`rr_clk` scan hops (own check) | met at FF | 4 hops, worst 118.5 ps | 4 hops, worst 115.0 ps | `make scan-hops` |
+| Slew, capacitance | Liberty limits | met; worst slew 294.2 ps against 320 | met; worst slew 307.2 ps | `signoff` electrical |
+| Static IR drop, sign-off's load | 3% per rail, fed at the bumps | 2.68% VDD, 2.92% VSS | 2.68% VDD, 2.92% VSS | `signoff` ir |
+| Static IR drop at 2.5 mW a macro (own check) | block's 2% of the 3% | 1.74% VDD, 1.53% VSS | | `make ir-static` (run record 49) |
+| Power | | 101.8 mW at TT under the workload | 101.8 mW | `signoff` power |
+| Routing | M1 to M7, no violation | 0 violations, 642,940 um of wire | 0 violations, 654,728 um | `signoff` routing |
 | DRC | no class beyond a stock block's | no judged class | no judged class | `signoff` drc |
 | LVS, crossings, structure | | pass | pass | `signoff` |
-| Equivalence to the synthesized netlist | proved | pass | pass, every point | `signoff` equiv |
-| Cells | about 50,000 (limit 100,000) | 41,947 synthesized; 51,987 in the final netlist | 42,591 synthesized; 52,381 placed | `signoff` size and placement |
-| Cells per late change | at most 300 added or moved | | change 1: 212, change 2: 296 (new cells, and A0 cells with a new footprint or place, each counted for every change whose cone holds it) | `eco/eco_b0_close.tcl`; `signoff` frozen: 398 added, 4 removed, 12 moved over both |
+| Equivalence to the synthesized netlist | proved | pass | pass | `signoff` equiv |
+| Cells | about 50,000 (limit 100,000) | 44,578 synthesized; 54,710 placed | 44,658 synthesized; 55,080 placed | `signoff` size and placement |
+| Cells per late change | at most 300 added or moved | | change 1: 246, change 2: 273 (new cells, and A0 cells with a new footprint or place, each counted for every change whose cone holds it) | `eco/eco_b0_close.tcl`; `signoff` frozen: 374 added, 4 removed, 17 moved over both |
 | Frozen start | ports, pins, outline, clock tree, grid layers kept | | pass | `signoff` frozen |
-| SLVT share | at most 32% | 13.6% | 14.5% | `check_floorplan` |
+| SLVT share | at most 32% | 13.7% | 14.3% | `check_floorplan` |
 | Outline | frozen at RTL freeze | die 186.136 x 95.228 um, core 181.764 x 90.720 um | same | `check_floorplan` |
-| Final utilization | | 59.0% of the core | 59.3% | `signoff` placement |
-| Scan | eight chains, flushed | 8 chains of 1337 and 1338 flops | 1338 and 1339 flops | `check_floorplan`, `scripts/scan_shift.sh` |
+| Final utilization | | 60.6% of the core | 60.9% | `signoff` placement |
+| Scan | eight chains, flushed | 8 chains of 1,345 and 1,346 flops | 1,347 and 1,348 flops | `check_floorplan`, `scripts/scan_shift.sh` |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | 99.8% and 99.1% | `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 | 100% and 100% | 100% and 100% | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 (96.7%) and 100% | 29 of 30 (96.7%) and 100% | `signoff` mutants |
 | Gate-level bench | synthesized and final netlists | 24 of 24 runs pass | 24 of 24 | `signoff` gatesim |
 
-B0's setup margin of 2.1 ps, on an enable of entry 23's payload clock gate
-that both changes lengthen, is the thinnest figure of the release, and
-change 2 ends 4 cells under its limit. The history of each figure is in
+B0's setup margin of 5.8 ps, on the enable of entry 6's payload clock gate
+behind a long net that both changes load, is the thinnest figure of the
+release, and hold is +0.8 ps at FF on A0. The history of each figure is in
 `runs/index.rst`.
 
 What closed B0: the patches hang gates on the hit nets far from their
 drivers, because the A0 netlist has no net for the hit entry's escalated bit
 (design review, finding 6). The sizing step (`eco/eco_b0_size.tcl`) sizes the
 patch gates and those drivers and puts the patch gates of failing A0 nets
-behind one buffer at the driver for both changes. The A0 routed-database
-stage then swaps, adds repeaters and routes every wire again, which
-converges in 22 passes (run record 40). On its wires four clock-gate enables
-still missed by up to 10.8 ps. The closing step sizes the changes' cells and
-the combinational cells of their cones on those wires, routes only the 18
-nets of the eight cells it resized, and swaps again on the new extraction
-(run record 41).
+behind one buffer at the driver for both changes, ending at -74.8 ps. The A0
+routed-database stage then swaps, adds repeaters and routes every wire
+again, in 9 passes to no violation, and ends at -32.0 ps. The closing step
+sizes the changes' cells and the combinational cells of their cones on
+those wires (+5.2 ps estimated) and routes only the resized cells' nets,
+each attempt in a session of its own. The route moved the worst path to
+-0.2 ps, so a second round sized two buffers on the new wires and routed
+their 3 nets, ending at +5.8 ps (run records 49 and 50).
+
+**Release 1.1** handed over the A0 of run record 38 and the B0 of run record
+41, built by the flow of `661a282`, both signed off with the constraints of
+that time (release runs at `7366f4b`). It carries the three faults above,
+and release 1.2 replaces it. Its figures are in run records 38 to 42.
 
 **Release 1.0** handed over the A0 of run record 30, signed off, and the B0
 of run record 31, not signed off, because sign-off's equiv left 1,122 of its
 registers undecided on the SEC-DED parity trees that the flat synthesis
 rebuilt differently for A0 and B0. Its databases were built by the flow of
 `3efe43e`, and its figures are in run records 30 to 34 and the specification
-under Release 1.0. Release 1.1 replaces it.
+under Release 1.0.
 
 ## RTL freeze and outline
 
@@ -174,11 +161,13 @@ Closed at this commit:
   (`+test=starvation`, every run), and the shift constraint check with its
   bad input (`tests/run_constraint_cases.sh`, in `make check-cases`). `make
   scan-hops` reports the shift hold of every scan hop between `clk` and
-  `rr_clk` and fails on a bad input (run record 43).
-* The A0 of this commit (flow of `93ebf82`): routed to no violation,
+  `rr_clk` and fails on a bad input (run record 43). Both databases of
+  release 1.2 carry the mends.
+* The A0 of release 1.2 (flow of `93ebf82`): routed to no violation,
   SIGNOFF PASS with 29 checks and `--record`, every own check passing,
   among them the first `make scan-hops` on a routed database, and its views
-  in `views/a0` (run record 44).
+  in `views/a0` (run record 44). Rebuilt identically from empty build
+  folders in run records 48 and 49.
 * Reference model (`model/`, with a B0 switch), full RTL (`rtl/`), testbench
   (`tb/`) whose runs pass on the RTL and on the synthesized and final
   netlists (`signoff` bench and gatesim), coverage and mutants over the bar,
@@ -192,11 +181,11 @@ Closed at this commit:
   (`scripts/check_clock_tree.tcl`), four-state simulation
   (`scripts/xcheck.sh`), scan shift through all eight chains
   (`scripts/scan_shift.sh`), and the committed feed points against the
-  floorplan (`make power-sources-check`). On the A0 of run 38 and the B0 of
-  run 41 all pass (clk insertion 341.0 ps and 343.5 ps, skew 77.5 ps and
-  78.6 ps on the extracted wires).
-* Every sign-off check of both release databases (A0 in run 38, B0 in run
-  41): setup, hold in both modes, clock-pin slew at TT, port-register skew,
+  floorplan (`make power-sources-check`). On the A0 of run 44 and the B0 of
+  run 50 all pass (clk insertion 334.7 ps and 338.6 ps, skew 67.7 ps and
+  72.3 ps on the extracted wires).
+* Every sign-off check of both release databases (A0 in runs 44 and 49, B0
+  in run 50): setup, hold in both modes, clock-pin slew at TT, port-register skew,
   slew and capacitance, static IR drop, DRC, LVS, the frozen start and
   equivalence.
 * Power grid: sixteen straps over each macro, M6 and M8 on a 6 um pitch,
@@ -228,38 +217,41 @@ Closed at this commit:
   which both lookups win. A count that adds one for two wins, wraps, counts
   CW alone or counts wins of the older stamp fails the random run.
 * B0 patches: both late changes as netlist patches on the A0 database's own
-  nets, 127 and 213 cells on the A0 of run 38 (run record 39), each proved by ABC against the synthesis of the
+  nets, 128 and 149 cells on the A0 of run 44 (run records 45 to 50), each proved by ABC against the synthesis of the
   patched RTL (split clock-gate copies are compared with the synthesized
   gate), with a wrong patch refused (`make b0-eco-case`, run record 24).
   Applied to the routed A0 database with full reroutes (run records 29
   and 31).
-* B0 database: signed off (run 41), and its own checks pass.
+* B0 database: signed off (run 50), and its own checks pass, among them
+  the shift hold of its four cross-clock scan hops.
 * B0 sizing step (`eco/eco_b0_size.tcl`, run records 39 and 40): patch
   gates and the A0 drivers of the nets they load take larger sizes, and the
   patch gates of failing A0 nets move behind one buffer at the driver for
   both changes; each change's cells are counted against 300 and a held cell
-  that changes stops it. On the routed B0 of the run-38 A0 it gives -12.0 ps
-  from -235.0 ps, and a second run writes the same database. `make
-  b0-size-case` sees it stop at a limit of 218.
-* The B0 routed-database stage's route converges: 22 passes to no violation
-  on the B0 of run 40, where run 39's stood at 12 after 34 passes. The cause
-  was found with a report after every pass (run record 40).
-* B0 closing step (`eco/eco_b0_close.tcl`, run record 41): sizing of the
-  changes' cells and the combinational cells of their cones on the routed
-  wires, a route of the resized cells' nets alone, and the SL swap again. It
-  takes the final B0 from -10.8 ps to +2.1 ps with eight cells resized, and
-  fails if a cell outside the cones changes, a net changes its pins, the
-  route ends with violations or the slack misses. `make b0-close-case` sees
-  its count stop at a limit of 271.
-* Worst paths (`make worst-paths`) of both release databases, with the
+  that changes stops it. On the B0 of run 50 it gives -74.8 ps from -139.0
+  ps with 189 and 219 cells, as in runs 47 to 49. `make b0-size-case` sees
+  it stop at a limit of 218.
+* The B0 routed-database stage's route converges: 9 passes to no violation
+  on the B0 of runs 47 to 50 (22 on the B0 of run 40, where run 39's stood
+  at 12 after 34 passes; run record 40).
+* B0 closing step (`eco/eco_b0_close.tcl`, run records 41, 49 and 50):
+  sizing of the changes' cells and the combinational cells of their cones
+  on the routed wires, a route of the resized cells' nets alone with each
+  attempt in a session of its own, and the SL swap again, in up to three
+  rounds. On the B0 of run 50 it takes the stage's -32.0 ps to +5.8 ps in two
+  rounds. It fails if a cell outside the cones changes, a net changes its
+  pins, five route attempts leave violations or the slack still misses after
+  the last round. `make b0-close-case` sees its count stop at a limit of
+  271.
+* Worst paths (`make worst-paths`) of release 1.1's databases, with the
   clock-gate enables among the endpoints (run record 41).
 * Sign-off's equiv on B0 with the ECO-ready synthesis: every point proved on
   the sized B0 layout database in 44 s (run record 39) and on the final B0
-  (run record 41).
+  of runs 41 and 50.
 * `make signoff` builds and signs off B0 after A0 (`make b0-signoff`: the
   patched tree, the B0 database, its views, sign-off and own checks).
-* Release 1.1, with both databases signed off, and release 1.0 before it,
-  with B0 not signed off (Status).
+* Release 1.2, with both databases signed off and both release runs passing,
+  and releases 1.1 and 1.0 before it (Status).
 * A clean `make signoff` of release 1.1 (`895b1f4`, begun at `40b1139`)
   from an empty build folder: both databases rebuilt and signed off, every
   own check passing (run record 42). The clean `make signoff` of `d8e9003`
@@ -267,34 +259,19 @@ Closed at this commit:
 
 Open (nothing stands in `signoff/pending`):
 
-* B0 of the present design, and with it a new release. On the A0 of
-  `93ebf82`, late change 1 patches 128 cells and late change 2 149, both
-  proved. Change 2 routes to no violation with hold +2.3 ps at FF, the
-  sizing step ends at -74.8 ps with 189 and 219 cells against 300, and the
-  B0 stage at -32.0 ps setup and +1.5 ps hold. The closing step's sizing
-  reaches an estimated +5.2 ps with 245 and 272 cells against 300. Its route
-  first stops with DRT-1231 on two untouched flops' SE pins. The retry's
-  route then ends with 382 violations after 64 passes (141 shorts, most on
-  M2 to M4), the count that the first route had reached before it stopped.
-  So the closing step fails, and it needs to route in one attempt (run
-  record 48). Open after it: B0's
-  views into `views/b0`, its sign-off with `--record` (`views/b0` and the B0
-  rows of `runs/signoff.csv` hold release 1.1's B0 until then), `make
-  b0-own-checks` with the shift hold of B0's cross-clock scan hops, its
-  release run, and one `make signoff` from an empty build folder, which
-  must not run beside another detailed route (two do not fit in 48 GB, run
-  record 45).
-* `doc/integration.rst` quotes the timing models of release 1.1's views
-  (for example `ccw_req_out_valid` and the clock-tree model's range), while
-  `views/a0` holds the A0 of `93ebf82`. Its figures are brought to the new
-  release's views when that release is made.
-* The closing step now takes up to 272 of change 2's 300 cells, so little
-  room is left for a further change on this A0 (run record 47).
-* Margins of this commit's A0: setup +15.3 ps after the routed-database
-  stage, 9.6 ps less than release 1.1's A0, and hold +0.8 ps there (run
-  record 44); in the stage's last swap rounds 98 endpoints stayed under its
-  50 ps margin with no cell left to swap. B0's patches add gates to the
-  tracker's decision paths, so B0 setup on this A0 is not known yet.
+* One `make signoff` from an empty build folder in a clean checkout of
+  release 1.2 (Status). It must not run beside another detailed route (two
+  do not fit in 48 GB, run record 45).
+* Worst-path excerpts (`make worst-paths`) of release 1.2's databases have
+  not been made.
+* Change 2 takes 273 of its 300 cells, so little room is left for a
+  further change on this A0 (run record 50).
+* Margins of release 1.2: A0 setup +15.3 ps, 9.6 ps less than release
+  1.1's A0, and hold +0.8 ps at FF (run record 44), where in the stage's
+  last swap rounds 98 endpoints stayed under its 50 ps margin with no cell
+  left to swap; B0 setup +5.8 ps at SS on one entry gate's enable and hold
+  +1.5 ps at FF (run record 50); the VSS drop at sign-off's load 0.6 mV
+  under the limit on both.
 * The late changes' global route of every net cleared its last overflow
   (one track in the M5 strap pair's column at x 72.4 um) only in the 29th of
   its 30 extra iterations (run record 46), and in the 18th with the clock
@@ -304,18 +281,13 @@ Open (nothing stands in `signoff/pending`):
   first extraction reads the nets that the sizing step left unrouted as bare
   pins: in a trial it read hold at -46.3 ps where the sizing step reads +3.2
   ps, and added 207 delay cells (run record 40). Hold is judged on the final
-  extraction (+1.9 ps at FF on the B0 of run 41).
+  extraction (+1.5 ps at FF on the B0 of run 50).
 * The ECO-ready A0 netlist has no net for the hit entry's escalated bit
   (`cw_table_escalated`, `ccw_table_escalated`), so change 1 builds it from
   the 32 hits, and the patches of both changes hang on the hit nets (ECO
-  review, finding 6). The sizing step spends 75 of change 1's and 86 of
-  change 2's 300 cells on that, and change 2 ends at 296 after the closing
-  step. A hook on those nets in synthesis would remove the cause, but it
+  review, finding 6). On release 1.1's B0 the sizing step spent 75 of
+  change 1's and 86 of change 2's 300 cells on that. A hook on those nets in synthesis would remove the cause, but it
   needs a new A0.
-* Margins of release 1.1: B0 setup +2.1 ps at SS on one entry gate's
-  enable, hold +1.9 ps at FF on both databases, and the VSS drop at
-  sign-off's load 0.7 mV under the limit. A0 has 24.7 ps less setup margin
-  than release 1.0's, which is the ECO hooks' cost.
 * The B0 stage of run 41 ran with a per-pass violation report of the
   router set in the environment (`DETAILED_ROUTE_ARGS`), outside the
   committed files, which stored every pass's violations in its database;
@@ -343,15 +315,17 @@ Open (nothing stands in `signoff/pending`):
   with DRT-1231 on untouched scan-enable pins, and after retries stalled at
   773 violations. The stage and the late changes therefore route every
   signal wire again along the stored guides, which takes 41 to 102 min at
-  twelve threads. The closing step of run 41 routed its 18 nets alone to no
-  violation in 28 min, so the fault may not be general, but the stage has
-  not been tried that way again.
+  twelve threads. The closing step routes only its resized cells' nets.
+  On the B0 of runs 47 to 50 its first attempt stopped with DRT-1231 on the
+  SE pins of two flops it had not touched, and the next attempt, in a new
+  session with those flops' signal nets unrouted too, routed to no
+  violation. The stage has not been tried that way again.
 * `eco/eco_b0_close.tcl` repeats the legalization of resized cells and the
   step that takes the wires of their nets from `eco/eco_b0_size.tcl` and
   `flow/eco.tcl`. One proc in `eco/eco_common.tcl` could serve the two B0
   scripts, but that file is an input of every B0 stage, so the change waits
   for the next rebuild of B0. `flow/eco.tcl` is an input of A0.
-* Hold cells: 3,427 in the final A0 netlist of run 38, still thousands. Most pad
+* Hold cells: 3,427 in the final A0 netlist of release 1.1 (run 38), still thousands. Most pad
   functional `clk` paths.
 * Known weaknesses: a reservation whose owner never returns keeps one entry
   of its half and bars any other reservation there until `rst_n`, so an
