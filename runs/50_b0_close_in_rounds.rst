@@ -130,6 +130,36 @@ cores each (24 min)::
 ``lock`` and ``rebuilt`` passed in both, so these two databases are release
 1.2.
 
+Worst paths of release 1.2
+--------------------------
+
+``make worst-paths`` and ``make worst-paths WORST_DB=build/b0_db`` on the
+final databases and their SPEF. The three worst endpoints of the main
+groups, slack in ps::
+
+    A0, func SS setup
+    ccw_response_flit[6]_reg/D (rr_clk to clk, max delay)                  15.3
+    u_csr.g_counter[1].u_gate.u_icg_clone1/ENA (max delay)                 19.5
+    ccw_rsp_out_flit[15]_reg/D (clk)                                       20.7
+    A0, func and shift FF hold
+    u_slice_data_cw.shadow_txn_q[62]_reg/D                                  0.8
+    u_slice_data_cw.shadow_requester_q[85]_reg/D                            3.6
+    u_slice_data_cw.shadow_requester_q[16]_reg/D                            5.2
+
+    B0, func SS setup
+    u_tracker.g_entry[6].u_payload_gate.u_icg_clone10/ENA (clk)             5.8
+    u_tracker.g_entry[29].u_payload_gate.u_icg_clone5/ENA (clk)             7.1
+    u_tracker.g_entry[19].u_payload_gate.u_icg/ENA (clk)                    7.5
+    ccw_response_flit[6]_reg/D (rr_clk to clk, max delay)                  19.2
+    B0, func and shift FF hold
+    u_slice_data_cw.shadow_requester_q[85]_reg/D                            1.5
+    u_slice_data_cw.shadow_requester_q[87]_reg/D                            3.0
+    u_slice_data_cw.shadow_txn_q[50]_reg/D                                  4.1
+
+The worst ``rr_clk`` hold endpoints are 31.9 ps (A0) and 13.0 ps (B0,
+``u_rr_reset_sync.stage1_q_reg/SI``) at FF. B0's setup margin sits on the
+payload clock gates' enables, whose paths both changes lengthen.
+
 What was not done
 -----------------
 

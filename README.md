@@ -243,8 +243,8 @@ Closed at this commit:
   pins, five route attempts leave violations or the slack still misses after
   the last round. `make b0-close-case` sees its count stop at a limit of
   271.
-* Worst paths (`make worst-paths`) of release 1.1's databases, with the
-  clock-gate enables among the endpoints (run record 41).
+* Worst paths (`make worst-paths`) of both release databases, with the
+  clock-gate enables among the endpoints (run record 50).
 * Sign-off's equiv on B0 with the ECO-ready synthesis: every point proved on
   the sized B0 layout database in 44 s (run record 39) and on the final B0
   of runs 41 and 50.
@@ -262,8 +262,6 @@ Open (nothing stands in `signoff/pending`):
 * One `make signoff` from an empty build folder in a clean checkout of
   release 1.2 (Status). It must not run beside another detailed route (two
   do not fit in 48 GB, run record 45).
-* Worst-path excerpts (`make worst-paths`) of release 1.2's databases have
-  not been made.
 * Change 2 takes 273 of its 300 cells, so little room is left for a
   further change on this A0 (run record 50).
 * Margins of release 1.2: A0 setup +15.3 ps, 9.6 ps less than release
