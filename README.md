@@ -395,9 +395,9 @@ An A0 stage is redone when the content of its inputs changes, never on a
 date alone. B0's synthesis follows the content of the patched RTL through
 its own stamps, so a change to the bench hunks of a patch redoes nothing
 below it. The B0 database stages below synthesis are plain make rules on the
-dates of the netlists, scripts and the A0 database, which change only with
-their content in a checkout, but a copied build folder that loses its dates
-builds B0 again. A build folder made before the B0 stamps existed has none,
+dates of the netlists, scripts and the A0 database, so a new checkout beside
+an existing build folder, or a copied build folder that loses its dates,
+builds B0 again from change 1 (run record 50). A build folder made before the B0 stamps existed has none,
 so its first make synthesizes B0 again and then rebuilds the B0 database. Most stages run at six threads, detailed routing, the routed-database
 stage and the B0 scripts at twelve, and results repeat exactly at those
 counts. Both release databases were built at these counts; the routers'
