@@ -67,9 +67,8 @@ build folder of run 49 (run record 50). Such a run takes about seven and a
 half hours here, since its parts run one after another, and only one
 detailed route may run at a time (two do not fit in 48 GB, run record 45).
 
-CI (`.ci/run` with an empty HOME) passed on a clean clone of `a92de6e`. The
-later commits change documents, the committed views and figures, and the
-limits of the two B0 count cases, which CI does not run.
+CI (`.ci/run` with an empty HOME) passed on a clean clone of `1e446e4`.
+The later commits change documents only.
 
 Release 1.2 against the targets:
 
