@@ -60,10 +60,11 @@ Ordering review):
   scan-hops` reports the shift hold of every `clk`/`rr_clk` scan hop.
 
 Not yet done: one `make signoff` from an empty build folder in a clean
-checkout of this release. A0 was last built that way in run record 49 (at
-`0e39128`, same A0 inputs), and B0 through the B0 stage in the same run, but
-the closing step's second round exists only since `a92de6e` and ran in the
-build folder of run 49 (run record 50). Such a run takes about seven and a
+checkout of this release that runs to its end. Run record 51 began one at
+`c96cd39`. Its A0 repeats run 44 at every stage, writes identical views and
+passes sign-off with the record equal, but its B0 part had not run when the
+record was written. The closing step's second round has so far run only in
+the build folder of run 49 (run record 50). Such a run takes about seven and a
 half hours here, since its parts run one after another, and only one
 detailed route may run at a time (two do not fit in 48 GB, run record 45).
 
