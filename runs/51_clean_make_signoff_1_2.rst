@@ -38,10 +38,17 @@ applicable there (``there is no ../shared/lock, so nothing was compared``).
 In the project's own checkout it passes, as in the release run of run 50.
 That is the one difference from the A0 release run.
 
+The A0 own checks (20 min) then passed with no make error and the figures
+of run 49. The static drop was 1.74% on VDD and 1.53% on VSS, and the SLVT
+share 13.7%. At SS, clk had 334.7 ps of insertion and 67.7 ps of skew, and
+rr_clk 244.3 ps and 35.9 ps. The four-state checks, the scan shift and the
+four scan hops passed (worst 118.5 ps at FF), and every bad input failed as
+it must.
+
 Not yet run
 -----------
 
-When this record was written, the A0 own checks were running, and
-``b0-signoff`` had not started. That covers the patched tree, the B0 database
-with its two closing rounds, its views, sign-off and own checks. The exit
-status of ``make signoff`` is therefore not known.
+``b0-signoff`` began at 19:05 and was in its first steps when this record
+was written. It covers the patched tree, the B0 database with its two
+closing rounds, its views, sign-off and own checks. The exit status of
+``make signoff`` is therefore not known.
