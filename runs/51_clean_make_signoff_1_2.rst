@@ -45,10 +45,26 @@ rr_clk 244.3 ps and 35.9 ps. The four-state checks, the scan shift and the
 four scan hops passed (worst 118.5 ps at FF), and every bad input failed as
 it must.
 
+B0, first steps
+---------------
+
+``b0-signoff`` began at 19:05 and repeated runs 47 to 50 through the sizing
+step:
+
+* change 1 patched 128 cells and removed 4, and change 2 patched 149 (138
+  gates and 11 flops), both proved;
+* change 2's route took 8 passes to no violation (29555, 4104, 2773, 326,
+  59, 40, 40, 0), and ``build/b0_db/routed.odb`` was written at 20:16;
+* the sizing step read -139.0 ps on change 2's wires and ended at -74.8 ps,
+  with 189 and 219 cells against 300.
+
 Not yet run
 -----------
 
-``b0-signoff`` began at 19:05 and was in its first steps when this record
-was written. It covers the patched tree, the B0 database with its two
-closing rounds, its views, sign-off and own checks. The exit status of
-``make signoff`` is therefore not known.
+The B0 stage was routing when this record was written (20:35), and the end
+of the working session stops it there. The closing step, B0's views,
+sign-off and own checks have not run in this folder, so the exit status of
+``make signoff`` is not known. Running the same ``make signoff`` again in
+the clone keeps the A0 stages by their content stamps and the B0 stages up
+to ``routed.odb`` by their dates. Its A0 views, sign-off and own checks are
+phony and run again.

@@ -426,7 +426,7 @@ and macro area from the LEF outlines.
      - 0
      - 8,737
    * - :doc:`51_clean_make_signoff_1_2`
-     - make signoff of release 1.2 from an empty build folder, first part: A0 equal to run 44 at every stage (figures in this row), views identical, sign-off PASS with record equal, A0 own checks pass; B0 not yet run
+     - make signoff of release 1.2 from an empty build folder, first part: A0 equal to run 44 at every stage (figures in this row), views identical, sign-off PASS with record equal, A0 own checks pass; B0 repeats run 50 through change 2 and the sizing step, and stops in the B0 stage at the end of the session
      - +15.3
      - 0
      - +0.8
