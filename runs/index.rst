@@ -433,3 +433,11 @@ and macro area from the LEF outlines.
      - 0
      - 0
      - 8,697
+   * - :doc:`52_clean_make_signoff_1_2`
+     - make signoff of release 1.2 at 8a40ee0 from an empty build folder on a new machine, in progress: A0 equal to run 44 at every stage (figures in this row), views identical, sign-off PASS (30 checks, lock among them) with record equal, A0 own checks pass; B0 repeats run 49 through the B0 stage
+     - +15.3
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 8,697

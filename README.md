@@ -61,14 +61,16 @@ Ordering review):
 
 Not yet done: one `make signoff` from an empty build folder in a clean
 checkout of this release that runs to its end. Run record 51 began one at
-`c96cd39`. Its A0 repeats run 44 at every stage, writes identical views,
-passes sign-off with the record equal and passes every own check. Its B0
-part repeats run 50 through change 2 and the sizing step, and stops in the
-B0 stage at the end of the working session, so the closing step, B0's
-sign-off and the run's exit status are still to come. The closing step's second round has so far run only in
-the build folder of run 49 (run record 50). Such a run takes about seven and a
-half hours here, since its parts run one after another, and only one
-detailed route may run at a time (two do not fit in 48 GB, run record 45).
+`c96cd39` and was stopped in the B0 stage at the end of a working session.
+Run record 52 runs one at `8a40ee0`, on a new machine with an empty build
+folder. Its A0 repeats run 44 at every stage, writes identical views,
+passes sign-off (30 checks, `lock` among them) with the record equal and
+passes every own check. Its B0 repeats run 49 through the B0 stage, and the
+closing step, B0's sign-off and the run's exit status are still to come.
+The closing step's second round has so far run only in the build folder of
+run 49 (run record 50). Such a run takes about seven and a half hours here,
+since its parts run one after another, and only one detailed route may run
+at a time (two do not fit in 48 GB, run record 45).
 
 CI (`.ci/run` with an empty HOME) passed on a clean clone of `1e446e4`.
 The later commits change documents only.
