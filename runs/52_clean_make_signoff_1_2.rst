@@ -66,6 +66,68 @@ B0
   cells to SL and left -32.0 ps setup (TNS -192.9 ps) and +1.5 ps hold, as
   in run 49.
 
-The closing step began at 11:30. This record will be finished when the run
-ends: the closing step, B0's views, sign-off and own checks, and the exit
-status of ``make signoff``.
+The closing step (from 11:30) repeated runs 49 and 50:
+
+* round 1 sized in the changes' cones (9,701 and 9,654 combinational A0
+  cells, 47,215 held) to an estimated +5.2 ps with 245 and 272 cells
+  against 300; route attempt 1 stopped with DRT-1231 on the SE pins of
+  ``entry_address[865]_reg`` and ``u_slice_data_cw.shadow_txn_q[29]_reg``,
+  and attempt 2, in a new session with the 8 signal nets of those cells
+  also unrouted, routed to no violation in 6 passes (1004, 174, 90, 15, 12,
+  0); the new extraction read -0.2 ps, so round 1 missed;
+* round 2 resized 2 cells (+5.7 ps estimated, 246 and 273 cells against
+  300), routed 3 nets to no violation in 6 passes (65, 35, 35, 2, 2, 0) and
+  met timing::
+
+      eco_b0_close: round 2, routed again: setup 5.8 ps (TNS 0.0), hold 1.5 ps
+      eco: closed: func slow setup 5.8 ps (TNS 0.0), hold 30.9 ps (TNS 0.0)
+      eco: closed: func fast setup 370.1 ps (TNS 0.0), hold 1.5 ps (TNS 0.0)
+      eco: closed: shift fast setup 3513.7 ps (TNS 0.0), hold 1.5 ps (TNS 0.0)
+      eco_b0_close: round 2 meets timing on the routed wires
+
+The final B0 database was written at 12:26. B0's views (LEF abstract and SS,
+TT and FF models) are identical, byte for byte, to those in ``views/b0``.
+The full B0 sign-off (about 20 min)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  frozen       10 of 10 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 189 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... synth_cells=44658 ... cell_area_um2=8736.8 wire_length_um=6.5473e+05
+             power_mw=101.85 period_ns=1.25 setup_slack_ns=0.005759 hold_slack_ns=0.00151 ...
+    SIGNOFF PASS tamarisk_hop_b0: 31 passed; not applicable: antenna, levels, faults
+
+Every B0 own check passed, with the figures of run 50:
+
+* ``check_floorplan``: all checks pass, SLVT 14.3%, eight chains of 1,347
+  and 1,348 flops.
+* ``check_clock_tree``: clk insertion 338.6 ps and skew 72.3 ps, rr_clk
+  244.8 ps and 36.4 ps at SS.
+* four-state simulation of the patched RTL and of the final netlist, and
+  the scan shift through all eight chains (10,777 scan flops): pass.
+* ``scan-hops``: the four ``clk``/``rr_clk`` scan hops pass, worst hold
+  115.0 ps at FF on ``rr_out_packet[19]_reg/SI``.
+* ``b0-equiv``: ABC proves the final netlist equal to the synthesis of the
+  patched RTL on 2,305 endpoints, and refuses A0 against change 1 (578
+  endpoints not proved).
+* ``b0-size-case`` and ``b0-close-case``: the sizing step stops at its
+  limit of 218 and the closing step at 271, each on change 2, and neither
+  writes a database.
+
+Result
+------
+
+``make signoff`` ended at 12:56 with ``MAKE_EXIT=0``, 6 h 35 min after it
+began, in one make from an empty build folder. It built both databases of
+release 1.2 from the committed files of ``8a40ee0`` and signed both off at
+the locked limits: A0 SIGNOFF PASS with 30 checks, B0 SIGNOFF PASS with 31,
+every own check of both passing, B0's cross-clock scan hops among them.
+Both views equal the committed ones, and both ``record`` checks equal the
+figures of runs 44 and 50 in ``runs/signoff.csv``, so the hand-off stays
+the databases of those runs.
+
+The databases themselves were not compared file by file with those of runs
+44 and 50, whose build folders are not on this machine; the equal views,
+the equal recorded figures and the equal log lines of every stage are what
+was compared.

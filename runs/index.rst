@@ -434,7 +434,7 @@ and macro area from the LEF outlines.
      - 0
      - 8,697
    * - :doc:`52_clean_make_signoff_1_2`
-     - make signoff of release 1.2 at 8a40ee0 from an empty build folder on a new machine, in progress: A0 equal to run 44 at every stage (figures in this row), views identical, sign-off PASS (30 checks, lock among them) with record equal, A0 own checks pass; B0 repeats run 49 through the B0 stage
+     - make signoff of release 1.2 at 8a40ee0 from an empty build folder on a new machine, exit 0 in 6 h 35 min: A0 equal to run 44 at every stage (figures in this row) and B0 to runs 49 and 50 (+5.8 ps setup, +1.5 ps hold), views of both identical to the committed ones, A0 SIGNOFF PASS (30 checks) and B0 SIGNOFF PASS (31) with record equal, every own check of both passes
      - +15.3
      - 0
      - +0.8

@@ -22,11 +22,13 @@ and constraints, and both are signed off at the locked limits:
 
 * A0 is the routed database of run record 44, built by the flow of
   `93ebf82` and rebuilt identically from empty build folders in run records
-  48 and 49.
+  48, 49 and 52.
 * B0 is that A0 with both late changes (run records 49 and 50), built by
   `make b0-db` at `a92de6e`: the two patch scripts, the sizing step, the A0
   routed-database stage and the closing step `eco/eco_b0_close.tcl`, which
-  sized again on its own routed wires in a second round.
+  sized again on its own routed wires in a second round. The clean `make
+  signoff` of run record 52 rebuilt it at `8a40ee0` with the same figures
+  and views.
 
 | Database | Full `signoff` run with `--record` | `signoff run --release` at `9e720a5` | Own checks |
 |---|---|---|---|
@@ -59,18 +61,14 @@ Ordering review):
   unconstrained-endpoint and unclocked-register checks, and `make
   scan-hops` reports the shift hold of every `clk`/`rr_clk` scan hop.
 
-Not yet done: one `make signoff` from an empty build folder in a clean
-checkout of this release that runs to its end. Run record 51 began one at
-`c96cd39` and was stopped in the B0 stage at the end of a working session.
-Run record 52 runs one at `8a40ee0`, on a new machine with an empty build
-folder. Its A0 repeats run 44 at every stage, writes identical views,
-passes sign-off (30 checks, `lock` among them) with the record equal and
-passes every own check. Its B0 repeats run 49 through the B0 stage, and the
-closing step, B0's sign-off and the run's exit status are still to come.
-The closing step's second round has so far run only in the build folder of
-run 49 (run record 50). Such a run takes about seven and a half hours here,
-since its parts run one after another, and only one detailed route may run
-at a time (two do not fit in 48 GB, run record 45).
+One `make signoff` of `8a40ee0` from an empty build folder in a clean
+checkout, on a new machine, ran to its end with exit status 0 in 6 h 35 min
+(run record 52). It rebuilt A0 as run 44 and B0 as runs 49 and 50 at every
+stage, wrote views identical to `views/a0` and `views/b0`, gave SIGNOFF
+PASS for A0 (30 checks) and for B0 (31 checks), each with `lock` passing
+and the record equal, and passed every own check of both, B0's cross-clock
+scan hops among them. Its parts run one after another, and only one
+detailed route may run at a time (two do not fit in 48 GB, run record 45).
 
 CI (`.ci/run` with an empty HOME) passed on a clean clone of `1e446e4`.
 The later commits change documents only.
@@ -256,6 +254,10 @@ Closed at this commit:
   patched tree, the B0 database, its views, sign-off and own checks).
 * Release 1.2, with both databases signed off and both release runs passing,
   and releases 1.1 and 1.0 before it (Status).
+* A clean `make signoff` of release 1.2 (`8a40ee0`) from an empty build
+  folder, in one make with exit status 0: both databases rebuilt with views
+  equal to the committed ones, both signed off, every own check passing
+  (run record 52).
 * A clean `make signoff` of release 1.1 (`895b1f4`, begun at `40b1139`)
   from an empty build folder: both databases rebuilt and signed off, every
   own check passing (run record 42). The clean `make signoff` of `d8e9003`
@@ -263,9 +265,6 @@ Closed at this commit:
 
 Open (nothing stands in `signoff/pending`):
 
-* One `make signoff` from an empty build folder in a clean checkout of
-  release 1.2 (Status). It must not run beside another detailed route (two
-  do not fit in 48 GB, run record 45).
 * Change 2 takes 273 of its 300 cells, so little room is left for a
   further change on this A0 (run record 50).
 * Margins of release 1.2: A0 setup +15.3 ps, 9.6 ps less than release
